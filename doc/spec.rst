@@ -1,0 +1,694 @@
+abaya-xch specification
+=======================
+
+abaya-xch is the net exchange unit of one emulator die. A board carries 16 dies in a
+folded 4x4 torus, and every die has one unit. A compiler schedule splits each net frame
+into dimension-ordered phases. In each phase the unit reads frame words from the source
+halves of its frame banks, sends them out of four link ports (X+, X-, Y+, Y-) and the
+local port, and writes the words that arrive on those ports into the destination halves.
+Duplicated nets are combined in flight by masked writes.
+
+The unit runs at 1.0625 GHz (0.941 ns) in ASAP7 at SS 0.63 V 100 C. It is built as one
+top level, ``abaya_xch``, and one hardened link partition, ``xch_link``, used four
+times. Modes ``r1``, ``r2`` and ``shift`` are closed at SS and FF on one layout.
+
+Port register interfaces and the register map are in :doc:`interface`.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Notes
+   * - Banks
+     - 6
+     - Accepted 4 to 7. Each bank is two ``fakeregfile_128x64`` side by side.
+   * - Bank word
+     - 128 bits
+     - 128 words a bank. Address bit 6 selects the half.
+   * - Ports
+     - 5
+     - Index 0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 local.
+   * - Read slots
+     - 256
+     - One read schedule word a slot.
+   * - TX FIFO
+     - 32 entries
+     - 128 data bits and a last flag. The credit loop is 14 to 18 core cycles.
+   * - RX FIFO
+     - 16 entries
+     - 128 data bits and a last flag.
+   * - Local receive queue
+     - 8 entries
+     - The processor array holds 8 credits after reset.
+   * - Local transmit credits
+     - 8
+     - The processor array must accept 8 flits without a credit.
+   * - Phase descriptors
+     - 4
+     - Indexed by the phase number modulo 4.
+   * - Phase number
+     - 8 bits
+     - Compared modulo 256.
+
+Ports are numbered 0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn`` and 4 local everywhere: in
+schedule words, registers and status bits. The partition instances are ``u_link_xp``
+(NE), ``u_link_xn`` (NW), ``u_link_yp`` (SE) and ``u_link_yn`` (SW).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Contents
+   * - ``xch_seq``
+     - top
+     - core_clk, always-on branch
+     - Phase descriptors, read slot pointer, barrier, ready phase, peer checks,
+       timeout, error collection, root gate enables, phase cycle counter.
+   * - ``xch_sched``
+     - top
+     - core_clk
+     - Read schedule and write schedule, each a ``fakeram_256x64`` behind
+       ``xch_ram_256x64``. Write-entry prefetch queues, one a port.
+   * - ``xch_mask``
+     - top
+     - core_clk
+     - Mask memory, ``fakeram_256x128`` behind ``xch_ram_256x128``. Mask prefetch
+       queues, one a port.
+   * - ``xch_bank``
+     - top (x6)
+     - gated core_clk
+     - Two ``fakeregfile_128x64`` behind ``xch_ram_2p128x64``, read address and data
+       registers, write data and mask registers.
+   * - ``xch_rd_xbar``
+     - top
+     - gated core_clk
+     - 6 banks to 5 ports, 128 bits, with the output registers beside each partition.
+   * - ``xch_wr_arb``
+     - top
+     - gated core_clk
+     - One-cycle grant among the five write streams.
+   * - ``xch_wr_xbar``
+     - top
+     - gated core_clk
+     - 5 ports to 6 banks, with masking and merge by OR.
+   * - ``xch_apb``
+     - top
+     - apb_clk and core_clk
+     - APB slave, request and acknowledge handshake to the core-domain registers.
+   * - ``xch_loc``
+     - top
+     - core_clk
+     - Local port registers, receive queue, transmit credits.
+   * - ``xch_tx_fifo``
+     - partition
+     - core_clk to TX clock
+     - Asynchronous FIFO of flops with Gray pointers.
+   * - ``xch_framer``
+     - partition
+     - TX clock
+     - Markers, CRC-32, idle and alignment words, ready and rate-change words, lane
+       registers.
+   * - ``xch_rx_align``
+     - partition
+     - RX clock
+     - Lane registers, per-lane deskew buffers, alignment state, rate hunt.
+   * - ``xch_rx_check``
+     - partition
+     - RX clock
+     - Frame state, CRC check, marker entries, idle removal, peer ready phase.
+   * - ``xch_rx_fifo``
+     - partition
+     - RX clock to core_clk
+     - Asynchronous FIFO of flops with Gray pointers, avail tokens, pop pipeline.
+   * - ``xch_clk_gfmux``
+     - partition (x2)
+     - 
+     - Glitch-free rate mux with the test select in its output stage.
+
+Wrappers: ``xch_icg`` (integrated clock gate), ``xch_sync`` (two-flop synchronizer),
+``xch_rst_sync`` (reset synchronizer), ``xch_clk_testmux`` (the top's core clock test
+mux), ``xch_ram_2p128x64``, ``xch_ram_256x64`` and ``xch_ram_256x128``.
+
+Read pipeline
+-------------
+
+A read slot is one read schedule word. For each port it names at most one bank word. All
+ports that name the same word of a bank in one slot are served by one read, which is how
+duplicated nets leave the die. Two different words of one bank in one slot are served in
+turn, one more cycle for each extra word, and the read pointer waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - read schedule address into the macro
+     - beside the schedule SRAMs
+   * - 1
+     - schedule word
+     - beside the schedule SRAMs
+   * - 2
+     - bank read address into the bank macros
+     - bank channels
+   * - 3
+     - bank read data
+     - bank channels, at the macro pins
+   * - 4
+     - read crossbar output
+     - crossbar band next to the destination partition
+   * - 5
+     - partition input register
+     - inside ``xch_link``, at the core-side pins
+   * - 6
+     - TX FIFO entry
+     - inside ``xch_link``
+
+The latency from the read schedule access to the TX FIFO entry is 6 core cycles. The
+specification allows 7, and the spare cycle is kept for a repeater stage in a channel.
+An assertion in ``xch_seq`` checks the bound.
+
+A slot issues only when every port that it names has a transmit credit. The top starts
+with 32 credits for each link port and 8 for the local port, and regains one for each
+pulse on ``core_tx_credit`` or ``loc_tx_credit``. With the 32-entry TX FIFO a
+conflict-free R1 phase never waits for credits, because the loop is at most 18 cycles.
+
+Read schedule word
+~~~~~~~~~~~~~~~~~~
+
+Port ``p`` occupies bits ``11p+10`` to ``11p``. Bits 63 to 55 are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the field
+     - Name
+     - Meaning
+   * - 0
+     - valid
+     - The slot sends a flit to the port.
+   * - 1
+     - last
+     - The flit is the port's last of the phase. For a link it closes the frame.
+   * - 4:2
+     - bank
+     - Bank 0 to 5. Banks 6 and 7 do not exist, and the flit is all zeros.
+   * - 10:5
+     - addr
+     - Word within the source half.
+
+Phase ``q`` reads the half ``q[0]``, so the bank address is ``{q[0], addr}``.
+
+Throughput
+~~~~~~~~~~
+
+``phase_cycles`` counts core cycles from the first read schedule access of a phase to
+the cycle in which its last flit is written into a TX FIFO. For a 256-flit
+conflict-free R1 phase with 64 flits to each link port the count is 64 slots plus 6
+cycles of latency, 70 in all, against the limit of 73. The sequencer counts it in the
+``PERF`` register, taking the TX FIFO write as two cycles after the crossbar output
+register, which is the fixed partition input pipeline.
+
+Write side
+----------
+
+The write side is decoupled by port, because neighbouring dies start phases at
+different times and the PHY link has no flow control. Each port has its own write
+stream: a list of write entries in the write schedule, and a list of combine masks in
+the mask memory, both given by the phase descriptor.
+
+Write schedule word
+~~~~~~~~~~~~~~~~~~~
+
+Six entries a word, entry ``j`` in bits ``10j+9`` to ``10j``, bits 63 to 60 zero. A
+port's stream starts at entry 0 of word ``WR_BASE`` and runs on through following words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the entry
+     - Name
+     - Meaning
+   * - 2:0
+     - bank
+     - Bank 0 to 5. A write to bank 6 or 7 is dropped.
+   * - 8:3
+     - addr
+     - Word within the destination half.
+   * - 9
+     - masked
+     - The write takes the next mask of the port's mask stream. Otherwise all 128 bits
+       are written.
+
+Frames of phase ``q`` are written into the half ``~q[0]``, which phase ``q+1`` reads.
+
+Mask word
+~~~~~~~~~
+
+Four masks a 128-bit word, mask ``j`` in bits ``32j+31`` to ``32j``. Mask bit ``i``
+enables data bits ``4i+3`` to ``4i``. A port's mask stream starts at mask 0 of word
+``MASK_BASE`` and advances by one for each masked entry.
+
+Tokens, pops and arrival
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition sends a one-cycle pulse on ``core_rx_avail`` for each entry written into
+its RX FIFO. The top counts these tokens. The write arbiter pops a port by a one-cycle
+pulse on ``core_rx_credit``, only with a token, and at most once a cycle. The popped
+entry arrives on ``core_rx_valid`` exactly 3 cycles later: a pop in cycle ``t`` gives
+``core_rx_valid`` in cycle ``t+3``. The local receive queue is popped with the same
+latency, so that every port's flit meets its delayed write entry at the same stage. An
+assertion in the top checks the latency of every pop.
+
+A link's RX FIFO holds three kinds of entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - ``core_rx_last``
+     - ``core_rx_data``
+   * - start
+     - 1
+     - bit 4 is 0, bits 15:8 the phase number of the START word, others 0
+   * - data
+     - 0
+     - the flit
+   * - end
+     - 1
+     - bit 0 CRC error, bit 1 count error, bit 2 phase error, bit 3 broken frame, bit 4
+       is 1, bits 15:8 the phase number of the END word, bits 24:16 the flit count of
+       the END word, others 0
+
+A link's write stream for phase ``w`` expects a start entry, ``WR_COUNT`` data entries
+and an end entry. The start entry's phase must equal ``w``. Otherwise the stream reports
+a sequence error and discards the frame up to its end entry, then waits for another
+start entry. A data entry that comes where the end entry was expected counts as a count
+error and is discarded. An end entry that comes early is a count error, and the write
+that was granted for it is cancelled. Any error bit in the end entry is copied into
+``ERR``. The local stream has no start or end entries and takes exactly ``WR_COUNT[4]``
+flits for each phase that names it.
+
+Arbitration
+~~~~~~~~~~~
+
+The arbiter decides in one core cycle. A port requests when it has a token, its write
+stream has an entry at its head, and, if that entry is masked, its mask. Start and end
+entries need no bank and are popped whenever a token is there. For each bank:
+
+- The requests for the bank are ranked: link ports first, rotating among them with a
+  pointer that moves past the winner, then the local port.
+- The winner's word is granted, and so is every other request for the same word in
+  that cycle. Those writes merge: each port's data is ANDed with its mask, the results
+  are ORed, and the masks are ORed into the bank's bit mask.
+- Requests for other words of the bank wait.
+
+Writes to one word in different cycles are applied in grant order, and each changes
+only its enabled bits. Where two ports' writes to one word enable the same bits, the
+order of their grants is free, so the compiler never gives such bits two different
+values. A write is applied 5 cycles after its grant (3 cycles to arrival, a register at
+the top's edge, and the bank write register).
+
+Conflict bound
+~~~~~~~~~~~~~~
+
+A PHY link has no flow control, so a write stream that cannot drain loses flits once the
+RX FIFO is full. The compiler keeps this bound, for every offset of arrival between
+ports: the ports that write into one bank in a phase together deliver at most one flit
+per cycle, apart from bursts of at most 12 flits. Combining two full-rate ports into the
+same words does not meet the bound unless both arrive in the same cycles, and the
+compiler cannot rely on that, so such merges are spread over empty read slots. An
+overflow is reported as a broken frame.
+
+Phases
+------
+
+Descriptors
+~~~~~~~~~~~
+
+A phase is described by the descriptor with index ``q mod 4``. It gives the read slots
+(``RD_BASE``, ``RD_COUNT``), the ports that are sent flits (``TX_MASK``) and the ports
+that deliver flits (``RX_MASK``), and for each port ``WR_BASE``, ``WR_COUNT`` and
+``MASK_BASE``. While ``RUN`` is set, the descriptors of phases ``PHASE_CUR`` and
+``PHASE_CUR+1`` are in use, and an APB write to either fails with ``PSLVERR``.
+
+Sequence
+~~~~~~~~
+
+The host loads the banks, schedules, masks and descriptors, writes ``PHASE_CUR`` and
+``PHASE_END``, and sets ``RUN``. While ``RUN`` is set and ``PHASE_CUR`` differs from
+``PHASE_END``, the sequencer runs phase ``q = PHASE_CUR``:
+
+1. It waits until every link in ``TX_MASK`` is ready: the port is out of reset, its
+   receiver is aligned, its transmit rate equals the requested one, and the peer's
+   ready phase is ``q`` or later.
+2. It issues the read slots ``RD_BASE`` to ``RD_BASE+RD_COUNT-1`` (modulo 256).
+3. When the last slot's flits have left the read crossbar, the reads of ``q`` are done
+   and the die's ready phase becomes ``q+1``, unless ``q+1`` equals ``PHASE_END``.
+4. It waits until every port in ``RX_MASK`` has completed phase ``q`` on its write
+   stream and every granted write has reached its bank.
+5. If phase ``q`` collected no error, ``PHASE_CUR`` becomes ``q+1``, and ``RUN`` clears
+   with ``DONE`` when that equals ``PHASE_END``. Otherwise ``FAILED`` records ``q``,
+   ``RUN`` clears, and ``PHASE_CUR`` stays at ``q``.
+
+A write stream for phase ``w`` starts when ``w`` is at most the die's ready phase. A
+port not named in ``RX_MASK`` completes ``w`` at once. Write streams are therefore at
+phase ``PHASE_CUR`` or ``PHASE_CUR+1``.
+
+Ready phase
+~~~~~~~~~~~
+
+The ready phase tells the neighbours which phase they may send. It is valid while
+``RUN`` is set. It equals ``PHASE_CUR`` and becomes ``PHASE_CUR+1`` when the reads of
+``PHASE_CUR`` are done, since phase ``q+1`` writes the half that phase ``q`` reads. The
+framer sends it in every ALIGN word and in a READY word whenever it changes, so a lost
+word is repaired by the next marker. A die sends phase ``q`` on a link only when the
+peer's ready phase is ``q`` or later, compared modulo 256 (the difference is below 128).
+
+Errors and replay
+~~~~~~~~~~~~~~~~~
+
+Each error of a phase sets its sticky bit in ``ERR`` and raises ``apb_irq`` if enabled:
+
+- CRC, count and phase errors from a link's end entry, a sequence error at the start
+  entry, a count mismatch against ``WR_COUNT``;
+- a broken frame: an ABORT word, a control word inside a frame, loss of alignment, an
+  RX FIFO overflow, or a reset of the port while the phase names it;
+- a timeout, when ``TIMEOUT`` is not zero and the phase has waited that many core
+  cycles since it became current.
+
+A port that reported an error discards input up to its next start entry. The sequencer
+completes the barrier of the failed phase and stops there with ``RUN`` clear, so that
+the phase is not followed by another that would pass the damage on. The host replays it
+by setting ``RUN`` again. A phase number in every START and END word keeps a late frame
+from being taken for the next phase.
+
+Link protocol
+-------------
+
+Link words
+~~~~~~~~~~
+
+A link moves one 128-bit word per TX clock cycle over four 32-bit lanes. Lane ``l``
+carries bits ``32l+31`` to ``32l`` on ``tx_lane_data`` and its control bit on
+``tx_lane_ctl[l]``. A data word has all four control bits clear and carries one flit.
+A control word has all four set, and each lane's bits 31:24 give its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Lane payload, bits 23:0
+   * - IDLE
+     - 0x07
+     - zero, on every lane
+   * - ALIGN
+     - 0x1E
+     - bits 7:0 ready phase, bit 8 ready valid, bit 9 transmit rate (1 for R2), on every
+       lane
+   * - READY
+     - 0x4B
+     - as ALIGN
+   * - START
+     - 0x2D
+     - bits 7:0 phase number, on every lane
+   * - END
+     - 0x3C
+     - lanes 0 and 3: bits 7:0 phase number, bits 16:8 flit count; lane 1: CRC bits
+       23:0; lane 2: bits 7:0 CRC bits 31:24
+   * - RATE
+     - 0x5A
+     - bit 0 the new rate, on every lane
+   * - ABORT
+     - 0x66
+     - zero, on every lane
+
+A receiver takes a control word only when all four lanes carry the same type, and, for
+ALIGN, READY, START and RATE, the same payload. Any other mix of control bits or types
+loses alignment.
+
+The CRC is CRC-32 as in IEEE 802.3: polynomial 0x04C11DB7, reflected, initial value
+0xFFFFFFFF, final inversion. It covers the data words of the frame, each taken as 16
+bytes from bits 7:0 upward. The flit count is the number of data words.
+
+Framer
+~~~~~~
+
+When no frame is open the framer sends IDLE words, with an ALIGN word at least once in
+every 16 words, and a READY word as soon as the ready phase changes. A frame is START,
+its data words in FIFO order, and END after the flit that carries ``core_tx_last``. A
+frame is opened only when the peer's ready phase allows its phase number. Inside a frame
+the framer sends IDLE only while it waits for a flit, and the receiver skips such words.
+After its reset the framer sends one ABORT word, which closes any frame that the reset
+cut off.
+
+Receiver
+~~~~~~~~
+
+Each lane has a deskew buffer of 4 words. While unaligned, each lane discards words
+until an ALIGN word stands at its head, and alignment is reached when all four heads
+hold one. A skew of up to 3 words between lanes is absorbed. An aligned receiver pops
+all lanes together. It removes IDLE, ALIGN and READY words, keeps the peer's ready phase
+from ALIGN and READY, opens a frame on START, pushes a start entry, pushes each data
+word, and closes the frame on END with an end entry. A frame that breaks is closed with
+an end entry that has bit 3 set, and input up to the next START is discarded.
+
+Rate change
+~~~~~~~~~~~
+
+The rate bit of each link (``CTRL.RATE``) is a request in the core domain, cleared only
+by ``core_rst_n``. The framer changes rate when no frame is open and its FIFO is empty:
+it sends a RATE word at the old rate, switches its rate mux and sends ALIGN words at the
+new rate. The peer's receiver switches its own mux when it takes the RATE word, discards
+input until it is aligned again, and reports aligned. A phase that names the port waits
+for the new rate and alignment. If a receiver stays unaligned for 4096 of its clock
+cycles it switches to the other rate and tries again, so that the two ends of a link
+find each other after a reset of one die or a lost RATE word.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 0.941 ns
+     - top pin, west edge
+     - top, and each partition's core side
+   * - ``<p>_tx_clk_r1``, ``<p>_rx_clk_r1``
+     - 0.941 ns
+     - PHY, top pins
+     - partition TX or RX side through the rate mux
+   * - ``<p>_tx_clk_r2``, ``<p>_rx_clk_r2``
+     - 1.882 ns
+     - PHY, top pins
+     - the same, in R2
+   * - ``apb_clk``
+     - 10 ns
+     - top pin, east edge
+     - ``xch_apb``
+   * - ``scan_clk``
+     - 10 ns
+     - top pin, east edge
+     - every scan flop in shift mode
+
+All clocks are asynchronous to each other. Uncertainty is 28 ps for setup and 8 ps for
+hold, and 56 ps for setup on the R2 link clocks.
+
+Rate muxes
+~~~~~~~~~~
+
+Each partition has two ``xch_clk_gfmux``, one for TX and one for RX. The select is
+synchronized into each input clock by two flops on its falling edge, and each side's
+enable is released only after the other side's enable has been seen low. The output is
+built from matched NAND stages, so a rising and a falling edge pass the same number of
+inverting stages. With 50% duty inputs, and measured at the 50% crossings, no output
+pulse is narrower than half a 1.0625 GHz period (470.6 ps). The
+test select is merged into the output stage: with ``test_mode`` high both enables are
+held low and ``scan_clk`` passes. The RX mux flops are cleared by the port's reset, so
+the mux can leave a clock that the PHY has stopped.
+
+Gating
+~~~~~~
+
+A test mux at the root of the top's core_clk selects scan_clk while ``test_mode`` is
+high. Root gates follow. The top's core clock has an always-on branch (sequencer, APB
+handshake, credit and token counters, local port registers) and a gated branch (banks,
+crossbars, schedule and mask pipelines) that the sequencer stops when ``RUN`` is clear
+and nothing is in flight. The partition gates its core side, its TX datapath and its RX
+datapath. The lane registers keep running, so idle words go out and alignment holds. The
+RX datapath wakes on any word at the lane registers that is not IDLE, ALIGN or READY,
+with two ungated stages ahead of the first gated one. Each gate is held open while its
+domain's reset is asserted, so that the reset reaches every flop, and while
+``test_mode`` or ``scan_en`` is high.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in
+each domain that it reaches. The datapath flops take the synchronized reset
+synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches
+     - Minimum length
+   * - ``core_rst_n``
+     - the top's core domain, and every domain of every link port
+     - 40 ns
+   * - ``apb_rst_n``
+     - ``xch_apb``'s APB side
+     - 40 ns
+   * - ``<p>_tx_rst_n``
+     - every domain of port ``p``
+     - 40 ns
+   * - ``<p>_rx_rst_n``
+     - every domain of port ``p``
+     - 40 ns
+
+The minimum length covers, in R2 at 1.882 ns, the rate mux's switch back to R1 (four
+cycles of each input), the synchronizer (two cycles), one wake cycle of the root gate,
+and the port handshake below, with margin: 21 R2 cycles in all. For ``apb_rst_n`` it is
+four APB cycles.
+
+A reset of one domain alone does this:
+
+- ``core_rst_n``: every core-domain register, every descriptor, the rate requests and
+  the sequencer return to their reset values, every link port is reset as below, and the
+  top drops flits in its pipelines. Credits are reloaded as each port reports ready.
+- ``apb_rst_n``: the APB side of the handshake is cleared. A transfer in progress is
+  abandoned, and a core-domain access that it started may still complete once. Core
+  registers and a phase in flight are untouched.
+- ``<p>_tx_rst_n`` or ``<p>_rx_rst_n``: all of port ``p`` is reset (its TX, RX and
+  core-side domains), because the three reset pins of a port are combined before their
+  synchronizers. Both FIFOs are emptied. The top sees ``sts_port_ready`` fall, stops
+  issuing to the port, and sets its credits to zero. The port reports ready only when
+  all three domains are out of reset and have seen each other's release. Words that
+  arrive before that are dropped and counted. The framer then sends an ABORT word, and
+  the top reloads 32 credits. A phase that names the port while it is in reset fails
+  with a broken frame.
+
+While any domain behind a port is in reset, that port accepts no transfer: the link
+port gives no credit and no token, the local port gives no credit, and an APB access
+waits with ``PREADY`` low until the core domain is out of reset.
+
+Test
+----
+
+The design has full scan. Chains stay inside their level, 24 chains at the top
+(``scan_in[23:0]``) and 24 in each partition, at most 400 flops each. Top scan bits 24
+to 119 are the partitions' chains, 24 each, in the order xp, xn, yp, yn. In shift mode
+every domain runs on scan_clk, and a lockup latch sits where a chain passes from one
+clock tree to another. The flops that stay off the chains are the first stages of
+synchronizers, the reset synchronizers and the rate mux flops. Scan ports stand in the
+RTL with their outputs tied low, and the flow swaps and stitches the flops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+   * - frame banks
+     - ``fakeregfile_128x64`` (1R1W, bit mask)
+     - 12
+     - 8.36 x 33.6
+     - rclk and wclk from the gated core clock
+   * - read and write schedules
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - core_clk
+   * - combine masks
+     - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - core_clk
+
+The kit's simulation model of ``fakeregfile_128x64`` has the wrong ports, so the
+project has its own, with the LEF's pins. The fakeram Liberty is typical only, so its
+paths carry a 10% derate and every figure that rests on it is an estimate. All signal
+pins are on the left edge in M4, and every input has 50 ps of hold at every corner. The
+macros' clock pins are fed about 50 ps ahead of the register tree, so that hold needs few
+buffers.
+
+A macro's output is used only in the cycle after a read, because the kit models drive
+it unknown in a cycle without one.
+
+APB access to a macro takes one core cycle of it. In that cycle the phase's use of the
+macro waits: the read slot, the write-entry or mask fetch, or the bank write grant for
+that bank. So an APB access may land between two reads of a phase, and its data is seen
+by every later read.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - core_clk insertion, top pin to every core_clk register of both levels
+     - at most 595 ps at SS
+   * - link clock insertion, partition pin through the mux to every link register
+     - at most 350 ps at SS, in r1 and r2
+   * - skew
+     - 80 ps per link domain, 100 ps for core_clk over both levels
+   * - PHY ports
+     - 330 ps outside in r1, 660 ps in r2, against the mean register clock
+   * - local port
+     - 520 ps outside, in and out
+   * - APB
+     - 5 ns outside
+   * - static IR drop
+     - 2.5% at the top and 0.5% inside a partition, which add to the 3% limit
+   * - macro power for IR
+     - 1.5 mW a bank macro, 1.0 mW a schedule or mask macro, added to the Liberty's
+       1.345 pJ a clock edge, which the IR run keeps
+   * - SLVT
+     - at most 28% of cells at each level
+   * - idle power
+     - standard cells at most 15% of full load, at TT in r1
+
+Floorplan
+---------
+
+The sizes are planned from the cell estimates and corrected at the first synthesis.
+
+- Each partition is planned at about 93 um along its edge by 77 um deep (1.2:1) at 58%
+  utilization. Its PHY pins are on its outer edge and its core pins on its inner edge.
+  The south instances are mirrored about the x axis, so one abstract serves all four.
+- The north partitions (xn at NW, xp at NE) and the south ones (yn at SW, yp at SE)
+  stand with their outer edges 5 um inside the die edge. The gap between the two
+  partitions of an edge is at most 12 um.
+- The center band between the partition rows holds the banks in two rows of three.
+  Each bank is a pair of macros whose pins face a shared channel that holds that bank's
+  registers. The read crossbar selects within a bank row before words cross to the other
+  side. The write crossbar and arbiter sit between the bank rows. The schedule and mask
+  macros stand upright in an east column with their pins facing a shared channel,
+  beside the sequencer and APB. The local port logic is at the west end.
+- Every fakeram stays in R0 or MY, because its M4 supply pins must cross the M5 straps.
+- Partitions route on M1 to M6, and the top on M1 to M7 with only M7 over a
+  partition. M8 and M9 carry power.
