@@ -37,7 +37,7 @@ Parameters
      - One read schedule word a slot.
    * - TX FIFO
      - 32 entries
-     - 128 data bits and a last flag. The credit loop is 14 to 18 core cycles.
+     - 128 data bits, a last flag and the frame's phase number. The credit loop is 14 to 18 core cycles.
    * - RX FIFO
      - 16 entries
      - 128 data bits and a last flag.
@@ -446,23 +446,46 @@ Framer
 ~~~~~~
 
 When no frame is open the framer sends IDLE words, with an ALIGN word at least once in
-every 16 words, and a READY word as soon as the ready phase changes. A frame is START,
-its data words in FIFO order, and END after the flit that carries ``core_tx_last``. A
-frame is opened only when the peer's ready phase allows its phase number. Inside a frame
-the framer sends IDLE only while it waits for a flit, and the receiver skips such words.
-After its reset the framer sends one ABORT word, which closes any frame that the reset
-cut off.
+every 16 words, and a READY word as soon as the ready phase changes. Two ALIGN words are
+never sent back to back, because the receiver matches the latest ALIGN of each lane. A
+frame is START, its data words in FIFO order, and END after the flit that carries
+``core_tx_last``. Inside a frame the framer sends IDLE only while it waits for a flit,
+and never ALIGN. After its reset the framer sends one ABORT word, which closes any frame
+that the reset cut off.
+
+Outside a frame the framer chooses, in this order: ABORT after reset, ALIGN when due,
+RATE when a change is pending, READY when the ready phase changed, START when a flit
+waits and the peer allows its phase, and IDLE otherwise. A frame is opened only when the
+peer's ready phase is valid and is the frame's phase or later.
+
+The frame's phase number is ``cfg_ready_phase`` as registered with the frame's first
+flit, and each TX FIFO entry carries it (137 bits: phase, last and flit). This is right
+because the ready phase of a die equals the phase that it reads until those reads are
+done, and the top keeps it so until the phase's last flit has passed the partition input
+register.
 
 Receiver
 ~~~~~~~~
 
-Each lane has a deskew buffer of 4 words. While unaligned, each lane discards words
-until an ALIGN word stands at its head, and alignment is reached when all four heads
-hold one. A skew of up to 3 words between lanes is absorbed. An aligned receiver pops
-all lanes together. It removes IDLE, ALIGN and READY words, keeps the peer's ready phase
-from ALIGN and READY, opens a frame on START, pushes a start entry, pushes each data
-word, and closes the frame on END with an end entry. A frame that breaks is closed with
-an end entry that has bit 3 set, and input up to the next START is discarded.
+Each lane has a deskew buffer of 4 words. Alignment is taken when one lane shows ALIGN
+and every lane has seen one within the last three words, so a skew of up to 3 words
+between lanes is absorbed. The first word passed on is the one after the ALIGN. An
+aligned receiver pops all lanes together. It removes IDLE, ALIGN and READY words, keeps
+the peer's ready phase from ALIGN and READY, opens a frame on START, pushes a start
+entry, pushes each data word, and closes the frame on END with an end entry.
+
+Alignment is lost on any mix of control bits or types across the lanes, on ALIGN, READY,
+START or RATE words whose lane payloads differ, and on an unknown type code. Inside a
+frame, START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
+end entry that has bit 3 set and carries the START's phase and the number of flits
+received, and input up to the next START is discarded (a breaking START is consumed).
+IDLE, ALIGN and READY inside a frame are removed and do not break it.
+
+An RX FIFO entry is 129 bits (last and data). When the FIFO is full, the word that
+cannot be written breaks the frame, and the broken end entry is written as soon as
+there is room, ahead of any new START. While the RX side is out of reset but the port is
+not yet ready, every word at the lane registers that is not IDLE on all lanes is dropped
+and counted in ``sts_drop_count``, and TX FIFO writes from the top are dropped.
 
 Rate change
 ~~~~~~~~~~~

@@ -1,0 +1,239 @@
+{
+  "top": "abaya_xch",
+  "files": [
+    "rtl/link/xch_link_pkg.sv",
+    "rtl/common/xch_sync.sv",
+    "rtl/common/xch_rst_sync.sv",
+    "rtl/common/xch_icg.sv",
+    "rtl/common/xch_clk_testmux.sv",
+    "rtl/link/xch_clk_gfmux.sv",
+    "rtl/link/xch_cdc_bundle.sv",
+    "rtl/link/xch_crc32_next.sv",
+    "rtl/link/xch_tx_fifo.sv",
+    "rtl/link/xch_framer.sv",
+    "rtl/link/xch_rx_align.sv",
+    "rtl/link/xch_rx_check.sv",
+    "rtl/link/xch_rx_fifo.sv",
+    "rtl/link/xch_link.sv",
+    "rtl/top/xch_pkg.sv",
+    "rtl/top/xch_ram_2p128x64.sv",
+    "rtl/top/xch_ram_256x64.sv",
+    "rtl/top/xch_ram_256x128.sv",
+    "rtl/top/xch_bank.sv",
+    "rtl/top/xch_sched.sv",
+    "rtl/top/xch_mask.sv",
+    "rtl/top/xch_rd_xbar.sv",
+    "rtl/top/xch_wr_stream.sv",
+    "rtl/top/xch_wr_arb.sv",
+    "rtl/top/xch_wr_xbar.sv",
+    "rtl/top/xch_credit.sv",
+    "rtl/top/xch_loc.sv",
+    "rtl/top/xch_regs.sv",
+    "rtl/top/xch_apb.sv",
+    "rtl/top/xch_seq.sv",
+    "rtl/top/abaya_xch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "xp_tx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "xp_tx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "xp_rx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "xp_rx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "xn_tx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "xn_tx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "xn_rx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "xn_rx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "yp_tx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "yp_tx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "yp_rx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "yp_rx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "yn_tx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "yn_tx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "yn_rx_clk_r1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "yn_rx_clk_r2",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "xp_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "xp_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "xn_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "xn_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "yp_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "yp_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "yn_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "yn_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "abaya_xch_tb",
+    "files": [
+      "tb/xch_ref_pkg.sv",
+      "tb/xch_tb_pkg.sv",
+      "tb/xch_apb_master.sv",
+      "tb/xch_link_model.sv",
+      "tb/xch_loc_model.sv",
+      "tb/abaya_xch_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=merge",
+      "+test=skew",
+      "+test=wake",
+      "+test=rate",
+      "+test=errors",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_port",
+      "+test=reset_all"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/xch_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "xch_link"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config_top.mk",
+    "sdc": [
+      "constraints/abaya_xch.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_phase_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

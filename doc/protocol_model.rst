@@ -1,0 +1,270 @@
+Protocol model
+==============
+
+The phase, ready, credit and end-marker protocol between neighbouring dies is checked
+with an explicit-state Murphi model, ``model/link_protocol.m``, before its RTL is relied
+on. ``make model`` builds it with rumur, compiles the generated C with ``gcc -O2 -mcx16``
+and runs each configuration below. A run fails on any assertion, invariant or deadlock.
+Outputs go to ``build/model/``.
+
+What is modelled
+----------------
+
+Two dies are joined by one link in each direction. Each die has:
+
+- a sequencer with steps 1 to 5 of the phase sequence, the ready phase, the timeout, the
+  failed state and a host replay;
+- the top's TX credits, a start entry and one read slot a phase, the TX FIFO and the
+  credit return;
+- a framer that sends ALIGN, READY, START, data, END, RATE and ABORT words, with the
+  rate switch;
+- a receiver with alignment, the peer's ready phase, frame state, flit count, CRC and
+  phase checks, the rate hunt, the RX FIFO and its tokens;
+- the write stream of the link port, with its start, data and end entries and the
+  sequence and count errors;
+- both halves of the frame banks, one word a flit, each holding a stamp of the phase
+  whose result it carries.
+
+A link holds up to two words in flight. IDLE words are left out, and a periodic ALIGN
+word is sent only where it would change the far receiver's state. Lane skew and the CRC
+arithmetic are abstracted: a corrupted payload clears a flag that the receiver's CRC
+check sees, and a corrupted control word stands for any word that loses alignment.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Dies
+     - 2, one link each way
+     - 16, four links each
+   * - Phases
+     - 2 (phases 0 and 1)
+     - 256 phase numbers
+   * - Flits a frame
+     - 1
+     - up to 256
+   * - TX FIFO and credits
+     - 2
+     - 32
+   * - RX FIFO
+     - 2
+     - 16
+   * - Words in flight on a link
+     - 2
+     - several
+   * - Faults
+     - one per run (see below)
+     - any
+
+Two phases is the smallest number at which phase ``q+1`` writes the half that phase
+``q`` reads, and a TX FIFO of two entries makes the reads wait for credits in every
+frame. The RX FIFO holds the link while it is full only when its write stream is able to
+pop, which stands for the compiler's conflict bound. A stream that cannot start (its die
+stopped, or its phase beyond the ready phase) overflows, and the overflow is reported as
+an error.
+
+Timing is abstracted in two places. The timeout may expire at any wait once nothing is
+on its way between the dies, and in the ``replay`` configuration once more at any
+point, which covers every value of ``TIMEOUT``. The rate hunt switches a receiver only
+while the far transmitter uses the other rate, because at the right rate an ALIGN word
+arrives far sooner than the 4096-cycle hunt interval.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+   * - Ownership
+     - A write stream never writes the half that its die is reading.
+   * - Data
+     - Every read finds the result of the previous phase in its source half. When a
+       phase passes its barrier without error, every flit of it has landed exactly once
+       and intact.
+   * - Order
+     - A write stream writes only flits of its own phase. The TX FIFO holds a start entry
+       at the head of every frame. Write streams stay at ``PHASE_CUR`` or
+       ``PHASE_CUR+1``.
+   * - Credits
+     - The TX FIFO is never written while full. Credits, credit returns and FIFO entries
+       never add up to more than the FIFO depth. Tokens never exceed RX FIFO entries,
+       so no pop finds the FIFO empty.
+   * - Deadlock
+     - Every state can move on until both dies have completed or failed. In the
+       ``recover`` configuration, with the timeout off, no phase may fail.
+
+Configurations
+--------------
+
+Each configuration allows one kind of fault, so that each run stays within five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults
+     - Timeout
+   * - ``garble``
+     - one corrupted word, control or payload, anywhere
+     - on
+   * - ``reset``
+     - one port reset of either die, at any time, with its own release
+     - on
+   * - ``replay``
+     - one early timeout and one host replay
+     - on
+   * - ``recover``
+     - one CTRL.RATE change on either die, one lost READY word
+     - off
+
+The ``recover`` run is the one that shows recovery without an error: with the timeout
+off, any lost frame becomes a deadlock.
+
+Results
+-------
+
+Runs on two threads of the build host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``garble``
+     - 4,086,472
+     - 19,572,704
+     - 56 s
+     - pass
+
+Every check has been seen to fail. ``make -C model faults`` builds six broken variants
+and requires each to report its error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Reported
+   * - ``spec_ready``
+     - ready phase ``q+1`` when the reads of ``q`` are done, as the specification states
+     - data: source half does not hold the previous phase
+   * - ``spec_align``
+     - no ALIGN word ahead of START
+     - deadlock
+   * - ``spec_peer_rx``
+     - step 1 does not wait for the peer's receiver
+     - deadlock
+   * - ``break_phase``
+     - the write stream ignores the phase number of a start entry
+     - order: flit of another phase written
+   * - ``break_credit``
+     - a read slot issues without a credit
+     - TX FIFO written while full
+   * - ``break_ready``
+     - ready phase ``q+1`` already at step 1
+     - ownership: half written while it is read
+
+Counterexamples and changes to the specification
+------------------------------------------------
+
+Replay after an early ready phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the ready phase raised to ``q+1`` when the reads of ``q`` are done, the neighbour
+sends phase ``q+1``, and this die's write stream for ``q+1`` writes half ``q[0]``, the
+source of phase ``q``. If phase ``q`` then fails (a port reset, a CRC error on another
+port, a timeout at the barrier), the replay reads overwritten words. The model reports
+this as a data error on the replayed read. A failed phase is therefore not replayable
+once its die has advertised ``q+1``.
+
+We changed the rule: the ready phase becomes ``q+1`` only when phase ``q`` passes its
+barrier without error (step 5). The cost is the overlap between neighbours. A neighbour
+that is ahead waits until this die has received all of phase ``q``, about one link
+latency a phase when dies are skewed. A conflict-free phase on aligned dies loses
+nothing, because ``phase_cycles`` ends at the TX FIFO. Bench: ``errors`` with a CRC
+error on the frame of phase ``q`` while the neighbour is already sending ``q+1``,
+followed by a replay that compares the replayed flits, and ``skew`` for the cost.
+
+A replay of one die also resends frames that its neighbour has already taken. The
+neighbour's stream is a phase further on, so the phase number rejects them as a
+sequence error, and its RX FIFO can overflow. The host must therefore treat a replay as
+a board operation. Bench: ``errors``, replay of one die with its neighbour one phase
+ahead, checking that no flit lands in the wrong phase.
+
+Late frame after a timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase number in START stops a late frame. When the write stream's check of the
+start entry's phase is removed, the model writes a late flit of phase ``q`` as a flit of
+``q+1``. With the check, no such write is reached. The END word's phase is checked as
+well, but no case was found in which it catches something the START check misses.
+Bench: ``errors``, a neighbour held back beyond ``TIMEOUT`` whose frame then arrives,
+expecting a sequence error and no bank write.
+
+START after a lost word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A READY word lost while the receiver is unaligned is repaired, because the next ALIGN
+word carries the ready phase. But a START word can follow a lost word before any ALIGN
+word does. An unaligned receiver discards it and the rest of the frame, nothing is
+reported, and the phase ends only by the timeout. We added an ALIGN word directly ahead
+of every START, with no other word between them. Bench: ``errors``, a corrupted control
+word just before a frame opens, and ``rate`` for the same case after a switch.
+
+Rate change and the rate hunt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A RATE word that reaches an unaligned receiver is discarded like any other word, for
+example when the far receiver has not yet aligned after reset. The far receiver then
+finds the new rate by the rate hunt, which does recover alignment. Meanwhile the
+sender's own step 1 passes, because it checks only its own receiver, and the frame that
+it sends before the hunt completes is lost without a report. The same happens when the
+RATE word itself is lost.
+
+We made two changes. ALIGN and READY words carry the sender's receiver state in lane
+bits 10 (receiver aligned) and 11 (receive rate), and step 1 also waits until the peer
+reports its receiver aligned at this die's transmit rate. The framer applies a rate
+request only while no reads are in progress, because a switch between step 1 and the
+first flit would defeat that check. Bench: ``rate``, with the far end switching later
+and with the RATE word suppressed, and ``reset_port`` in R2.
+
+Decisions taken where the specification is silent
+-------------------------------------------------
+
+- The framer needs the phase number of each frame, and the partition ports do not carry
+  it. The top writes a start entry into the TX FIFO ahead of the first flit of a
+  phase, with ``core_tx_last`` set, bit 4 clear and the phase number in bits 15:8, like
+  the RX start entry. It takes one credit and one TX FIFO entry a frame and one core
+  cycle at the start of a phase, so ``phase_cycles`` becomes 71 against the limit of 73.
+- The framer does not check the peer's ready phase again when it opens a frame, since
+  step 1 did so before the first read. A framer that waited there would block the TX
+  FIFO when the peer stops, so the die's reads could not finish.
+- A timeout during the reads lets them finish and then fails the phase, because a frame
+  that is open can only be closed by its last flit.
+- When a phase fails, its write streams are abandoned. ``RUN`` set again restarts every
+  write stream at ``PHASE_CUR``, discarding input up to the next start entry.
+- ``TIMEOUT`` must not be zero in operation. A die whose neighbour has stopped waits at
+  step 1 or at its barrier with nothing reported, and only the timeout ends that wait.
+- Loss of alignment outside a frame is not an error. It is repaired by the ALIGN words.
+
+What the model leaves out
+-------------------------
+
+- The sequencer pipeline, cycle by cycle, with its tables, stalls and bypasses. It reads
+  protocol state (the write streams' phases, the ready phase) and writes it later, so a
+  second model of it is still to be written.
+- More than two dies, more than one port a die, the local port, and merging of writes
+  from several ports.
+- Phase numbers wrapping modulo 256, and frames longer than one flit.
+- Several faults in one run, a port reset combined with a rate change, and a reset of
+  the core domain of one die.
+- Cycles that never finish. The deadlock check finds states in which nothing can move;
+  rumur's liveness check is available in the model (``CHECK_CYCLES``) but is too slow
+  at these sizes to run by default.

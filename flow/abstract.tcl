@@ -1,0 +1,31 @@
+source flow/platform.tcl
+
+set source $::env(VIEW_SOURCE)
+read_db $level_dir/$source.odb
+set views $level_dir/views
+file mkdir $views
+
+# LEF
+if {![info exists ::env(VIEW_CORNER)] || $::env(VIEW_CORNER) eq ""} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.tmp
+  file rename -force $views/$design.lef.tmp $views/$design.lef
+  exit
+}
+
+# TIMING VIEW
+# One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+# The constraints leave out the input drivers, which the top times as its own cells.
+set corner $::env(VIEW_CORNER)
+set mode $::env(FLOW_MODE)
+read_libraries $corner
+set ::env(XCH_VIEWS) 1
+read_constraints
+set_parasitics
+if {![string match 3_* $source]} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+set name ${design}_${corner}_$mode
+write_timing_model -library_name $name -cell_name $design $views/$name.lib.tmp
+file rename -force $views/$name.lib.tmp $views/$name.lib

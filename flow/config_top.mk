@@ -1,0 +1,13 @@
+# SYNTHESIS
+TOP_CELL_ESTIMATE := 18000
+TOP_PERIOD_PS := 941
+TOP_BLACKBOXES := xch_link
+
+# MACROS
+TOP_MACROS := fakeregfile_128x64 fakeram_256x64 fakeram_256x128
+
+# CONSTRAINTS
+TOP_SDC ?= constraints/abaya_xch.sdc
+
+# PLACEMENT
+TOP_PLACE_DENSITY := 0.60

@@ -1,0 +1,213 @@
+source flow/platform.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_libraries SS
+read_verilog $level_dir/1_synth.v
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc master_size {name} {
+  set master [$::db findMaster $name]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc snap {value step} {
+  return [expr {$step * round($value / $step)}]
+}
+
+# OUTLINE
+# The partitions fix the die. Each stands 5 um inside its corner of the die, the two of an edge 8 um
+# apart. The band between the partition rows holds the bank rows, each 6 um from its partitions, with
+# a 12 um band between them for the write crossbar and arbiter.
+lassign [master_size xch_link] link_width link_height
+lassign [master_size fakeregfile_128x64] bank_macro_width bank_macro_height
+lassign [master_size fakeram_256x64] schedule_width schedule_height
+lassign [master_size fakeram_256x128] mask_width mask_height
+
+set inset 5.0
+set link_gap 8.0
+set row_gap 6.0
+set write_band 12.0
+set band [expr {2 * $row_gap + 2 * $bank_macro_height + $write_band}]
+if {$band < $mask_height + 2.0} {
+  set band [expr {$mask_height + 2.0}]
+}
+set die_width [expr {0.432 * ceil((2 * $inset + 2 * $link_width + $link_gap) / 0.432)}]
+set die_height [expr {2.16 * ceil((2 * $inset + 2 * $link_height + $band) / 2.16)}]
+puts [format "Outline: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.1f um" \
+  $die_width $die_height $link_width $link_height $band]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0.432 0.54 [expr {$die_width - 0.432}] [expr {$die_height - 0.54}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARTITIONS
+# Origins step by 0.432 um, so that the partitions' M5 pins fall on the top's tracks. The south
+# copies are mirrored about the x axis, which keeps the PHY edge outward.
+set west_x [snap $inset 0.432]
+set east_x [snap [expr {$die_width - $inset - $link_width}] 0.432]
+set north_y [snap [expr {$die_height - $inset - $link_height}] 0.54]
+set south_y [snap $inset 0.54]
+set partitions [dict create \
+  u_link_xn [list $west_x $north_y R0] \
+  u_link_xp [list $east_x $north_y R0] \
+  u_link_yn [list $west_x $south_y MX] \
+  u_link_yp [list $east_x $south_y MX]]
+dict for {name place} $partitions {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+set band_low [expr {$south_y + $link_height}]
+set band_high $north_y
+set band_middle [expr {($band_low + $band_high) / 2}]
+
+# MACROS
+# Banks stand in two rows of three between the local port logic in the west and the schedule column
+# in the east. The two macros of a bank face each other across a channel that holds the bank's
+# registers: the low half mirrored on the west, the high half upright on the east.
+set halo 1.0
+set bank_channel 8.0
+set west_zone 20.0
+set east_zone 14.0
+set column_channel 8.0
+set column_width [expr {$schedule_width + $column_channel + $mask_width}]
+set column_x [snap [expr {$die_width - $east_zone - $column_width}] 0.432]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    regexp {^(.*)\.u_ram_(low|high)\.u_macro$} [$inst getName] -> bank half
+    dict set banks $bank $half [$inst getName]
+  }
+}
+set bank_names [lsort -dictionary [dict keys $banks]]
+if {[llength $bank_names] != 6} {
+  error "Expected 6 banks, found [llength $bank_names]: $bank_names"
+}
+set bank_width [expr {2 * $bank_macro_width + $bank_channel}]
+set bank_pitch [expr {($column_x - $west_zone) / 3.0}]
+set row_y [list \
+  [snap [expr {$band_high - $row_gap - $bank_macro_height}] 0.27] \
+  [snap [expr {$band_low + $row_gap}] 0.27]]
+for {set index 0} {$index < 6} {incr index} {
+  set bank [lindex $bank_names $index]
+  set y [lindex $row_y [expr {$index / 3}]]
+  set x [snap [expr {$west_zone + ($index % 3) * $bank_pitch + ($bank_pitch - $bank_width) / 2}] 0.432]
+  place_macro -macro_name [dict get $banks $bank low] -location [list $x $y] -orientation MY
+  place_macro -macro_name [dict get $banks $bank high] \
+    -location [list [snap [expr {$x + $bank_macro_width + $bank_channel}] 0.432] $y] -orientation R0
+}
+
+# The two schedules stand one above the other, pins east, and the mask faces them from the east.
+set schedules {}
+set mask ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {lappend schedules [$inst getName]}
+    fakeram_256x128 {set mask [$inst getName]}
+  }
+}
+set schedules [lsort $schedules]
+set column_low [snap [expr {$band_middle - $mask_height / 2}] 0.27]
+foreach schedule $schedules offset {1 0} {
+  place_macro -macro_name $schedule -orientation MY \
+    -location [list $column_x [expr {$column_low + $offset * $schedule_height}]]
+}
+place_macro -macro_name $mask -orientation R0 \
+  -location [list [snap [expr {$column_x + $schedule_width + $column_channel}] 0.432] $column_low]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    if {[[$inst getMaster] getName] ne "xch_link"} {
+      set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo $halo $halo]
+    }
+  }
+}
+
+# PINS
+# Each PHY port stands on the die edge straight out from its partition pin.
+proc place_port {name layer x y} {
+  if {$layer eq "M5"} {
+    set size {0.024 0.192}
+  } else {
+    set size {0.192 0.024}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+
+set link_master [$db findMaster xch_link]
+dict for {name place} $partitions {
+  lassign $place x y orientation
+  set prefix [string range $name 7 end]_
+  set port_y [expr {$orientation eq "R0" ? $die_height - 0.096 : 0.096}]
+  foreach mterm [$link_master getMTerms] {
+    set pin [$mterm getName]
+    if {![regexp {^(tx|rx)_} $pin]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set pin_x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    place_port $prefix$pin M5 [expr {0.012 + [snap [expr {$pin_x - 0.012}] 0.048]}] $port_y
+  }
+}
+
+# West and east edges take their ports on M4 tracks over the band, evenly spread.
+proc place_side_pins {pins side low high} {
+  set count [llength $pins]
+  set step [expr {($high - $low) / $count}]
+  set x [expr {$side eq "west" ? 0.096 : $::die_width - 0.096}]
+  for {set i 0} {$i < $count} {incr i} {
+    set y [expr {0.012 + [snap [expr {$high - ($i + 0.5) * $step - 0.012}] 0.048]}]
+    place_port [lindex $pins $i] M4 $x $y
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+set west_pins [concat loc_tx_valid [bus loc_tx_data 128] loc_tx_credit core_clk core_rst_n \
+  loc_rx_credit loc_rx_valid [bus loc_rx_data 128]]
+set east_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
+  [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr apb_irq \
+  scan_clk scan_en test_mode [bus scan_in 120] [bus scan_out 120]]
+place_side_pins $west_pins west [expr {$band_low + 1.0}] [expr {$band_high - 1.0}]
+place_side_pins $east_pins east [expr {$band_low + 1.0}] [expr {$band_high - 1.0}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "Pins without a place: $unplaced"
+}
+
+# TAPS
+tapcell \
+  -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+write_stage 2_1_floorplan

@@ -1,0 +1,21 @@
+source flow/platform.tcl
+
+read_db $level_dir/2_floorplan.odb
+read_libraries SS
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+
+# The rate muxes' output stages are matched cell for cell, so the resizer leaves them alone.
+set channel [open $level_dir/instances.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line path type
+  if {$type eq "xch_clk_gfmux"} {
+    set_dont_touch [get_cells $path.u_nand_*]
+  }
+}
+close $channel
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+write_stage 3_1_global

@@ -1,0 +1,194 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+seeds="1 2 3 4"
+netlists=()
+odb=""
+sdf=""
+tx_net="dut.u_tx_mux.clk_out"
+rx_net="dut.u_rx_mux.clk_out"
+core_insertion="0"
+sim=""
+case_dir=""
+out="build/ownsims/rate_switch"
+timeout_seconds=900
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --seeds)          seeds="$2"; shift 2 ;;
+    --netlist)        netlists+=("$2"); shift 2 ;;
+    --odb)            odb="$2"; shift 2 ;;
+    --sdf)            sdf="$2"; shift 2 ;;
+    --tx-net)         tx_net="$2"; shift 2 ;;
+    --rx-net)         rx_net="$2"; shift 2 ;;
+    --core-insertion) core_insertion="$2"; shift 2 ;;
+    --sim)            sim="$2"; shift 2 ;;
+    --case)           case_dir="$2"; shift 2 ;;
+    --out)            out="$2"; shift 2 ;;
+    --timeout)        timeout_seconds="$2"; shift 2 ;;
+    *)
+      echo "run_rate_switch: unknown option $1" >&2
+      echo "options: --seeds LIST --netlist FILE --odb FILE --sdf FILE --tx-net NAME --rx-net NAME" >&2
+      echo "         --core-insertion NS --sim icarus|verilator --case DIR --out DIR --timeout SECONDS" >&2
+      exit 2
+      ;;
+  esac
+done
+
+fail() {
+  echo "run_rate_switch: FAIL: $*" >&2
+  exit 1
+}
+
+need() {
+  command -v "$1" > /dev/null || fail "$1 not found"
+}
+
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+[ -d "$kit" ] || fail "no cell models in $kit"
+mkdir -p "$out"
+
+# NETLIST FROM A DATABASE
+if [ -n "$odb" ]; then
+  need openroad
+  [ -f "$odb" ] || fail "no database $odb"
+  netlist="$out/$(basename "$odb" .odb).v"
+  echo "read_db $odb" > "$out/write_netlist.tcl"
+  echo "write_verilog $netlist" >> "$out/write_netlist.tcl"
+  openroad -no_init -no_splash -exit -threads 1 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
+    || fail "openroad could not write the netlist, see $out/write_netlist.log"
+  netlists+=("$netlist")
+fi
+
+if [ ${#netlists[@]} -gt 0 ]; then
+  sim=${sim:-icarus}
+else
+  sim=${sim:-verilator}
+fi
+[ -z "$sdf" ] || [ "$sim" = icarus ] || fail "an SDF needs Icarus"
+[ -z "$sdf" ] || [ -f "$sdf" ] || fail "no SDF $sdf"
+
+# DESIGN FILES
+# A netlist takes every cell model of the kit. Its files carry a 10 ps precision, so the
+# bench reads copies at 1 ps made here, with the same models renamed for the L and SL flavours.
+design=()
+if [ ${#netlists[@]} -gt 0 ]; then
+  for file in "${netlists[@]}"; do
+    [ -f "$file" ] || fail "no netlist $file"
+    design+=("$file")
+  done
+  models="$out/models"
+  mkdir -p "$models"
+  for file in "$kit"/asap7sc7p5t_*.v "$kit"/empty.v; do
+    name=$(basename "$file" .v)
+    for flavour in R L SL; do
+      sed -e 's#`timescale 1ns/10ps#`timescale 1ns/1ps#' \
+          -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$models/${name}_$flavour.v"
+      design+=("$models/${name}_$flavour.v")
+    done
+  done
+else
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/xch_link.json"))["files"]))')
+  [ ${#design[@]} -gt 0 ] || fail "designs/xch_link.json lists no files"
+  design+=("$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
+fi
+
+# FAILURE CASE
+expect=""
+if [ -n "$case_dir" ]; then
+  [ -f "$case_dir/patch" ] || fail "no patch in $case_dir"
+  [ -f "$case_dir/expect" ] || fail "no expected message in $case_dir"
+  [ ${#netlists[@]} -eq 0 ] || fail "a failure case patches the RTL, not a netlist"
+  expect=$(cat "$case_dir/expect")
+  patched="$out/patched"
+  rm -rf "$patched"
+  mkdir -p "$patched"
+  for i in "${!design[@]}"; do
+    file=${design[$i]}
+    case "$file" in
+      /*) ;;
+      *) mkdir -p "$patched/$(dirname "$file")"; cp "$file" "$patched/$file"; design[$i]="$patched/$file" ;;
+    esac
+  done
+  patch -d "$patched" -p1 --quiet < "$case_dir/patch" || fail "the patch of $case_dir does not apply"
+fi
+
+# PROBES
+cat > "$out/rate_switch_probes.svh" <<EOF
+  assign tx_mux_clock = $tx_net;
+  assign rx_mux_clock = $rx_net;
+EOF
+
+bench=(tests/rate_switch/rate_switch_pulses.sv tests/rate_switch/rate_switch_tb.sv)
+plusargs=("+core_insertion_ns=$core_insertion")
+if [ -n "$sdf" ]; then
+  plusargs+=("+sdf=$sdf")
+fi
+
+# BUILD
+case "$sim" in
+  icarus)
+    need iverilog
+    need vvp
+    flags=(-g2012 -o "$out/rate_switch.vvp" -s rate_switch_tb -I "$out")
+    if [ -n "$sdf" ]; then
+      flags+=(-gspecify -DRATE_SWITCH_SDF)
+    fi
+    iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
+      || { grep -v "sorry: ifnone" "$out/build.log" | head -40; fail "Icarus could not build the bench, see $out/build.log"; }
+    run=(vvp -n "$out/rate_switch.vvp")
+    ;;
+  verilator)
+    need verilator
+    verilator --binary --timing -j 2 --top-module rate_switch_tb -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ns/1ps -I"$out" --Mdir "$out/verilator" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
+      || { grep -E "%Error" "$out/build.log" | head -40; fail "Verilator could not build the bench, see $out/build.log"; }
+    run=("$out/verilator/Vrate_switch_tb")
+    ;;
+  *) fail "unknown simulator $sim" ;;
+esac
+
+# RUNS
+status=0
+for seed in $seeds; do
+  log="$out/seed_$seed.log"
+  if timeout "$timeout_seconds" "${run[@]}" "+seed=$seed" "${plusargs[@]}" > "$log" 2>&1; then
+    code=0
+  else
+    code=$?
+  fi
+  if [ "$code" -eq 124 ]; then
+    result="time-out"
+  elif grep -q "^RATE SWITCH PASS" "$log"; then
+    result="pass"
+  elif grep -q "^RATE SWITCH FAIL" "$log"; then
+    result="fail"
+  else
+    result="crash"
+  fi
+  pulse=$(sed -n 's/^FIGURE pulse_min_ns //p' "$log")
+  flits=$(sed -n 's/^FIGURE flits_checked //p' "$log")
+  printf 'seed %-4s %-9s pulse min %-8s ns  flits %s\n' "$seed" "$result" "${pulse:--}" "${flits:--}"
+
+  if [ -n "$case_dir" ]; then
+    if [ "$result" != fail ] || ! grep -q -- "$expect" "$log"; then
+      echo "  expected a failure with \"$expect\", see $log"
+      status=1
+    fi
+  elif [ "$result" != pass ]; then
+    grep -m 10 "ERROR" "$log" | sed 's/^/  /' || true
+    status=1
+  fi
+done
+
+if [ -n "$case_dir" ]; then
+  [ "$status" -eq 0 ] || fail "the failure case $case_dir did not fail as expected"
+  echo "run_rate_switch: failure case $case_dir failed as expected"
+else
+  [ "$status" -eq 0 ] || fail "see the logs in $out"
+  echo "run_rate_switch: PASS"
+fi

@@ -1,0 +1,361 @@
+module xch_link_model #(
+  parameter int PORT = 0
+) (
+  input  logic         tx_clk_r1,      // the DUT's transmit clocks, to decode its lanes
+  input  logic         tx_clk_r2,
+  input  logic [127:0] tx_lane_data,
+  input  logic [3:0]   tx_lane_ctl,
+  input  logic         rx_clk_r1,      // the DUT's receive clocks, to drive its lanes
+  input  logic         rx_clk_r2,
+  output logic [127:0] rx_lane_data,
+  output logic [3:0]   rx_lane_ctl
+);
+
+  import xch_ref_pkg::*;
+  import xch_tb_pkg::*;
+
+  localparam int ALIGN_EVERY = 8;
+  localparam int HISTORY = 8;
+
+  function automatic void control_word(input logic [7:0] kind, input logic [23:0] payload,
+                                       output logic [127:0] data, output logic [3:0] ctl);
+    for (int l = 0; l < 4; l++)
+      data[32*l +: 32] = {kind, payload};
+    ctl = 4'hF;
+  endfunction
+
+  // TRANSMIT TO THE DUT
+  logic [127:0] history_data [HISTORY];
+  logic [3:0]   history_ctl [HISTORY];
+  link_frame    sending;
+  int           send_index;
+  int           gap_left;
+  int           wait_words;
+  int           since_align;
+  logic [31:0]  send_crc;
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) begin
+      history_data[i] = '0;
+      history_ctl[i] = 4'hF;
+    end
+    rx_lane_data = '0;
+    rx_lane_ctl = 4'hF;
+    sending = null;
+    since_align = ALIGN_EVERY;
+  end
+
+  function automatic void next_word(output logic [127:0] data, output logic [3:0] ctl);
+    flit_t flit;
+    link_frame head;
+    logic [7:0] garbage_type;
+    bit switch_rate;
+    switch_rate = 1'b0;
+
+    if (far_garbage[PORT]) begin
+      // A PHY at the wrong rate delivers noise; an ALIGN or READY type is kept out so the hunt
+      // is not reset by a chance alignment.
+      for (int l = 0; l < 4; l++) begin
+        data[32*l +: 32] = $urandom;
+        garbage_type = data[32*l+24 +: 8];
+        if (garbage_type == TYPE_ALIGN || garbage_type == TYPE_READY)
+          data[32*l+31] = ~data[32*l+31];
+      end
+      ctl = 4'($urandom);
+
+    end else if (sending != null) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+      end else if (send_index < sending.data.size()) begin
+        flit = sending.data[send_index];
+        send_crc = crc32_update(send_crc, flit);
+        if (send_index == sending.crc_flip_index)
+          flit[0] = ~flit[0];
+        data = flit;
+        ctl = 4'h0;
+        if (send_index == sending.ctl_flip_index)
+          ctl[1] = 1'b1;
+        if (send_index == sending.drop_index)
+          control_word(TYPE_IDLE, 24'h0, data, ctl);
+        if (send_index == sending.skew_index)
+          far_skew[PORT][1] = sending.skew_words;
+        send_index++;
+        gap_left = sending.gap;
+      end else begin
+        send_crc = ~send_crc;
+        for (int l = 0; l < 4; l++)
+          data[32*l +: 32] = {TYPE_END, 24'h0};
+        data[23:0] = {7'h0, 9'(sending.data.size()), sending.phase};
+        data[96 +: 24] = {7'h0, 9'(sending.data.size()), sending.phase};
+        data[32 +: 24] = send_crc[23:0];
+        data[64 +: 24] = {16'h0, send_crc[31:24]};
+        ctl = 4'hF;
+        frames_sent[PORT]++;
+        sending = null;
+        far_tx_busy[PORT] = 1'b0;
+      end
+
+    end else if (far_rate_target[PORT] != far_tx_rate[PORT]) begin
+      if (far_rate_word[PORT])
+        control_word(TYPE_RATE, {23'h0, far_rate_target[PORT]}, data, ctl);
+      else
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+      switch_rate = 1'b1;
+      since_align++;
+
+    end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]) begin
+      control_word(TYPE_READY, {14'h0, far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]}, data, ctl);
+      far_ready_sent[PORT] = far_ready[PORT];
+      far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+      since_align++;
+
+    end else if (since_align >= ALIGN_EVERY - 1) begin
+      control_word(TYPE_ALIGN, {14'h0, far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]}, data, ctl);
+      far_ready_sent[PORT] = far_ready[PORT];
+      far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+      since_align = 0;
+
+    end else if (far_tx_queue[PORT].size() > 0 && dut_ready_valid[PORT] &&
+                 phase_le(far_tx_queue[PORT][0].phase, dut_ready[PORT])) begin
+      head = far_tx_queue[PORT][0];
+      if (wait_words < head.start_delay) begin
+        wait_words++;
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+        since_align++;
+      end else begin
+        void'(far_tx_queue[PORT].pop_front());
+        sending = head;
+        send_index = 0;
+        gap_left = 0;
+        wait_words = 0;
+        send_crc = 32'hFFFF_FFFF;
+        far_tx_busy[PORT] = 1'b1;
+        control_word(TYPE_START, {16'h0, head.phase}, data, ctl);
+        since_align = 0;
+      end
+
+    end else begin
+      control_word(TYPE_IDLE, 24'h0, data, ctl);
+      since_align++;
+    end
+
+    if (switch_rate)
+      far_tx_rate[PORT] = far_rate_target[PORT];
+  endfunction
+
+  function automatic void send_step();
+    logic [127:0] data;
+    logic [3:0] ctl;
+    next_word(data, ctl);
+    for (int i = HISTORY - 1; i > 0; i--) begin
+      history_data[i] = history_data[i-1];
+      history_ctl[i] = history_ctl[i-1];
+    end
+    history_data[0] = data;
+    history_ctl[0] = ctl;
+    for (int l = 0; l < 4; l++) begin
+      rx_lane_data[32*l +: 32] <= history_data[far_skew[PORT][l]][32*l +: 32];
+      rx_lane_ctl[l] <= history_ctl[far_skew[PORT][l]][l];
+    end
+  endfunction
+
+  // Words change on the falling edge, half a cycle from the DUT's sampling edge
+  always @(negedge rx_clk_r1)
+    if (!far_tx_rate[PORT])
+      send_step();
+
+  always @(negedge rx_clk_r2)
+    if (far_tx_rate[PORT])
+      send_step();
+
+  // RECEIVE FROM THE DUT
+  bit          in_frame;
+  logic [7:0]  frame_phase;
+  flit_t       frame_data [$];
+  logic [31:0] frame_crc;
+  int          idle_since_align;
+  int          epoch;
+  realtime     frame_first_time;
+
+  initial begin
+    in_frame = 1'b0;
+    epoch = 0;
+    idle_since_align = 0;
+  end
+
+  function automatic void lose_alignment(string why);
+    if (!far_tolerant[PORT])
+      fail($sformatf("port %0d: %s", PORT, why));
+    if (in_frame)
+      frame_aborted(PORT, frame_phase, frame_data.size());
+    in_frame = 1'b0;
+    far_aligned[PORT] = 1'b0;
+  endfunction
+
+  function automatic bit same_payload(logic [127:0] data);
+    return data[31:0] == data[63:32] && data[31:0] == data[95:64] && data[31:0] == data[127:96];
+  endfunction
+
+  function automatic void receive_step();
+    logic [127:0] data;
+    logic [3:0] ctl;
+    logic [7:0] kind;
+    logic [23:0] payload;
+    logic [31:0] crc_got;
+    data = tx_lane_data;
+    ctl = tx_lane_ctl;
+    kind = data[31:24];
+    payload = data[23:0];
+
+    if (epoch != reset_epoch[PORT]) begin
+      epoch = reset_epoch[PORT];
+      if (in_frame)
+        frame_aborted(PORT, frame_phase, frame_data.size());
+      in_frame = 1'b0;
+    end
+
+    if (!checks_on)
+      return;
+
+    if (ctl == 4'hF && data[31:24] == TYPE_ABORT && data[63:56] == TYPE_ABORT &&
+        data[95:88] == TYPE_ABORT && data[127:120] == TYPE_ABORT) begin
+      abort_seen[PORT] = 1'b1;
+      if (in_frame)
+        frame_aborted(PORT, frame_phase, frame_data.size());
+      in_frame = 1'b0;
+      return;
+    end
+
+    if (!far_aligned[PORT]) begin
+      if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
+        far_aligned[PORT] = 1'b1;
+        idle_since_align = 0;
+        dut_ready[PORT] = payload[7:0];
+        dut_ready_valid[PORT] = payload[8];
+        if (payload[9] != far_rx_rate[PORT])
+          fail($sformatf("port %0d: ALIGN carries rate %0d while the far end decodes at rate %0d",
+                         PORT, payload[9], far_rx_rate[PORT]));
+      end
+      return;
+    end
+
+    if (ctl == 4'h0) begin
+      if (!in_frame) begin
+        lose_alignment("data word outside a frame");
+        return;
+      end
+      if (frame_data.size() == 0)
+        frame_first_time = $realtime;
+      frame_data.push_back(data);
+      frame_crc = crc32_update(frame_crc, data);
+      return;
+    end
+
+    if (ctl != 4'hF || data[63:56] != kind || data[95:88] != kind || data[127:120] != kind) begin
+      lose_alignment($sformatf("mixed control word, control bits %b", ctl));
+      return;
+    end
+
+    case (kind)
+      TYPE_IDLE: begin
+        if (!in_frame) begin
+          idle_since_align++;
+          if (idle_since_align > 16)
+            fail($sformatf("port %0d: no ALIGN word in %0d idle words", PORT, idle_since_align));
+        end
+      end
+
+      TYPE_ALIGN, TYPE_READY: begin
+        if (!same_payload(data)) begin
+          lose_alignment("ALIGN or READY lanes disagree");
+          return;
+        end
+        if (in_frame)
+          fail($sformatf("port %0d: %s word inside the frame of phase %0d", PORT,
+                         kind == TYPE_ALIGN ? "ALIGN" : "READY", frame_phase));
+        if (kind == TYPE_ALIGN)
+          idle_since_align = 0;
+        else if (!in_frame)
+          idle_since_align++;
+        dut_ready[PORT] = payload[7:0];
+        dut_ready_valid[PORT] = payload[8];
+        if (payload[9] != far_rx_rate[PORT])
+          fail($sformatf("port %0d: rate bit %0d in a %s word, far end decodes at rate %0d", PORT,
+                         payload[9], kind == TYPE_ALIGN ? "ALIGN" : "READY", far_rx_rate[PORT]));
+      end
+
+      TYPE_START: begin
+        if (!same_payload(data)) begin
+          lose_alignment("START lanes disagree");
+          return;
+        end
+        if (in_frame) begin
+          lose_alignment($sformatf("START inside the frame of phase %0d", frame_phase));
+          return;
+        end
+        if (abort_expected[PORT] && !abort_seen[PORT])
+          fail($sformatf("port %0d: frame started after a reset with no ABORT word", PORT));
+        abort_expected[PORT] = 1'b0;
+        if (!far_ready_valid_sent[PORT] || !phase_le(payload[7:0], far_ready_sent[PORT]))
+          fail($sformatf("port %0d: START of phase %0d while the far end's ready phase is %0d (valid %0d)",
+                         PORT, payload[7:0], far_ready_sent[PORT], far_ready_valid_sent[PORT]));
+        starts_seen[PORT]++;
+        in_frame = 1'b1;
+        frame_phase = payload[7:0];
+        frame_data.delete();
+        frame_crc = 32'hFFFF_FFFF;
+        idle_since_align = 0;
+      end
+
+      TYPE_END: begin
+        if (!in_frame) begin
+          lose_alignment("END outside a frame");
+          return;
+        end
+        in_frame = 1'b0;
+        idle_since_align = 0;
+        crc_got = {data[71:64], data[55:32]};
+        if (data[23:0] != data[119:96])
+          fail($sformatf("port %0d: END lanes 0 and 3 disagree", PORT));
+        if (data[7:0] != frame_phase)
+          fail($sformatf("port %0d: END phase %0d in the frame of phase %0d", PORT, data[7:0], frame_phase));
+        if (int'(data[16:8]) != frame_data.size())
+          fail($sformatf("port %0d phase %0d: END count %0d, %0d data words", PORT, frame_phase,
+                         data[16:8], frame_data.size()));
+        if (crc_got != ~frame_crc)
+          fail($sformatf("port %0d phase %0d: END CRC %h, computed %h", PORT, frame_phase, crc_got, ~frame_crc));
+        if (frame_data.size() > 0) begin
+          first_data_time[PORT] = frame_first_time;
+          last_data_time[PORT] = $realtime;
+        end
+        frame_received(PORT, frame_phase, frame_data);
+      end
+
+      TYPE_RATE: begin
+        if (!same_payload(data) || in_frame) begin
+          lose_alignment("RATE word inside a frame or with lanes that disagree");
+          return;
+        end
+        far_rx_rate[PORT] = payload[0];
+        far_aligned[PORT] = 1'b0;
+      end
+
+      default:
+        lose_alignment($sformatf("control word of unknown type %h", kind));
+    endcase
+  endfunction
+
+  // The far end decodes at the rate it believes, on the falling edge of the DUT's clock
+  always @(negedge tx_clk_r1) begin
+    if (far_rx_rate_force[PORT])
+      far_rx_rate[PORT] = far_rx_rate_forced[PORT];
+    if (!far_rx_rate[PORT])
+      receive_step();
+  end
+
+  always @(negedge tx_clk_r2)
+    if (far_rx_rate[PORT])
+      receive_step();
+
+endmodule

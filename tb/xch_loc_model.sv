@@ -1,0 +1,90 @@
+module xch_loc_model (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  output logic         loc_rx_valid,
+  output logic [127:0] loc_rx_data,
+  input  logic         loc_rx_credit,
+  input  logic         loc_tx_valid,
+  input  logic [127:0] loc_tx_data,
+  output logic         loc_tx_credit
+);
+
+  import xch_ref_pkg::*;
+  import xch_tb_pkg::*;
+
+  int rx_credits;          // credits the array holds for loc_rx
+  int tx_outstanding;      // flits taken from loc_tx and not yet credited
+  int credit_wait [$];     // cycles left before each credit return
+  int reset_cycles;
+
+  initial begin
+    loc_rx_valid = 1'b0;
+    loc_rx_data = '0;
+    loc_tx_credit = 1'b0;
+    rx_credits = 8;
+    tx_outstanding = 0;
+    reset_cycles = 0;
+  end
+
+  // Inputs change and outputs are sampled on the falling edge, half a cycle from the DUT's edge
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      rx_credits = 8;
+      tx_outstanding = 0;
+      credit_wait.delete();
+      loc_rx_valid <= 1'b0;
+      loc_tx_credit <= 1'b0;
+      reset_cycles++;
+      if (checks_on && reset_cycles > 3 && (loc_rx_credit !== 1'b0 || loc_tx_valid !== 1'b0))
+        fail("local port active while core_rst_n is asserted");
+    end else begin
+      reset_cycles = 0;
+
+      // Receive from the DUT
+      if (checks_on && loc_tx_valid) begin
+        loc_tx_seen++;
+        tx_outstanding++;
+        if (tx_outstanding > 8)
+          fail($sformatf("loc_tx: %0d flits outstanding without a credit", tx_outstanding));
+        if (exp_loc_tx.size() == 0) begin
+          if (!loc_tolerant)
+            fail($sformatf("loc_tx: unexpected flit %h", loc_tx_data));
+        end else begin
+          if (((loc_tx_data ^ exp_loc_tx[0]) & exp_loc_tx_care[0]) != '0)
+            fail($sformatf("loc_tx: got %h expected %h", loc_tx_data, exp_loc_tx[0]));
+          void'(exp_loc_tx.pop_front());
+          void'(exp_loc_tx_care.pop_front());
+        end
+        credit_wait.push_back($urandom_range(loc_credit_delay_max, 0));
+      end
+
+      if (checks_on && loc_rx_credit) begin
+        rx_credits++;
+        if (rx_credits > 8)
+          fail("loc_rx_credit: more credits returned than flits sent");
+      end
+
+      // Credits for loc_tx, one a cycle
+      foreach (credit_wait[i])
+        if (credit_wait[i] > 0)
+          credit_wait[i]--;
+      loc_tx_credit <= 1'b0;
+      if (!loc_tx_credit_pause && credit_wait.size() > 0 && credit_wait[0] == 0) begin
+        void'(credit_wait.pop_front());
+        loc_tx_credit <= 1'b1;
+        tx_outstanding--;
+      end
+
+      // Flits for loc_rx
+      loc_rx_valid <= 1'b0;
+      if (!loc_rx_pause && rx_credits > 0 && loc_rx_queue.size() > 0 &&
+          $urandom_range(99, 0) < loc_rx_send_pct) begin
+        loc_rx_valid <= 1'b1;
+        loc_rx_data <= loc_rx_queue.pop_front();
+        rx_credits--;
+        loc_rx_sent++;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+package xch_tb_pkg;
+
+  import xch_ref_pkg::*;
+
+  // One frame, as the far end sends it or as the bench expects it
+  class link_frame;
+    logic [7:0] phase;
+    flit_t      data [$];
+    flit_t      care [$];
+    int         gap = 0;              // idle words after each data word
+    int         start_delay = 0;      // words to wait once the frame may be sent
+    int         drop_index = -1;      // data word replaced by IDLE, still in the CRC and count
+    int         crc_flip_index = -1;  // data word with bit 0 inverted after the CRC
+    int         ctl_flip_index = -1;  // data word with the control bit of lane 1 set
+    int         skew_index = -1;      // data word at which the lane skew of the far end jumps
+    int         skew_words = 0;
+  endclass
+
+  localparam real R1_PERIOD = 0.941;
+  localparam real RESET_NS = 40.0;   // minimum length of every reset
+
+  // SETTINGS
+  string      test_name;
+  int         seed;
+  real        core_period;
+  bit         lockstep;
+  realtime    watchdog_ns;
+  real        link_period [LINKS][4];   // tx r1, tx r2, rx r1, rx r2
+
+  // PINS DRIVEN FOR THE TESTS
+  logic       drive_core_rst_n = 1'b0;
+  logic       drive_apb_rst_n = 1'b0;
+  logic [3:0] drive_tx_rst_n = 4'h0;
+  logic [3:0] drive_rx_rst_n = 4'h0;
+  logic       irq_level;
+
+  // APB REQUESTS
+  class apb_request;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    bit          done = 1'b0;
+  endclass
+
+  apb_request apb_queue [$];
+
+  // REFERENCE MODEL
+  xch_model model;
+
+  // RESULT
+  int error_count = 0;
+  bit checks_on = 1'b0;
+
+  function automatic void fail(string msg);
+    error_count++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, msg);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string msg);
+    $display("%0.3f ns: %s", $realtime, msg);
+  endfunction
+
+  // FAR-END CONTROL
+  link_frame  far_tx_queue [LINKS][$];
+  link_frame  exp_tx_queue [LINKS][$];
+  bit         far_tolerant [LINKS];
+  logic [7:0] far_ready [LINKS];
+  bit         far_ready_valid [LINKS];
+  int         far_skew [LINKS][4];
+  bit         far_garbage [LINKS];
+  bit         far_rate_target [LINKS];    // rate that the far end transmits at after its next switch
+  bit         far_rate_word [LINKS] = '{1, 1, 1, 1};   // a switch is announced by a RATE word
+  bit         far_rx_rate_force [LINKS];
+  bit         far_rx_rate_forced [LINKS];
+
+  // FAR-END STATUS
+  bit         far_tx_rate [LINKS];
+  bit         far_rx_rate [LINKS];
+  bit         far_aligned [LINKS];
+  logic [7:0] dut_ready [LINKS];
+  bit         dut_ready_valid [LINKS];
+  logic [7:0] far_ready_sent [LINKS];
+  bit         far_ready_valid_sent [LINKS];
+  bit         far_tx_busy [LINKS];
+  bit         abort_expected [LINKS];
+  bit         abort_seen [LINKS];
+  int         reset_epoch [LINKS];
+  int         frames_received [LINKS];
+  int         frames_matched [LINKS];
+  int         frames_sent [LINKS];
+  int         starts_seen [LINKS];
+  realtime    first_data_time [LINKS];
+  realtime    last_data_time [LINKS];
+
+  // LOCAL PORT CONTROL AND STATUS
+  flit_t      loc_rx_queue [$];
+  flit_t      exp_loc_tx [$];
+  flit_t      exp_loc_tx_care [$];
+  bit         loc_tolerant = 1'b0;
+  bit         loc_rx_pause = 1'b0;
+  bit         loc_tx_credit_pause = 1'b0;
+  int         loc_rx_send_pct = 100;
+  int         loc_credit_delay_max = 3;
+  int         loc_rx_sent = 0;
+  int         loc_tx_seen = 0;
+
+  // Scoreboard for a frame decoded from the DUT's lanes
+  function automatic void frame_received(int p, logic [7:0] phase, flit_t data [$]);
+    link_frame expect_frame;
+    int bad;
+    frames_received[p]++;
+    if (exp_tx_queue[p].size() == 0 || exp_tx_queue[p][0].phase != phase) begin
+      if (far_tolerant[p])
+        note($sformatf("port %0d: frame of phase %0d ignored after a reset or an error", p, phase));
+      else
+        fail($sformatf("port %0d: unexpected frame of phase %0d with %0d flits (%0d expected frames waiting)",
+                       p, phase, data.size(), exp_tx_queue[p].size()));
+      return;
+    end
+    expect_frame = exp_tx_queue[p].pop_front();
+    if (expect_frame.data.size() != data.size()) begin
+      fail($sformatf("port %0d phase %0d: %0d flits, expected %0d", p, phase, data.size(),
+                     expect_frame.data.size()));
+      return;
+    end
+    bad = 0;
+    foreach (data[i]) begin
+      if (((data[i] ^ expect_frame.data[i]) & expect_frame.care[i]) != '0) begin
+        if (bad < 4)
+          fail($sformatf("port %0d phase %0d flit %0d: got %h expected %h", p, phase, i, data[i],
+                         expect_frame.data[i]));
+        bad++;
+      end
+    end
+    if (bad == 0)
+      frames_matched[p]++;
+  endfunction
+
+  function automatic void frame_aborted(int p, logic [7:0] phase, int flits);
+    if (far_tolerant[p])
+      note($sformatf("port %0d: frame of phase %0d closed by ABORT after %0d flits", p, phase, flits));
+    else
+      fail($sformatf("port %0d: frame of phase %0d aborted after %0d flits", p, phase, flits));
+  endfunction
+
+  // A reset behind port p: the far end loses alignment and waits for the ABORT word
+  function automatic void port_reset_seen(int p);
+    far_aligned[p] = 1'b0;
+    dut_ready_valid[p] = 1'b0;
+    abort_expected[p] = 1'b1;
+    abort_seen[p] = 1'b0;
+    reset_epoch[p]++;
+  endfunction
+
+endpackage
