@@ -97,7 +97,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.v.md5
 
 TOP_VIEW_LIBS := $(foreach corner,SS,$(LINK_VIEWS)/xch_link_$(corner)_r1.lib)
 
-$(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_VIEWS)/xch_link.lef $(TOP_VIEW_LIBS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_VIEWS)/xch_link.lef,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_2_scan.odb,scan_swap,$(TOP)/2_1_floorplan.odb,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_floorplan.odb,pdn_top,$(TOP)/2_2_scan.odb,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),3_1_global.odb,place_global,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ENV)))

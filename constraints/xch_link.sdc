@@ -50,7 +50,7 @@ if {$mode eq "r2"} {
 
 # DRIVERS AND LOADS
 # Timing views are written without input drivers, which the top already times as its own cells.
-if {$mode ne "all"} {
+if {$mode ne "all" && ![info exists ::env(XCH_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]

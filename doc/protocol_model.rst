@@ -59,15 +59,16 @@ check sees, and a corrupted control word stands for any word that loses alignmen
      - any
 
 Two phases is the smallest number at which phase ``q+1`` writes the half that phase
-``q`` reads, and a TX FIFO of two entries makes the reads wait for credits in every
-frame. The RX FIFO holds the link while it is full only when its write stream is able to
+``q`` reads. A frame takes both TX FIFO entries (its start entry and its flit), so the
+next frame waits for the credits of the last one. The RX FIFO holds the link while it is full only when its write stream is able to
 pop, which stands for the compiler's conflict bound. A stream that cannot start (its die
 stopped, or its phase beyond the ready phase) overflows, and the overflow is reported as
 an error.
 
 Timing is abstracted in two places. The timeout may expire at any wait once nothing is
-on its way between the dies, and in the ``replay`` configuration once more at any
-point, which covers every value of ``TIMEOUT``. The rate hunt switches a receiver only
+on its way between the dies. The constant ``TIMEOUTS`` also allows expiries while words
+are on their way, which covers every value of ``TIMEOUT``, but every configuration
+below sets it to zero to stay within five minutes. The rate hunt switches a receiver only
 while the far transmitter uses the other rate, because at the right rate an ALIGN word
 arrives far sooner than the 4096-cycle hunt interval.
 
@@ -115,10 +116,10 @@ Each configuration allows one kind of fault, so that each run stays within five 
      - one port reset of either die, at any time, with its own release
      - on
    * - ``replay``
-     - one early timeout and one host replay
+     - one host replay after a failed phase
      - on
    * - ``recover``
-     - one CTRL.RATE change on either die, one lost READY word
+     - one CTRL.RATE change on either die, one lost READY or RATE word
      - off
 
 The ``recover`` run is the one that shows recovery without an error: with the timeout
@@ -127,7 +128,7 @@ off, any lost frame becomes a deadlock.
 Results
 -------
 
-Runs on two threads of the build host.
+Every configuration passes. The times are for two threads on a shared build host.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +141,26 @@ Runs on two threads of the build host.
    * - ``garble``
      - 4,086,472
      - 19,572,704
-     - 56 s
+     - 79 s
      - pass
+   * - ``reset``
+     - 5,476,947
+     - 24,108,625
+     - 98 s
+     - pass
+   * - ``replay``
+     - 4,485,898
+     - 20,982,150
+     - 80 s
+     - pass
+   * - ``recover``
+     - 7,962,528
+     - 41,786,204
+     - 165 s
+     - pass
+
+Each run stays within five minutes. ``make model`` runs the four in turn, with their
+builds, and takes about nine minutes.
 
 Every check has been seen to fail. ``make -C model faults`` builds six broken variants
 and requires each to report its error:
@@ -166,9 +185,9 @@ and requires each to report its error:
      - order: flit of another phase written
    * - ``break_credit``
      - a read slot issues without a credit
-     - TX FIFO written while full
-   * - ``break_ready``
-     - ready phase ``q+1`` already at step 1
+     - credit: top credits never exceed free TX FIFO entries
+   * - ``break_half``
+     - the write stream of phase ``w`` writes half ``w[0]``
      - ownership: half written while it is read
 
 Counterexamples and changes to the specification
@@ -232,7 +251,8 @@ We made two changes. ALIGN and READY words carry the sender's receiver state in 
 bits 10 (receiver aligned) and 11 (receive rate), and step 1 also waits until the peer
 reports its receiver aligned at this die's transmit rate. The framer applies a rate
 request only while no reads are in progress, because a switch between step 1 and the
-first flit would defeat that check. Bench: ``rate``, with the far end switching later
+first flit would defeat that check. With both changes the ``recover`` run completes
+every phase after a discarded or a lost RATE word, with the timeout off. Bench: ``rate``, with the far end switching later
 and with the RATE word suppressed, and ``reset_port`` in R2.
 
 Decisions taken where the specification is silent
@@ -263,8 +283,9 @@ What the model leaves out
 - More than two dies, more than one port a die, the local port, and merging of writes
   from several ports.
 - Phase numbers wrapping modulo 256, and frames longer than one flit.
-- Several faults in one run, a port reset combined with a rate change, and a reset of
-  the core domain of one die.
+- Several faults in one run, a port reset combined with a rate change (so a port reset
+  in R2 is not covered), a reset of the core domain of one die, and a timeout that
+  expires while words are still on their way.
 - Cycles that never finish. The deadlock check finds states in which nothing can move;
   rumur's liveness check is available in the model (``CHECK_CYCLES``) but is too slow
   at these sizes to run by default.

@@ -73,16 +73,29 @@ Units
      - core_clk, always-on branch
      - Phase descriptors, read slot pointer, barrier, ready phase, peer checks,
        timeout, error collection, root gate enables, phase cycle counter.
+   * - ``xch_regs``
+     - top
+     - core_clk, always-on branch
+     - Register file of the core domain, descriptors, macro access.
    * - ``xch_sched``
      - top
-     - core_clk
+     - gated core_clk
      - Read schedule and write schedule, each a ``fakeram_256x64`` behind
-       ``xch_ram_256x64``. Write-entry prefetch queues, one a port.
+       ``xch_ram_256x64``, and the round-robin fetch of write-schedule words.
    * - ``xch_mask``
      - top
-     - core_clk
-     - Mask memory, ``fakeram_256x128`` behind ``xch_ram_256x128``. Mask prefetch
-       queues, one a port.
+     - gated core_clk
+     - Mask memory, ``fakeram_256x128`` behind ``xch_ram_256x128``, and the
+       round-robin fetch of mask words.
+   * - ``xch_wr_stream``
+     - top (x5)
+     - gated core_clk
+     - A port's write stream: entry and mask prefetch queues (two words each), frame
+       checks, the delayed write entry of each pop.
+   * - ``xch_credit``
+     - top
+     - core_clk, always-on branch
+     - Transmit credits and receive tokens of each port.
    * - ``xch_bank``
      - top (x6)
      - gated core_clk
@@ -135,8 +148,9 @@ Units
      - Glitch-free rate mux with the test select in its output stage.
 
 Wrappers: ``xch_icg`` (integrated clock gate), ``xch_sync`` (two-flop synchronizer),
-``xch_rst_sync`` (reset synchronizer), ``xch_clk_testmux`` (the top's core clock test
-mux), ``xch_ram_2p128x64``, ``xch_ram_256x64`` and ``xch_ram_256x128``.
+``xch_rst_sync`` (reset synchronizer), ``xch_clk_testmux`` (the test mux at the root of
+core_clk and of apb_clk), ``xch_ram_2p128x64``, ``xch_ram_256x64`` and
+``xch_ram_256x128``.
 
 Read pipeline
 -------------
@@ -316,8 +330,28 @@ entries need no bank and are popped whenever a token is there. For each bank:
 Writes to one word in different cycles are applied in grant order, and each changes
 only its enabled bits. Where two ports' writes to one word enable the same bits, the
 order of their grants is free, so the compiler never gives such bits two different
-values. A write is applied 5 cycles after its grant (3 cycles to arrival, a register at
-the top's edge, and the bank write register).
+values. Counted from the pop in cycle ``t``, the flit arrives in cycle ``t+3``, the edge
+register loads at the end of it, the bank write register at the end of ``t+5``, and the
+macro writes at the end of ``t+6``. A stream completes its phase 3 cycles after its last
+arrival.
+
+Stream rules
+~~~~~~~~~~~~
+
+- Start and end entries are popped one at a time and checked before the next pop. Data
+  entries are popped ahead, up to ``WR_COUNT``.
+- While a stream waits for a start entry it discards data and end entries without an
+  error, so skipping the rest of a broken frame costs no error of its own.
+- The end entry's count is compared with ``WR_COUNT`` (count error) and its phase with
+  the stream's phase (sequence error). End-entry bit 2 is reported as a sequence error.
+- A fall of ``sts_port_ready`` during a frame, or a pop whose entry never arrives, is a
+  broken frame.
+- Masks are taken in order as the writes arrive. A masked entry is granted only when a
+  mask is held that no write in flight has reserved. The mask memory gives at most four
+  masks a cycle over all ports, so masked writes are limited to that rate.
+- When ``RUN`` clears, every stream returns to phase ``PHASE_CUR``.
+- Local count error (``ERR`` bit 16) is a flit that arrives with the local queue full,
+  which is a credit violation by the array.
 
 Conflict bound
 ~~~~~~~~~~~~~~
@@ -664,6 +698,36 @@ APB access to a macro takes one core cycle of it. In that cycle the phase's use 
 macro waits: the read slot, the write-entry or mask fetch, or the bank write grant for
 that bank. So an APB access may land between two reads of a phase, and its data is seen
 by every later read.
+
+Size
+----
+
+The first syntheses came out above the plan's estimates, and we correct the planned
+sizes rather than the function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Largest parts
+   * - ``xch_link``
+     - 20,000 cells
+     - 24,159 cells with scan flops (8,248 flops)
+     - TX FIFO (32 x 137 bits), RX FIFO (16 x 129 bits), two CRC-32 trees
+   * - ``abaya_xch``, own cells
+     - 18,000 cells
+     - about 29,500 cells (8,766 flops)
+     - five write streams (10,300), registers and descriptors (4,400), write
+       crossbar (4,000), read crossbar (3,300), local receive queue (2,550)
+
+We keep six banks. The excess at the top lies in the write streams, registers and local
+queue, which do not scale with the bank count. Four banks would save about 3,000 cells
+and leave the top near 26,500, still far from the estimate, while a slot that feeds four
+links and the local port would then always need one more cycle, because it names five
+words in four banks. Both levels stay under their cell ceilings (40,000 and 36,000). The
+figures of record are in ``build/<level>/synth_stats.txt`` of each run and in runs/.
 
 Budgets
 -------

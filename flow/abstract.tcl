@@ -21,9 +21,17 @@ read_libraries $corner
 set ::env(XCH_VIEWS) 1
 read_constraints
 set_parasitics
-if {![string match 3_* $source]} {
-  set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# A placed database has no clock tree, and the model would take the unbuffered clock nets' delay as
+# the tree's. A tree is built in this session alone, so that the view's insertion delay is an estimate
+# of the real one. The rate muxes' cells are released for it, since their inputs need buffers.
+if {[string match 3_* $source]} {
+  unset_dont_touch [get_cells -quiet *.u_nand_*]
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
 }
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set name ${design}_${corner}_$mode

@@ -4,7 +4,6 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_libraries SS
 read_verilog $level_dir/1_synth.v
 link_design $design
 

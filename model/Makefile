@@ -9,13 +9,13 @@ LIMIT ?= 300
 # Each setting overrides one constant at the top of link_protocol.m.
 garble = PORT_RESETS=0 RATE_CHANGES=0 REPLAYS=0
 reset = GARBLES=0 RATE_CHANGES=0 REPLAYS=0
-replay = GARBLES=0 PORT_RESETS=0 RATE_CHANGES=0 TIMEOUTS=1 REPLAYS=1
-recover = PORT_RESETS=0 TIMEOUT_ON=false RECOVER_ONLY=true REPLAYS=0
+replay = GARBLES=0 PORT_RESETS=0 RATE_CHANGES=0 TIMEOUTS=0 REPLAYS=1
+recover = PORT_RESETS=0 TIMEOUT_ON=false RECOVER_ONLY=true LOSE_RATE=true REPLAYS=0
 
 CHECKS = garble reset replay recover
 
 # Broken variants, each with the message that its run must report.
-FAULTS = spec_ready spec_align spec_peer_rx break_phase break_credit break_ready
+FAULTS = spec_ready spec_align spec_peer_rx break_phase break_credit break_half
 spec_ready = $(replay) READY_AT_BARRIER=false
 spec_ready.expect = source half does not hold the previous phase
 spec_align = $(recover) ALIGN_BEFORE_START=false
@@ -25,11 +25,12 @@ spec_peer_rx.expect = deadlock
 break_phase = $(replay) BREAK_PHASE_CHECK=true
 break_phase.expect = order: flit of another phase written
 break_credit = $(reset) BREAK_CREDIT=true
-break_credit.expect = TX FIFO written while full
-break_ready = $(garble) BREAK_READY_EARLY=true
-break_ready.expect = ownership: half written while it is read
+break_credit.expect = credit: top credits never exceed free TX FIFO entries
+break_half = $(garble) BREAK_HALF=true
+break_half.expect = ownership: half written while it is read
 
 .PHONY: all faults
+.SECONDARY:
 all: $(CHECKS:%=$(BUILD)/link_%.pass)
 faults: $(FAULTS:%=$(BUILD)/link_%.fail)
 

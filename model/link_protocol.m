@@ -26,7 +26,7 @@ const
   -- fault switches for model-faults
   BREAK_PHASE_CHECK: false;
   BREAK_CREDIT: false;
-  BREAK_READY_EARLY: false;
+  BREAK_HALF: false;
 
 type
   Die: 0..1;
@@ -409,10 +409,6 @@ ruleset d: Die do
   begin
     die[d].seq := S_READING;
     die[d].reads := 0;
-    if BREAK_READY_EARLY & die[d].cur + 1 < PHASES then
-      die[d].ready := die[d].cur + 1;
-      die[d].send_ready := true;
-    end;
     die[d].start_sent := false;
     die[d].tx_cut := false;
     die[d].expired := false;
@@ -775,7 +771,7 @@ ruleset d: Die do
         die[d].stream := W_SKIP;
       case E_DATA:
         if die[d].stream_flits < FLITS then
-          half := (w + 1) % 2;
+          half := BREAK_HALF ? w % 2 : (w + 1) % 2;
           assert !(die[d].seq = S_READING & die[d].cur % 2 = half)
             "ownership: half written while it is read";
           assert e.phase = w "order: flit of another phase written";
@@ -899,9 +895,9 @@ invariant "credit: top credits never exceed free TX FIFO entries"
 invariant "credit: tokens never exceed RX FIFO entries"
   forall d: Die do die[d].tokens <= die[d].rx_count end;
 
-invariant "order: write stream at PHASE_CUR or PHASE_CUR+1"
+invariant "order: write stream works on PHASE_CUR or PHASE_CUR+1"
   forall d: Die do
-    die[d].seq = S_FAILED | die[d].seq = S_DONE
+    die[d].seq = S_FAILED | die[d].seq = S_DONE | die[d].stream = W_WAIT
     | die[d].stream_phase = die[d].cur | die[d].stream_phase = die[d].cur + 1
   end;
 

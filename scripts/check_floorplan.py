@@ -70,6 +70,11 @@ def master_kind(master):
     return "cell"
 
 
+def outline(inst):
+    box = inst.getBBox()
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
 def edge_of(block, box):
     die = block.getDieArea()
     distances = {
@@ -168,7 +173,7 @@ def check_top_floorplan(block):
         if inst is None:
             report(False, "partition_" + link, "u_link_%s is missing" % link)
             continue
-        box = inst.getBBox().getBox()
+        box = outline(inst)
         corner = ("N" if box.yCenter() > die.yCenter() else "S") + ("E" if box.xCenter() > die.xCenter() else "W")
         side = corner[0]
         inset = die.yMax() - box.yMax() if side == "N" else box.yMin() - die.yMin()
@@ -179,7 +184,7 @@ def check_top_floorplan(block):
                % (corner, inst.getOrient(), um(block, inset), LINK_CORNER[link], LINK_ORIENTATION[side], EDGE_INSET_UM))
 
     # A channel is the free gap between a partition and a partition or macro that faces it.
-    boxes = {inst.getName(): inst.getBBox().getBox() for inst in hard}
+    boxes = {inst.getName(): outline(inst) for inst in hard}
     wide = []
     for name in links:
         for other in boxes:
@@ -224,7 +229,7 @@ def check_keepouts(block):
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
-        box = inst.getBBox().getBox()
+        box = outline(inst)
         halo = inst.getHalo()
         if halo is None and inst.getMaster().getName().startswith(SRAM_PREFIXES):
             bare.append(inst.getName())
@@ -237,7 +242,7 @@ def check_keepouts(block):
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced():
             continue
-        box = inst.getBBox().getBox()
+        box = outline(inst)
         for name, keepout in keepouts:
             if interiors_overlap(box, keepout):
                 intruders.append("%s in %s" % (inst.getName(), name))

@@ -11,7 +11,8 @@ sdf=""
 tx_net="dut.u_tx_mux.clk_out"
 rx_net="dut.u_rx_mux.clk_out"
 core_insertion="0"
-sim=""
+link_insertion="0"
+rtl_root="."
 case_dir=""
 out="build/ownsims/rate_switch"
 timeout_seconds=900
@@ -25,14 +26,15 @@ while [ $# -gt 0 ]; do
     --tx-net)         tx_net="$2"; shift 2 ;;
     --rx-net)         rx_net="$2"; shift 2 ;;
     --core-insertion) core_insertion="$2"; shift 2 ;;
-    --sim)            sim="$2"; shift 2 ;;
+    --link-insertion) link_insertion="$2"; shift 2 ;;
+    --rtl-root)       rtl_root="$2"; shift 2 ;;
     --case)           case_dir="$2"; shift 2 ;;
     --out)            out="$2"; shift 2 ;;
     --timeout)        timeout_seconds="$2"; shift 2 ;;
     *)
       echo "run_rate_switch: unknown option $1" >&2
       echo "options: --seeds LIST --netlist FILE --odb FILE --sdf FILE --tx-net NAME --rx-net NAME" >&2
-      echo "         --core-insertion NS --sim icarus|verilator --case DIR --out DIR --timeout SECONDS" >&2
+      echo "         --core-insertion NS --link-insertion NS --rtl-root DIR --case DIR --out DIR --timeout SECONDS" >&2
       exit 2
       ;;
   esac
@@ -47,6 +49,7 @@ need() {
   command -v "$1" > /dev/null || fail "$1 not found"
 }
 
+[ -n "$seeds" ] || fail "no seeds given"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 [ -d "$kit" ] || fail "no cell models in $kit"
@@ -64,12 +67,6 @@ if [ -n "$odb" ]; then
   netlists+=("$netlist")
 fi
 
-if [ ${#netlists[@]} -gt 0 ]; then
-  sim=${sim:-icarus}
-else
-  sim=${sim:-verilator}
-fi
-[ -z "$sdf" ] || [ "$sim" = icarus ] || fail "an SDF needs Icarus"
 [ -z "$sdf" ] || [ -f "$sdf" ] || fail "no SDF $sdf"
 
 # DESIGN FILES
@@ -94,6 +91,10 @@ if [ ${#netlists[@]} -gt 0 ]; then
 else
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/xch_link.json"))["files"]))')
   [ ${#design[@]} -gt 0 ] || fail "designs/xch_link.json lists no files"
+  for i in "${!design[@]}"; do
+    design[$i]="$rtl_root/${design[$i]}"
+    [ -f "${design[$i]}" ] || fail "no RTL file ${design[$i]}"
+  done
   design+=("$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 fi
 
@@ -110,8 +111,12 @@ if [ -n "$case_dir" ]; then
   for i in "${!design[@]}"; do
     file=${design[$i]}
     case "$file" in
-      /*) ;;
-      *) mkdir -p "$patched/$(dirname "$file")"; cp "$file" "$patched/$file"; design[$i]="$patched/$file" ;;
+      "$rtl_root"/*)
+        relative=${file#"$rtl_root"/}
+        mkdir -p "$patched/$(dirname "$relative")"
+        cp "$file" "$patched/$relative"
+        design[$i]="$patched/$relative"
+        ;;
     esac
   done
   patch -d "$patched" -p1 --quiet < "$case_dir/patch" || fail "the patch of $case_dir does not apply"
@@ -124,33 +129,25 @@ cat > "$out/rate_switch_probes.svh" <<EOF
 EOF
 
 bench=(tests/rate_switch/rate_switch_pulses.sv tests/rate_switch/rate_switch_tb.sv)
-plusargs=("+core_insertion_ns=$core_insertion")
+plusargs=("+core_insertion_ns=$core_insertion" "+link_insertion_ns=$link_insertion")
 if [ -n "$sdf" ]; then
   plusargs+=("+sdf=$sdf")
 fi
 
 # BUILD
-case "$sim" in
-  icarus)
-    need iverilog
-    need vvp
-    flags=(-g2012 -o "$out/rate_switch.vvp" -s rate_switch_tb -I "$out")
-    if [ -n "$sdf" ]; then
-      flags+=(-gspecify -DRATE_SWITCH_SDF)
-    fi
-    iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
-      || { grep -v "sorry: ifnone" "$out/build.log" | head -40; fail "Icarus could not build the bench, see $out/build.log"; }
-    run=(vvp -n "$out/rate_switch.vvp")
-    ;;
-  verilator)
-    need verilator
-    verilator --binary --timing -j 2 --top-module rate_switch_tb -Wno-fatal -Wno-lint -Wno-style \
-      --timescale 1ns/1ps -I"$out" --Mdir "$out/verilator" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
-      || { grep -E "%Error" "$out/build.log" | head -40; fail "Verilator could not build the bench, see $out/build.log"; }
-    run=("$out/verilator/Vrate_switch_tb")
-    ;;
-  *) fail "unknown simulator $sim" ;;
-esac
+# Icarus is the simulator, because the netlist run needs SDF and the bench needs the event
+# order of clocks that pass through cells.
+need iverilog
+need vvp
+flags=(-g2012 -o "$out/rate_switch.vvp" -s rate_switch_tb -I "$out")
+if [ -n "$sdf" ]; then
+  flags+=(-gspecify -DRATE_SWITCH_SDF)
+fi
+iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
+  || { grep -E -i "error|sorry" "$out/build.log" | grep -v -E "ifnone|constant selects" \
+         | sed "s/\[[0-9]*\]/[n]/g" | sort -u | head -20 || true
+       fail "Icarus could not build the bench, see $out/build.log"; }
+run=(vvp -n "$out/rate_switch.vvp")
 
 # RUNS
 status=0

@@ -1,9 +1,10 @@
 include = "signoff/abaya_xch.limits.toml"
 design = "designs/abaya_xch.json"
 
-# Another stage's database, for a check run early: -D stage=3_place
+# Another stage's database, for a check run early: -D stage=3_place, and other partition views: -D link_views=FOLDER
 [vars]
 stage = "6_final"
+link_views = "build/xch_link/views"
 
 [files]
 synth = "build/abaya_xch/1_synth.v"
@@ -60,9 +61,9 @@ name = "fakeram_256x128"
 # The partition's views hold all three modes. The top's constraints disable the clock pins that a mode leaves unused.
 [[macro]]
 name = "xch_link"
-lef = "build/xch_link/views/xch_link.lef"
+lef = "$link_views/xch_link.lef"
 gds = "build/xch_link/6_final.gds"
-lib = { slow = "build/xch_link/views/xch_link_SS_all.lib", typical = "build/xch_link/views/xch_link_TT_all.lib", fast = "build/xch_link/views/xch_link_FF_all.lib" }
+lib = { slow = "$link_views/xch_link_SS_all.lib", typical = "$link_views/xch_link_TT_all.lib", fast = "$link_views/xch_link_FF_all.lib" }
 
 # POWER
 [power]
@@ -77,13 +78,25 @@ reason = "the flow swaps flops for scan flops after the floorplan and stitches t
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "*_tx_rst_n", "*_rx_rst_n"]
+to = ["u_link_*.core_rst_n", "u_link_*.tx_rst_n", "u_link_*.rx_rst_n"]
+reason = "each partition combines its reset pins and releases them through its own reset synchronizers, checked at its level"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["r1", "r2"]
+reason = "scan_in is held by the tester outside shift and reaches only scan inputs that scan_en deselects"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n", "*_tx_rst_n", "*_rx_rst_n"]
-reason = "reset pins, each released through a reset synchronizer in its domain"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "core and APB reset pins, each released through a reset synchronizer in its domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge", "irq"]
+from = ["u_apb.request", "u_apb.acknowledge", "u_seq.irq"]
 reason = "APB request and acknowledge levels, and the interrupt level from the sequencer"
 
 [[crossing]]
@@ -92,6 +105,11 @@ from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.result
 reason = "transfer fields and results, held stable while the request or the acknowledge is out"
 
 # STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide, so the byte address bits 1:0 are ignored"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -21,10 +21,20 @@ module abaya_xch_tb;
   logic [3:0] tx_rst_n;
   logic [3:0] rx_rst_n;
 
-  assign core_rst_n = drive_core_rst_n;
-  assign apb_rst_n = drive_apb_rst_n;
-  assign tx_rst_n = drive_tx_rst_n;
-  assign rx_rst_n = drive_rx_rst_n;
+  // Reset pins are written here, in the module, so that the design sees every change at once
+  initial begin
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    tx_rst_n = 4'h0;
+    rx_rst_n = 4'h0;
+    forever begin
+      @(reset_change);
+      core_rst_n = drive_core_rst_n;
+      apb_rst_n = drive_apb_rst_n;
+      tx_rst_n = drive_tx_rst_n;
+      rx_rst_n = drive_rx_rst_n;
+    end
+  end
 
   // DUT SIGNALS
   logic [127:0] tx_lane_data [4];

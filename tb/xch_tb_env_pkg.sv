@@ -180,6 +180,7 @@ package xch_tb_env_pkg;
         drive_apb_rst_n = 1'b0;
       drive_tx_rst_n = drive_tx_rst_n & ~tx;
       drive_rx_rst_n = drive_rx_rst_n & ~rx;
+      -> reset_change;
       for (int p = 0; p < LINKS; p++)
         if (core || tx[p] || rx[p])
           port_reset_seen(p);
@@ -194,9 +195,10 @@ package xch_tb_env_pkg;
       drive_apb_rst_n = 1'b1;
       drive_tx_rst_n = 4'hF;
       drive_rx_rst_n = 4'hF;
+      -> reset_change;
     endtask
 
-    // Descriptors and rate requests return to zero with drive_core_rst_n; schedules and banks are macros and keep their words
+    // Descriptors and rate requests return to zero with core_rst_n; schedules and banks are macros and keep their words
     static function void model_core_reset();
       for (int k = 0; k < 4; k++)
         model.clear_desc(k);
@@ -240,16 +242,16 @@ package xch_tb_env_pkg;
       for (int i = 0; i < 10; i++)
         release_at[i] = $urandom_range(5000, 0) / 1000.0;
       fork
-        begin #(release_at[0]); drive_core_rst_n = 1'b1; end
-        begin #(release_at[1]); drive_apb_rst_n = 1'b1; end
-        begin #(release_at[2]); drive_tx_rst_n[0] = 1'b1; end
-        begin #(release_at[3]); drive_tx_rst_n[1] = 1'b1; end
-        begin #(release_at[4]); drive_tx_rst_n[2] = 1'b1; end
-        begin #(release_at[5]); drive_tx_rst_n[3] = 1'b1; end
-        begin #(release_at[6]); drive_rx_rst_n[0] = 1'b1; end
-        begin #(release_at[7]); drive_rx_rst_n[1] = 1'b1; end
-        begin #(release_at[8]); drive_rx_rst_n[2] = 1'b1; end
-        begin #(release_at[9]); drive_rx_rst_n[3] = 1'b1; end
+        begin #(release_at[0]); drive_core_rst_n = 1'b1; -> reset_change; end
+        begin #(release_at[1]); drive_apb_rst_n = 1'b1; -> reset_change; end
+        begin #(release_at[2]); drive_tx_rst_n[0] = 1'b1; -> reset_change; end
+        begin #(release_at[3]); drive_tx_rst_n[1] = 1'b1; -> reset_change; end
+        begin #(release_at[4]); drive_tx_rst_n[2] = 1'b1; -> reset_change; end
+        begin #(release_at[5]); drive_tx_rst_n[3] = 1'b1; -> reset_change; end
+        begin #(release_at[6]); drive_rx_rst_n[0] = 1'b1; -> reset_change; end
+        begin #(release_at[7]); drive_rx_rst_n[1] = 1'b1; -> reset_change; end
+        begin #(release_at[8]); drive_rx_rst_n[2] = 1'b1; -> reset_change; end
+        begin #(release_at[9]); drive_rx_rst_n[3] = 1'b1; -> reset_change; end
       join
       checks_on = 1'b1;
       model_core_reset();

@@ -33,6 +33,7 @@ package xch_tb_pkg;
   logic [3:0] drive_tx_rst_n = 4'h0;
   logic [3:0] drive_rx_rst_n = 4'h0;
   logic       irq_level;
+  event       reset_change;   // the pins follow the drive values when this is triggered
 
   // APB REQUESTS
   class apb_request;

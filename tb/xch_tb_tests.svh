@@ -969,6 +969,7 @@
           loc_rx_queue.push_back(plan_io[int'(q)].rx_data[LOCAL][i]);
         #(RESET_NS);
         drive_core_rst_n = 1'b1;
+        -> reset_change;
         if (it % 2 == 1) begin
           wait (side_done);
           if (side_abandoned)
@@ -1046,6 +1047,7 @@
           assert_resets(1'b0, 1'b1, 4'h0, 4'h0);
           #(RESET_NS);
           drive_apb_rst_n = 1'b1;
+          -> reset_change;
           reg_expect(REG_PHASE, 32'h0000_FF00, {16'h0, q + 8'd2, 8'h0}, "PHASE_END after drive_apb_rst_n mid-phase");
           wait_run_end(20000.0, err, failed, phase);
           if (err != (32'h1 << ERR_DONE))
@@ -1067,6 +1069,7 @@
           wait (side_done);
           #(RESET_NS);
           drive_apb_rst_n = 1'b1;
+          -> reset_change;
           reg_read(REG_TIMEOUT, data);
           if (it % 2 == 0) begin
             if (data != timeout_value && data != new_value)
@@ -1118,6 +1121,7 @@
         #(RESET_NS);
         drive_tx_rst_n[p] = 1'b1;
         drive_rx_rst_n[p] = 1'b1;
+        -> reset_change;
 
         // A frame from the far end in the first cycle after the release, which the port must drop
         if (!far_tx_busy[p]) begin

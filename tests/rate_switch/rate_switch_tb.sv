@@ -18,6 +18,7 @@ module rate_switch_tb;
   int unsigned random_state;
   int          phases_per_rate = 3;
   real         core_insertion_ns = 0.0;
+  real         link_insertion_ns = 0.0;
   real         r1_offset_ns;
   real         r2_offset_ns;
   real         core_offset_ns;
@@ -64,9 +65,9 @@ module rate_switch_tb;
   end
 
   // DUT
-  logic         core_rst_n = 1'b0;
-  logic         tx_rst_n   = 1'b0;
-  logic         rx_rst_n   = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         tx_rst_n   = 1'b1;
+  logic         rx_rst_n   = 1'b1;
   logic [127:0] tx_lane_data;
   logic [3:0]   tx_lane_ctl;
   logic [127:0] rx_lane_data;
@@ -164,17 +165,19 @@ module rate_switch_tb;
   );
 
   // LOOPBACK LINE
-  // The PHY takes each word on the rising edge of the transmit mux output and returns it on the
-  // falling edge of that clock after the line delay, so it changes half a cycle away from the
-  // receive clock edge at either rate. A ring of words carries the delay, because it can
-  // exceed a period, and every edge of the delayed clock pairs with one edge of the mux output.
+  // The PHY takes each word in the middle of its cycle, on the falling edge of the transmit mux
+  // output as the lane registers see it, and returns it one line delay later, so the word
+  // changes half a cycle away from the receive clock edge at either rate. A ring of words
+  // carries the delay, because it can exceed a period, and every edge of the delayed clock
+  // pairs with one edge of the sampling clock.
   localparam logic [131:0] IDLE_WORD = {4'hF, {4{8'h07, 24'h0}}};
 
   logic [131:0] line_ring [8];
-  logic [2:0]   ring_write = 3'd0;
-  logic [2:0]   ring_read  = 3'd0;
-  logic         line_clock = 1'b0;
-  logic [131:0] line_out   = IDLE_WORD;
+  logic [2:0]   ring_write   = 3'd0;
+  logic [2:0]   ring_read    = 3'd0;
+  logic         sample_clock = 1'b0;
+  logic         line_clock   = 1'b0;
+  logic [131:0] line_out     = IDLE_WORD;
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -183,10 +186,18 @@ module rate_switch_tb;
   end
 
   always @(tx_mux_clock) begin
-    line_clock <= #(line_delay_ns) tx_mux_clock;
+    if (link_insertion_ns > 0.0) begin
+      sample_clock <= #(link_insertion_ns) tx_mux_clock;
+    end else begin
+      sample_clock = tx_mux_clock;
+    end
   end
 
-  always @(posedge tx_mux_clock) begin
+  always @(sample_clock) begin
+    line_clock <= #(line_delay_ns) sample_clock;
+  end
+
+  always @(negedge sample_clock) begin
     line_ring[ring_write] <= {tx_lane_ctl, tx_lane_data};
     ring_write <= ring_write + 3'd1;
   end
@@ -362,6 +373,7 @@ module rate_switch_tb;
     int length;
     int switch_after;
     int sent_before;
+    logic new_rate;
     wait_link_ready(what);
     length = random_range(16, 64);
     queue_frame(cfg_ready_phase, length);
@@ -371,8 +383,9 @@ module rate_switch_tb;
       while (flits_sent - sent_before < switch_after) begin
         @(posedge core_clk_tb);
       end
-      cfg_rate <= ~cfg_rate;
-      $display("%0.3f ns: rate request %0d after %0d of %0d flits", $realtime, !cfg_rate, switch_after, length);
+      new_rate = ~cfg_rate;
+      cfg_rate <= new_rate;
+      $display("%0.3f ns: rate request %0d after %0d of %0d flits", $realtime, new_rate, switch_after, length);
     end
     wait_drained(what);
     cfg_ready_phase <= cfg_ready_phase + 8'd1;
@@ -399,6 +412,7 @@ module rate_switch_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phases=%d", phases_per_rate));
     void'($value$plusargs("core_insertion_ns=%f", core_insertion_ns));
+    void'($value$plusargs("link_insertion_ns=%f", link_insertion_ns));
     random_state = seed * 32'h9E3779B9 + 32'h6A09E667;
     if (random_state == 0) begin
       random_state = 1;
@@ -434,7 +448,12 @@ module rate_switch_tb;
       end
     join_none
 
-    // resets at their minimum length of 40 ns
+    // Resets fall after time zero, so the asynchronous resets see an edge, and are held for
+    // their minimum length of 40 ns.
+    #0.5;
+    core_rst_n = 1'b0;
+    rx_rst_n   = 1'b0;
+    tx_rst_n   = 1'b0;
     #40.0;
     core_rst_n = 1'b1;
     rx_rst_n   = 1'b1;
@@ -478,11 +497,11 @@ module rate_switch_tb;
       fail("a mux output was unknown while measured");
     end
 
-    $display("tx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.4f ns, min low %0.4f ns",
+    $display("tx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.6f ns, min low %0.6f ns",
              u_tx_pulses.high_count, u_tx_pulses.low_count, tx_wide_r2, u_tx_pulses.min_high, u_tx_pulses.min_low);
-    $display("rx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.4f ns, min low %0.4f ns",
+    $display("rx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.6f ns, min low %0.6f ns",
              u_rx_pulses.high_count, u_rx_pulses.low_count, rx_wide_r2, u_rx_pulses.min_high, u_rx_pulses.min_low);
-    $display("FIGURE pulse_min_ns %0.4f", min4(u_tx_pulses.min_high, u_tx_pulses.min_low,
+    $display("FIGURE pulse_min_ns %0.6f", min4(u_tx_pulses.min_high, u_tx_pulses.min_low,
                                               u_rx_pulses.min_high, u_rx_pulses.min_low));
     $display("FIGURE flits_checked %0d", flits_checked);
     $display("FIGURE frames_checked %0d", frames_checked);
