@@ -141,22 +141,22 @@ Every configuration passes. The times are for two threads on a shared build host
    * - ``garble``
      - 4,086,472
      - 19,572,704
-     - 79 s
+     - 77 s
      - pass
    * - ``reset``
      - 5,476,947
      - 24,108,625
-     - 98 s
+     - 92 s
      - pass
    * - ``replay``
      - 4,485,898
      - 20,982,150
-     - 80 s
+     - 75 s
      - pass
    * - ``recover``
      - 7,962,528
      - 41,786,204
-     - 165 s
+     - 157 s
      - pass
 
 Each run stays within five minutes. ``make model`` runs the four in turn, with their
