@@ -387,27 +387,30 @@ The host loads the banks, schedules, masks and descriptors, writes ``PHASE_CUR``
    receiver is aligned, its transmit rate equals the requested one, and the peer's
    ready phase is ``q`` or later.
 2. It issues the read slots ``RD_BASE`` to ``RD_BASE+RD_COUNT-1`` (modulo 256).
-3. When the last slot's flits have left the read crossbar, the reads of ``q`` are done
-   and the die's ready phase becomes ``q+1``, unless ``q+1`` equals ``PHASE_END``.
+3. When the last slot's flits have left the read crossbar, the reads of ``q`` are done.
 4. It waits until every port in ``RX_MASK`` has completed phase ``q`` on its write
    stream and every granted write has reached its bank.
-5. If phase ``q`` collected no error, ``PHASE_CUR`` becomes ``q+1``, and ``RUN`` clears
-   with ``DONE`` when that equals ``PHASE_END``. Otherwise ``FAILED`` records ``q``,
+5. If phase ``q`` collected no error, ``PHASE_CUR`` and the ready phase become ``q+1``,
+   and ``RUN`` clears with ``DONE`` when that equals ``PHASE_END``. Otherwise ``FAILED`` records ``q``,
    ``RUN`` clears, and ``PHASE_CUR`` stays at ``q``.
 
 A write stream for phase ``w`` starts when ``w`` is at most the die's ready phase. A
-port not named in ``RX_MASK`` completes ``w`` at once. Write streams are therefore at
-phase ``PHASE_CUR`` or ``PHASE_CUR+1``.
+port not named in ``RX_MASK`` completes ``w`` at once. Because the ready phase moves only
+at the barrier, every write stream is at phase ``PHASE_CUR``.
 
 Ready phase
 ~~~~~~~~~~~
 
 The ready phase tells the neighbours which phase they may send. It is valid while
-``RUN`` is set. It equals ``PHASE_CUR`` and becomes ``PHASE_CUR+1`` when the reads of
-``PHASE_CUR`` are done, since phase ``q+1`` writes the half that phase ``q`` reads. The
-framer sends it in every ALIGN word and in a READY word whenever it changes, so a lost
-word is repaired by the next marker. A die sends phase ``q`` on a link only when the
-peer's ready phase is ``q`` or later, compared modulo 256 (the difference is below 128).
+``RUN`` is set. It equals ``PHASE_CUR``, and becomes ``PHASE_CUR+1`` only when phase
+``PHASE_CUR`` has passed its barrier with no error (step 5), since phase ``q+1`` writes
+the half that phase ``q`` reads. Moving it at the end of the reads instead would let a
+neighbour overwrite the source half of a phase that may still fail, and the protocol
+model shows that the replay then sends changed data. The cost is less overlap between
+neighbours that start far apart. The framer sends the ready phase in every ALIGN word
+and in a READY word whenever it changes, so a lost word is repaired by the next marker. A
+die sends phase ``q`` on a link only when the peer's ready phase is ``q`` or later,
+compared modulo 256 (the difference is below 128).
 
 Errors and replay
 ~~~~~~~~~~~~~~~~~
@@ -481,8 +484,9 @@ Framer
 
 When no frame is open the framer sends IDLE words, with an ALIGN word at least once in
 every 16 words, and a READY word as soon as the ready phase changes. Two ALIGN words are
-never sent back to back, because the receiver matches the latest ALIGN of each lane. A
-frame is START, its data words in FIFO order, and END after the flit that carries
+never sent back to back, because the receiver matches the latest ALIGN of each lane.
+Every START follows an ALIGN word directly, so a receiver that lost a word just before
+the frame is aligned again in time for it. A frame is START, its data words in FIFO order, and END after the flit that carries
 ``core_tx_last``. Inside a frame the framer sends IDLE only while it waits for a flit,
 and never ALIGN. After its reset the framer sends one ABORT word, which closes any frame
 that the reset cut off.
@@ -502,7 +506,8 @@ Receiver
 ~~~~~~~~
 
 Each lane has a deskew buffer of 4 words. Alignment is taken when one lane shows ALIGN
-and every lane has seen one within the last three words, so a skew of up to 3 words
+with a rate bit equal to the receiver's own rate and every lane has seen one within the
+last three words, so a skew of up to 3 words
 between lanes is absorbed. The first word passed on is the one after the ALIGN. An
 aligned receiver pops all lanes together. It removes IDLE, ALIGN and READY words, keeps
 the peer's ready phase from ALIGN and READY, opens a frame on START, pushes a start
