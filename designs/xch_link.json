@@ -88,7 +88,7 @@
       "rtl/top/abaya_xch.sv",
       "tb/xch_ref_pkg.sv",
       "tb/xch_tb_pkg.sv",
-      "tb/xch_apb_master.sv",
+      "tb/xch_tb_env_pkg.sv",
       "tb/xch_link_model.sv",
       "tb/xch_loc_model.sv",
       "tb/abaya_xch_tb.sv"

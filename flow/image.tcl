@@ -3,7 +3,7 @@ source flow/platform.tcl
 read_db $level_dir/3_place.odb
 
 # Cell outlines only: the supply straps would cover the placement.
-save_image -resolution 0.1 \
+save_image -width 1200 \
   -display_option {Layers/* false} \
   -display_option {Nets/* false} \
   -display_option {Instances/* true} \

@@ -3,6 +3,9 @@ source flow/platform.tcl
 read_db $level_dir/2_floorplan.odb
 read_libraries SS
 read_constraints
+# scan_en stays free in the flow, so that repair builds its tree and sees the shift paths. test_mode
+# keeps its value, or scan_clk would reach every flop through the clock muxes beside the mode's clocks.
+unset_case_analysis [get_ports scan_en]
 set_parasitics
 set_dont_use $dont_use_cells
 

@@ -34,12 +34,18 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
+# ELECTRICAL
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical
+set electrical [exec cat $report.electrical]
+file delete $report.electrical
+
 set channel [open $report w]
 puts $channel [format "%-20s %s" mode $mode]
 puts $channel [format "%-20s %s" corner SS]
 puts $channel [format "%-20s %.1f" wns_ps [sta::worst_slack -max]]
 puts $channel [format "%-20s %.1f" tns_ps [sta::total_negative_slack -max]]
 puts $channel [format "%-20s %.1f" hold_wns_ps [sta::worst_slack -min]]
+puts $channel [format "%-20s %d" electrical_violations [regexp -all {VIOLATED} $electrical]]
 puts $channel [format "%-20s %d" cells $cells]
 puts $channel [format "%-20s %.1f" cell_area_um2 $cell_area]
 puts $channel [format "%-20s %.1f" macro_area_um2 $macro_area]
@@ -54,4 +60,7 @@ close $channel
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 2 -digits 1 >> $report
 check_setup -verbose >> $report
+set channel [open $report a]
+puts $channel $electrical
+close $channel
 puts [exec head -n 16 $report]

@@ -10,19 +10,28 @@ module abaya_xch_tb;
   logic scan_clk = 1'b0;                          // shift mode is not simulated here
   logic link_clk [4][4];                           // [port][tx r1, tx r2, rx r1, rx r2]
   real  link_offset [4][4];
+  real  shared_offset [2];                         // transmit, receive
   real  link_high [4][4];
   real  link_low [4][4];
   real  core_high;
   real  core_low;
   bit   clocks_set = 1'b0;
+  localparam real CLOCK_START = 0.5;
 
   logic       core_rst_n;
   logic       apb_rst_n;
   logic [3:0] tx_rst_n;
   logic [3:0] rx_rst_n;
 
-  // Reset pins are written here, in the module, so that the design sees every change at once
+  // Reset pins are written here, in the module, so that the design sees every change at once. They
+  // fall after time zero, so that the asynchronous resets act on a random start state before any clock
+  // edge.
   initial begin
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    tx_rst_n = 4'hF;
+    rx_rst_n = 4'hF;
+    #(0.1);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     tx_rst_n = 4'h0;
@@ -170,6 +179,7 @@ module abaya_xch_tb;
   // CLOCK GENERATION
   initial begin
     wait (clocks_set);
+    #(CLOCK_START);
     forever begin
       core_clk = 1'b1;
       #(core_high);
@@ -180,11 +190,12 @@ module abaya_xch_tb;
 
   initial begin
     wait (clocks_set);
+    #(CLOCK_START);
     forever begin
       apb_clk = 1'b1;
-      #(5.0);
+      #(apb_period / 2.0);
       apb_clk = 1'b0;
-      #(5.0);
+      #(apb_period / 2.0);
     end
   end
 
@@ -193,7 +204,7 @@ module abaya_xch_tb;
       initial begin
         link_clk[p][c] = 1'b0;
         wait (clocks_set);
-        #(link_offset[p][c]);
+        #(CLOCK_START + link_offset[p][c]);
         forever begin
           link_clk[p][c] = 1'b1;
           #(link_high[p][c]);
@@ -232,22 +243,30 @@ module abaya_xch_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = R1_PERIOD;
+    if (!$value$plusargs("apb_ns=%f", apb_period))
+      apb_period = APB_PERIOD;
     lockstep = $test$plusargs("lockstep");
+    async_links = $test$plusargs("async");
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
       watchdog_ns = 400000.0;
 
-    // Link clocks run within 0.3% of their rate with random phases, unless lockstep aligns them with core_clk
+    // Link clocks run at their nominal rates, the transmit and the receive clocks each with one seeded
+    // phase against core_clk. Few distinct edge times keep the simulation fast. With +async every link
+    // clock runs within 0.3% of its rate at its own phase, and +lockstep aligns them all with core_clk.
+    shared_offset[0] = lockstep ? 0.0 : $urandom_range($rtoi(core_period * 1000.0), 0) / 1000.0;
+    shared_offset[1] = lockstep ? 0.0 : $urandom_range($rtoi(core_period * 1000.0), 0) / 1000.0;
     for (int p = 0; p < LINKS; p++)
       for (int c = 0; c < 4; c++) begin
         real nominal;
         nominal = (c % 2 == 0) ? core_period : 2.0 * core_period;
-        if (lockstep) begin
-          link_period[p][c] = nominal;
-          link_offset[p][c] = 0.0;
-        end else begin
+        if (async_links) begin
           link_period[p][c] = nominal * (1.0 + ($urandom_range(600, 0) - 300.0) / 100000.0);
           link_offset[p][c] = $urandom_range($rtoi(nominal * 1000.0), 0) / 1000.0;
+        end else begin
+          link_period[p][c] = nominal;
+          link_offset[p][c] = shared_offset[c / 2];
         end
       end
     // Each clock keeps its period to the picosecond, so its high and low times may differ by one
@@ -261,7 +280,8 @@ module abaya_xch_tb;
     model = new;
     xch_env::far_defaults(!lockstep);
     clocks_set = 1'b1;
-    note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
+    note($sformatf("test %s seed %0d core period %0.3f ns APB period %0.3f ns", test_name, seed, core_period,
+                   apb_period));
 
     case (test_name)
       "workload":    xch_env::test_workload();

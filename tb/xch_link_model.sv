@@ -32,6 +32,7 @@ module xch_link_model #(
   int           gap_left;
   int           wait_words;
   int           since_align;
+  int           rate_flush;
   logic [31:0]  send_crc;
 
   initial begin
@@ -43,6 +44,7 @@ module xch_link_model #(
     rx_lane_ctl = 4'hF;
     sending = null;
     since_align = ALIGN_EVERY;
+    rate_flush = 0;
   end
 
   function automatic void next_word(output logic [127:0] data, output logic [3:0] ctl);
@@ -96,12 +98,17 @@ module xch_link_model #(
         far_tx_busy[PORT] = 1'b0;
       end
 
+    // A RATE word is followed by IDLE words at the old rate until every skewed lane has carried it
     end else if (far_rate_target[PORT] != far_tx_rate[PORT]) begin
-      if (far_rate_word[PORT])
+      if (far_rate_word[PORT] && rate_flush == 0)
         control_word(TYPE_RATE, {23'h0, far_rate_target[PORT]}, data, ctl);
       else
         control_word(TYPE_IDLE, 24'h0, data, ctl);
-      switch_rate = 1'b1;
+      rate_flush++;
+      if (!far_rate_word[PORT] || rate_flush > 4) begin
+        switch_rate = 1'b1;
+        rate_flush = 0;
+      end
       since_align++;
 
     end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]) begin
@@ -215,22 +222,26 @@ module xch_link_model #(
       in_frame = 1'b0;
     end
 
-    if (!checks_on)
-      return;
-
+    // The ABORT after a reset may come before the checks start
     if (ctl == 4'hF && data[31:24] == TYPE_ABORT && data[63:56] == TYPE_ABORT &&
         data[95:88] == TYPE_ABORT && data[127:120] == TYPE_ABORT) begin
       abort_seen[PORT] = 1'b1;
-      if (in_frame)
+      idle_since_align = 0;
+      if (in_frame && checks_on)
         frame_aborted(PORT, frame_phase, frame_data.size());
       in_frame = 1'b0;
       return;
     end
 
+    if (!checks_on)
+      return;
+
     if (!far_aligned[PORT]) begin
       if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
         far_aligned[PORT] = 1'b1;
         idle_since_align = 0;
+        if (verbose)
+          note($sformatf("port %0d: far end aligned at R%0d", PORT, far_rx_rate[PORT] + 1));
         dut_ready[PORT] = payload[7:0];
         dut_ready_valid[PORT] = payload[8];
         if (payload[9] != far_rx_rate[PORT])
@@ -258,8 +269,9 @@ module xch_link_model #(
     end
 
     case (kind)
+      // A port in reset sends no ALIGN until its ABORT word
       TYPE_IDLE: begin
-        if (!in_frame) begin
+        if (!in_frame && !(abort_expected[PORT] && !abort_seen[PORT])) begin
           idle_since_align++;
           if (idle_since_align > 16)
             fail($sformatf("port %0d: no ALIGN word in %0d idle words", PORT, idle_since_align));
@@ -339,6 +351,8 @@ module xch_link_model #(
         end
         far_rx_rate[PORT] = payload[0];
         far_aligned[PORT] = 1'b0;
+        if (verbose)
+          note($sformatf("port %0d: RATE word to R%0d", PORT, payload[0] + 1));
       end
 
       default:

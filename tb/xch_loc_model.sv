@@ -12,7 +12,6 @@ module xch_loc_model (
   import xch_ref_pkg::*;
   import xch_tb_pkg::*;
 
-  int rx_credits;          // credits the array holds for loc_rx
   int tx_outstanding;      // flits taken from loc_tx and not yet credited
   int credit_wait [$];     // cycles left before each credit return
   int reset_cycles;
@@ -21,7 +20,7 @@ module xch_loc_model (
     loc_rx_valid = 1'b0;
     loc_rx_data = '0;
     loc_tx_credit = 1'b0;
-    rx_credits = 8;
+    loc_rx_credits = 8;
     tx_outstanding = 0;
     reset_cycles = 0;
   end
@@ -29,7 +28,7 @@ module xch_loc_model (
   // Inputs change and outputs are sampled on the falling edge, half a cycle from the DUT's edge
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
-      rx_credits = 8;
+      loc_rx_credits = 8;
       tx_outstanding = 0;
       credit_wait.delete();
       loc_rx_valid <= 1'b0;
@@ -59,8 +58,8 @@ module xch_loc_model (
       end
 
       if (checks_on && loc_rx_credit) begin
-        rx_credits++;
-        if (rx_credits > 8)
+        loc_rx_credits++;
+        if (loc_rx_credits > 8)
           fail("loc_rx_credit: more credits returned than flits sent");
       end
 
@@ -77,11 +76,11 @@ module xch_loc_model (
 
       // Flits for loc_rx
       loc_rx_valid <= 1'b0;
-      if (!loc_rx_pause && rx_credits > 0 && loc_rx_queue.size() > 0 &&
+      if (!loc_rx_pause && loc_rx_credits > 0 && loc_rx_queue.size() > 0 &&
           $urandom_range(99, 0) < loc_rx_send_pct) begin
         loc_rx_valid <= 1'b1;
         loc_rx_data <= loc_rx_queue.pop_front();
-        rx_credits--;
+        loc_rx_credits--;
         loc_rx_sent++;
       end
     end

@@ -97,12 +97,15 @@ package xch_ref_pkg;
     return wide;
   endfunction
 
-  // Flits of one phase on every port, sent and received
+  // Flits of one phase on every port, sent and received. An array of queues is given a power-of-two
+  // size, because Verilator 5.046 pushes into a shared copy when it indexes one of another size.
+  localparam int QUEUE_ARRAY = 8;
+
   class xch_phase_io;
     logic [7:0] phase;
-    flit_t      tx_data [PORTS][$];
-    flit_t      tx_care [PORTS][$];
-    flit_t      rx_data [PORTS][$];
+    flit_t      tx_data [QUEUE_ARRAY][$];
+    flit_t      tx_care [QUEUE_ARRAY][$];
+    flit_t      rx_data [QUEUE_ARRAY][$];
   endclass
 
   // TRANSACTION MODEL

@@ -158,16 +158,17 @@ package xch_tb_env_pkg;
       int b;
       int w;
       checked = 0;
+      // No continue in this loop: Verilator 5.046 skips the count after a continue in a loop that waits
       for (int i = 0; i < 2000 && checked < samples; i++) begin
         b = $urandom_range(BANKS - 1, 0);
         w = half * 64 + $urandom_range(63, 0);
-        if (model.bank_care[b][w] == '0)
-          continue;
-        macro_read(TARGET_BANK + b, w, data, 4);
-        if (((data ^ model.bank_data[b][w]) & model.bank_care[b][w]) != '0)
-          fail($sformatf("bank %0d word %0d reads %h, expected %h (known bits %h)", b, w, data,
-                         model.bank_data[b][w], model.bank_care[b][w]));
-        checked++;
+        if (model.bank_care[b][w] != '0) begin
+          macro_read(TARGET_BANK + b, w, data, 4);
+          if (((data ^ model.bank_data[b][w]) & model.bank_care[b][w]) != '0)
+            fail($sformatf("bank %0d word %0d reads %h, expected %h (known bits %h)", b, w, data,
+                           model.bank_data[b][w], model.bank_care[b][w]));
+          checked++;
+        end
       end
       note($sformatf("%0d bank words of half %0d read back", checked, half));
     endtask
@@ -230,15 +231,12 @@ package xch_tb_env_pkg;
       end
     endtask
 
-    // Power-on: every reset asserted, released in a random order within a few nanoseconds
+    // Power-on: every reset asserted, released in a random order within a few nanoseconds. From a random
+    // state the resets are held a random time beyond their minimum length.
     static task start_up(input bit from_random_state);
       realtime release_at [10];
-      if (from_random_state) begin
-        release_resets();
-        #(100.0 + $urandom_range(200, 0));
-      end
       assert_resets(1'b1, 1'b1, 4'hF, 4'hF);
-      #(RESET_NS + $urandom_range(20, 0));
+      #(RESET_NS + $urandom_range(from_random_state ? 200 : 20, 0));
       for (int i = 0; i < 10; i++)
         release_at[i] = $urandom_range(5000, 0) / 1000.0;
       fork
@@ -275,7 +273,7 @@ package xch_tb_env_pkg;
       xch_phase_io io;
       int k;
       int half;
-      int known [BANKS][$];
+      int known [QUEUE_ARRAY][$];
       logic [4:0] txm;
       logic [4:0] rxm;
       int slot_bank [PORTS];
@@ -315,6 +313,7 @@ package xch_tb_env_pkg;
       slot_conflict_bank = $urandom_range(BANKS - 1, 0);
       for (int s = 0; s < knobs.slots; s++) begin
         model.rd_sched[(64 * k + s) % 256] = '0;
+        model.rd_dirty[(64 * k + s) % 256] = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           slot_valid[p] = 1'b0;
           if (s >= knobs.tx_count[p])
@@ -369,7 +368,14 @@ package xch_tb_env_pkg;
       end
 
       // Write entries and masks
+      // The eighths that first_merge gives out are claimed ahead, so no random write of the phase overlaps them
       merge_key = $urandom_range(63, 0);
+      merge_part = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (knobs.first_merge[p] && rxm[p]) begin
+          claimed[merge_key] = (claimed.exists(merge_key) ? claimed[merge_key] : 32'h0) | (32'hF << (4 * (merge_part % 8)));
+          merge_part++;
+        end
       merge_part = 0;
       for (int p = 0; p < PORTS; p++) begin
         if (!rxm[p])
@@ -520,6 +526,16 @@ package xch_tb_env_pkg;
       reg_write(REG_CTRL, {20'h0, rate_request, 7'h0, 1'b1});
     endtask
 
+    // Frames and flits still on the way, for a run that hangs
+    static function void show_traffic();
+      for (int p = 0; p < LINKS; p++)
+        note($sformatf("port %0d: %0d frames to send%0s, %0d frames expected, far ready %0d, DUT ready %0d (valid %0d)",
+                       p, far_tx_queue[p].size(), far_tx_busy[p] ? " and one sending" : "", exp_tx_queue[p].size(),
+                       far_ready[p], dut_ready[p], dut_ready_valid[p]));
+      note($sformatf("local port: %0d flits to send, %0d flits expected, %0d of 8 credits held, %0d flits sent",
+                     loc_rx_queue.size(), exp_loc_tx.size(), loc_rx_credits, loc_rx_sent));
+    endfunction
+
     // Waits for RUN to clear and returns ERR, FAILED and PHASE
     static task wait_run_end(input realtime limit_ns, output logic [31:0] err, output logic [31:0] failed,
                                 output logic [31:0] phase);
@@ -534,6 +550,7 @@ package xch_tb_env_pkg;
           break;
         if ($realtime - start > limit_ns) begin
           fail($sformatf("phase run still busy after %0.0f ns, STATUS 0x%08h", limit_ns, status));
+          show_traffic();
           break;
         end
         #(100.0);

@@ -17,13 +17,17 @@ package xch_tb_pkg;
   endclass
 
   localparam real R1_PERIOD = 0.941;
+  localparam real APB_PERIOD = 10.0;
   localparam real RESET_NS = 40.0;   // minimum length of every reset
 
   // SETTINGS
   string      test_name;
   int         seed;
   real        core_period;
+  real        apb_period;
   bit         lockstep;
+  bit         async_links;
+  bit         verbose;
   realtime    watchdog_ns;
   real        link_period [LINKS][4];   // tx r1, tx r2, rx r1, rx r2
 
@@ -110,6 +114,7 @@ package xch_tb_pkg;
   int         loc_rx_send_pct = 100;
   int         loc_credit_delay_max = 3;
   int         loc_rx_sent = 0;
+  int         loc_rx_credits = 8;
   int         loc_tx_seen = 0;
 
   // Scoreboard for a frame decoded from the DUT's lanes
@@ -117,6 +122,8 @@ package xch_tb_pkg;
     link_frame expect_frame;
     int bad;
     frames_received[p]++;
+    if (verbose)
+      note($sformatf("port %0d: frame of phase %0d with %0d flits", p, phase, data.size()));
     if (exp_tx_queue[p].size() == 0 || exp_tx_queue[p][0].phase != phase) begin
       if (far_tolerant[p])
         note($sformatf("port %0d: frame of phase %0d ignored after a reset or an error", p, phase));

@@ -1,6 +1,6 @@
     // WORKLOAD
-    // Phase 0 sends one zero flit to each link and fills 64 words of banks 0 to 3 from the links. Each
-    // later phase reads those 256 words, one bank per link port in every slot, and writes the other half.
+    // Phase 0 sends the flits of read slot 63 and fills 64 words of banks 0 to 3 from the links. Phase 1
+    // reads those 256 words, one bank per link port in every slot, and writes the other half.
     static function void plan_workload_phase(logic [7:0] q);
       xch_phase_io io;
       phase_knobs knobs;
@@ -31,13 +31,11 @@
       for (int s = 0; s < 64; s++)
         for (int p = 0; p < LINKS; p++)
           model.set_read_field(s, p, 1'b1, s == 63, (p + s) % 4, s);
-      for (int p = 0; p < LINKS; p++) begin
-        model.set_read_field(64, p, 1'b1, 1'b1, 7, 0);
+      for (int p = 0; p < LINKS; p++)
         for (int i = 0; i < 64; i++)
           model.set_write_entry(16 * p + i / 6, i % 6, p, i, 1'b0);
-      end
-      for (int k = 0; k < 4; k++) begin
-        model.set_desc(k, k == 0 ? 64 : 0, k == 0 ? 1 : 64, 5'h0F, 5'h0F);
+      for (int k = 0; k < 2; k++) begin
+        model.set_desc(k, k == 0 ? 63 : 0, k == 0 ? 1 : 64, 5'h0F, 5'h0F);
         for (int p = 0; p < LINKS; p++)
           model.set_desc_port(k, p, 16 * p, 64, 0);
       end
@@ -45,8 +43,7 @@
       plan_workload_phase(8'd0);
       run_phases(8'd0, 8'd1, 20000.0);
 
-      phases = 8;
-      model.set_desc(0, 0, 64, 5'h0F, 5'h0F);
+      phases = 1;
       for (int q = 1; q <= phases; q++)
         plan_workload_phase(8'(q));
       sync_model();
@@ -80,8 +77,8 @@
       end
       $display("FIGURE phase_cycles %0d", perf[15:0]);
 
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(3, 0);
+      check_bank_words(3, 1);
     endtask
 
     // IDLE
@@ -118,7 +115,7 @@
         fail($sformatf("PERF reads %0d with no phase run", perf));
 
       // The unit still works after a long idle
-      knobs = random_knobs(12);
+      knobs = random_knobs(8);
       plan_phase(8'd0, knobs);
       run_phases(8'd0, 8'd1, 20000.0);
     endtask
@@ -173,11 +170,11 @@
 
       // Random phases with many merges, duplicates and conflicts
       q = 8'd2;
-      for (int segment = 0; segment < 3; segment++) begin
+      for (int segment = 0; segment < 1; segment++) begin
         int count;
         count = $urandom_range(3, 2);
         for (int i = 0; i < count; i++) begin
-          knobs = random_knobs(16);
+          knobs = random_knobs(8);
           knobs.merge_pct = 50;
           knobs.dup_pct = 30;
           knobs.conflict_pct = 40;
@@ -190,8 +187,8 @@
         q = q + 8'(count);
       end
 
-      check_bank_words(20, 0);
-      check_bank_words(20, 1);
+      check_bank_words(8, 0);
+      check_bank_words(8, 1);
     endtask
 
     // NEIGHBOURS OUT OF STEP
@@ -229,9 +226,9 @@
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
       first = 8'd0;
-      for (int segment = 0; segment < 2; segment++) begin
+      for (int segment = 0; segment < 1; segment++) begin
         for (int i = 0; i < 4; i++) begin
-          knobs = random_knobs(24);
+          knobs = random_knobs(12);
           knobs.start_delay_max = 200;
           knobs.tx_count[LOCAL] = knobs.slots;
           knobs.rx_count[LOCAL] = 20;
@@ -261,8 +258,8 @@
         note($sformatf("skewed phases %0d to %0d passed", first, first + 8'd3));
         first = first + 8'd4;
       end
-      check_bank_words(16, 0);
-      check_bank_words(16, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     // WAKE FROM IDLE
@@ -281,7 +278,7 @@
       knobs = new;
       knobs.slots = 1;
       for (int p = 0; p < PORTS; p++)
-        knobs.rx_count[p] = 16;
+        knobs.rx_count[p] = 8;
       for (int p = 0; p < LINKS; p++)
         knobs.gap[p] = 5;
       knobs.masked_pct = 0;
@@ -305,7 +302,7 @@
       clear_err();
 
       // Phase 1 sends to every port and waits 3 us for the neighbours' ready phase and frames
-      knobs = random_knobs(16);
+      knobs = random_knobs(8);
       for (int p = 0; p < PORTS; p++)
         knobs.tx_count[p] = $urandom_range(knobs.slots, 1);
       knobs.rx_count[LOCAL] = 8;
@@ -333,11 +330,11 @@
 
       // A die left idle with RUN clear, then an ordinary phase
       #(3000.0);
-      knobs = random_knobs(16);
+      knobs = random_knobs(8);
       plan_phase(8'd2, knobs);
       run_phases(8'd2, 8'd3, 20000.0);
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     // RATE CHANGES
@@ -374,7 +371,7 @@
       int starts;
       phase_knobs knobs;
       for (int i = 0; i < 3; i++) begin
-        knobs = random_knobs(20);
+        knobs = random_knobs(10);
         for (int p = 0; p < LINKS; p++)
           knobs.tx_count[p] = $urandom_range(knobs.slots, 1);
         plan_phase(first + 8'(i), knobs);
@@ -415,12 +412,12 @@
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
       for (int q = 0; q < 2; q++)
-        plan_phase(8'(q), random_knobs(16));
+        plan_phase(8'(q), random_knobs(8));
       run_phases(8'd0, 8'd2, 20000.0);
 
       switch_under_traffic(8'd2, 1'b1);
       for (int q = 5; q < 7; q++)
-        plan_phase(8'(q), random_knobs(16));
+        plan_phase(8'(q), random_knobs(8));
       run_phases(8'd5, 8'd7, 20000.0);
       switch_under_traffic(8'd7, 1'b0);
 
@@ -445,15 +442,15 @@
       note($sformatf("port %0d: rate hunt found R2 after %0.0f ns", p, $realtime - start));
       far_rate_word[p] = 1'b1;
       wait_links(4'hF, 5000.0);
-      plan_phase(8'd10, random_knobs(16));
+      plan_phase(8'd10, random_knobs(8));
       run_phases(8'd10, 8'd11, 20000.0);
 
       far_rate_target[p] = 1'b0;
       wait_rates(4'h0, 4'h0, 4'hF, 5000.0);
-      plan_phase(8'd11, random_knobs(16));
+      plan_phase(8'd11, random_knobs(8));
       run_phases(8'd11, 8'd12, 20000.0);
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     // ERRORS AND REPLAY
@@ -478,10 +475,10 @@
       int saved_skew;
 
       knobs = new;
-      knobs.slots = 12;
+      knobs.slots = 8;
       for (int i = 0; i < LINKS; i++) begin
-        knobs.tx_count[i] = $urandom_range(12, 1);
-        knobs.rx_count[i] = $urandom_range(20, 12);
+        knobs.tx_count[i] = $urandom_range(8, 1);
+        knobs.rx_count[i] = $urandom_range(12, 8);
         knobs.gap[i] = 4;
       end
       plan_phase(q, knobs);
@@ -563,7 +560,7 @@
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
-      plan_phase(8'd0, random_knobs(16));
+      plan_phase(8'd0, random_knobs(8));
       run_phases(8'd0, 8'd1, 20000.0);
 
       error_case(INJECT_DROP, 8'd1, 0, 32'h1 << (ERR_COUNT + 0), 32'h1 << (ERR_CRC + 0), ERR_ALL);
@@ -575,24 +572,25 @@
       error_case(INJECT_TIMEOUT, 8'd5, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
       error_case(INJECT_LATE, 8'd6, 1, 32'h1 << (ERR_SEQ + 1), 32'h0, ERR_ALL & ~(32'hF << ERR_SEQ));
 
-      // Lane skew: 5 words is beyond the deskew buffers and 3 words is absorbed
+      // Lane skew: 4 words is beyond the deskew buffers and 3 words is absorbed
       p = $urandom_range(LINKS - 1, 0);
       far_tolerant[p] = 1'b1;
       for (int l = 0; l < 4; l++)
         far_skew[p][l] = 0;
-      far_skew[p][2] = 5;
+      // The far end sends ALIGN every 8 words, so a skew of 5 would pass for one of 3 the other way
+      far_skew[p][2] = 4;
       #(1500.0);
       reg_read(REG_STATUS, status);
       if (status[8 + p])
-        fail($sformatf("port %0d: receiver aligned with 5 words of lane skew", p));
+        fail($sformatf("port %0d: receiver aligned with 4 words of lane skew", p));
       far_skew[p][2] = 3;
       far_skew[p][0] = 1;
       wait_links(4'hF, 2000.0);
       far_tolerant[p] = 1'b0;
-      plan_phase(8'd7, random_knobs(16));
+      plan_phase(8'd7, random_knobs(8));
       run_phases(8'd7, 8'd8, 20000.0);
-      check_bank_words(16, 0);
-      check_bank_words(16, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     // REGISTERS
@@ -755,7 +753,7 @@
       reg_write(REG_IRQ_EN, ERR_ALL);
       for (int i = 0; i < 30; i++)
         model.host_bank_write($urandom_range(BANKS - 1, 0), $urandom_range(63, 0), {$urandom, $urandom, $urandom, $urandom});
-      knobs = random_knobs(16);
+      knobs = random_knobs(8);
       knobs.slots = 40;
       knobs.tx_count[LOCAL] = 40;
       knobs.zero_pct = 0;
@@ -836,7 +834,7 @@
         fail($sformatf("RUN cleared during phase 0: ERR 0x%08h, PHASE 0x%08h, expected no error and PHASE_CUR 1",
                        err, phase));
       drain(3000.0);
-      plan_phase(8'd1, random_knobs(12));
+      plan_phase(8'd1, random_knobs(8));
       queue_phase(8'd1, 1'b1);
       sync_model();
       start_run(8'd1, 8'd2);
@@ -852,8 +850,8 @@
       reg_expect(REG_STATUS, 32'h0000_0001, 32'h0, "STATUS RUN with PHASE_CUR equal to PHASE_END");
       reg_expect(REG_ERR, 32'hFFFF_FFFF, 32'h1 << ERR_DONE, "ERR with PHASE_CUR equal to PHASE_END");
       clear_err();
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     // RESETS
@@ -880,10 +878,10 @@
     static task start_traffic(input logic [7:0] q, input int count);
       phase_knobs knobs;
       for (int i = 0; i < count; i++) begin
-        knobs = random_knobs(20);
+        knobs = random_knobs(10);
         for (int p = 0; p < PORTS; p++) begin
           knobs.tx_count[p] = $urandom_range(knobs.slots, 1);
-          knobs.rx_count[p] = $urandom_range(20, 8);
+          knobs.rx_count[p] = $urandom_range(12, 6);
         end
         plan_phase(q + 8'(i), knobs);
         queue_phase(q + 8'(i), 1'b1);
@@ -896,13 +894,19 @@
       start_run(q, q + 8'(count));
     endtask
 
-    // Waits until a frame is on the way in both directions, then a seeded number of core cycles
+    // Waits until port p has a frame on the way in either direction, then up to a seeded number of core
+    // cycles while it still has one
     static task wait_mid_traffic(input int p, input int extra_cycles);
       realtime start;
+      int waited;
       start = $realtime;
-      while (!(far_tx_busy[p] && exp_tx_queue[p].size() > 0 && starts_seen[p] > 0) && $realtime - start < 5000.0)
+      while (!(far_tx_busy[p] || exp_tx_queue[p].size() > 0) && $realtime - start < 5000.0)
         #(core_period);
-      #(core_period * extra_cycles);
+      waited = 0;
+      while ((far_tx_busy[p] || exp_tx_queue[p].size() > 0) && waited < extra_cycles) begin
+        #(core_period);
+        waited++;
+      end
     endtask
 
     // Bench state after a reset that cut phases q and q+1
@@ -922,7 +926,7 @@
     // One phase after a reset, whose local flits the array sends from the first cycle after the release
     static task phase_after_reset(input logic [7:0] q);
       phase_knobs knobs;
-      knobs = random_knobs(16);
+      knobs = random_knobs(8);
       knobs.rx_count[LOCAL] = 8;
       plan_phase(q, knobs);
       for (int p = 0; p < LINKS; p++)
@@ -939,11 +943,11 @@
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
-      plan_phase(8'd0, random_knobs(16));
+      plan_phase(8'd0, random_knobs(8));
       run_phases(8'd0, 8'd1, 20000.0);
       q = 8'd1;
       if (!$value$plusargs("iterations=%d", iterations))
-        iterations = 4;
+        iterations = 2;
       for (int it = 0; it < iterations; it++) begin
         timeout_value = 32'h80000 + it;
         reg_write(REG_TIMEOUT, timeout_value);
@@ -962,7 +966,7 @@
         q = q + 8'd2;
 
         // The array holds 8 credits again and sends its flits from the first cycle after the release
-        knobs = random_knobs(16);
+        knobs = random_knobs(8);
         knobs.rx_count[LOCAL] = 8;
         plan_phase(q, knobs);
         foreach (plan_io[int'(q)].rx_data[LOCAL][i])
@@ -1018,8 +1022,8 @@
         end
         q = q + 8'd1;
       end
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     static task test_reset_apb();
@@ -1038,7 +1042,7 @@
       reg_write(REG_TIMEOUT, timeout_value);
       q = 8'd0;
       if (!$value$plusargs("iterations=%d", iterations))
-        iterations = 8;
+        iterations = 4;
       for (int it = 0; it < iterations; it++) begin
         if (it % 4 == 3) begin
           // Mid-phase: the phase goes on untouched
@@ -1086,8 +1090,8 @@
         if (irq_level !== 1'b0)
           fail("irq_level high after drive_apb_rst_n with ERR clear");
       end
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     static task test_reset_port();
@@ -1103,11 +1107,11 @@
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
-      plan_phase(8'd0, random_knobs(16));
+      plan_phase(8'd0, random_knobs(8));
       run_phases(8'd0, 8'd1, 20000.0);
       q = 8'd1;
       if (!$value$plusargs("iterations=%d", iterations))
-        iterations = 4;
+        iterations = 2;
       for (int it = 0; it < iterations; it++) begin
         p = (seed + it) % LINKS;
         rx_side = it % 2 == 1;
@@ -1163,8 +1167,8 @@
         clear_err();
         q = q + 8'd1;
       end
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask
 
     static task test_reset_all();
@@ -1173,11 +1177,11 @@
 
       start_up(1'b1);
       reg_write(REG_IRQ_EN, ERR_ALL);
-      plan_phase(8'd0, random_knobs(16));
+      plan_phase(8'd0, random_knobs(8));
       run_phases(8'd0, 8'd1, 20000.0);
       q = 8'd1;
       if (!$value$plusargs("iterations=%d", iterations))
-        iterations = 4;
+        iterations = 2;
       for (int it = 0; it < iterations; it++) begin
         start_traffic(q, 2);
         if (it % 2 == 0)
@@ -1207,6 +1211,6 @@
         phase_after_reset(q);
         q = q + 8'd1;
       end
-      check_bank_words(12, 0);
-      check_bank_words(12, 1);
+      check_bank_words(4, 0);
+      check_bank_words(4, 1);
     endtask

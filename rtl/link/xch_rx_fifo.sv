@@ -43,14 +43,17 @@ module xch_rx_fifo #(
 
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_enable;
+    logic [WIDTH-1:0] entry;
+
+    assign entry_enable = write && write_ptr[PTR_WIDTH-2:0] == i;
+
     xch_icg u_gate (
       .clk         (rx_clk),
-      .enable      (write && write_ptr[PTR_WIDTH-2:0] == i),
+      .enable      (entry_enable),
       .test_enable (rx_test_enable),
       .gclk        (entry_clk[i])
     );
-
-    logic [WIDTH-1:0] entry;
 
     always_ff @(posedge entry_clk[i]) begin
       entry <= write_data;
@@ -152,10 +155,15 @@ module xch_rx_fifo #(
   end
 
   // POP CHECKS
+  logic [2:0] pop_history;
+  logic [2:0] reset_history;
+
   always @(posedge core_clk) begin
+    pop_history   <= {pop_history[1:0], pop_in};
+    reset_history <= {reset_history[1:0], core_rst};
     if (!core_rst) begin
       a_pop_with_token: assert (!pop || token_ptr != read_ptr);
-      a_pop_latency: assert (out_valid == $past(pop_in, 3) || $past(core_rst, 3));
+      a_pop_latency: assert (out_valid == pop_history[2] || reset_history[2]);
     end
   end
 

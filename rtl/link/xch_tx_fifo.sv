@@ -38,14 +38,17 @@ module xch_tx_fifo #(
   // STORAGE
   // Each entry has its own clock gate, which replaces a hold mux on every bit.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_enable;
+    logic [WIDTH-1:0] entry;
+
+    assign entry_enable = write && write_ptr[PTR_WIDTH-2:0] == i;
+
     xch_icg u_gate (
       .clk         (core_clk),
-      .enable      (write && write_ptr[PTR_WIDTH-2:0] == i),
+      .enable      (entry_enable),
       .test_enable (core_test_enable),
       .gclk        (entry_clk[i])
     );
-
-    logic [WIDTH-1:0] entry;
 
     always_ff @(posedge entry_clk[i]) begin
       entry <= write_data;

@@ -746,22 +746,29 @@ module abaya_xch (
   );
 
   for (genvar p = 0; p < NPORT; p++) begin : g_stream
+    localparam bit LOCAL = (p == NPORT - 1);
+
     logic [NDESC-1:0]      named;
     logic [NDESC-1:0][7:0] wr_base;
     logic [NDESC-1:0][8:0] wr_count;
     logic [NDESC-1:0][7:0] mask_base;
+    logic                  ready;
 
-    always_comb begin
-      for (int k = 0; k < NDESC; k++) begin
-        named[k]     = desc_rx_mask[k][p];
-        wr_base[k]   = desc_wr_base[k][p];
-        wr_count[k]  = desc_wr_count[k][p];
-        mask_base[k] = desc_mask_base[k][p];
-      end
+    for (genvar k = 0; k < NDESC; k++) begin : g_desc
+      assign named[k]     = desc_rx_mask[k][p];
+      assign wr_base[k]   = desc_wr_base[k][p];
+      assign wr_count[k]  = desc_wr_count[k][p];
+      assign mask_base[k] = desc_mask_base[k][p];
+    end
+
+    if (LOCAL) begin : g_local
+      assign ready = 1'b1;
+    end else begin : g_link
+      assign ready = port_ready_q[p];
     end
 
     xch_wr_stream #(
-      .LOCAL (p == NPORT - 1)
+      .LOCAL (LOCAL)
     ) u_stream (
       .clk                 (clk_gated),
       .rst                 (core_rst),
@@ -774,7 +781,7 @@ module abaya_xch (
       .desc_wr_base        (wr_base),
       .desc_wr_count       (wr_count),
       .desc_mask_base      (mask_base),
-      .port_ready          ((p == NPORT - 1) ? 1'b1 : port_ready_q[p % NLINK]),
+      .port_ready          (ready),
       .token               (token[p]),
       .data_request        (data_request[p]),
       .data_bank           (data_bank[p]),
@@ -808,13 +815,17 @@ module abaya_xch (
 
   // ASSERTIONS
   // Every pop brings its entry exactly 3 cycles later, on each link while it stays ready and on the local queue.
-  logic [NPORT-1:0][2:0] pop_history;
-  logic [NLINK-1:0][3:0] ready_history;
+  logic [2:0] pop_history   [NPORT];
+  logic [3:0] ready_history [NLINK];
 
   always_ff @(posedge clk_on) begin
     if (core_rst) begin
-      pop_history   <= '0;
-      ready_history <= '0;
+      for (int p = 0; p < NPORT; p++) begin
+        pop_history[p] <= '0;
+      end
+      for (int p = 0; p < NLINK; p++) begin
+        ready_history[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < NPORT; p++) begin
         pop_history[p] <= {pop_history[p][1:0], pop[p]};

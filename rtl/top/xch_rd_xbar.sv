@@ -23,7 +23,7 @@ module xch_rd_xbar
 
   logic [NPORT-1:0]            select_valid;
   logic [NPORT-1:0]            select_last;
-  logic [NPORT-1:0][NBANK-1:0] select_bank;
+  logic [NBANK-1:0]            select_bank [NPORT];
   logic [NPORT-1:0][127:0]     row_north;
   logic [NPORT-1:0][127:0]     row_south;
 
@@ -33,11 +33,15 @@ module xch_rd_xbar
     if (rst) begin
       select_valid <= '0;
       select_last  <= '0;
-      select_bank  <= '0;
+      for (int p = 0; p < NPORT; p++) begin
+        select_bank[p] <= '0;
+      end
     end else begin
       select_valid <= issue_valid;
       select_last  <= issue_last;
-      select_bank  <= issue_bank;
+      for (int p = 0; p < NPORT; p++) begin
+        select_bank[p] <= issue_bank[p];
+      end
     end
   end
 

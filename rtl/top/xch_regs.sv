@@ -87,6 +87,9 @@ module xch_regs
   logic                any_ack;
   logic                unit_ack;
   logic [127:0]        bank_word;
+  logic [7:0]          wr_base   [NDESC][NPORT];
+  logic [8:0]          wr_count  [NDESC][NPORT];
+  logic [7:0]          mask_base [NDESC][NPORT];
 
   // DECODE
   assign word_index  = access_addr[11:2];
@@ -141,13 +144,17 @@ module xch_regs
   // DESCRIPTORS
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_rd_base   <= '0;
-      desc_rd_count  <= '0;
-      desc_tx_mask   <= '0;
-      desc_rx_mask   <= '0;
-      desc_wr_base   <= '0;
-      desc_wr_count  <= '0;
-      desc_mask_base <= '0;
+      desc_rd_base  <= '0;
+      desc_rd_count <= '0;
+      desc_tx_mask  <= '0;
+      desc_rx_mask  <= '0;
+      for (int k = 0; k < NDESC; k++) begin
+        for (int p = 0; p < NPORT; p++) begin
+          wr_base[k][p]   <= '0;
+          wr_count[k][p]  <= '0;
+          mask_base[k][p] <= '0;
+        end
+      end
     end else if (access && access_write && desc_space && !write_refused) begin
       case (access_addr[4:2])
         3'd0: begin
@@ -160,11 +167,19 @@ module xch_regs
         end
         3'd7: ;
         default: begin
-          desc_wr_base[desc_k][desc_p]   <= access_wdata[7:0];
-          desc_wr_count[desc_k][desc_p]  <= access_wdata[16:8];
-          desc_mask_base[desc_k][desc_p] <= access_wdata[31:24];
+          wr_base[desc_k][desc_p]   <= access_wdata[7:0];
+          wr_count[desc_k][desc_p]  <= access_wdata[16:8];
+          mask_base[desc_k][desc_p] <= access_wdata[31:24];
         end
       endcase
+    end
+  end
+
+  for (genvar k = 0; k < NDESC; k++) begin : g_desc
+    for (genvar p = 0; p < NPORT; p++) begin : g_port
+      assign desc_wr_base[k][p]   = wr_base[k][p];
+      assign desc_wr_count[k][p]  = wr_count[k][p];
+      assign desc_mask_base[k][p] = mask_base[k][p];
     end
   end
 
@@ -268,8 +283,8 @@ module xch_regs
             3'd0: read_value = {7'd0, desc_rd_count[desc_k], 8'd0, desc_rd_base[desc_k]};
             3'd1: read_value = {19'd0, desc_rx_mask[desc_k], 3'd0, desc_tx_mask[desc_k]};
             3'd7: read_value = '0;
-            default: read_value = {desc_mask_base[desc_k][desc_p], 7'd0, desc_wr_count[desc_k][desc_p],
-                                   desc_wr_base[desc_k][desc_p]};
+            default: read_value = {mask_base[desc_k][desc_p], 7'd0, wr_count[desc_k][desc_p],
+                                   wr_base[desc_k][desc_p]};
           endcase
         end
       end

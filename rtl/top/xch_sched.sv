@@ -64,7 +64,7 @@ module xch_sched
   logic [NPORT-1:0]            slot_valid;
   logic [NPORT-1:0]            slot_last;
   logic [NPORT-1:0][5:0]       slot_addr;
-  logic [NPORT-1:0][NBANK-1:0] slot_bank;
+  logic [NBANK-1:0]            slot_bank [NPORT];
   logic [NPORT-1:0][2:0]       slot_round;
   logic [2:0]                  slot_rounds;
 
@@ -72,7 +72,7 @@ module xch_sched
   logic [NPORT-1:0]            word_port;
   logic [NPORT-1:0]            word_last;
   logic [NPORT-1:0][5:0]       word_addr;
-  logic [NPORT-1:0][NBANK-1:0] word_bank;
+  logic [NBANK-1:0]            word_bank [NPORT];
   logic [NPORT-1:0][2:0]       word_round;
   logic [2:0]                  word_rounds;
   logic [2:0]                  round;
@@ -154,8 +154,8 @@ module xch_sched
   always_comb begin
     logic [NPORT-1:0]            leader;
     logic [NPORT-1:0][2:0]       leader_round;
-    logic [NPORT-1:0][NPORT-1:0] same_bank;
-    logic [NPORT-1:0][NPORT-1:0] same_word;
+    logic [NPORT-1:0]            same_bank [NPORT];
+    logic [NPORT-1:0]            same_word [NPORT];
 
     for (int p = 0; p < NPORT; p++) begin
       slot_valid[p] = rd_sched_data[11*p];
@@ -304,7 +304,9 @@ module xch_sched
     if (word_load) begin
       word_last   <= slot_last;
       word_addr   <= slot_addr;
-      word_bank   <= slot_bank;
+      for (int p = 0; p < NPORT; p++) begin
+        word_bank[p] <= slot_bank[p];
+      end
       word_round  <= slot_round;
       word_rounds <= slot_rounds;
     end

@@ -89,6 +89,8 @@ module xch_seq
   logic                 error_current;
   logic                 error_next;
   logic [1:0]           cur_index;
+  logic [NPORT-1:0]     tx_mask_cur;
+  logic [7:0]           peer_gap;
   logic [7:0]           phase_next;
   logic [7:0]           ready_gap;
   logic                 links_ready;
@@ -104,7 +106,8 @@ module xch_seq
   logic                 gate_live;
   logic                 run_start;
 
-  assign cur_index  = phase_cur[1:0];
+  assign cur_index   = phase_cur[1:0];
+  assign tx_mask_cur = desc_tx_mask[cur_index];
   assign ready_gap  = phase_cur - ready_phase;
   assign phase_next = phase_cur + 8'd1;
 
@@ -113,10 +116,12 @@ module xch_seq
   // phase is q or later.
   always_comb begin
     links_ready = 1'b1;
+    peer_gap    = '0;
     for (int p = 0; p < NLINK; p++) begin
-      automatic logic [7:0] gap = peer_phase[p] - phase_cur;
-      if (desc_tx_mask[cur_index][p]) begin
-        links_ready = links_ready & port_ready[p] & aligned[p] & (tx_rate[p] == rate[p]) & peer_valid[p] & ~gap[7];
+      peer_gap = peer_phase[p] - phase_cur;
+      if (tx_mask_cur[p]) begin
+        links_ready = links_ready & port_ready[p] & aligned[p] & (tx_rate[p] == rate[p]) & peer_valid[p]
+                    & ~peer_gap[7];
       end
     end
   end
@@ -137,7 +142,7 @@ module xch_seq
   // A reset of a link that the current phase sends to breaks its frame, as the stream reports for one it receives.
   always_comb begin
     for (int p = 0; p < NLINK; p++) begin
-      port_lost[p] = ready_before[p] & ~port_ready[p] & desc_tx_mask[cur_index][p]
+      port_lost[p] = ready_before[p] & ~port_ready[p] & tx_mask_cur[p]
                    & ((state == SEQ_READS) | (state == SEQ_WRITES) | (state == SEQ_WAIT_READY));
     end
     err_new         = '0;

@@ -26,12 +26,12 @@ module xch_wr_arb
   // The freed bank write register is reached one edge after the pop and five after that.
   localparam int SLOT_DELAY = 6;
 
-  logic [NPORT-1:0][NBANK-1:0] request_bank;
+  logic [NBANK-1:0]            request_bank [NPORT];
   logic [NPORT-1:0]            request_none;
   logic [NBANK-1:0][1:0]       pointer;
-  logic [NBANK-1:0][NPORT-1:0] winner;
+  logic [NPORT-1:0]            winner [NBANK];
   logic [NPORT-1:0]            winner_any;
-  logic [NPORT-1:0][NPORT-1:0] same_word;
+  logic [NPORT-1:0]            same_word [NPORT];
   logic [NPORT-1:0]            grant_data;
   logic [NBANK-1:0]            blocked;
   logic                        macro_take;
@@ -149,22 +149,33 @@ module xch_wr_arb
 
   // ASSERTIONS
   // Every bank with a request grants in the same cycle, and all its grants are for one word.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      for (int k = 0; k < NBANK; k++) begin
-        automatic logic [NPORT-1:0] bank_requests;
-        automatic logic [NPORT-1:0] bank_grants;
-        for (int p = 0; p < NPORT; p++) begin
-          bank_requests[p] = request_bank[p][k];
-          bank_grants[p]   = grant_data[p] & request_bank[p][k];
-        end
-        assert (bank_requests == '0 || bank_grants != '0);
-        for (int p = 0; p < NPORT; p++) begin
-          for (int q = 0; q < NPORT; q++) begin
-            assert (!(bank_grants[p] && bank_grants[q]) || data_addr[p] == data_addr[q]);
-          end
+  logic [NPORT-1:0] bank_requests;
+  logic [NPORT-1:0] bank_grants;
+  logic [NBANK-1:0] bank_unserved;
+  logic [NBANK-1:0] bank_split;
+
+  always_comb begin
+    bank_requests = '0;
+    bank_grants   = '0;
+    for (int k = 0; k < NBANK; k++) begin
+      for (int p = 0; p < NPORT; p++) begin
+        bank_requests[p] = request_bank[p][k];
+        bank_grants[p]   = grant_data[p] & request_bank[p][k];
+      end
+      bank_unserved[k] = (bank_requests != '0) & (bank_grants == '0);
+      bank_split[k]    = 1'b0;
+      for (int p = 0; p < NPORT; p++) begin
+        for (int q = 0; q < NPORT; q++) begin
+          bank_split[k] = bank_split[k] | (bank_grants[p] & bank_grants[q] & (data_addr[p] != data_addr[q]));
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (bank_unserved == '0);
+      assert (bank_split == '0);
     end
   end
 

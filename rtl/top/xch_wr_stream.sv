@@ -224,7 +224,11 @@ module xch_wr_stream
               phase <= phase + 8'd1;
             end else if (LOCAL) begin
               frame_open <= 1'b1;
-              state      <= (desc_wr_count[desc_index] == 9'd0) ? STREAM_DRAIN : STREAM_DATA;
+              if (desc_wr_count[desc_index] == 9'd0) begin
+                state <= STREAM_DRAIN;
+              end else begin
+                state <= STREAM_DATA;
+              end
             end else begin
               state <= STREAM_START;
             end
@@ -241,7 +245,11 @@ module xch_wr_stream
           if (here.valid && here.kind == POP_START) begin
             if (start_good) begin
               frame_open <= 1'b1;
-              state      <= (pop_left == 9'd0) ? STREAM_END : STREAM_DATA;
+              if (pop_left == 9'd0) begin
+                state <= STREAM_END;
+              end else begin
+                state <= STREAM_DATA;
+              end
             end else begin
               error_sequence <= is_start;
               state          <= STREAM_START;
@@ -252,8 +260,10 @@ module xch_wr_stream
         STREAM_DATA: begin
           if (grant) begin
             pop_left <= pop_left - 9'd1;
-            if (pop_left == 9'd1) begin
-              state <= LOCAL ? STREAM_DRAIN : STREAM_END;
+            if (pop_left == 9'd1 && LOCAL) begin
+              state <= STREAM_DRAIN;
+            end else if (pop_left == 9'd1) begin
+              state <= STREAM_END;
             end
           end
         end

@@ -21,15 +21,30 @@ module xch_wr_xbar
   output logic [NBANK-1:0][31:0]        bank_mask
 );
 
-  logic [NBANK-1:0][NPORT-1:0] select;
-  logic [NBANK-1:0]            macro_select;
+  logic [NPORT-1:0] select      [NBANK];
+  logic [NBANK-1:0] macro_select;
+  logic [NBANK-1:0] bank_row;
+  logic [31:0]      mask_row;
+  logic [127:0]     port_enable [NPORT];   // one enable a data bit
 
   always_comb begin
-    for (int k = 0; k < NBANK; k++) begin
-      for (int p = 0; p < NPORT; p++) begin
-        select[k][p] = port_valid[p] & port_bank[p][k];
+    for (int p = 0; p < NPORT; p++) begin
+      bank_row = port_bank[p];
+      for (int k = 0; k < NBANK; k++) begin
+        select[k][p] = port_valid[p] & bank_row[k];
       end
+    end
+    for (int k = 0; k < NBANK; k++) begin
       macro_select[k] = macro_valid & macro_bank[k];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NPORT; p++) begin
+      mask_row = port_mask[p];
+      for (int i = 0; i < 128; i++) begin
+        port_enable[p][i] = mask_row[i / 4];
+      end
     end
   end
 
@@ -44,9 +59,7 @@ module xch_wr_xbar
       for (int p = 0; p < NPORT; p++) begin
         bank_addr[k] = bank_addr[k] | ({7{select[k][p]}} & port_addr[p]);
         bank_mask[k] = bank_mask[k] | ({32{select[k][p]}} & port_mask[p]);
-        for (int i = 0; i < 32; i++) begin
-          bank_data[k][4*i +: 4] = bank_data[k][4*i +: 4] | ({4{select[k][p] & port_mask[p][i]}} & port_data[p][4*i +: 4]);
-        end
+        bank_data[k] = bank_data[k] | ({128{select[k][p]}} & port_enable[p] & port_data[p]);
       end
     end
   end

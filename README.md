@@ -1,0 +1,68 @@
+abaya-xch
+=========
+
+abaya-xch is the all-to-all net exchange unit of a multi-die logic emulator chip. Each die
+of a 16-die board, wired as a folded 4x4 torus, has one. In each phase of a compiled
+schedule the unit reads frame words from six frame banks, sends them over four link
+ports (X+, X-, Y+, Y-) and a local port, and writes the words that arrive into the
+banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625 GHz
+(0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
+partition, `xch_link`, used four times, and 15 SRAM macros.
+
+![placed top level](runs/abaya_xch_place_small.png)
+
+**Status: not signed off.** The design is at its trial netlist: both levels are
+synthesized and placed; clock trees, routing, GDS and sign-off runs beyond the early
+checks have not been made. The table below says what is met and what is open.
+
+Targets and results
+-------------------
+
+FIGURES
+
+Figures come from commit COMMIT, runs named in `runs/runs.csv`.
+
+Layout of the repository
+------------------------
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), design review, protocol model notes, timing constraints note |
+| `rtl/` | SystemVerilog: `common/` wrappers, `link/` the partition, `top/` the top level |
+| `macros/` | simulation model of `fakeregfile_128x64` with the LEF's pins |
+| `tb/` | top-level testbench, reference model, far-end link and local port models; the partition's loopback bench |
+| `model/` | Murphi models of the link and phase protocol and of the sequencer pipeline |
+| `constraints/` | SDC of both levels, modes r1, r2 and shift |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the flow settings |
+| `scripts/`, `tests/` | the project's own checks (floorplan and scan, four-state simulation, rate switch) and their cases |
+| `signoff/` | sign-off configurations, locked limits and the list of open items (`pending`) |
+| `runs/` | run table, run records and layout pictures |
+
+Tools
+-----
+
+The project needs the installed ASAP7 platform of OpenROAD-flow-scripts, Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, rumur (for `make model`) and the
+`signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as
+signed off.
+
+Building and testing
+--------------------
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the bench on RTL at both levels through `signoff run --only lock,design,bench`,
+the partition flow through global placement with the early sign-off checks at both
+levels, and the floorplan and scan check. Other targets:
+
+| Target | Does |
+|---|---|
+| `make place-link`, `make place-top` | synthesis, scan, floorplan, power grid and placement of each level |
+| `make views-link` | the partition's LEF and Liberty views for the top |
+| `make model` | the Murphi models (outside CI, several minutes) |
+| `make fourstate`, `make rate-switch` | the project's own simulation checks |
+| `make signoff` | every level from a clean checkout to GDS and the full sign-off (not yet reachable) |
+
+`build/` is made by the flow; a fresh checkout builds every result from committed files.
