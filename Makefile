@@ -117,6 +117,7 @@ synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_place.odb $(TOP_PLACE_REPORTS) $(TOP)/reports/place.png
 
 bench:
+	$(SIGNOFF) run signoff/xch_link.toml --only design,bench
 	$(SIGNOFF) run signoff/abaya_xch.toml --only design,bench
 
 early: $(LINK)/3_place.odb $(TOP)/1_synth.v

@@ -176,7 +176,10 @@ Local port
 ~~~~~~~~~~
 
 Both directions are valid/credit, registered at the pins. After ``core_rst_n`` the array
-holds 8 credits for ``loc_rx`` and the top holds 8 for ``loc_tx``. A flit with
+holds no credit for ``loc_rx``. Once its core domain is out of reset the top gives the
+array 8 credits by 8 pulses on ``loc_rx_credit``, so no flit arrives while the receive
+queue is still held in reset. The top holds 8 credits for ``loc_tx`` after the reset, so
+the array must empty its own receive queue on ``core_rst_n``. A flit with
 ``loc_rx_valid`` is taken in the cycle it is sampled. ``loc_rx_credit`` pulses once for
 each entry that the write stream takes from the receive queue. Local flits belong to the
 local write stream's current phase, in order, so flits sent early wait in the queue.
@@ -244,7 +247,8 @@ edge has these, all in core_clk:
    * - ``sts_peer_phase``, ``sts_peer_valid``
      - out
      - 8, 1
-     - the peer's ready phase, from its last ALIGN or READY word
+     - the peer's ready phase, from its last ALIGN or READY word; the valid bit clears
+       when a RATE word is taken
    * - ``sts_drop_count``
      - out
      - 8

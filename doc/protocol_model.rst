@@ -277,9 +277,8 @@ Decisions taken where the specification is silent
 What the model leaves out
 -------------------------
 
-- The sequencer pipeline, cycle by cycle, with its tables, stalls and bypasses. It reads
-  protocol state (the write streams' phases, the ready phase) and writes it later, so a
-  second model of it is still to be written.
+- The sequencer pipeline, cycle by cycle, with its tables, stalls and bypasses. It has a
+  model of its own, below.
 - More than two dies, more than one port a die, the local port, and merging of writes
   from several ports.
 - Phase numbers wrapping modulo 256, and frames longer than one flit.
@@ -289,3 +288,242 @@ What the model leaves out
 - Cycles that never finish. The deadlock check finds states in which nothing can move;
   rumur's liveness check is available in the model (``CHECK_CYCLES``) but is too slow
   at these sizes to run by default.
+
+Sequencer pipeline model
+------------------------
+
+The sequencer and the write side of a die read protocol state (the ready phase, the
+tokens, the descriptors, ``RUN``) and act on it several cycles later. They are checked
+with a second model, ``model/seq_pipeline.m``, in which one firing of the clock rule is
+one core cycle of one die. The rule's parameters choose the inputs that arrive in that
+cycle. ``make model`` builds and runs it after the link model, with the same compiler
+settings, and a run fails on any assertion, invariant or deadlock.
+
+What is modelled
+~~~~~~~~~~~~~~~~
+
+- The sequencer: step 1, the read slot of each phase with its bank conflict, the reads
+  done at edge 4, the barrier, ``RUN``, ``PHASE_CUR``, ``PHASE_END``, the ready phase,
+  ``FAILED``, ``DONE`` and the timeout.
+- The descriptor table, four entries indexed by the phase modulo 4, with the lock of
+  ``PHASE_CUR`` and ``PHASE_CUR+1``.
+- The write schedule and the mask memory, each fetched one word a cycle in turn among the
+  streams, with the macro's one-cycle read.
+- Three write streams (xp, xn and local) with start, data and end entries, data pops
+  ahead, one-at-a-time start and end pops, mask reservation, the checks at arrival and
+  completion 3 cycles after the last arrival.
+- The arbiter, with a rotating link pointer for each bank, merged grants on one word and
+  the local port ranked last.
+- The path from a pop to the macro write, stage by stage: arrival 3 cycles after the pop,
+  the edge register, the crossbar stage, the bank write register and the macro write,
+  where grants of one cycle merge by OR under their masks.
+- Two banks of two words a half, each word two mask lanes wide. A lane holds a value,
+  with one bit for each of two nets, and the phase that wrote it.
+
+In every cycle the model may choose an entry into each link's RX FIFO, with its token,
+and a flit from the processor array. Between cycles it may pass step 1, expire the
+timeout, have the host write any descriptor, write ``RUN`` as 0, or set ``RUN`` again,
+and have a neighbour send a faulty frame. A faulty frame has a start entry of another
+phase, a flit missing, a flit too many, or an END with an error bit. A neighbour sends
+the frame of phase ``q`` only while the die's ready phase is ``q``. Setting ``RUN``
+after ``FAILED`` is a replay, and the neighbours and the array send the phase again.
+
+The tables make requests collide at this size. In phase 0, xp and xn write the two lanes
+of bank 0 word 0 and the local port writes a duplicate of xp's net into the same lane,
+so one grant can merge all three. Their second entries meet in bank 1 on different
+words. In phase 1, xp and xn merge into bank 0 word 1, and the local port is not named,
+so it completes the phase at once. Each read slot names two words of one bank and takes
+two cycles, and phase 1 reads the words that phase 0 wrote. A flit carries a value
+outside its mask too, so a merge that leaks unmasked bits changes the result.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Write streams
+     - 3 (xp, xn, local)
+     - 5
+   * - Banks
+     - 2, two words a half, two mask lanes a word
+     - 6, 64 words a half, 32 mask bits a word
+   * - Phases
+     - 2 (phases 0 and 1, numbers modulo 4)
+     - 256 phase numbers
+   * - Descriptors
+     - 4
+     - 4
+   * - ``WR_COUNT``
+     - 2 in phase 0 (local 1), 1 in phase 1
+     - up to 256
+   * - Read slots
+     - 1 a phase, two cycles each
+     - up to 256
+   * - RX FIFO
+     - 2
+     - 16
+   * - Local receive queue and credits
+     - 2
+     - 8
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+   * - Ownership
+     - No write lands in the half that the current phase reads. No APB write that is
+       accepted changes a descriptor that the sequencer, a stream or a write in flight
+       uses. Streams work only on ``PHASE_CUR``.
+   * - Data
+     - Every read finds the result of the previous phase. At a barrier without error
+       every granted write has landed exactly once, and every destination lane holds the
+       OR of the merged flits under their masks. A stream completes with none of its
+       writes in flight. A masked write always finds its mask.
+   * - Order
+     - A stream's writes land in grant order, and a stream writes only flits of its own
+       phase. A bank takes one word a cycle.
+   * - Deadlock
+     - Every state can move on until the run has completed or stopped. The clock rule
+       can always fire, so rumur's stuttering check is used: a state that every enabled
+       rule leaves unchanged is a deadlock. The timeout may expire only once nothing
+       else can happen, so it does not hide one. In the ``run`` configuration the
+       timeout is off and no phase may fail.
+
+Configurations and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each configuration allows one kind of disturbance. The times are for two threads on a
+shared build host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``run``
+     - ``RUN`` written as 0 once and set again, descriptor writes, no faults, timeout
+       off
+     - 1,760,992
+     - 11,973,802
+     - 77 s
+     - pass
+   * - ``frame``
+     - one faulty frame of any kind on xp, timeout on
+     - FRAME_STATES
+     - FRAME_RULES
+     - FRAME_TIME
+     - FRAME_RESULT
+   * - ``replay``
+     - one frame with a CRC error on xp, then the replay, timeout on
+     - REPLAY_STATES
+     - REPLAY_RULES
+     - REPLAY_TIME
+     - REPLAY_RESULT
+   * - ``timeout``
+     - one timeout while words are still on their way, then the replay
+     - TIMEOUT_STATES
+     - TIMEOUT_RULES
+     - TIMEOUT_TIME
+     - TIMEOUT_RESULT
+
+``make -C model faults`` also builds four broken variants of this model and requires
+each to report its error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Reported
+   * - ``spec_stop``
+     - ``RUN`` clears as soon as it is written as 0, as the interface reads
+     - ownership: descriptor in use overwritten
+   * - ``short_finish``
+     - a stream completes 2 cycles after its last arrival
+     - data: stream completed with a write in flight
+   * - ``break_merge``
+     - the merge ORs each port's data without its mask
+     - data: destination word does not hold the merged flits
+   * - ``break_half``
+     - phase ``w`` writes half ``w[0]``
+     - ownership: write into the half that the current phase reads
+
+Counterexamples and changes to the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RUN`` written as 0 during a phase
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interface says that writing ``RUN`` as 0 stops the sequencer after the current
+phase's barrier. But ``RUN`` is also the bit that locks the descriptors, makes the ready
+phase valid and keeps the streams at work. If the bit clears when it is written, the
+model needs four steps: phase 0 waits in step 1 with its streams started and a start
+entry already in xn's RX FIFO, the host writes ``RUN`` as 0, the lock drops, and an APB
+write changes descriptor 0 while phase 0 still needs it. The same write returns the
+streams to ``PHASE_CUR`` in the middle of their frames and makes the ready phase invalid,
+so the neighbours stop sending and the phase can end only by the timeout.
+
+We propose that a write of 0 is a stop request. ``RUN`` reads 1 in ``CTRL`` and
+``STATUS`` until the barrier of the current phase and clears there, and the lock, the
+ready phase and the streams follow ``RUN``. This holds in step 1 too, since the streams
+and the neighbours may already have started the phase. With this rule the ``run``
+configuration passes. Bench: ``apb``, with ``RUN`` written as 0 in step 1 and again
+during the reads, then a write to the descriptor of ``PHASE_CUR`` that must fail with
+``PSLVERR``, ``STATUS.RUN`` read until the barrier, and the phase's results compared.
+
+Completion 3 cycles after the last arrival
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figure is exact. The local stream's last flit arrives in cycle ``t+3`` and the macro
+writes it at the end of ``t+6``, so a stream that completed after 2 cycles would report
+completion with that write in flight. The barrier's own wait for every granted write
+still covers this, but a counter of 2 would leave the stream's phase one cycle ahead of
+its writes. Bench: ``merge``, with the local flit last in a phase and the next phase
+reading that word in its first slot.
+
+Decisions taken where the specification is silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A link stream pops data entries ahead. When one of them finds an end entry, the write
+  granted for it is cancelled, as the specification states, and every other pop of that
+  frame still on its way is discarded whatever it finds. Such a pop can take the next
+  start entry, so a frame that directly follows a short frame is lost. The phase has
+  already failed, and a replay resends it.
+- A stream that waits for a start entry pops one entry at a time, because any entry may
+  be the start entry.
+- After a sequence error a later start entry of the stream's own phase is taken, and the
+  stream fetches its write entries and masks from ``WR_BASE`` and ``MASK_BASE`` again.
+  The phase still fails.
+- The barrier of a phase with an error waits for the reads and for every granted write to
+  land, but not for the streams, which may never complete. Then ``FAILED`` is set,
+  ``RUN`` clears and the streams return to ``PHASE_CUR``. A pop still on its way is
+  discarded when it arrives.
+- A timeout in step 1 fails the phase without reads. A timeout during the reads lets them
+  finish first.
+- The local port has no start entries to resynchronize on. When ``RUN`` is set after
+  ``FAILED``, the local receive queue is emptied, its entries are returned as credits,
+  and the array sends the failed phase's flits again. The model assumes this and does
+  not check the alternative, because its local port is named in one phase only.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The TX side: credits, the partition input register and the framer, which the link
+  model covers. Step 1 is an event that may come at any time.
+- APB accesses to the macros, which take a macro cycle from the phase.
+- The conflict bound and RX FIFO overflow. A neighbour never writes into a full RX FIFO.
+- More than one read slot a phase, more than one mask word or write-schedule word a
+  stream, and the depth of the prefetch queues.
+- Port resets and the core reset.
+- Phase numbers that wrap. Only phases 0 and 1 run, so the descriptor index never wraps.
+- Several faults in one run, and an early timeout together with a faulty frame.
+- Cycles that never finish, as in the link model.

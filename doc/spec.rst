@@ -43,7 +43,7 @@ Parameters
      - 128 data bits and a last flag.
    * - Local receive queue
      - 8 entries
-     - The processor array holds 8 credits after reset.
+     - The top gives the processor array 8 credits once it is out of reset.
    * - Local transmit credits
      - 8
      - The processor array must accept 8 flits without a credit.
@@ -491,16 +491,17 @@ the frame is aligned again in time for it. A frame is START, its data words in F
 and never ALIGN. After its reset the framer sends one ABORT word, which closes any frame
 that the reset cut off.
 
-Outside a frame the framer chooses, in this order: ABORT after reset, ALIGN when due,
-RATE when a change is pending, READY when the ready phase changed, START when a flit
-waits and the peer allows its phase, and IDLE otherwise. A frame is opened only when the
-peer's ready phase is valid and is the frame's phase or later.
+Outside a frame the framer chooses, in this order: ABORT after reset, ALIGN when due or
+when a START waits and the word before was not ALIGN, START directly after that ALIGN,
+RATE when a change is pending, READY when the ready phase changed, and IDLE otherwise. A
+START waits when a flit is held and the peer allows its phase. A frame is opened only
+when the peer's ready phase is valid and is the frame's phase or later. The ALIGN ahead
+of a START carries the current ready phase, so a READY that it displaces is not needed.
 
 The frame's phase number is ``cfg_ready_phase`` as registered with the frame's first
 flit, and each TX FIFO entry carries it (137 bits: phase, last and flit). This is right
-because the ready phase of a die equals the phase that it reads until those reads are
-done, and the top keeps it so until the phase's last flit has passed the partition input
-register.
+because the ready phase of a die equals the phase that it reads, and it moves only at the
+barrier, long after the phase's last flit has passed the partition input register.
 
 Receiver
 ~~~~~~~~
@@ -532,11 +533,13 @@ Rate change
 The rate bit of each link (``CTRL.RATE``) is a request in the core domain, cleared only
 by ``core_rst_n``. The framer changes rate when no frame is open and its FIFO is empty:
 it sends a RATE word at the old rate, switches its rate mux and sends ALIGN words at the
-new rate. The peer's receiver switches its own mux when it takes the RATE word, discards
-input until it is aligned again, and reports aligned. A phase that names the port waits
-for the new rate and alignment. If a receiver stays unaligned for 4096 of its clock
-cycles it switches to the other rate and tries again, so that the two ends of a link
-find each other after a reset of one die or a lost RATE word.
+new rate. The peer's receiver switches its own mux when it takes the RATE word, clears
+the peer's ready phase valid (``sts_peer_valid``), discards input until it is aligned
+again, and reports aligned. The ready phase is valid again with the first ALIGN or READY
+at the new rate, so no phase starts toward a link that is still switching. A phase that
+names the port waits for the new rate and alignment. If a receiver stays unaligned for
+4096 of its clock cycles it switches to the other rate and tries again, so that the two
+ends of a link find each other after a reset of one die or a lost RATE word.
 
 Clocks
 ------

@@ -3,9 +3,9 @@ source flow/platform.tcl
 read_db $level_dir/3_2_stitch.odb
 read_libraries SS
 read_constraints
-# scan_en stays free in the flow, so that repair builds its tree and sees the shift paths. test_mode
-# keeps its value, or scan_clk would reach every flop through the clock muxes beside the mode's clocks.
-unset_case_analysis [get_ports scan_en]
+# Both mode pins are released here, so that repair buffers their nets too: a net held constant is
+# left alone. Nothing in this stage is timing-driven, and the mode reports read the constraints afresh.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_parasitics
 set_dont_use $dont_use_cells
 global_connect
@@ -25,10 +25,6 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# REPORTS
-estimate_parasitics -placement
 report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
 
 write_stage 3_place

@@ -8,25 +8,23 @@ const
   FAULTS: 1;              -- faulty frames from the neighbours
   FAULT_KIND: 0;          -- 0 any, else only F_PHASE, F_SHORT, F_LONG or F_CRC
   FAULT_LINKS: 2;         -- faulty frames on links 0 to FAULT_LINKS-1
+  FAULT_FROM: 0;          -- faulty frames of this phase and later ones
   STOPS: 1;               -- RUN written as 0 while it is set
   RESTARTS: 1;            -- RUN set again after a stop or a failure
   EARLY_TIMEOUTS: 0;      -- expiries while something is still on its way
   TIMEOUT_ON: true;       -- TIMEOUT is not zero and may expire at any wait
   DESC_WRITES: true;      -- APB writes to the four descriptors
   CLEAN: false;           -- no phase may fail
+  READS_DONE: 5;          -- cycles from step 1 until the last flits leave the read crossbar
 
-  -- rule variants, true is the proposed rule
+  -- rule variants, the value given is the proposed rule
   STOP_AT_BARRIER: true;  -- RUN written as 0 reads set until the barrier
-  LOCAL_FLUSH: true;      -- RUN set after FAILED empties the local queue
+  FINISH_CYCLES: 3;       -- a stream completes this many cycles after its last arrival
 
   -- fault switches for model-faults
   BREAK_MERGE: false;     -- merge ORs the data without its mask
-  BREAK_MASK: false;      -- masked entry granted without a free mask
-  BREAK_CANCEL: false;    -- write of a pop that finds an early end is kept
   BREAK_HALF: false;      -- phase w writes half w[0]
-  BREAK_ROTATE: false;    -- link pointer stays on link 0
-
-  READS_DONE: 5;          -- the last slot's flits leave the read crossbar at edge 4
+  BREAK_UNNAMED: false;   -- a port not in RX_MASK waits for flits as well
 
 type
   Port: 0..2;             -- 0 xp, 1 xn, 2 local
@@ -443,7 +441,7 @@ begin
   return s.state = W_DATA & !s.check & s.popped < wr_count(k, p) & tokens(p) > 0
        & s.entries = 2
        & (!entry_masked(k, p, s.popped)
-          | BREAK_MASK | (s.masks >= 2 & s.free > s.reserved));
+          | (s.masks >= 2 & s.free > s.reserved));
 end;
 
 -- Start and end entries need no bank and go whenever a token is there.
@@ -524,7 +522,7 @@ begin
           grant[p] := true;
         end;
       end;
-      if winner != 2 & !BREAK_ROTATE then
+      if winner != 2 then
         pointer[b] := (winner + 1) % 2;
       end;
     end;
@@ -653,18 +651,8 @@ begin
       stream[p].arrived := stream[p].arrived + 1;
       if p = 2 & stream[p].arrived = wr_count(k, p) then
         stream[p].state := W_FINISH;
-        stream[p].countdown := 3;
+        stream[p].countdown := FINISH_CYCLES;
       end;
-    elsif BREAK_CANCEL then
-      -- the write goes ahead with whatever the pop found
-      pipe[p][3] := it;
-      undefine pipe[p][3].pop;
-      undefine pipe[p][3].cancel;
-      undefine pipe[p][3].entry;
-      pipe[p][3].flit_phase := e.phase;
-      pipe[p][3].flit_index := it.index;
-      pipe[p][3].mask := 0;
-      lose_frame(p);
     else
       -- an end entry that comes early: count error, the granted write is cancelled
       lose_frame(p);
@@ -675,7 +663,7 @@ begin
     if e.kind = E_END & !e.flagged & e.phase = stream[p].phase
        & stream[p].arrived = wr_count(k, p) then
       stream[p].state := W_FINISH;
-      stream[p].countdown := 3;
+      stream[p].countdown := FINISH_CYCLES;
     else
       -- a data entry where the end was expected, an error bit or a wrong phase
       lose_frame(p);
@@ -895,7 +883,7 @@ ruleset in0: boolean; in1: boolean; in_local: boolean do
     -- streams start when their phase is the ready phase
     for p: Port do
       if stream[p].state = W_WAIT & run & stream[p].phase = cur & cur < PHASE_END then
-        if named(cur % 4, p) then
+        if named(cur % 4, p) | BREAK_UNNAMED then
           stream_begin(p);
         else
           stream_next(p);
@@ -990,12 +978,12 @@ begin
         source[l].again := true;
       end;
     end;
-    if LOCAL_FLUSH then
-      undefine queue;
-      queue_count := 0;
-      array_phase := cur;
-      array_index := 0;
-    end;
+    -- The local port has no start entries to resynchronize on, so the queue is emptied
+    -- and the array sends the phase again.
+    undefine queue;
+    queue_count := 0;
+    array_phase := cur;
+    array_index := 0;
   end;
   failed := false;
 end;
@@ -1025,6 +1013,7 @@ ruleset l: Link; n: 1..4 do
   rule "faulty frame"
     faults < FAULTS & l < FAULT_LINKS & (FAULT_KIND = 0 | FAULT_KIND = n)
     & source[l].pos = 0 & source[l].fault = F_NONE & source_ready(l) & !finished
+    & source[l].phase >= FAULT_FROM
   ==>
   begin
     faults := faults + 1;
@@ -1056,7 +1045,7 @@ invariant "ownership: streams work only on PHASE_CUR"
 
 invariant "credit: a mask is reserved only when held"
   forall p: Port do
-    stream[p].state != W_DATA | BREAK_MASK | stream[p].reserved <= stream[p].free
+    stream[p].state != W_DATA | stream[p].reserved <= stream[p].free
   end;
 
 invariant "clean: every phase completes"

@@ -45,6 +45,9 @@ module xch_link_model #(
     sending = null;
     since_align = ALIGN_EVERY;
     rate_flush = 0;
+    wait_words = 0;
+    gap_left = 0;
+    send_index = 0;
   end
 
   function automatic void next_word(output logic [127:0] data, output logic [3:0] ctl);
@@ -139,6 +142,9 @@ module xch_link_model #(
         send_crc = 32'hFFFF_FFFF;
         far_tx_busy[PORT] = 1'b1;
         control_word(TYPE_START, {16'h0, head.phase}, data, ctl);
+        if (verbose)
+          note($sformatf("port %0d: far end starts its frame of phase %0d, DUT ready phase %0d", PORT, head.phase,
+                         dut_ready[PORT]));
         since_align = 0;
       end
 
@@ -349,8 +355,10 @@ module xch_link_model #(
           lose_alignment("RATE word inside a frame or with lanes that disagree");
           return;
         end
+        // The DUT's ready phase is taken again from its first ALIGN or READY at the new rate
         far_rx_rate[PORT] = payload[0];
         far_aligned[PORT] = 1'b0;
+        dut_ready_valid[PORT] = 1'b0;
         if (verbose)
           note($sformatf("port %0d: RATE word to R%0d", PORT, payload[0] + 1));
       end

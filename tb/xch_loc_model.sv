@@ -20,15 +20,16 @@ module xch_loc_model (
     loc_rx_valid = 1'b0;
     loc_rx_data = '0;
     loc_tx_credit = 1'b0;
-    loc_rx_credits = 8;
+    loc_rx_credits = 0;
     tx_outstanding = 0;
     reset_cycles = 0;
   end
 
   // Inputs change and outputs are sampled on the falling edge, half a cycle from the DUT's edge
   always @(negedge core_clk) begin
+    // The array holds no loc_rx credit after a reset until the top gives it 8
     if (!core_rst_n) begin
-      loc_rx_credits = 8;
+      loc_rx_credits = 0;
       tx_outstanding = 0;
       credit_wait.delete();
       loc_rx_valid <= 1'b0;
@@ -57,10 +58,12 @@ module xch_loc_model (
         credit_wait.push_back($urandom_range(loc_credit_delay_max, 0));
       end
 
-      if (checks_on && loc_rx_credit) begin
+      if (loc_rx_credit) begin
         loc_rx_credits++;
+        if (verbose)
+          note($sformatf("loc_rx_credit, the array holds %0d credits", loc_rx_credits));
         if (loc_rx_credits > 8)
-          fail("loc_rx_credit: more credits returned than flits sent");
+          fail("loc_rx_credit: more than 8 credits given to the array");
       end
 
       // Credits for loc_tx, one a cycle
@@ -82,6 +85,8 @@ module xch_loc_model (
         loc_rx_data <= loc_rx_queue.pop_front();
         loc_rx_credits--;
         loc_rx_sent++;
+        if (verbose)
+          note($sformatf("loc_rx flit %0d sent, the array holds %0d credits", loc_rx_sent, loc_rx_credits));
       end
     end
   end

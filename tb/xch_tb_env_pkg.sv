@@ -48,8 +48,8 @@ package xch_tb_env_pkg;
     endtask
 
 
-    static logic [31:0] macro_shadow [4];
-    static bit          macro_shadow_valid [4];
+    static logic [31:0] macro_shadow [4] = '{default: 0};
+    static bit          macro_shadow_valid [4] = '{default: 0};
 
     static task reg_read(input logic [11:0] addr, output logic [31:0] data);
       bit error;
@@ -119,7 +119,9 @@ package xch_tb_env_pkg;
         macro_shadow_valid[i] = 1'b0;
     endfunction
 
-    // Writes every changed schedule, mask, bank word and descriptor of the model into the DUT
+    // Writes every changed schedule, mask, bank word and descriptor of the model into the DUT. Bank words
+    // are written as the model holds them, so host words must be synced before a phase that writes them
+    // is planned.
     static task sync_model();
       for (int i = 0; i < 256; i++) begin
         if (model.rd_dirty[i]) begin

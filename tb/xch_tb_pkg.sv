@@ -36,7 +36,7 @@ package xch_tb_pkg;
   logic       drive_apb_rst_n = 1'b0;
   logic [3:0] drive_tx_rst_n = 4'h0;
   logic [3:0] drive_rx_rst_n = 4'h0;
-  logic       irq_level;
+  logic       irq_level = 1'b0;
   event       reset_change;   // the pins follow the drive values when this is triggered
 
   // APB REQUESTS
@@ -73,36 +73,37 @@ package xch_tb_pkg;
   endfunction
 
   // FAR-END CONTROL
+  // Every variable has a stated start value, also in runs from random starts
   link_frame  far_tx_queue [LINKS][$];
   link_frame  exp_tx_queue [LINKS][$];
-  bit         far_tolerant [LINKS];
-  logic [7:0] far_ready [LINKS];
-  bit         far_ready_valid [LINKS];
-  int         far_skew [LINKS][4];
-  bit         far_garbage [LINKS];
-  bit         far_rate_target [LINKS];    // rate that the far end transmits at after its next switch
+  bit         far_tolerant [LINKS] = '{default: 0};
+  logic [7:0] far_ready [LINKS] = '{default: 0};
+  bit         far_ready_valid [LINKS] = '{default: 0};
+  int         far_skew [LINKS][4] = '{default: '{default: 0}};
+  bit         far_garbage [LINKS] = '{default: 0};
+  bit         far_rate_target [LINKS] = '{default: 0};   // rate that the far end sends at after its next switch
   bit         far_rate_word [LINKS] = '{1, 1, 1, 1};   // a switch is announced by a RATE word
-  bit         far_rx_rate_force [LINKS];
-  bit         far_rx_rate_forced [LINKS];
+  bit         far_rx_rate_force [LINKS] = '{default: 0};
+  bit         far_rx_rate_forced [LINKS] = '{default: 0};
 
   // FAR-END STATUS
-  bit         far_tx_rate [LINKS];
-  bit         far_rx_rate [LINKS];
-  bit         far_aligned [LINKS];
-  logic [7:0] dut_ready [LINKS];
-  bit         dut_ready_valid [LINKS];
-  logic [7:0] far_ready_sent [LINKS];
-  bit         far_ready_valid_sent [LINKS];
-  bit         far_tx_busy [LINKS];
-  bit         abort_expected [LINKS];
-  bit         abort_seen [LINKS];
-  int         reset_epoch [LINKS];
-  int         frames_received [LINKS];
-  int         frames_matched [LINKS];
-  int         frames_sent [LINKS];
-  int         starts_seen [LINKS];
-  realtime    first_data_time [LINKS];
-  realtime    last_data_time [LINKS];
+  bit         far_tx_rate [LINKS] = '{default: 0};
+  bit         far_rx_rate [LINKS] = '{default: 0};
+  bit         far_aligned [LINKS] = '{default: 0};
+  logic [7:0] dut_ready [LINKS] = '{default: 0};
+  bit         dut_ready_valid [LINKS] = '{default: 0};
+  logic [7:0] far_ready_sent [LINKS] = '{default: 0};
+  bit         far_ready_valid_sent [LINKS] = '{default: 0};
+  bit         far_tx_busy [LINKS] = '{default: 0};
+  bit         abort_expected [LINKS] = '{default: 0};
+  bit         abort_seen [LINKS] = '{default: 0};
+  int         reset_epoch [LINKS] = '{default: 0};
+  int         frames_received [LINKS] = '{default: 0};
+  int         frames_matched [LINKS] = '{default: 0};
+  int         frames_sent [LINKS] = '{default: 0};
+  int         starts_seen [LINKS] = '{default: 0};
+  realtime    first_data_time [LINKS] = '{default: 0};
+  realtime    last_data_time [LINKS] = '{default: 0};
 
   // LOCAL PORT CONTROL AND STATUS
   flit_t      loc_rx_queue [$];

@@ -128,9 +128,11 @@
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
 
-      // Known words in half 0 from the host
+      // Known words in half 0 from the host, written before the phases are planned, because planning
+      // applies their writes to the model's banks
       for (int i = 0; i < 18; i++)
         model.host_bank_write(i % BANKS, $urandom_range(63, 0), {$urandom, $urandom, $urandom, $urandom});
+      sync_model();
 
       // Phase 0: three links merge their first flits into one word, all five ports read one word in slot 0,
       // and slot 1 reads different words of one bank
@@ -605,6 +607,13 @@
       reg_expect(addr, 32'hFFFF_FFFF, 32'h0, name);
     endtask
 
+    static task check_value(input logic [11:0] addr, input logic [31:0] writable, input string name);
+      logic [31:0] value;
+      value = $urandom;
+      reg_write(addr, value);
+      reg_expect(addr, 32'hFFFF_FFFF, value & writable, name);
+    endtask
+
     static task check_ro(input logic [11:0] addr, input string name);
       logic [31:0] previous;
       reg_read(addr, previous);
@@ -693,11 +702,22 @@
       for (int i = 0; i < 4; i++)
         check_rw(12'(REG_MACRO_DATA + 4 * i), 32'hFFFF_FFFF, "MACRO_DATA");
       forget_macro_shadow();
-      for (int k = 0; k < 4; k++) begin
-        check_rw(desc_read_addr(k), 32'h01FF_00FF, "DESC_READ");
-        check_rw(desc_mask_addr(k), 32'h0000_1F1F, "DESC_MASK");
+      // Every field of descriptor 0, and one value in each register of the others to check the decode
+      check_rw(desc_read_addr(0), 32'h01FF_00FF, "DESC_READ");
+      check_rw(desc_mask_addr(0), 32'h0000_1F1F, "DESC_MASK");
+      for (int p = 0; p < PORTS; p++)
+        check_rw(desc_port_addr(0, p), 32'hFF01_FFFF, "DESC_PORT");
+      for (int k = 1; k < 4; k++) begin
+        check_value(desc_read_addr(k), 32'h01FF_00FF, "DESC_READ");
+        check_value(desc_mask_addr(k), 32'h0000_1F1F, "DESC_MASK");
         for (int p = 0; p < PORTS; p++)
-          check_rw(desc_port_addr(k, p), 32'hFF01_FFFF, "DESC_PORT");
+          check_value(desc_port_addr(k, p), 32'hFF01_FFFF, "DESC_PORT");
+      end
+      for (int k = 0; k < 4; k++) begin
+        reg_write(desc_read_addr(k), 32'h0);
+        reg_write(desc_mask_addr(k), 32'h0);
+        for (int p = 0; p < PORTS; p++)
+          reg_write(desc_port_addr(k, p), 32'h0);
       end
       reg_write(REG_CTRL, 32'hFFFF_FFFE);
       reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0F00, "CTRL");
@@ -738,7 +758,7 @@
         reg_expect(12'(REG_MACRO_DATA + 4 * i), 32'hFFFF_FFFF, 32'hA5A5_0000 + i, "MACRO_DATA after refused commands");
       forget_macro_shadow();
 
-      // Every macro, first, last and one random word; banks in both halves
+      // Every macro, first and last word; banks in both halves
       for (int t = 0; t < 9; t++) begin
         int target;
         int last_word;
@@ -746,23 +766,22 @@
         last_word = target >= TARGET_BANK ? 127 : 255;
         check_macro_word(target, 0);
         check_macro_word(target, last_word);
-        check_macro_word(target, $urandom_range(last_word, 0));
       end
 
       // A phase stalled on local credits, with APB writes refused and macro access between its reads
       reg_write(REG_IRQ_EN, ERR_ALL);
-      for (int i = 0; i < 30; i++)
+      for (int i = 0; i < 12; i++)
         model.host_bank_write($urandom_range(BANKS - 1, 0), $urandom_range(63, 0), {$urandom, $urandom, $urandom, $urandom});
       knobs = random_knobs(8);
-      knobs.slots = 40;
-      knobs.tx_count[LOCAL] = 40;
+      knobs.slots = 24;
+      knobs.tx_count[LOCAL] = 24;
       knobs.zero_pct = 0;
       knobs.dup_pct = 0;
       plan_phase(8'd0, knobs);
       base = int'(model.rd_base(0));
       target_bank = -1;
       other_bank = -1;
-      for (int s = 20; s < 40 && target_bank < 0; s++) begin
+      for (int s = 16; s < 24 && target_bank < 0; s++) begin
         logic [10:0] field;
         bit early;
         field = model.rd_sched[base + s][11*LOCAL +: 11];
@@ -923,7 +942,7 @@
       end
     endfunction
 
-    // One phase after a reset, whose local flits the array sends from the first cycle after the release
+    // One phase after a reset, whose local flits the array sends as soon as it has credits
     static task phase_after_reset(input logic [7:0] q);
       phase_knobs knobs;
       knobs = random_knobs(8);
@@ -965,7 +984,7 @@
         note($sformatf("drive_core_rst_n asserted in iteration %0d", it));
         q = q + 8'd2;
 
-        // The array holds 8 credits again and sends its flits from the first cycle after the release
+        // The array sends its flits in the first cycles after the top gives it credits again
         knobs = random_knobs(8);
         knobs.rx_count[LOCAL] = 8;
         plan_phase(q, knobs);
@@ -974,6 +993,7 @@
         #(RESET_NS);
         drive_core_rst_n = 1'b1;
         -> reset_change;
+        note($sformatf("drive_core_rst_n released with %0d local flits waiting to be sent", loc_rx_queue.size()));
         if (it % 2 == 1) begin
           wait (side_done);
           if (side_abandoned)

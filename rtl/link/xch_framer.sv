@@ -41,11 +41,13 @@ module xch_framer
   logic [31:0]  crc_next;
 
   logic [3:0]   since_align;
+  logic         last_align;                // the word on the lanes is ALIGN
   logic         abort_due;
   logic [8:0]   ready_sent;
 
   logic [7:0]   peer_lead;
   logic         peer_allows;
+  logic         start_wanted;
   logic         send_end;
   logic         send_data;
   logic         send_abort;
@@ -55,19 +57,22 @@ module xch_framer
   logic         send_start;
 
   // WORD CHOICE
-  assign peer_lead   = peer_phase - flit_phase;
-  assign peer_allows = peer_valid && peer_lead < 8'd128;
+  // A START goes out only directly after an ALIGN, so a receiver that lost a word just before
+  // the frame is aligned again in time for it. A waiting START therefore calls for an ALIGN
+  // first, unless the word on the lanes is one.
+  assign peer_lead    = peer_phase - flit_phase;
+  assign peer_allows  = peer_valid && peer_lead < 8'd128;
+  assign start_wanted = !in_frame && !abort_due && tx_open && flit_valid && peer_allows;
 
   assign send_end   = in_frame && end_due;
   assign send_data  = in_frame && !end_due && flit_valid;
   assign send_abort = !in_frame && abort_due;
-  assign send_align = !in_frame && !abort_due && since_align == 4'd15;
+  assign send_align = !in_frame && !abort_due && !last_align && (since_align == 4'd15 || start_wanted);
+  assign send_start = start_wanted && last_align;
   assign send_rate  = !in_frame && !abort_due && !send_align && tx_open && rate_request != tx_rate
                       && !flit_valid && !fifo_not_empty;
-  assign send_ready = !in_frame && !abort_due && !send_align && !send_rate
+  assign send_ready = !in_frame && !abort_due && !send_align && !send_start && !send_rate
                       && {ready_valid, ready_phase} != ready_sent;
-  assign send_start = !in_frame && !abort_due && !send_align && !send_rate && !send_ready
-                      && tx_open && flit_valid && peer_allows;
 
   assign fifo_read = fifo_not_empty && (!flit_valid || send_data);
 
@@ -134,10 +139,13 @@ module xch_framer
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
       since_align <= '0;
+      last_align  <= 1'b0;
       abort_due   <= 1'b1;
       ready_sent  <= '0;
       tx_rate     <= 1'b0;
     end else begin
+      last_align <= send_align;
+
       if (send_align) begin
         since_align <= '0;
       end else if (send_rate) begin

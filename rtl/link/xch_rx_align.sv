@@ -60,9 +60,11 @@ module xch_rx_align
   end
 
   // LANE MARKERS
+  // Only an ALIGN sent at this receiver's own rate counts. At the wrong rate every other word is
+  // sampled twice or skipped, which can still show ALIGN on every lane.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_align[l] = lane[l][32] && lane[l][31:24] == TYPE_ALIGN;
+      lane_align[l] = lane[l][32] && lane[l][31:24] == TYPE_ALIGN && lane[l][9] == rx_rate;
       lane_idle[l]  = lane[l][32] && lane[l][31:24] == TYPE_IDLE;
       lane_wake[l]  = !lane[l][32] || !(lane[l][31:24] == TYPE_IDLE || lane[l][31:24] == TYPE_ALIGN
                                         || lane[l][31:24] == TYPE_READY);
@@ -196,9 +198,13 @@ module xch_rx_align
   end
 
   // PEER READY PHASE
+  // A RATE word clears the peer's ready phase until a marker comes at the new rate, so no phase
+  // starts toward a link that is still switching.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       peer_phase <= '0;
+      peer_valid <= 1'b0;
+    end else if (word_rate) begin
       peer_valid <= 1'b0;
     end else if (word_marker) begin
       peer_phase <= word_payload[7:0];

@@ -171,7 +171,7 @@ module abaya_xch (
   logic [NBANK-1:0]            bank_read_enable;
   logic [NBANK-1:0][6:0]       bank_read_addr;
   logic [NBANK-1:0][127:0]     bank_read_data;
-  logic [NPORT-1:0]            credit_ok;
+  logic [NPORT-1:0]            credit_ok_next;
   logic [NPORT-1:0]            credit_take;
   logic [NPORT-1:0]            credit_return;
 
@@ -489,16 +489,16 @@ module abaya_xch (
   assign token         = {local_token, link_token};
 
   xch_credit u_credit (
-    .clk           (clk_on),
-    .rst           (core_rst),
-    .port_ready    (port_ready_q),
-    .credit_return (credit_return),
-    .credit_take   (credit_take),
-    .credit_ok     (credit_ok),
-    .token_add     (link_rx_avail),
-    .token_take    (grant[NLINK-1:0]),
-    .token         (link_token),
-    .token_held    (link_token_held)
+    .clk            (clk_on),
+    .rst            (core_rst),
+    .port_ready     (port_ready_q),
+    .credit_return  (credit_return),
+    .credit_take    (credit_take),
+    .credit_ok_next (credit_ok_next),
+    .token_add      (link_rx_avail),
+    .token_take     (grant[NLINK-1:0]),
+    .token          (link_token),
+    .token_held     (link_token_held)
   );
 
   // APB AND REGISTERS
@@ -642,7 +642,7 @@ module abaya_xch (
     .read_done         (read_done),
     .read_idle         (read_idle),
     .read_first        (read_first),
-    .credit_ok         (credit_ok),
+    .credit_ok_next    (credit_ok_next),
     .credit_take       (credit_take),
     .bank_read_enable  (bank_read_enable),
     .bank_read_addr    (bank_read_addr),

@@ -10,7 +10,7 @@ module xch_credit
   // Transmit credits
   input  logic [NPORT-1:0]     credit_return,  // core_tx_credit pulses and the local port's
   input  logic [NPORT-1:0]     credit_take,    // a slot issued to the port
-  output logic [NPORT-1:0]     credit_ok,
+  output logic [NPORT-1:0]     credit_ok_next, // a credit is held after this cycle's take
 
   // Receive tokens
   input  logic [NLINK-1:0]     token_add,      // core_rx_avail pulses
@@ -45,9 +45,14 @@ module xch_credit
     end
   end
 
+  // The issue check of the coming cycle leaves out this cycle's returns, which come late from the partitions. A
+  // port down to its last credit therefore waits one cycle more for a returned one.
   always_comb begin
     for (int p = 0; p < NPORT; p++) begin
-      credit_ok[p] = (credits[p] != 6'd0);
+      credit_ok_next[p] = (credits[p] > 6'd1) | ((credits[p] == 6'd1) & ~credit_take[p]);
+    end
+    for (int p = 0; p < NLINK; p++) begin
+      credit_ok_next[p] = port_ready[p] & (~ready_before[p] | credit_ok_next[p]);
     end
   end
 

@@ -33,6 +33,7 @@ module xch_loc (
   logic [1:0]   pop_delay;
   logic         queue_write;
   logic         queue_read;
+  logic [3:0]   initial_credits;          // still to be given after reset
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -85,15 +86,20 @@ module xch_loc (
 
   assign token = (token_count != 4'd0);
 
-  // ARRIVAL
-  // The head is read two cycles after the pop and registered, so the flit meets its delayed entry like a link's.
+  // ARRIVAL AND CREDITS
+  // The array holds no credit after reset. The queue's eight are given by pulses once the core domain is out of
+  // reset, so no flit can arrive while the synchronizer still holds the queue. A credit owed for a pop goes first.
   always_ff @(posedge clk) begin
     if (rst) begin
-      arrival_valid <= 1'b0;
-      loc_rx_credit <= 1'b0;
+      arrival_valid   <= 1'b0;
+      loc_rx_credit   <= 1'b0;
+      initial_credits <= 4'(DEPTH);
     end else begin
       arrival_valid <= queue_read;
-      loc_rx_credit <= queue_read;
+      loc_rx_credit <= queue_read | (initial_credits != 4'd0);
+      if (!queue_read && initial_credits != 4'd0) begin
+        initial_credits <= initial_credits - 4'd1;
+      end
     end
   end
 

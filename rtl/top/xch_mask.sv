@@ -25,6 +25,7 @@ module xch_mask
   logic         macro_stage;
   logic [2:0]   fetch_pointer;
   logic [7:0]   fetch_addr_mux;
+  logic [3:0]   fetch_rank [NPORT];
   logic [127:0] mask_data;
 
   // MACRO ACCESS
@@ -51,24 +52,24 @@ module xch_mask
   end
 
   // FETCH ROTATION
+  // Port q ranks ahead of port p when it comes earlier in the rotation from the pointer. The ranks depend on
+  // the pointer flops only, so each grant is one level of gating on the requests.
   always_comb begin
-    logic found;
-    fetch_grant    = '0;
-    fetch_addr_mux = macro_word;
-    found          = macro_take;
     for (int p = 0; p < NPORT; p++) begin
-      if (!found && 3'(p) >= fetch_pointer && fetch_request[p]) begin
-        fetch_grant[p] = 1'b1;
-        fetch_addr_mux = fetch_addr[p];
-        found          = 1'b1;
-      end
+      fetch_rank[p] = {3'(p) < fetch_pointer, 3'(p)};
     end
+    fetch_addr_mux = '0;
     for (int p = 0; p < NPORT; p++) begin
-      if (!found && 3'(p) < fetch_pointer && fetch_request[p]) begin
-        fetch_grant[p] = 1'b1;
-        fetch_addr_mux = fetch_addr[p];
-        found          = 1'b1;
+      fetch_grant[p] = fetch_request[p] & ~macro_take;
+      for (int q = 0; q < NPORT; q++) begin
+        if (q != p && fetch_rank[q] < fetch_rank[p]) begin
+          fetch_grant[p] = fetch_grant[p] & ~fetch_request[q];
+        end
       end
+      fetch_addr_mux = fetch_addr_mux | ({8{fetch_grant[p]}} & fetch_addr[p]);
+    end
+    if (macro_take) begin
+      fetch_addr_mux = macro_word;
     end
   end
 

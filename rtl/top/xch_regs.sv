@@ -70,7 +70,7 @@ module xch_regs
   } macro_state_t;
 
   logic [9:0]          word_index;
-  logic [2:0]          desc_k;
+  logic [1:0]          desc_k;
   logic [2:0]          desc_p;
   logic                desc_space;
   logic                desc_locked;
@@ -94,7 +94,7 @@ module xch_regs
   // DECODE
   assign word_index  = access_addr[11:2];
   assign desc_space  = (access_addr[11:8] == 4'h1) & (access_addr[7] == 1'b0);
-  assign desc_k      = {1'b0, access_addr[6:5]};
+  assign desc_k      = access_addr[6:5];
   assign desc_p      = access_addr[4:2] - 3'd2;
   assign desc_locked = run & ((access_addr[6:5] == phase_cur[1:0]) | (access_addr[6:5] == phase_cur[1:0] + 2'd1));
 

@@ -15,7 +15,7 @@ module xch_sched
   output logic                          read_first,      // the phase's first schedule access is at the coming edge
 
   // Transmit credits
-  input  logic [NPORT-1:0]              credit_ok,
+  input  logic [NPORT-1:0]              credit_ok_next,  // a credit is held after this cycle's take
   output logic [NPORT-1:0]              credit_take,
 
   // Bank read ports, taken by the macros at the coming edge
@@ -77,36 +77,54 @@ module xch_sched
   logic [2:0]                  word_rounds;
   logic [2:0]                  round;
 
+  logic                        word_valid_next;
+  logic [NPORT-1:0]            word_port_next;
+  logic [2:0]                  word_rounds_next;
+  logic [2:0]                  round_next;
+  logic [NPORT-1:0]            serve_ready_next;
+  logic                        go_ready_next;
+  logic                        finish_ready_next;
+
+  logic                        go_ready;         // the slot has its credits, or is past its first round
+  logic                        finish_ready;     // the slot ends with this round
+  logic                        advance;          // the word register takes the macro output
+  logic [NPORT-1:0]            serve_ready;      // the port is served in this round
+
   logic                        slot_go;
   logic                        slot_finish;
   logic                        word_load;
   logic                        phase_read;
-  logic [7:0]                  phase_read_addr;
+  logic [7:0]                  hold_addr;
+  logic [7:0]                  next_addr;
+  logic [NBANK-1:0]            bank_want;
   logic [NPORT-1:0]            served;
 
   logic                        take_read_sched;
   logic                        take_write_sched;
-  logic                        take_bank;
+  logic                        bank_take;
   logic                        macro_stage;
   logic                        macro_busy;
 
   logic [2:0]                  fetch_pointer;
   logic [7:0]                  fetch_addr_mux;
+  logic [3:0]                  fetch_rank [NPORT];
   logic [63:0]                 wr_sched_data;
 
   // MACRO ACCESS CLAIMS
   // A macro access takes its macro for one cycle, and the phase's use of that macro waits the cycle.
+  // A bank read claim is registered, so that the read slot sees it from a flop. It waits one cycle longer for that.
   assign macro_busy       = macro_stage | macro_ack;
   assign take_read_sched  = macro_read_sched & ~macro_busy;
   assign take_write_sched = macro_write_sched & ~macro_busy;
-  assign take_bank        = macro_bank_read & ~macro_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       macro_stage <= 1'b0;
       macro_ack   <= 1'b0;
+      bank_take   <= 1'b0;
     end else begin
-      macro_stage <= take_read_sched | take_write_sched | take_bank;
+      bank_take   <= macro_bank_read & ~macro_busy & ~bank_take;
+      macro_stage <= take_read_sched | take_write_sched | bank_take;
       if (macro_stage) begin
         macro_ack <= 1'b1;
       end else if (!(macro_read_sched | macro_write_sched | macro_bank_read)) begin
@@ -125,15 +143,18 @@ module xch_sched
 
   // READ SCHEDULE MACRO
   // The macro is read every cycle of a phase. While the slot in the word register waits, the next slot is read
-  // again, so its word is at the macro output whenever the word register frees.
+  // again, so its word is at the macro output whenever the word register frees. Whether the word register loads
+  // is decided one cycle ahead into flops, so the macro address is a late select between two registered
+  // pointers.
+  assign word_load = advance & ~bank_take;
+  assign hold_addr = take_read_sched ? macro_word : fetch_slot;
+  assign next_addr = take_read_sched ? macro_word : fetch_slot_next;
+
   always_comb begin
-    word_load = macro_holds & (~word_valid | slot_finish);
     if (word_load) begin
-      phase_read      = (read_state == READ_RUN) & read_active & (load_left > 9'd1) & ~take_read_sched;
-      phase_read_addr = fetch_slot_next;
+      phase_read = (read_state == READ_RUN) & read_active & (load_left > 9'd1) & ~take_read_sched;
     end else begin
-      phase_read      = (read_state == READ_RUN) & read_active & (load_left != 9'd0) & ~take_read_sched;
-      phase_read_addr = fetch_slot;
+      phase_read = (read_state == READ_RUN) & read_active & (load_left != 9'd0) & ~take_read_sched;
     end
   end
 
@@ -143,7 +164,7 @@ module xch_sched
     .clk        (clk),
     .enable     (phase_read | take_read_sched),
     .write      (take_read_sched & macro_write),
-    .addr       (take_read_sched ? macro_word : phase_read_addr),
+    .addr       (word_load ? next_addr : hold_addr),
     .write_data (macro_wdata),
     .read_data  (rd_sched_data)
   );
@@ -202,26 +223,32 @@ module xch_sched
   end
 
   // SLOT ISSUE
-  // A slot starts when every port that it names has a credit, and takes the credits at once.
-  assign slot_go     = word_valid & ~take_bank & ((round != 3'd0) | (&(credit_ok | ~word_port)));
-  assign slot_finish = slot_go & (round == word_rounds);
+  // A slot starts when every port that it names has a credit, and takes the credits at once. The flops behind
+  // slot_go and slot_finish hold the credit and round checks of the coming cycle.
+  assign slot_go     = word_valid & go_ready & ~bank_take;
+  assign slot_finish = finish_ready & ~bank_take;
 
   always_comb begin
     for (int p = 0; p < NPORT; p++) begin
-      served[p]      = slot_go & word_port[p] & (word_round[p] == round);
+      served[p]      = slot_go & serve_ready[p];
       credit_take[p] = slot_go & word_port[p] & (round == 3'd0);
     end
   end
 
   // BANK READ ADDRESS
+  // The address is formed from flops only, and the enable carries the issue decision.
   always_comb begin
     for (int k = 0; k < NBANK; k++) begin
-      bank_read_enable[k] = take_bank & (macro_bank == 3'(k));
-      bank_read_addr[k]   = {7{bank_read_enable[k]}} & macro_word[6:0];
+      bank_want[k]      = 1'b0;
+      bank_read_addr[k] = '0;
       for (int p = 0; p < NPORT; p++) begin
-        bank_read_enable[k] = bank_read_enable[k] | (served[p] & word_bank[p][k]);
-        bank_read_addr[k]   = bank_read_addr[k] | ({7{served[p] & word_bank[p][k]}} & {read_half, word_addr[p]});
+        bank_want[k]      = bank_want[k] | (serve_ready[p] & word_bank[p][k]);
+        bank_read_addr[k] = bank_read_addr[k] | ({7{serve_ready[p] & word_bank[p][k]}} & {read_half, word_addr[p]});
       end
+      if (bank_take && macro_bank == 3'(k)) begin
+        bank_read_addr[k] = macro_word[6:0];
+      end
+      bank_read_enable[k] = (bank_take & (macro_bank == 3'(k))) | (slot_go & bank_want[k]);
     end
   end
 
@@ -275,28 +302,48 @@ module xch_sched
 
   // WORD REGISTER
   // A stopped phase drops a slot that has not started, and finishes one that has, so no credit is lost.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      word_valid <= 1'b0;
-      round      <= '0;
-    end else if (word_load && read_active) begin
-      word_valid <= 1'b1;
-      round      <= '0;
+  always_comb begin
+    word_valid_next = word_valid;
+    round_next      = round;
+    if (word_load && read_active) begin
+      word_valid_next = 1'b1;
+      round_next      = '0;
     end else if (slot_finish) begin
-      word_valid <= 1'b0;
-      round      <= '0;
+      word_valid_next = 1'b0;
+      round_next      = '0;
     end else if (slot_go) begin
-      round <= round + 3'd1;
+      round_next = round + 3'd1;
     end else if (!read_active && round == 3'd0) begin
-      word_valid <= 1'b0;
+      word_valid_next = 1'b0;
     end
+
+    word_port_next   = word_load ? slot_valid : word_port;
+    word_rounds_next = word_load ? slot_rounds : word_rounds;
+    for (int p = 0; p < NPORT; p++) begin
+      serve_ready_next[p] = word_port_next[p] & ((word_load ? slot_round[p] : word_round[p]) == round_next);
+    end
+
+    go_ready_next     = (round_next != 3'd0) | (&(credit_ok_next | ~word_port_next));
+    finish_ready_next = word_valid_next & go_ready_next & (round_next == word_rounds_next);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_port <= '0;
-    end else if (word_load) begin
-      word_port <= slot_valid;
+      word_valid   <= 1'b0;
+      round        <= '0;
+      word_port    <= '0;
+      serve_ready  <= '0;
+      go_ready     <= 1'b0;
+      finish_ready <= 1'b0;
+      advance      <= 1'b0;
+    end else begin
+      word_valid   <= word_valid_next;
+      round        <= round_next;
+      word_port    <= word_port_next;
+      serve_ready  <= serve_ready_next;
+      go_ready     <= go_ready_next;
+      finish_ready <= finish_ready_next;
+      advance      <= phase_read & (~word_valid_next | finish_ready_next);
     end
   end
 
@@ -329,24 +376,24 @@ module xch_sched
 
   // WRITE SCHEDULE MACRO
   // One port's word is fetched a cycle, in rotation, and the port loads it from the macro output a cycle later.
+  // Port q ranks ahead of port p when it comes earlier in the rotation from the pointer. The ranks depend on
+  // the pointer flops only, so each grant is one level of gating on the requests.
   always_comb begin
-    logic found;
-    fetch_grant    = '0;
-    fetch_addr_mux = macro_word;
-    found          = take_write_sched;
     for (int p = 0; p < NPORT; p++) begin
-      if (!found && 3'(p) >= fetch_pointer && fetch_request[p]) begin
-        fetch_grant[p] = 1'b1;
-        fetch_addr_mux = fetch_addr[p];
-        found          = 1'b1;
-      end
+      fetch_rank[p] = {3'(p) < fetch_pointer, 3'(p)};
     end
+    fetch_addr_mux = '0;
     for (int p = 0; p < NPORT; p++) begin
-      if (!found && 3'(p) < fetch_pointer && fetch_request[p]) begin
-        fetch_grant[p] = 1'b1;
-        fetch_addr_mux = fetch_addr[p];
-        found          = 1'b1;
+      fetch_grant[p] = fetch_request[p] & ~take_write_sched;
+      for (int q = 0; q < NPORT; q++) begin
+        if (q != p && fetch_rank[q] < fetch_rank[p]) begin
+          fetch_grant[p] = fetch_grant[p] & ~fetch_request[q];
+        end
       end
+      fetch_addr_mux = fetch_addr_mux | ({8{fetch_grant[p]}} & fetch_addr[p]);
+    end
+    if (take_write_sched) begin
+      fetch_addr_mux = macro_word;
     end
   end
 

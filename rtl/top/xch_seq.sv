@@ -108,8 +108,8 @@ module xch_seq
 
   assign cur_index   = phase_cur[1:0];
   assign tx_mask_cur = desc_tx_mask[cur_index];
-  assign ready_gap  = phase_cur - ready_phase;
-  assign phase_next = phase_cur + 8'd1;
+  assign ready_gap   = phase_cur - ready_phase;
+  assign phase_next  = phase_cur + 8'd1;
 
   // STEP 1 CHECK
   // A link is ready for phase q when it is out of reset, aligned, at the requested rate, and its peer's ready
@@ -254,10 +254,7 @@ module xch_seq
             state       <= SEQ_ABORT;
           end else if (read_done) begin
             read_active <= 1'b0;
-            if (phase_next != phase_end) begin
-              ready_phase <= phase_next;
-            end
-            state <= SEQ_WRITES;
+            state       <= SEQ_WRITES;
           end
         end
 
@@ -271,6 +268,7 @@ module xch_seq
               state  <= SEQ_IDLE;
             end else begin
               phase_cur     <= phase_next;
+              ready_phase   <= phase_next;
               wait_count    <= '0;
               error_current <= error_next;
               error_next    <= 1'b0;

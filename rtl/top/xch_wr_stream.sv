@@ -102,9 +102,19 @@ module xch_wr_stream
   logic [7:0]             entry_pointer;
   logic [8:0]             fetch_left;
   logic [8:0]             load_left;
+  logic                   data_take;
   logic                   head_take;
-  logic                   head_load;
   logic                   entry_vacate;
+  logic                   entry_free;
+  logic [1:0]             head_load;      // the queue's controls without and with a data grant
+  logic [1:0]             head_valid_c;
+  logic [1:0]             word_valid_c;
+  logic [1:0]             next_valid_c;
+  logic [1:0]             word_from_next;
+  logic [1:0]             word_from_data;
+  logic [1:0]             next_from_data;
+  logic [8:0]             load_left_c   [2];
+  logic [2:0]             entry_index_c [2];
 
   logic [127:0]           mask_word;
   logic                   mask_word_valid;
@@ -113,8 +123,8 @@ module xch_wr_stream
   logic                   mask_next_valid;
   logic                   mask_outstanding;
   logic [7:0]             mask_pointer;
-  logic [3:0]             mask_avail;
-  logic [2:0]             mask_reserved;
+  logic [3:0]             mask_free;      // masks held that no pop in flight has reserved
+  logic                   mask_take;
   logic                   mask_ok;
   logic                   mask_use;
   logic                   mask_vacate;
@@ -157,19 +167,11 @@ module xch_wr_stream
   // REQUESTS
   // Start and end entries are popped one at a time and checked before the next pop, so a frame that is out of
   // step loses no entry of the next frame.
-  assign mask_avail    = (mask_word_valid ? 4'(3'd4 - 3'(mask_index)) : 4'd0) + (mask_next_valid ? 4'd4 : 4'd0);
-  assign mask_ok       = ~head_entry[9] | (mask_avail > 4'(mask_reserved));
+  assign mask_ok       = ~head_entry[9] | (mask_free != 4'd0);
   assign data_request  = (state == STREAM_DATA) & token & head_valid & mask_ok;
   assign data_bank     = head_entry[2:0];
   assign data_addr     = head_entry[8:3];
   assign plain_request = ((state == STREAM_START) | (state == STREAM_END)) & token;
-
-  always_comb begin
-    mask_reserved = '0;
-    for (int s = 1; s <= DELAY; s++) begin
-      mask_reserved = mask_reserved + {2'd0, pop_stage[s].valid & (pop_stage[s].kind == POP_DATA) & pop_stage[s].masked};
-    end
-  end
 
   always_comb begin
     pop_now = '0;
@@ -328,9 +330,50 @@ module xch_wr_stream
 
   // ENTRY QUEUE
   // The head register feeds the arbiter. Behind it are the word being split into entries and one fetched word.
-  assign head_take    = ~head_valid | ((state == STREAM_DATA) & grant);
-  assign head_load    = head_take & entry_word_valid & (load_left != 9'd0);
-  assign entry_vacate = head_load & (entry_index == 3'd5);
+  // The queue's controls are formed for a cycle without and with a data grant, and the grant, which is decided
+  // late in the cycle, picks one of the two just ahead of the flops.
+  assign data_take = (state == STREAM_DATA) & grant;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      head_take         = ~head_valid | (t == 1);
+      head_load[t]      = head_take & entry_word_valid & (load_left != 9'd0);
+      entry_vacate      = head_load[t] & (entry_index == 3'd5);
+      entry_free        = ~entry_word_valid | entry_vacate;
+
+      head_valid_c[t]   = head_load[t] | (head_valid & ~head_take);
+      load_left_c[t]    = head_load[t] ? load_left - 9'd1 : load_left;
+      word_valid_c[t]   = entry_word_valid;
+      next_valid_c[t]   = entry_next_valid;
+      entry_index_c[t]  = entry_index;
+      word_from_next[t] = entry_free & entry_next_valid;
+      word_from_data[t] = entry_fetch_return & entry_free & ~entry_next_valid;
+      next_from_data[t] = entry_fetch_return & (~entry_free | entry_next_valid);
+
+      if (entry_fetch_return) begin
+        if (entry_free && !entry_next_valid) begin
+          word_valid_c[t]  = 1'b1;
+          entry_index_c[t] = '0;
+        end else if (entry_free) begin
+          entry_index_c[t] = '0;
+        end else begin
+          next_valid_c[t] = 1'b1;
+          if (head_load[t]) begin
+            entry_index_c[t] = entry_index + 3'd1;
+          end
+        end
+      end else if (entry_free && entry_next_valid) begin
+        word_valid_c[t]  = 1'b1;
+        next_valid_c[t]  = 1'b0;
+        entry_index_c[t] = '0;
+      end else if (entry_vacate) begin
+        word_valid_c[t]  = 1'b0;
+        entry_index_c[t] = '0;
+      end else if (head_load[t]) begin
+        entry_index_c[t] = entry_index + 3'd1;
+      end
+    end
+  end
 
   assign entry_fetch_request = (state != STREAM_WAIT) & (fetch_left != 9'd0) & ~entry_outstanding
                              & ~(entry_word_valid & entry_next_valid);
@@ -358,12 +401,11 @@ module xch_wr_stream
         entry_outstanding <= 1'b0;
       end
     end else begin
-      if (head_load) begin
-        head_valid <= 1'b1;
-        load_left  <= load_left - 9'd1;
-      end else if (head_take) begin
-        head_valid <= 1'b0;
-      end
+      head_valid       <= head_valid_c[data_take];
+      load_left        <= load_left_c[data_take];
+      entry_word_valid <= word_valid_c[data_take];
+      entry_next_valid <= next_valid_c[data_take];
+      entry_index      <= entry_index_c[data_take];
 
       if (entry_fetch_grant) begin
         entry_outstanding <= 1'b1;
@@ -372,50 +414,38 @@ module xch_wr_stream
       end else if (entry_fetch_return) begin
         entry_outstanding <= 1'b0;
       end
-
-      if (entry_fetch_return) begin
-        if ((!entry_word_valid || entry_vacate) && !entry_next_valid) begin
-          entry_word_valid <= 1'b1;
-          entry_index      <= '0;
-        end else if (!entry_word_valid || entry_vacate) begin
-          entry_index <= '0;
-        end else begin
-          entry_next_valid <= 1'b1;
-          if (head_load) begin
-            entry_index <= entry_index + 3'd1;
-          end
-        end
-      end else if ((!entry_word_valid || entry_vacate) && entry_next_valid) begin
-        entry_word_valid <= 1'b1;
-        entry_next_valid <= 1'b0;
-        entry_index      <= '0;
-      end else if (entry_vacate) begin
-        entry_word_valid <= 1'b0;
-        entry_index      <= '0;
-      end else if (head_load) begin
-        entry_index <= entry_index + 3'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_load[data_take]) begin
       head_entry <= entry_word[10*entry_index +: 10];
     end
-    if (entry_fetch_return && (!entry_word_valid || entry_vacate) && !entry_next_valid) begin
+    if (word_from_data[data_take]) begin
       entry_word <= entry_fetch_data[59:0];
-    end else if ((!entry_word_valid || entry_vacate) && entry_next_valid) begin
+    end else if (word_from_next[data_take]) begin
       entry_word <= entry_next;
     end
-    if (entry_fetch_return && !(!entry_word_valid || entry_vacate) || entry_fetch_return && entry_next_valid) begin
+    if (next_from_data[data_take]) begin
       entry_next <= entry_fetch_data[59:0];
     end
   end
 
   // MASK QUEUE
-  // Masks are taken in order at arrival. A masked entry is popped only when its mask is already held.
+  // Masks are taken in order at arrival. A masked entry is popped only when its mask is already held. The count
+  // of free masks is kept in a register rather than summed over the pops in flight, because the grant depends on
+  // it in the same cycle.
   assign mask_use    = here.valid & (here.kind == POP_DATA) & here.masked;
   assign mask_vacate = mask_use & (mask_index == 2'd3);
+  assign mask_take   = grant & (state == STREAM_DATA) & head_entry[9];
+
+  always_ff @(posedge clk) begin
+    if (rst || state == STREAM_WAIT) begin
+      mask_free <= '0;
+    end else begin
+      mask_free <= mask_free + (mask_fetch_return ? 4'd4 : 4'd0) - 4'(mask_take);
+    end
+  end
 
   assign mask_fetch_request = (state != STREAM_WAIT) & ~mask_outstanding & ~(mask_word_valid & mask_next_valid);
   assign mask_fetch_addr    = mask_pointer;

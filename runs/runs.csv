@@ -1,0 +1,8 @@
+run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,record
+link-place-01,xch_link,3_place,r1,125.9,0.0,11.5,,,4735.2,57.6,24306,link_place_01.rst
+link-place-02,xch_link,3_place,r1,111.4,0.0,11.5,,,4735.2,57.6,24306,link_place_01.rst
+link-place-03,xch_link,3_place,r1,176.5,0.0,11.5,,,5022.3,61.0,27195,link_place_02.rst
+link-place-04,xch_link,3_place,r1,139.7,0.0,11.5,,,4767.2,57.9,24730,link_place_02.rst
+link-place-05,xch_link,3_place,r1,135.8,0.0,11.5,,,4774.1,58.0,24792,link_place_02.rst
+top-place-01,abaya_xch,3_place,r1,-1369.3,-723277.1,-336.4,,,6643.7,79.6,40658,top_place_01.rst
+top-place-02,abaya_xch,3_place,r1,-84.8,-4549.2,11.8,,,6635.4,79.6,40577,top_place_01.rst
