@@ -108,7 +108,8 @@ $(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(TOP),reports/place_tim
 $(eval $(call openroad_stage,$(TOP),reports/place.png,image,$(TOP)/3_place.odb,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE=runs/abaya_xch_place.png))
 
 # TARGETS
-.PHONY: synth-link place-link views-link synth-top place-top bench early check-floorplan model ci signoff
+.PHONY: synth-link place-link views-link synth-top place-top bench early check-floorplan model model-faults ci signoff \
+  fourstate fourstate-case rate-switch rate-switch-case rate-switch-place
 
 synth-link: $(LINK)/1_synth.v
 place-link: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(LINK)/reports/place.png
@@ -117,12 +118,12 @@ synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_place.odb $(TOP_PLACE_REPORTS) $(TOP)/reports/place.png
 
 bench:
-	$(SIGNOFF) run signoff/xch_link.toml --only design,bench
-	$(SIGNOFF) run signoff/abaya_xch.toml --only design,bench
+	$(SIGNOFF) run signoff/xch_link.toml --only design,bench --out build/bench_run/xch_link
+	$(SIGNOFF) run signoff/abaya_xch.toml --only design,bench --out build/bench_run/abaya_xch
 
 early: $(LINK)/3_place.odb $(TOP)/1_synth.v
-	$(SIGNOFF) run signoff/xch_link.toml --early $(LINK)/3_place.odb
-	$(SIGNOFF) run signoff/abaya_xch.toml --early $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/xch_link.toml --early $(LINK)/3_place.odb --out build/early/xch_link
+	$(SIGNOFF) run signoff/abaya_xch.toml --early $(TOP)/1_synth.v --out build/early/abaya_xch
 
 check-floorplan: $(LINK)/3_place.odb $(TOP)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py xch_link $(LINK)/3_place.odb
@@ -131,8 +132,40 @@ check-floorplan: $(LINK)/3_place.odb $(TOP)/3_place.odb
 model:
 	$(MAKE) -C model
 
-ci:
-	.ci/run
+model-faults:
+	$(MAKE) -C model faults
+
+# OWN SIMULATION CHECKS
+fourstate:
+	FLOW_HOME=$(FLOW_HOME) scripts/run_fourstate.sh
+
+fourstate-case:
+	FLOW_HOME=$(FLOW_HOME) scripts/run_fourstate.sh --case tests/cases/fourstate_apb_reset_missing
+
+rate-switch:
+	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh
+
+rate-switch-case:
+	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --seeds "1 2" --case tests/cases/rate_switch_plain_mux
+
+rate-switch-place: $(LINK)/3_place.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --out build/ownsims/rate_switch_place \
+	  --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y'
+
+# The checks of every landing: the bench and its mutants at both levels, the partition through placement with
+# its early sign-off, the top's early sign-off on its netlist, and the floorplan and scan check with its bad case.
+CI := build/ci
+
+ci: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(TOP)/1_synth.v
+	@mkdir -p $(CI)
+	$(SIGNOFF) run signoff/xch_link.toml --only lock,design,bench,mutants --out $(CI)/xch_link
+	$(SIGNOFF) run signoff/abaya_xch.toml --only lock,design,bench,mutants --out $(CI)/abaya_xch
+	$(SIGNOFF) run signoff/xch_link.toml --early $(LINK)/3_place.odb --out $(CI)/xch_link_early
+	$(SIGNOFF) run signoff/abaya_xch.toml --early $(TOP)/1_synth.v --out $(CI)/abaya_xch_early
+	openroad -python -exit scripts/check_floorplan.py xch_link $(LINK)/3_place.odb
+	! openroad -python -exit scripts/check_floorplan.py xch_link tests/cases/floorplan_bad/xch_link.def \
+	  > $(CI)/floorplan_bad.log 2>&1
+	grep -q "^FLOORPLAN FAIL xch_link: " $(CI)/floorplan_bad.log
 
 # Clock tree, routing and the final databases are not in this flow yet, so this target stops at the
 # first of them that it cannot make.

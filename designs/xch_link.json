@@ -97,22 +97,23 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_link_xp",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=merge",
-      "+test=skew",
-      "+test=wake",
-      "+test=rate",
-      "+test=errors",
-      "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_port",
-      "+test=reset_all"
-    ]
+      "+test=idle +apb_ns=2.5",
+      "+test=merge +lockstep +seed=3 +apb_ns=2.5",
+      "+test=skew +async +seed=4 +apb_ns=2.5",
+      "+test=wake +seed=5 +apb_ns=2.5",
+      "+test=rate +seed=6 +apb_ns=2.5",
+      "+test=errors +seed=7 +apb_ns=2.5",
+      "+test=apb +seed=8",
+      "+test=reset_core +seed=9 +apb_ns=2.5",
+      "+test=reset_apb +seed=10 +apb_ns=2.5",
+      "+test=reset_port +async +seed=11 +apb_ns=2.5",
+      "+test=reset_all +seed=12 +apb_ns=2.5 +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/xch_ref_pkg.sv",

@@ -386,8 +386,9 @@ Writes that fail with ``PSLVERR``, and change nothing:
 - ``MACRO_CMD`` with a value other than 1 or 2, or with a target that does not exist.
 
 Writing ``RUN`` as 1 when ``PHASE_CUR`` equals ``PHASE_END`` sets ``DONE`` at once and
-leaves ``RUN`` clear. Writing ``RUN`` as 0 while it is set stops the sequencer before
-its next phase, after the current phase has completed its barrier.
+leaves ``RUN`` clear. Writing ``RUN`` as 0 while it is set is a stop request: the sequencer stops before its
+next phase, after the current phase has completed its barrier, and ``RUN`` reads 1 until
+then, so the descriptor lock and the ready phase hold while the phase runs.
 
 Meeting requests
 ----------------

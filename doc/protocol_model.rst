@@ -414,28 +414,33 @@ shared build host.
        off
      - 1,760,992
      - 11,973,802
-     - 77 s
+     - 78 s
      - pass
    * - ``frame``
-     - one faulty frame of any kind on xp, timeout on
-     - FRAME_STATES
-     - FRAME_RULES
-     - FRAME_TIME
-     - FRAME_RESULT
+     - one faulty frame of any kind on xp, no replay, timeout on
+     - 3,453,598
+     - 22,479,942
+     - 159 s
+     - pass
    * - ``replay``
-     - one frame with a CRC error on xp, then the replay, timeout on
-     - REPLAY_STATES
-     - REPLAY_RULES
-     - REPLAY_TIME
-     - REPLAY_RESULT
+     - a CRC error in xp's frame of phase 1, then the replay, timeout on
+     - 2,348,290
+     - 15,396,860
+     - 103 s
+     - pass
    * - ``timeout``
-     - one timeout while words are still on their way, then the replay
-     - TIMEOUT_STATES
-     - TIMEOUT_RULES
-     - TIMEOUT_TIME
-     - TIMEOUT_RESULT
+     - one timeout while words are still on their way, no replay
+     - 1,602,528
+     - 10,868,381
+     - 65 s
+     - pass
 
-``make -C model faults`` also builds four broken variants of this model and requires
+The four runs take about eight minutes with their builds, so ``make model`` takes about
+17 minutes in all. Two wider runs were cut because they ran past five minutes with more
+than 6.8 million states: a replay after a faulty frame of any kind in either phase, and
+a replay after an early timeout.
+
+``make -C model faults`` also builds five broken variants of this model and requires
 each to report its error:
 
 .. list-table::
@@ -456,6 +461,9 @@ each to report its error:
    * - ``break_half``
      - phase ``w`` writes half ``w[0]``
      - ownership: write into the half that the current phase reads
+   * - ``break_unnamed``
+     - a port not named in ``RX_MASK`` waits for flits like a named one
+     - deadlock
 
 Counterexamples and changes to the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,11 +474,11 @@ Counterexamples and changes to the specification
 The interface says that writing ``RUN`` as 0 stops the sequencer after the current
 phase's barrier. But ``RUN`` is also the bit that locks the descriptors, makes the ready
 phase valid and keeps the streams at work. If the bit clears when it is written, the
-model needs four steps: phase 0 waits in step 1 with its streams started and a start
-entry already in xn's RX FIFO, the host writes ``RUN`` as 0, the lock drops, and an APB
-write changes descriptor 0 while phase 0 still needs it. The same write returns the
-streams to ``PHASE_CUR`` in the middle of their frames and makes the ready phase invalid,
-so the neighbours stop sending and the phase can end only by the timeout.
+model needs three steps from reset: phase 0 waits in step 1 with its streams started
+and a start entry already in xn's RX FIFO, the host writes ``RUN`` as 0, the lock drops,
+and an APB write changes descriptor 0 while phase 0 still needs it. The same write
+returns the streams to ``PHASE_CUR`` in the middle of their frames and makes the ready
+phase invalid, so the neighbours stop sending and the phase can end only by the timeout.
 
 We propose that a write of 0 is a stop request. ``RUN`` reads 1 in ``CTRL`` and
 ``STATUS`` until the barrier of the current phase and clears there, and the lock, the
@@ -525,5 +533,6 @@ What the model leaves out
   stream, and the depth of the prefetch queues.
 - Port resets and the core reset.
 - Phase numbers that wrap. Only phases 0 and 1 run, so the descriptor index never wraps.
-- Several faults in one run, and an early timeout together with a faulty frame.
+- Several faults in one run, an early timeout together with a faulty frame, a replay
+  of phase 0 after a faulty frame, and a replay after an early timeout.
 - Cycles that never finish, as in the link model.

@@ -194,7 +194,11 @@ An assertion in ``xch_seq`` checks the bound.
 
 A slot issues only when every port that it names has a transmit credit. The top starts
 with 32 credits for each link port and 8 for the local port, and regains one for each
-pulse on ``core_tx_credit`` or ``loc_tx_credit``. With the 32-entry TX FIFO a
+pulse on ``core_tx_credit`` or ``loc_tx_credit``. The issue check of a cycle is formed
+in the cycle before, from the count after that cycle's issue and without that cycle's
+returns, so the read schedule address can be chosen early. A credit returned to a port
+that had none therefore lets a slot issue two cycles after the pulse, one cycle later
+than the count shows it. With the 32-entry TX FIFO a
 conflict-free R1 phase never waits for credits, because the loop is at most 18 cycles.
 
 Read schedule word
@@ -424,7 +428,10 @@ Each error of a phase sets its sticky bit in ``ERR`` and raises ``apb_irq`` if e
 - a timeout, when ``TIMEOUT`` is not zero and the phase has waited that many core
   cycles since it became current.
 
-A port that reported an error discards input up to its next start entry. The sequencer
+A port that reported an error discards input up to its next start entry. The barrier
+of a failed phase waits for the reads and for every granted write to land, but not for
+the write streams. A timeout in step 1 fails the phase without any reads, and a timeout
+during the reads lets them finish first. The sequencer
 completes the barrier of the failed phase and stops there with ``RUN`` clear, so that
 the phase is not followed by another that would pass the damage on. The host replays it
 by setting ``RUN`` again. A phase number in every START and END word keeps a late frame
