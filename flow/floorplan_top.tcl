@@ -132,7 +132,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
     if {[[$inst getMaster] getName] ne "xch_link"} {
-      set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo $halo $halo]
+      set halo_dbu [expr {round($halo * $dbu)}]
+      odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
     }
   }
 }

@@ -21,22 +21,27 @@ module xch_mask
   output logic [127:0]            macro_rdata
 );
 
-  logic         macro_take;
-  logic         macro_stage;
-  logic [2:0]   fetch_pointer;
-  logic [7:0]   fetch_addr_mux;
-  logic [3:0]   fetch_rank [NPORT];
-  logic [127:0] mask_data;
+  logic             macro_take;
+  logic             macro_stage;
+  logic             issue_enable;
+  logic             issue_write;
+  logic             issue_macro;
+  logic [7:0]       issue_addr;
+  logic [NPORT-1:0] issue_port;
+  logic [2:0]       fetch_pointer;
+  logic [7:0]       fetch_addr_mux;
+  logic [3:0]       fetch_rank [NPORT];
+  logic [127:0]     mask_data;
 
   // MACRO ACCESS
-  assign macro_take = macro_request & ~macro_stage & ~macro_ack;
+  assign macro_take = macro_request & ~issue_macro & ~macro_stage & ~macro_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       macro_stage <= 1'b0;
       macro_ack   <= 1'b0;
     end else begin
-      macro_stage <= macro_take;
+      macro_stage <= issue_macro;
       if (macro_stage) begin
         macro_ack <= 1'b1;
       end else if (!macro_request) begin
@@ -73,12 +78,23 @@ module xch_mask
     end
   end
 
+  // ISSUE REGISTER
+  // The macro sits in the east column, far from the streams, so the chosen access is registered beside it and
+  // the macro is read a cycle after the grant. The port loads the word two cycles after its grant.
   always_ff @(posedge clk) begin
     if (rst) begin
+      issue_enable  <= 1'b0;
+      issue_write   <= 1'b0;
+      issue_macro   <= 1'b0;
+      issue_port    <= '0;
       fetch_pointer <= '0;
       fetch_return  <= '0;
     end else begin
-      fetch_return <= fetch_grant;
+      issue_enable <= (|fetch_grant) | macro_take;
+      issue_write  <= macro_take & macro_write;
+      issue_macro  <= macro_take;
+      issue_port   <= fetch_grant;
+      fetch_return <= issue_port;
       for (int p = 0; p < NPORT; p++) begin
         if (fetch_grant[p]) begin
           fetch_pointer <= (p == NPORT - 1) ? 3'd0 : 3'(p + 1);
@@ -87,11 +103,15 @@ module xch_mask
     end
   end
 
+  always_ff @(posedge clk) begin
+    issue_addr <= fetch_addr_mux;
+  end
+
   xch_ram_256x128 u_mask (
     .clk        (clk),
-    .enable     ((|fetch_grant) | macro_take),
-    .write      (macro_take & macro_write),
-    .addr       (fetch_addr_mux),
+    .enable     (issue_enable),
+    .write      (issue_write),
+    .addr       (issue_addr),
     .write_data (macro_wdata),
     .read_data  (mask_data)
   );

@@ -26,12 +26,14 @@ module xch_wr_arb
   // The freed bank write register is reached one edge after the pop and five after that.
   localparam int SLOT_DELAY = 6;
 
-  logic [NBANK-1:0]            request_bank [NPORT];
+  logic [NPORT-1:0]            request_ok;     // a request for an existing bank that the macro slot leaves free
   logic [NPORT-1:0]            request_none;
-  logic [NBANK-1:0][1:0]       pointer;
-  logic [NPORT-1:0]            winner [NBANK];
-  logic [NPORT-1:0]            winner_any;
+  logic [1:0]                  pointer [NBANK];
+  logic [1:0]                  bank_pointer [NPORT];
+  logic [NPORT-1:0]            same_bank [NPORT];
   logic [NPORT-1:0]            same_word [NPORT];
+  logic [NPORT-1:0]            ahead [NPORT];  // ahead[p][q]: port q ranks ahead of port p
+  logic [NPORT-1:0]            winner;
   logic [NPORT-1:0]            grant_data;
   logic [NBANK-1:0]            blocked;
   logic                        macro_take;
@@ -39,73 +41,70 @@ module xch_wr_arb
   logic [NBANK-1:0]            slot_bank;
   logic                        macro_active;
 
-  // REQUESTS BY BANK
+  // REQUESTS
   // A write to a bank that does not exist needs no bank; its flit is dropped at arrival.
   always_comb begin
     for (int p = 0; p < NPORT; p++) begin
       request_none[p] = data_request[p] & (data_bank[p] >= 3'(NBANK));
-      for (int k = 0; k < NBANK; k++) begin
-        request_bank[p][k] = data_request[p] & (data_bank[p] == 3'(k)) & ~blocked[k];
-      end
-    end
-  end
-
-  // WINNER OF EACH BANK
-  // Links rank first, starting at the bank's pointer, then the local port.
-  always_comb begin
-    for (int k = 0; k < NBANK; k++) begin
-      winner[k] = '0;
-      for (int l = 0; l < NLINK; l++) begin
-        winner[k][l] = request_bank[l][k];
-        for (int o = 0; o < NLINK; o++) begin
-          // link o ranks ahead of link l when it comes earlier in the rotation from the pointer
-          if (o != l && ((2'(o) - pointer[k]) < (2'(l) - pointer[k]))) begin
-            winner[k][l] = winner[k][l] & ~request_bank[o][k];
-          end
-        end
-      end
-      winner[k][NPORT-1] = request_bank[NPORT-1][k];
-      for (int l = 0; l < NLINK; l++) begin
-        winner[k][NPORT-1] = winner[k][NPORT-1] & ~request_bank[l][k];
-      end
-    end
-  end
-
-  // MERGED GRANTS
-  // Every request for the winner's word is granted with it.
-  always_comb begin
-    for (int p = 0; p < NPORT; p++) begin
-      winner_any[p] = 1'b0;
-      for (int k = 0; k < NBANK; k++) begin
-        winner_any[p] = winner_any[p] | winner[k][p];
-      end
+      request_ok[p]   = data_request[p] & (data_bank[p] < 3'(NBANK)) & ~blocked[data_bank[p]];
+      bank_pointer[p] = (data_bank[p] < 3'(NBANK)) ? pointer[data_bank[p]] : 2'd0;
     end
     for (int q = 0; q < NPORT; q++) begin
       for (int p = 0; p < NPORT; p++) begin
-        same_word[q][p] = (data_bank[q] == data_bank[p]) & (data_addr[q] == data_addr[p]);
+        same_bank[q][p] = (data_bank[q] == data_bank[p]);
+        same_word[q][p] = same_bank[q][p] & (data_addr[q] == data_addr[p]);
+      end
+    end
+  end
+
+  // RANKS
+  // Links rank first, starting at the pointer of the bank that they request, then the local port. The ranks
+  // come from flops only, so the grant below is two levels of gating on the requests.
+  always_comb begin
+    for (int p = 0; p < NPORT; p++) begin
+      for (int q = 0; q < NPORT; q++) begin
+        if (p == NPORT - 1) begin
+          ahead[p][q] = (q != NPORT - 1);
+        end else if (q == NPORT - 1 || q == p) begin
+          ahead[p][q] = 1'b0;
+        end else begin
+          ahead[p][q] = (2'(q) - bank_pointer[p]) < (2'(p) - bank_pointer[p]);
+        end
+      end
+    end
+  end
+
+  // WINNERS AND MERGED GRANTS
+  // A port wins its bank when no port ahead of it requests the same bank. Every request for a winner's word is
+  // granted with it.
+  always_comb begin
+    for (int p = 0; p < NPORT; p++) begin
+      winner[p] = request_ok[p];
+      for (int q = 0; q < NPORT; q++) begin
+        winner[p] = winner[p] & ~(ahead[p][q] & same_bank[q][p] & request_ok[q]);
       end
     end
     for (int p = 0; p < NPORT; p++) begin
       grant_data[p] = 1'b0;
       for (int q = 0; q < NPORT; q++) begin
-        grant_data[p] = grant_data[p] | (winner_any[q] & same_word[q][p]);
+        grant_data[p] = grant_data[p] | (winner[q] & same_word[q][p]);
       end
-      grant_data[p] = grant_data[p] & (|request_bank[p]);
-      grant[p] = grant_data[p] | request_none[p] | plain_request[p];
+      grant_data[p] = grant_data[p] & request_ok[p];
+      grant[p]      = grant_data[p] | request_none[p] | plain_request[p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pop     <= '0;
-      pointer <= '0;
+      pop <= '0;
+      for (int k = 0; k < NBANK; k++) begin
+        pointer[k] <= '0;
+      end
     end else begin
       pop <= grant;
-      for (int k = 0; k < NBANK; k++) begin
-        for (int l = 0; l < NLINK; l++) begin
-          if (winner[k][l]) begin
-            pointer[k] <= 2'(l + 1);
-          end
+      for (int l = 0; l < NLINK; l++) begin
+        if (winner[l]) begin
+          pointer[data_bank[l]] <= 2'(l + 1);
         end
       end
     end
@@ -159,8 +158,8 @@ module xch_wr_arb
     bank_grants   = '0;
     for (int k = 0; k < NBANK; k++) begin
       for (int p = 0; p < NPORT; p++) begin
-        bank_requests[p] = request_bank[p][k];
-        bank_grants[p]   = grant_data[p] & request_bank[p][k];
+        bank_requests[p] = request_ok[p] & (data_bank[p] == 3'(k));
+        bank_grants[p]   = grant_data[p] & bank_requests[p];
       end
       bank_unserved[k] = (bank_requests != '0) & (bank_grants == '0);
       bank_split[k]    = 1'b0;
