@@ -300,6 +300,8 @@ module abaya_xch_tb;
     endcase
 
     #(100.0);
+    note($sformatf("READY words %0d %0d %0d %0d; links announced a new ready phase within %0.1f ns of each other",
+                   ready_words[0], ready_words[1], ready_words[2], ready_words[3], ready_lag_worst));
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -250,6 +250,7 @@ module xch_link_model #(
           note($sformatf("port %0d: far end aligned at R%0d", PORT, far_rx_rate[PORT] + 1));
         dut_ready[PORT] = payload[7:0];
         dut_ready_valid[PORT] = payload[8];
+        ready_announced(PORT, payload[8:0], 1'b0);
         if (payload[9] != far_rx_rate[PORT])
           fail($sformatf("port %0d: ALIGN carries rate %0d while the far end decodes at rate %0d",
                          PORT, payload[9], far_rx_rate[PORT]));
@@ -281,6 +282,7 @@ module xch_link_model #(
           idle_since_align++;
           if (idle_since_align > 16)
             fail($sformatf("port %0d: no ALIGN word in %0d idle words", PORT, idle_since_align));
+          ready_settled(PORT);
         end
       end
 
@@ -298,6 +300,7 @@ module xch_link_model #(
           idle_since_align++;
         dut_ready[PORT] = payload[7:0];
         dut_ready_valid[PORT] = payload[8];
+        ready_announced(PORT, payload[8:0], kind == TYPE_READY);
         if (payload[9] != far_rx_rate[PORT])
           fail($sformatf("port %0d: rate bit %0d in a %s word, far end decodes at rate %0d", PORT,
                          payload[9], kind == TYPE_ALIGN ? "ALIGN" : "READY", far_rx_rate[PORT]));

@@ -175,6 +175,32 @@ package xch_tb_env_pkg;
       note($sformatf("%0d bank words of half %0d read back", checked, half));
     endtask
 
+    // Reads back the word of each port's last write entry of phase q, which reaches its bank as the phase ends
+    static task check_last_writes(input logic [7:0] q);
+      flit_t data;
+      flit_t wide;
+      int k;
+      int mask_index;
+      int bank;
+      int addr;
+      int word;
+      k = int'(q[1:0]);
+      for (int p = 0; p < PORTS; p++) begin
+        if (model.rx_mask(k)[p] && model.wr_count(k, p) > 0) begin
+          mask_index = 0;
+          for (int i = 0; i < model.wr_count(k, p); i++)
+            model.write_entry(k, p, i, mask_index, bank, addr, wide);
+          word = {25'h0, ~q[0], 6'(addr)};
+          if (bank < BANKS && model.bank_care[bank][word] != '0) begin
+            macro_read(TARGET_BANK + bank, word, data, 4);
+            if (((data ^ model.bank_data[bank][word]) & model.bank_care[bank][word]) != '0)
+              fail($sformatf("phase %0d, port %0d: last write to bank %0d word %0d reads %h, expected %h (known bits %h)",
+                             q, p, bank, word, data, model.bank_data[bank][word], model.bank_care[bank][word]));
+          end
+        end
+      end
+    endtask
+
     // RESETS
     static task assert_resets(input bit core, input bit apb, input logic [3:0] tx, input logic [3:0] rx);
       if (core)
@@ -596,15 +622,17 @@ package xch_tb_env_pkg;
         fail($sformatf("ERR reads 0x%08h after writing ones to clear it", err));
     endtask
 
-    // Runs phases first to last_plus_one-1, which must pass
-    static task run_phases(input logic [7:0] first, input logic [7:0] last_plus_one, input realtime limit_ns);
+    // Runs phases first to last_plus_one-1, which must pass. The peers announce the last of them, or
+    // peer_ready when it is given.
+    static task run_phases(input logic [7:0] first, input logic [7:0] last_plus_one, input realtime limit_ns,
+                           input int peer_ready = -1);
       logic [31:0] err;
       logic [31:0] failed;
       logic [31:0] phase;
       for (int q = int'(first); q != int'(last_plus_one); q = (q + 1) % 256)
         queue_phase(8'(q), 1'b1);
       for (int p = 0; p < LINKS; p++) begin
-        far_ready[p] = last_plus_one - 8'd1;
+        far_ready[p] = peer_ready < 0 ? last_plus_one - 8'd1 : 8'(peer_ready);
         far_ready_valid[p] = 1'b1;
       end
       sync_model();

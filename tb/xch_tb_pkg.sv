@@ -105,6 +105,14 @@ package xch_tb_pkg;
   realtime    first_data_time [LINKS] = '{default: 0};
   realtime    last_data_time [LINKS] = '{default: 0};
 
+  // DUT READY PHASE AS EACH LINK ANNOUNCED IT
+  // Valid bit and phase of the last ALIGN or READY word, and when it came
+  logic [8:0] announced [LINKS] = '{default: 0};
+  realtime    announced_at [LINKS] = '{default: 0};
+  bit         announced_known [LINKS] = '{default: 0};
+  int         ready_words [LINKS] = '{default: 0};
+  bit         stale_reported [LINKS] = '{default: 0};
+
   // LOCAL PORT CONTROL AND STATUS
   flit_t      loc_rx_queue [$];
   flit_t      exp_loc_tx [$];
@@ -159,9 +167,59 @@ package xch_tb_pkg;
       fail($sformatf("port %0d: frame of phase %0d aborted after %0d flits", p, phase, flits));
   endfunction
 
+  // One ready phase reaches the framers of all four links through equal paths, so a link that sends IDLE
+  // must already have announced the value that another link announced a few words earlier.
+  localparam int READY_SPREAD_WORDS = 6;
+
+  function automatic bit announce_checked(int p);
+    return far_aligned[p] && announced_known[p] && !far_tolerant[p] && !(abort_expected[p] && !abort_seen[p]);
+  endfunction
+
+  function automatic void ready_announced(int p, logic [8:0] value, bit ready_word);
+    if (ready_word) begin
+      ready_words[p]++;
+      if (announced_known[p] && value == announced[p])
+        fail($sformatf("port %0d: READY word repeats the announced ready phase %0d (valid %0d)", p, value[7:0],
+                       value[8]));
+    end
+    announced[p] = value;
+    announced_at[p] = $realtime;
+    announced_known[p] = 1'b1;
+    stale_reported[p] = 1'b0;
+  endfunction
+
+  // Port p sends IDLE outside a frame, so it has no ready phase change left to announce
+  realtime ready_lag_worst = 0;
+
+  function automatic void ready_settled(int p);
+    int newest;
+    real word_ns;
+    realtime lag;
+    if (!announce_checked(p))
+      return;
+    newest = -1;
+    for (int r = 0; r < LINKS; r++)
+      if (r != p && announce_checked(r) && (newest < 0 || announced_at[r] > announced_at[newest]))
+        newest = r;
+    if (newest < 0 || announced_at[newest] <= announced_at[p] || announced[newest] == announced[p])
+      return;
+    word_ns = link_period[p][far_rx_rate[p] ? 1 : 0];
+    if (link_period[newest][far_rx_rate[newest] ? 1 : 0] > word_ns)
+      word_ns = link_period[newest][far_rx_rate[newest] ? 1 : 0];
+    lag = $realtime - announced_at[newest];
+    if (lag > ready_lag_worst)
+      ready_lag_worst = lag;
+    if (lag > READY_SPREAD_WORDS * word_ns + 2.0 * core_period && !stale_reported[p]) begin
+      fail($sformatf("port %0d: IDLE while it still announces ready phase %0d (valid %0d), which port %0d replaced by %0d (valid %0d) %0.1f ns ago",
+                     p, announced[p][7:0], announced[p][8], newest, announced[newest][7:0], announced[newest][8], lag));
+      stale_reported[p] = 1'b1;
+    end
+  endfunction
+
   // A reset behind port p: the far end loses alignment and waits for the ABORT word
   function automatic void port_reset_seen(int p);
     far_aligned[p] = 1'b0;
+    announced_known[p] = 1'b0;
     dut_ready_valid[p] = 1'b0;
     abort_expected[p] = 1'b1;
     abort_seen[p] = 1'b0;

@@ -121,6 +121,7 @@
     endtask
 
     // MERGES, DUPLICATES AND BANK CONFLICTS
+    // The phases are numbered from 62, so the run crosses from 63 to 64.
     static task test_merge();
       phase_knobs knobs;
       logic [7:0] q;
@@ -134,8 +135,9 @@
         model.host_bank_write(i % BANKS, $urandom_range(63, 0), {$urandom, $urandom, $urandom, $urandom});
       sync_model();
 
-      // Phase 0: three links merge their first flits into one word, all five ports read one word in slot 0,
+      // Phase 62: three links merge their first flits into one word, all five ports read one word in slot 0,
       // and slot 1 reads different words of one bank
+      q = 8'd62;
       knobs = new;
       knobs.slots = 10;
       for (int p = 0; p < PORTS; p++) begin
@@ -149,9 +151,9 @@
       knobs.conflict_second_slot = 1'b1;
       knobs.merge_pct = 50;
       knobs.masked_pct = 40;
-      plan_phase(8'd0, knobs);
+      plan_phase(q, knobs);
 
-      // Phase 1: two links merge their first flits, the other flits merge at random in different cycles
+      // Phase 63: two links merge their first flits, the other flits merge at random in different cycles
       knobs = new;
       knobs.slots = 14;
       for (int p = 0; p < PORTS; p++) begin
@@ -167,27 +169,35 @@
       knobs.masked_pct = 30;
       knobs.dup_pct = 30;
       knobs.conflict_pct = 40;
-      plan_phase(8'd1, knobs);
-      run_phases(8'd0, 8'd2, 20000.0);
+      plan_phase(q + 8'd1, knobs);
+      run_phases(q, q + 8'd2, 20000.0);
 
-      // Random phases with many merges, duplicates and conflicts
-      q = 8'd2;
-      for (int segment = 0; segment < 1; segment++) begin
-        int count;
-        count = $urandom_range(3, 2);
-        for (int i = 0; i < count; i++) begin
-          knobs = random_knobs(8);
-          knobs.merge_pct = 50;
-          knobs.dup_pct = 30;
-          knobs.conflict_pct = 40;
-          knobs.first_merge = 5'($urandom_range(31, 0)) & 5'(((knobs.rx_count[0] > 0) ? 1 : 0) |
-                              ((knobs.rx_count[1] > 0) ? 2 : 0) | ((knobs.rx_count[2] > 0) ? 4 : 0) |
-                              ((knobs.rx_count[3] > 0) ? 8 : 0) | ((knobs.rx_count[4] > 0) ? 16 : 0));
-          plan_phase(q + 8'(i), knobs);
+      // Phase 64 names no link in RX_MASK, so every link's write stream passes over it, and phase 65 names
+      // every port with 8 write entries. The peers announce phase 189 throughout, 123 to 125 phases ahead,
+      // which still counts as later. Phase 66 is random.
+      q = q + 8'd2;
+      for (int i = 0; i < 3; i++) begin
+        knobs = random_knobs(8);
+        knobs.merge_pct = 50;
+        knobs.dup_pct = 30;
+        knobs.conflict_pct = 40;
+        if (i == 0) begin
+          for (int p = 0; p < LINKS; p++)
+            knobs.rx_count[p] = 0;
+          knobs.rx_count[LOCAL] = $urandom_range(8, 1);
+        end else if (i == 1) begin
+          for (int p = 0; p < PORTS; p++)
+            knobs.rx_count[p] = 8;
+          for (int p = 0; p < LINKS; p++)
+            knobs.gap[p] = LINKS;
         end
-        run_phases(q, q + 8'(count), 20000.0);
-        q = q + 8'(count);
+        knobs.first_merge = 5'($urandom_range(31, 0)) & 5'(((knobs.rx_count[0] > 0) ? 1 : 0) |
+                            ((knobs.rx_count[1] > 0) ? 2 : 0) | ((knobs.rx_count[2] > 0) ? 4 : 0) |
+                            ((knobs.rx_count[3] > 0) ? 8 : 0) | ((knobs.rx_count[4] > 0) ? 16 : 0));
+        plan_phase(q + 8'(i), knobs);
       end
+      run_phases(q, q + 8'd3, 20000.0, 189);
+      check_last_writes(q + 8'd2);
 
       check_bank_words(8, 0);
       check_bank_words(8, 1);
@@ -227,7 +237,9 @@
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
-      first = 8'd0;
+
+      // Phases 126 to 129 cross from 127 to 128
+      first = 8'd126;
       for (int segment = 0; segment < 1; segment++) begin
         for (int i = 0; i < 4; i++) begin
           knobs = random_knobs(12);
@@ -258,6 +270,7 @@
         drain(5000.0);
         clear_err();
         note($sformatf("skewed phases %0d to %0d passed", first, first + 8'd3));
+        check_last_writes(first + 8'd3);
         first = first + 8'd4;
       end
       check_bank_words(4, 0);
@@ -276,7 +289,7 @@
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
 
-      // Phase 0 only receives, and its frames come 3 us after RUN
+      // Phase 254 only receives, and its frames come 3 us after RUN
       knobs = new;
       knobs.slots = 1;
       for (int p = 0; p < PORTS; p++)
@@ -285,56 +298,57 @@
         knobs.gap[p] = 5;
       knobs.masked_pct = 0;
       knobs.merge_pct = 0;
-      plan_phase(8'd0, knobs);
-      queue_phase(8'd0, 1'b0);
+      plan_phase(8'd254, knobs);
+      queue_phase(8'd254, 1'b0);
       sync_model();
       #(2000.0);
-      start_run(8'd0, 8'd1);
+      start_run(8'd254, 8'd255);
       #(3000.0);
       reg_read(REG_STATUS, status);
       if (!status[0])
         fail($sformatf("RUN cleared before any frame arrived, STATUS 0x%08h", status));
       for (int p = 0; p < LINKS; p++)
         far_ready_valid[p] = 1'b1;
-      queue_phase(8'd0, 1'b1, 1'b0);
+      queue_phase(8'd254, 1'b1, 1'b0);
       wait_run_end(20000.0, err, failed, phase);
       if (err != (32'h1 << ERR_DONE))
-        fail($sformatf("phase 0 woken by its neighbours: ERR 0x%08h, FAILED 0x%08h", err, failed));
+        fail($sformatf("phase 254 woken by its neighbours: ERR 0x%08h, FAILED 0x%08h", err, failed));
       drain(3000.0);
       clear_err();
 
-      // Phase 1 sends to every port and waits 3 us for the neighbours' ready phase and frames
+      // Phase 255 sends to every port and waits 3 us for the neighbours' ready phase and frames
       knobs = random_knobs(8);
       for (int p = 0; p < PORTS; p++)
         knobs.tx_count[p] = $urandom_range(knobs.slots, 1);
       knobs.rx_count[LOCAL] = 8;
-      plan_phase(8'd1, knobs);
-      queue_phase(8'd1, 1'b0);
+      plan_phase(8'd255, knobs);
+      queue_phase(8'd255, 1'b0);
       for (int p = 0; p < LINKS; p++) begin
-        far_ready[p] = 8'd0;
+        far_ready[p] = 8'd254;
         far_ready_valid[p] = 1'b1;
         starts[p] = starts_seen[p];
       end
       sync_model();
-      start_run(8'd1, 8'd2);
+      start_run(8'd255, 8'd0);
       #(3000.0);
       for (int p = 0; p < LINKS; p++)
         if (starts_seen[p] != starts[p])
           fail($sformatf("port %0d: frame sent before the neighbour's ready phase allowed it", p));
       for (int p = 0; p < LINKS; p++)
-        far_ready[p] = 8'd1;
-      queue_phase(8'd1, 1'b1, 1'b0);
+        far_ready[p] = 8'd255;
+      queue_phase(8'd255, 1'b1, 1'b0);
       wait_run_end(20000.0, err, failed, phase);
       if (err != (32'h1 << ERR_DONE))
-        fail($sformatf("phase 1 woken by its neighbours: ERR 0x%08h, FAILED 0x%08h", err, failed));
+        fail($sformatf("phase 255 woken by its neighbours: ERR 0x%08h, FAILED 0x%08h", err, failed));
       drain(3000.0);
       clear_err();
 
-      // A die left idle with RUN clear, then an ordinary phase
+      // A die left idle with RUN clear, then an ordinary phase numbered 0
       #(3000.0);
       knobs = random_knobs(8);
-      plan_phase(8'd2, knobs);
-      run_phases(8'd2, 8'd3, 20000.0);
+      plan_phase(8'd0, knobs);
+      run_phases(8'd0, 8'd1, 20000.0);
+      check_last_writes(8'd0);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -844,6 +858,30 @@
       macro_read(TARGET_RD_SCHED, model.rd_base(0), word, 2);
       if (word[63:0] != model.rd_sched[model.rd_base(0)])
         fail("read schedule word differs when read during its phase");
+
+      // Words that the phase neither reads nor writes, written and read back while it runs: one of the mask
+      // memory, one of the write schedule, and one in the destination half of every bank. The bank words
+      // differ only in their low lane, so each write changes one MACRO_DATA register.
+      check_macro_word(TARGET_MASK, 62);
+      check_macro_word(TARGET_WR_SCHED, 63);
+      word = {$urandom, $urandom, $urandom, $urandom};
+      for (int b = 0; b < BANKS; b++) begin
+        flit_t data128;
+        int free_word;
+        free_word = -1;
+        for (int w = 64; w < 128 && free_word < 0; w++)
+          if (model.bank_care[b][w] == '0)
+            free_word = w;
+        if (free_word < 0)
+          continue;
+        word[31:0] = word[31:0] ^ 32'(b + 1);
+        macro_write(TARGET_BANK + b, free_word, word, 4);
+        macro_read(TARGET_BANK + b, free_word, data128, 4);
+        if (data128 != word)
+          fail($sformatf("bank %0d word %0d reads %h during a phase after writing %h", b, free_word, data128, word));
+        model.bank_data[b][free_word] = word;
+        model.bank_care[b][free_word] = '1;
+      end
 
       // RUN written as 0 stops after the current phase
       reg_write(REG_CTRL, 32'h0);

@@ -36,6 +36,7 @@ module xch_wr_arb
   logic [NPORT-1:0]            winner;
   logic [NPORT-1:0]            grant_data;
   logic [NBANK-1:0]            blocked;
+  logic                        macro_claim;
   logic                        macro_take;
   logic [SLOT_DELAY:1]         slot_stage;
   logic [NBANK-1:0]            slot_bank;
@@ -112,11 +113,18 @@ module xch_wr_arb
 
   // MACRO WRITE SLOT
   // The bank is kept from the grant for one cycle, and the free slot travels with the pops to the bank write register.
-  assign macro_take = macro_request & ~macro_active & ~macro_ack;
+  // The claim is registered, so that the blocked bank reaches the grant from a flop.
+  assign macro_claim = macro_request & ~macro_active & ~macro_ack & ~macro_take;
 
-  always_comb begin
-    for (int k = 0; k < NBANK; k++) begin
-      blocked[k] = macro_take & (macro_bank == 3'(k));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_take <= 1'b0;
+      blocked    <= '0;
+    end else begin
+      macro_take <= macro_claim;
+      for (int k = 0; k < NBANK; k++) begin
+        blocked[k] <= macro_claim & (macro_bank == 3'(k));
+      end
     end
   end
 
