@@ -46,3 +46,10 @@ The RTL of the top changed between these runs (34,970 cells synthesized in the s
 against 34,531), so the slack figures compare two revisions. The worst r1 paths in the
 second run start at ``g_stream[1].u_stream.state`` and end at its ``entry_word``
 registers.
+
+With the halos in the database the floorplan check passed (``FLOORPLAN PASS abaya_xch``).
+That run placed a later revision of the top's RTL (34,920 cells synthesized, 42,206
+placed), whose worst r1 paths run inside the link write stream
+(``g_stream[1].u_stream.head_entry`` to ``load_left``): -201.9 ps, TNS -13,575 ps, in r1
+and r2 alike. Shift met with +550.1 ps, with one slew of 283 ps against 250 ps on a gate
+input (``_57641_/A2``) that only shift reports.

@@ -300,7 +300,7 @@ module abaya_xch_tb;
     endcase
 
     #(100.0);
-    note($sformatf("READY words %0d %0d %0d %0d; links announced a new ready phase within %0.1f ns of each other",
+    note($sformatf("READY words on the links %0d %0d %0d %0d; IDLE at most %0.1f ns after another link announced a newer ready phase",
                    ready_words[0], ready_words[1], ready_words[2], ready_words[3], ready_lag_worst));
     if (error_count == 0)
       $display("BENCH PASS");

@@ -93,28 +93,21 @@ module xch_wr_stream
 
   logic                   head_valid;
   logic [9:0]             head_entry;
-  logic [59:0]            entry_word;
-  logic                   entry_word_valid;
+  logic [59:0]            entry_word [2]; // two fetched words, used in turn
+  logic [1:0]             entry_valid;
+  logic                   entry_current;  // the word that the head loads from
+  logic [59:0]            current_word;
+  logic                   current_valid;
+  logic                   return_target;
   logic [2:0]             entry_index;
-  logic [59:0]            entry_next;
-  logic                   entry_next_valid;
   logic                   entry_outstanding;
   logic [7:0]             entry_pointer;
   logic [8:0]             fetch_left;
   logic [8:0]             load_left;
   logic                   data_take;
   logic                   head_take;
+  logic                   head_load;
   logic                   entry_vacate;
-  logic                   entry_free;
-  logic [1:0]             head_load;      // the queue's controls without and with a data grant
-  logic [1:0]             head_valid_c;
-  logic [1:0]             word_valid_c;
-  logic [1:0]             next_valid_c;
-  logic [1:0]             word_from_next;
-  logic [1:0]             word_from_data;
-  logic [1:0]             next_from_data;
-  logic [8:0]             load_left_c   [2];
-  logic [2:0]             entry_index_c [2];
 
   logic [127:0]           mask_word;
   logic                   mask_word_valid;
@@ -173,19 +166,17 @@ module xch_wr_stream
   assign data_addr     = head_entry[8:3];
   assign plain_request = ((state == STREAM_START) | (state == STREAM_END)) & token;
 
+  // Only the valid bit waits for the grant.
   always_comb begin
-    pop_now = '0;
-    if (grant) begin
-      pop_now.valid  = 1'b1;
-      pop_now.bank   = head_entry[2:0];
-      pop_now.addr   = head_entry[8:3];
-      pop_now.masked = head_entry[9];
-      case (state)
-        STREAM_START: pop_now.kind = POP_START;
-        STREAM_END:   pop_now.kind = POP_END;
-        default:      pop_now.kind = POP_DATA;
-      endcase
-    end
+    pop_now.valid  = grant;
+    pop_now.bank   = head_entry[2:0];
+    pop_now.addr   = head_entry[8:3];
+    pop_now.masked = head_entry[9];
+    case (state)
+      STREAM_START: pop_now.kind = POP_START;
+      STREAM_END:   pop_now.kind = POP_END;
+      default:      pop_now.kind = POP_DATA;
+    endcase
   end
 
   always_comb begin
@@ -329,61 +320,28 @@ module xch_wr_stream
   end
 
   // ENTRY QUEUE
-  // The head register feeds the arbiter. Behind it are the word being split into entries and one fetched word.
-  // The queue's controls are formed for a cycle without and with a data grant, and the grant, which is decided
-  // late in the cycle, picks one of the two just ahead of the flops.
-  assign data_take = (state == STREAM_DATA) & grant;
-
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      head_take         = ~head_valid | (t == 1);
-      head_load[t]      = head_take & entry_word_valid & (load_left != 9'd0);
-      entry_vacate      = head_load[t] & (entry_index == 3'd5);
-      entry_free        = ~entry_word_valid | entry_vacate;
-
-      head_valid_c[t]   = head_load[t] | (head_valid & ~head_take);
-      load_left_c[t]    = head_load[t] ? load_left - 9'd1 : load_left;
-      word_valid_c[t]   = entry_word_valid;
-      next_valid_c[t]   = entry_next_valid;
-      entry_index_c[t]  = entry_index;
-      word_from_next[t] = entry_free & entry_next_valid;
-      word_from_data[t] = entry_fetch_return & entry_free & ~entry_next_valid;
-      next_from_data[t] = entry_fetch_return & (~entry_free | entry_next_valid);
-
-      if (entry_fetch_return) begin
-        if (entry_free && !entry_next_valid) begin
-          word_valid_c[t]  = 1'b1;
-          entry_index_c[t] = '0;
-        end else if (entry_free) begin
-          entry_index_c[t] = '0;
-        end else begin
-          next_valid_c[t] = 1'b1;
-          if (head_load[t]) begin
-            entry_index_c[t] = entry_index + 3'd1;
-          end
-        end
-      end else if (entry_free && entry_next_valid) begin
-        word_valid_c[t]  = 1'b1;
-        next_valid_c[t]  = 1'b0;
-        entry_index_c[t] = '0;
-      end else if (entry_vacate) begin
-        word_valid_c[t]  = 1'b0;
-        entry_index_c[t] = '0;
-      end else if (head_load[t]) begin
-        entry_index_c[t] = entry_index + 3'd1;
-      end
-    end
-  end
+  // The head register feeds the arbiter. Behind it are two fetched words, used in turn. A returning word goes
+  // to the one not in use, so the wide word registers load from the fetch alone, and the grant, which is decided
+  // late in the cycle, reaches only the head, the word selection and the counts.
+  assign data_take     = (state == STREAM_DATA) & grant;
+  assign current_word  = entry_current ? entry_word[1] : entry_word[0];
+  assign current_valid = entry_valid[entry_current];
+  assign return_target = entry_current ^ current_valid;
+  assign head_take     = ~head_valid | data_take;
+  assign head_load     = head_take & current_valid & (load_left != 9'd0);
+  assign entry_vacate  = head_load & (entry_index == 3'd5);
 
   assign entry_fetch_request = (state != STREAM_WAIT) & (fetch_left != 9'd0) & ~entry_outstanding
-                             & ~(entry_word_valid & entry_next_valid);
+                             & ~(&entry_valid);
   assign entry_fetch_addr    = entry_pointer;
 
+  // The pointer and the count move when the word returns rather than at the grant. The request stays low in
+  // that cycle, because the word is still outstanding, so the next request sees them moved.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid        <= 1'b0;
-      entry_word_valid  <= 1'b0;
-      entry_next_valid  <= 1'b0;
+      entry_valid       <= '0;
+      entry_current     <= 1'b0;
       entry_outstanding <= 1'b0;
       entry_index       <= '0;
       entry_pointer     <= '0;
@@ -391,8 +349,8 @@ module xch_wr_stream
       load_left         <= '0;
     end else if (state == STREAM_WAIT) begin
       head_valid        <= 1'b0;
-      entry_word_valid  <= 1'b0;
-      entry_next_valid  <= 1'b0;
+      entry_valid       <= '0;
+      entry_current     <= 1'b0;
       entry_index       <= '0;
       entry_pointer     <= desc_wr_base[desc_index];
       fetch_left        <= desc_wr_count[desc_index];
@@ -401,33 +359,44 @@ module xch_wr_stream
         entry_outstanding <= 1'b0;
       end
     end else begin
-      head_valid       <= head_valid_c[data_take];
-      load_left        <= load_left_c[data_take];
-      entry_word_valid <= word_valid_c[data_take];
-      entry_next_valid <= next_valid_c[data_take];
-      entry_index      <= entry_index_c[data_take];
+      head_valid <= head_load | (head_valid & ~head_take);
+      if (head_load) begin
+        load_left <= load_left - 9'd1;
+      end
+
+      if (entry_vacate) begin
+        entry_index   <= '0;
+        entry_current <= ~entry_current;
+      end else if (head_load) begin
+        entry_index <= entry_index + 3'd1;
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        if (entry_fetch_return && return_target == 1'(k)) begin
+          entry_valid[k] <= 1'b1;
+        end else if (entry_vacate && entry_current == 1'(k)) begin
+          entry_valid[k] <= 1'b0;
+        end
+      end
 
       if (entry_fetch_grant) begin
         entry_outstanding <= 1'b1;
-        entry_pointer     <= entry_pointer + 8'd1;
-        fetch_left        <= (fetch_left > 9'd6) ? fetch_left - 9'd6 : 9'd0;
       end else if (entry_fetch_return) begin
         entry_outstanding <= 1'b0;
+        entry_pointer     <= entry_pointer + 8'd1;
+        fetch_left        <= (fetch_left > 9'd6) ? fetch_left - 9'd6 : 9'd0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load[data_take]) begin
-      head_entry <= entry_word[10*entry_index +: 10];
+    if (head_load) begin
+      head_entry <= current_word[10*entry_index +: 10];
     end
-    if (word_from_data[data_take]) begin
-      entry_word <= entry_fetch_data[59:0];
-    end else if (word_from_next[data_take]) begin
-      entry_word <= entry_next;
-    end
-    if (next_from_data[data_take]) begin
-      entry_next <= entry_fetch_data[59:0];
+    for (int k = 0; k < 2; k++) begin
+      if (entry_fetch_return && return_target == 1'(k)) begin
+        entry_word[k] <= entry_fetch_data[59:0];
+      end
     end
   end
 
