@@ -570,6 +570,66 @@
       note($sformatf("%s on port %0d reported and replayed", kind.name(), p));
     endtask
 
+    // Every link delivers 40 flits at one a cycle into different words of bank 0, four times the rate that
+    // the conflict bound allows. The rotation shares the bank among the links, so each RX FIFO overflows and
+    // each link reports a broken frame. The replay writes each link into a bank of its own.
+    static task overflow_case(input logic [7:0] q);
+      xch_phase_io io;
+      phase_knobs knobs;
+      link_frame frame;
+      logic [31:0] err;
+      logic [31:0] failed;
+      logic [31:0] phase;
+      logic [31:0] allowed;
+      int k;
+
+      k = int'(q[1:0]);
+      io = new;
+      knobs = new;
+      model.set_desc(k, 64 * k, 1, 5'h00, 5'h0F);
+      model.rd_sched[64 * k] = '0;
+      model.rd_dirty[64 * k] = 1'b1;
+      model.set_desc_port(k, LOCAL, 0, 0, 0);
+      for (int p = 0; p < LINKS; p++) begin
+        model.set_desc_port(k, p, 64 * k + 12 * p, 40, 64 * k + 12 * p);
+        for (int i = 0; i < 40; i++) begin
+          model.set_write_entry(64 * k + 12 * p + i / 6, i % 6, 0, 16 * p + i % 16, 1'b0);
+          io.rx_data[p].push_back({$urandom, $urandom, $urandom, $urandom});
+        end
+        frame = new;
+        frame.phase = q;
+        frame.data = io.rx_data[p];
+        far_tx_queue[p].push_back(frame);
+        far_ready[p] = q;
+        far_ready_valid[p] = 1'b1;
+      end
+      model.forget_writes(q);
+      sync_model();
+      start_run(q, q + 8'd1);
+      wait_run_end(30000.0, err, failed, phase);
+      allowed = (32'hF << ERR_CRC) | (32'hF << ERR_COUNT) | (32'hF << ERR_SEQ);
+      if ((err & (32'hF << ERR_BROKEN)) != (32'hF << ERR_BROKEN) || (err & ~(allowed | (32'hF << ERR_BROKEN))) != 0)
+        fail($sformatf("four links at full rate into bank 0: ERR 0x%08h, expected a broken frame on every link", err));
+      if (failed[8:0] != {1'b1, q} || phase[7:0] != q)
+        fail($sformatf("four links at full rate into bank 0: FAILED 0x%08h, PHASE 0x%08h", failed, phase));
+      note($sformatf("four links at full rate into bank 0 failed phase %0d with ERR 0x%08h", q, err));
+      clear_err();
+      wait_links(4'hF, 5000.0);
+      drain(3000.0);
+
+      // Replay
+      for (int p = 0; p < LINKS; p++)
+        for (int i = 0; i < 40; i++)
+          model.set_write_entry(64 * k + 12 * p + i / 6, i % 6, p + 1, i, 1'b0);
+      model.apply_writes(q, io);
+      for (int p = 0; p < LINKS; p++)
+        knobs.rx_count[p] = 40;
+      plan_io[int'(q)] = io;
+      plan_knobs[int'(q)] = knobs;
+      run_phases(q, q + 8'd1, 20000.0);
+      check_last_writes(q);
+    endtask
+
     static task test_errors();
       logic [31:0] status;
       int p;
@@ -587,6 +647,7 @@
                  (32'h1 << (ERR_CRC + 3)) | (32'h1 << (ERR_COUNT + 3)) | (32'h1 << (ERR_SEQ + 3)), ERR_ALL);
       error_case(INJECT_TIMEOUT, 8'd5, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
       error_case(INJECT_LATE, 8'd6, 1, 32'h1 << (ERR_SEQ + 1), 32'h0, ERR_ALL & ~(32'hF << ERR_SEQ));
+      overflow_case(8'd7);
 
       // Lane skew: 4 words is beyond the deskew buffers and 3 words is absorbed
       p = $urandom_range(LINKS - 1, 0);
@@ -603,8 +664,8 @@
       far_skew[p][0] = 1;
       wait_links(4'hF, 2000.0);
       far_tolerant[p] = 1'b0;
-      plan_phase(8'd7, random_knobs(8));
-      run_phases(8'd7, 8'd8, 20000.0);
+      plan_phase(8'd8, random_knobs(8));
+      run_phases(8'd8, 8'd9, 20000.0);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
