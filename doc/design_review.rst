@@ -146,11 +146,13 @@ Second round
      - Die A reads phase p, sends ready for p+1 and has its source half overwritten by
        another neighbour. Die B then finds a CRC error in A's frame of p, so the
        replay has no source data, and B would pass the damage on in p+1.
-     - Partly fixed. The sequencer stops at a failed phase, so no later phase carries
-       the damage on. The sender still releases its source half on ready, so a replay
-       across dies is not yet possible. Open: the fix needs an acknowledge of each
-       frame before the ready phase moves on.
-     - ``errors`` (stop at the failed phase). Open item in ``signoff/pending``.
+     - Partly fixed. The sequencer stops at a failed phase, and the ready phase now
+       moves only when a phase passes its barrier with no error, so between two dies the
+       source half survives for the replay (protocol model, ``replay``). With three or
+       more dies a sender can still pass its own barrier while one receiver fails its
+       frame, so the replay must be board-wide. Open: an acknowledge of each frame
+       before the ready phase moves.
+     - ``errors`` (stop at the failed phase, replay). Open item in ``signoff/pending``.
    * - R2-2
      - serious
      - After a timeout, the late frame of phase p is taken as phase p+1 because count
@@ -188,3 +190,45 @@ Second round
      - A receiver unaligned for 4096 cycles switches to the other rate and keeps
        trying.
      - ``rate`` (far end left at the other rate); protocol model.
+
+Protocol model findings
+-----------------------
+
+The Murphi models (``make model``) reviewed the protocol again after the first RTL. Their
+counterexamples changed the specification as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M-1
+     - serious
+     - Ready for q+1 sent when the reads of q end lets a neighbour overwrite the source
+       half of q, and a replay of a failed q then sends changed data.
+     - The ready phase moves at the barrier of a phase with no error.
+     - Model ``replay``; bench ``errors`` with a replay.
+   * - M-2
+     - serious
+     - A START that follows a word lost before any ALIGN is discarded, and without a
+       timeout the die hangs.
+     - An ALIGN word directly ahead of every START.
+     - Model ``garble``; bench ``errors`` (corrupted control bit).
+   * - M-3
+     - serious
+     - A frame sent while the far receiver is still hunting for the rate is lost, since
+       step 1 checks only this die's own receiver.
+     - Partly fixed: the receiver aligns only on ALIGN words of its own rate and a RATE
+       word clears the peer's ready phase. Open: ALIGN should carry the sender's
+       receiver state, and step 1 should wait for it.
+     - Model ``recover``; bench ``rate``. Open item in ``signoff/pending``.
+   * - M-4
+     - minor
+     - ``RUN`` written as 0 during a phase released the descriptor lock while the phase
+       still used its descriptor.
+     - ``RUN`` = 0 is a stop request, and ``RUN`` reads 1 until the barrier.
+     - Pipeline model ``run``; bench ``apb``.
