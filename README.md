@@ -18,7 +18,28 @@ checks have not been made. The table below says what is met and what is open.
 Targets and results
 -------------------
 
-FIGURES
+| Target | Limit | Result | Source | Status |
+|---|---|---|---|---|
+| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL | met |
+| Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
+| Bench at both levels | 12 runs pass | 12 of 12, 19 to 22 s | `make ci` | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; partition passes | `make ci` | met |
+| Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
+| Partition size | planned 20,000 cells, ceiling 40,000 | 24,159 after synthesis | `place-link` | over the plan, under the ceiling |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,920 after synthesis | `place-top` | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Partition utilization and outline | 58%, about 1:1.2 | 58.1%, 99.8 x 84.2 um (1.18:1) | `place-link`, `scripts/check_floorplan.py` | met |
+| Partition setup at placement, SS | WNS within 5% of 0.941 ns | r1 +156.3 ps, r2 +156.3 ps, shift +676.3 ps | `place-link` | met |
+| Top setup at placement, SS | WNS within 5% of 0.941 ns (-47 ps) | TOPWNS | TOPRUN | TOPSTATUS |
+| SLVT share | at most 28% of cells | partition 8.5%, top 3.9% | `synth_stats.txt`, placement | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 367 | `scripts/check_floorplan.py` | met |
+| Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met |
+| Four-state check, rate-switch check | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL (minimum pulse 470.6 ps) | `make fourstate`, `make rate-switch` | met on RTL; netlist with delays open |
+| Clock insertion and skew | 595 ps / 100 ps core, 350 ps / 80 ps link | no clock tree yet | | open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | early checks only (sdc, constrained, exceptions) | `make ci` | open |
+| Idle power ratio (E2) | at most 15% | not measured | | open |
+| IR drop | 2.5% top, 0.5% partition | not measured | | open |
+
+Open items, with their figures and causes, are listed in `signoff/pending`.
 
 Figures come from commit COMMIT, runs named in `runs/runs.csv`.
 
