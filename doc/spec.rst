@@ -777,20 +777,64 @@ Budgets
 Floorplan
 ---------
 
-The sizes are planned from the cell estimates and corrected at the first synthesis.
+The outline of each level is derived from its netlist, and the first placements gave
+the figures below.
 
-- Each partition is planned at about 93 um along its edge by 77 um deep (1.2:1) at 58%
-  utilization. Its PHY pins are on its outer edge and its core pins on its inner edge.
-  The south instances are mirrored about the x axis, so one abstract serves all four.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Derived
+   * - partition outline
+     - 93 x 77 um at 58%
+     - 99.792 x 84.240 um (1.18:1), 58.1% at placement
+   * - die
+     - about 200 x 265 um
+     - 217.728 x 270.000 um, 58,785 um2
+   * - gap between the partitions of an edge
+     - at most 12 um
+     - 8 um
+   * - bank channel
+     - about 8 um
+     - 8 um
+
+The partition's core area is sized from its netlist with every plain flop counted as its
+scan flop, at 58% and 1.2:1. Widths are kept to steps of 0.432 um and heights to steps of
+2.16 um, so that every copy lands its pins on the top's tracks. The die follows from the
+partition: a 5 um inset from the die edge, 8 um between the two partitions of an edge,
+6 um from each partition to its bank row, and a 12 um write band between the bank rows.
+
 - The north partitions (xn at NW, xp at NE) and the south ones (yn at SW, yp at SE)
-  stand with their outer edges 5 um inside the die edge. The gap between the two
-  partitions of an edge is at most 12 um.
-- The center band between the partition rows holds the banks in two rows of three.
-  Each bank is a pair of macros whose pins face a shared channel that holds that bank's
-  registers. The read crossbar selects within a bank row before words cross to the other
-  side. The write crossbar and arbiter sit between the bank rows. The schedule and mask
-  macros stand upright in an east column with their pins facing a shared channel,
-  beside the sequencer and APB. The local port logic is at the west end.
-- Every fakeram stays in R0 or MY, because its M4 supply pins must cross the M5 straps.
-- Partitions route on M1 to M6, and the top on M1 to M7 with only M7 over a
-  partition. M8 and M9 carry power.
+  stand with their outer edges 5 um inside the die edge, which leaves a row strip for
+  the top's port buffers. The south instances are mirrored about the x axis, so one
+  abstract serves all four.
+- The partition's PHY pins are on its outer edge in M5: TX lanes over the west half and
+  RX lanes over the east half, each lane's control bit first. Its core pins are on the
+  inner edge: TX inputs under the TX half, RX outputs under the RX half, and clock,
+  configuration, status and scan pins in a 24 um span in the middle.
+- The center band holds the banks in two rows of three. Each bank is a pair of macros,
+  the low one in MY and the high one in R0, whose pins face a shared 8 um channel that
+  holds that bank's registers. The read crossbar selects within a bank row before words
+  cross to the other side. The write crossbar and arbiter sit in the band between the
+  bank rows.
+- The schedule and mask macros stand upright in an east column: both schedule macros
+  stacked in MY face the mask macro in R0 across an 8 um channel, beside the sequencer
+  and APB. Every SRAM has a 1 um halo. Every fakeram stays in R0 or MY, because its M4
+  supply pins must cross the M5 straps.
+- The local port and ``core_clk`` pins are on the west edge within the band, APB and
+  test pins on the east edge. Each PHY port of the top sits straight out from its
+  partition pin.
+- Partitions route signals on M2 to M6 and the top on M2 to M7, with only M7 over a
+  partition. M1 carries the cells' pins and rails. M8 and M9 carry power.
+
+Power grid
+~~~~~~~~~~
+
+- Partition: M1 rails with M2 followpins, M5 and M6 straps at a 5.4 um pitch, and the
+  M6 straps as its supply pins.
+- Top: the same lower grid in its own rows, M5 straps over the macros to reach their M4
+  supply pins, M7 straps of 0.544 um at a 10.8 um pitch crossing the partition pins, and
+  an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch over the whole die. The M6 to M7
+  and M8 to M9 vias use cut pitches of 0.078 um and 0.114 um, which the deck's via
+  spacing needs.
