@@ -791,7 +791,7 @@ the figures below.
      - 99.792 x 84.240 um (1.18:1), 58.1% at placement
    * - die
      - about 200 x 265 um
-     - 217.728 x 270.000 um, 58,785 um2
+     - 217.728 x 270.000 um, 58,787 um2
    * - gap between the partitions of an edge
      - at most 12 um
      - 8 um
