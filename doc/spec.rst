@@ -733,13 +733,13 @@ sizes rather than the function.
      - TX FIFO (32 x 137 bits), RX FIFO (16 x 129 bits), two CRC-32 trees
    * - ``abaya_xch``, own cells
      - 18,000 cells
-     - about 29,500 cells (8,766 flops)
+     - 34,717 cells with scan flops (8,846 flops)
      - five write streams (10,300), registers and descriptors (4,400), write
        crossbar (4,000), read crossbar (3,300), local receive queue (2,550)
 
 We keep six banks. The excess at the top lies in the write streams, registers and local
 queue, which do not scale with the bank count. Four banks would save about 3,000 cells
-and leave the top near 26,500, still far from the estimate, while a slot that feeds four
+and leave the top near 31,700, still far from the estimate, while a slot that feeds four
 links and the local port would then always need one more cycle, because it names five
 words in four banks. Both levels stay under their cell ceilings (40,000 and 36,000). The
 figures of record are in ``build/<level>/synth_stats.txt`` of each run and in runs/.

@@ -10,3 +10,4 @@ link-place-06,xch_link,3_place,r1,156.3,0.0,11.6,,,4780.4,58.1,24798,top_place_0
 top-place-03,abaya_xch,3_place,r1,-106.2,-8432.5,11.9,,,6700.5,79.7,40931,top_place_02.rst
 top-place-04,abaya_xch,3_place,r1,-50.6,-7416.7,11.8,,,6718.7,79.8,41167,top_place_02.rst
 top-place-05,abaya_xch,3_place,r1,-201.9,-13575.0,11.8,,,6875.8,80.0,42206,top_place_02.rst
+top-place-06,abaya_xch,3_place,r1,31.8,0.0,11.8,,,6735.4,79.8,41131,top_place_03.rst

@@ -26,12 +26,12 @@ Targets and results
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; partition passes | `make ci` | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,159 after synthesis | `place-link` | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,920 after synthesis | `place-top` | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,717 after synthesis | `place-top` | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.1%, 99.8 x 84.2 um (1.18:1) | `place-link`, `scripts/check_floorplan.py` | met |
 | Partition setup at placement, SS | WNS within 5% of 0.941 ns | r1 +156.3 ps, r2 +156.3 ps, shift +676.3 ps | `place-link` | met |
-| Top setup at placement, SS | WNS within 5% of 0.941 ns (-47 ps) | TOPWNS | TOPRUN | TOPSTATUS |
-| SLVT share | at most 28% of cells | partition 8.5%, top 3.9% | `synth_stats.txt`, placement | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 367 | `scripts/check_floorplan.py` | met |
+| Top setup at placement, SS | WNS within 5% of 0.941 ns (-47 ps) | r1 +31.8 ps, r2 +31.8 ps, shift +524.9 ps, TNS 0 | `place-top` | met |
+| SLVT share | at most 28% of cells | partition 8.5%, top 4.2% (placed) | `synth_stats.txt`, placement | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369 | `scripts/check_floorplan.py` | met |
 | Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met |
 | Four-state check, rate-switch check | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL (minimum pulse 470.6 ps) | `make fourstate`, `make rate-switch` | met on RTL; netlist with delays open |
 | Clock insertion and skew | 595 ps / 100 ps core, 350 ps / 80 ps link | no clock tree yet | | open |
@@ -41,7 +41,7 @@ Targets and results
 
 Open items, with their figures and causes, are listed in `signoff/pending`.
 
-Figures come from commit COMMIT, runs named in `runs/runs.csv`.
+The placement figures come from `make place-link` and `make place-top` on the RTL and flow of commit 45b73d2 (runs `link-place-06` and `top-place-06` in `runs/runs.csv`); the bench, mutant and early figures from `make ci` on commit 8eb6c87 and later.
 
 Layout of the repository
 ------------------------
