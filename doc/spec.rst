@@ -729,7 +729,7 @@ sizes rather than the function.
      - Largest parts
    * - ``xch_link``
      - 20,000 cells
-     - 24,159 cells with scan flops (8,248 flops)
+     - 24,193 cells (8,308 flops, 8,248 of them scanned)
      - TX FIFO (32 x 137 bits), RX FIFO (16 x 129 bits), two CRC-32 trees
    * - ``abaya_xch``, own cells
      - 18,000 cells

@@ -25,7 +25,7 @@ Targets and results
 | Bench at both levels | 12 runs pass | 12 of 12, 19 to 22 s | `make ci` | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; partition passes | `make ci` | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
-| Partition size | planned 20,000 cells, ceiling 40,000 | 24,159 after synthesis | `place-link` | over the plan, under the ceiling |
+| Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,717 after synthesis | `place-top` | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.1%, 99.8 x 84.2 um (1.18:1) | `place-link`, `scripts/check_floorplan.py` | met |
 | Partition setup at placement, SS | WNS within 5% of 0.941 ns | r1 +156.3 ps, r2 +156.3 ps, shift +676.3 ps | `place-link` | met |
