@@ -11,9 +11,12 @@ partition, `xch_link`, used four times, and 15 SRAM macros.
 
 ![placed top level](runs/abaya_xch_place_small.png)
 
-**Status: not signed off.** The design is at its trial netlist: both levels are
-synthesized and placed; clock trees, routing, GDS and sign-off runs beyond the early
-checks have not been made. The table below says what is met and what is open.
+**Status: not signed off.** Both levels are at their trial netlist: synthesized,
+scanned, floorplanned with their power grids, and placed, with setup met at placement at
+SS in every mode. Clock trees, routing, GDS, the hand-off views and the full sign-off
+runs have not been made yet, so the targets that need them are open. The bench, its
+mutants, the protocol models and the early sign-off checks pass. The table says what is
+met and what is open.
 
 Targets and results
 -------------------
