@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export THREADS := 6
+export THREADS ?= 6
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -15,6 +15,7 @@ LINK_VIEWS := $(LINK)/views
 
 include flow/config_link.mk
 include flow/config_top.mk
+include flow/scan_shift.mk
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 LINK_RTL := $(call design_files,designs/xch_link.json)
@@ -44,6 +45,24 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# GDS
+# KLayout's technology file finds the LEFs from the DEF's folder, so each level writes its own. The
+# SRAM models have no layout, so their cells may stay empty.
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# stream LEVEL_DIR, DESIGN, MACRO_LEFS, MACRO_GDS
+define stream
+	@echo "stream -> $@"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(1)
+	@cd $(1) && GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(2) \
+	  -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" \
+	  -rd out_file=6_final.gds.tmp -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_stream.log 2>&1 || { tail -n 30 logs/6_stream.log; exit 1; }
+	@mv $(1)/6_final.gds.tmp $(1)/6_final.gds
+endef
+
 # LINK PARTITION
 LINK_ENV := DESIGN=xch_link LEVEL_DIR=$(LINK) MACRO_LEFS= MACRO_LIBS= SDC_FILE=$(LINK_SDC) \
   FLOW_MODE=r1 PLACE_DENSITY=$(LINK_PLACE_DENSITY)
@@ -66,23 +85,54 @@ $(eval $(call openroad_stage,$(LINK),3_1_global.odb,place_global,$(LINK)/2_floor
 $(eval $(call openroad_stage,$(LINK),3_2_stitch.odb,scan_stitch,$(LINK)/3_1_global.odb,$(LINK_ENV)))
 $(eval $(call openroad_stage,$(LINK),3_place.odb,place,$(LINK)/3_2_stitch.odb $(LINK_SDC),$(LINK_ENV)))
 
+# Clock tree, routing and the final database
+LINK_ROUTE_ENV := $(LINK_ENV) TOP_LAYER=M6
+$(eval $(call openroad_stage,$(LINK),4_1_tree.odb,cts,$(LINK)/3_place.odb $(LINK_SDC),$(LINK_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(LINK),4_cts.odb,cts_repair,$(LINK)/4_1_tree.odb $(LINK_SDC),$(LINK_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(LINK),5_1_grt.odb,grt,$(LINK)/4_cts.odb $(LINK_SDC),$(LINK_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(LINK),5_2_route.odb,drt,$(LINK)/5_1_grt.odb,$(LINK_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(LINK),6_final.odb,final,$(LINK)/5_2_route.odb,$(LINK_ROUTE_ENV)))
+$(LINK)/6_final.spef $(LINK)/6_final.v $(LINK)/6_final.def: $(LINK)/6_final.odb
+	@test -f $@
+
+$(LINK)/6_final.gds: $(LINK)/6_final.odb
+	$(call stream,$(LINK),xch_link,,)
+
 # Timing at placement in each mode, and a picture of the placed partition
 LINK_PLACE_REPORTS := $(foreach mode,r1 r2 shift,$(LINK)/reports/place_timing_$(mode).txt)
 $(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(LINK),reports/place_timing_$(mode).txt,report_place,$(LINK)/3_place.odb $(LINK_SDC),$(LINK_ENV) FLOW_MODE=$(mode))))
 $(eval $(call openroad_stage,$(LINK),reports/place.png,image,$(LINK)/3_place.odb,$(LINK_ENV) QT_QPA_PLATFORM=offscreen IMAGE=runs/xch_link_place.png))
 
 # LINK VIEWS
+# The top is placed against early views from the placed partition, with a clock tree estimated in the
+# view's own session, and its own tree, routing and sign-off use the views of the routed partition. The partition's floorplan fixes its outline and pins,
+# so both LEFs must be equal.
 LINK_LIBS := $(foreach corner,$(LINK_VIEW_CORNERS),$(foreach mode,$(LINK_VIEW_MODES),$(LINK_VIEWS)/xch_link_$(corner)_$(mode).lib))
+LINK_EARLY_VIEWS := $(LINK)/views_early
+LINK_VIEW_INPUTS := $(LINK)/$(LINK_VIEW_SOURCE).odb $(if $(filter 6_final,$(LINK_VIEW_SOURCE)),$(LINK)/6_final.spef)
 
-$(eval $(call openroad_stage,$(LINK_VIEWS),xch_link.lef,abstract,$(LINK)/$(LINK_VIEW_SOURCE).odb,$(LINK_ENV) VIEW_SOURCE=$(LINK_VIEW_SOURCE)))
-$(foreach corner,$(LINK_VIEW_CORNERS),$(foreach mode,$(LINK_VIEW_MODES),$(eval $(call openroad_stage,$(LINK_VIEWS),xch_link_$(corner)_$(mode).lib,abstract,$(LINK)/$(LINK_VIEW_SOURCE).odb $(LINK_SDC),$(LINK_ENV) VIEW_SOURCE=$(LINK_VIEW_SOURCE) VIEW_CORNER=$(corner) FLOW_MODE=$(mode)))))
+# link_views FOLDER, SOURCE, INPUTS, CORNERS
+define link_views
+$$(eval $$(call openroad_stage,$(1),xch_link.lef,abstract,$(LINK)/$(2).odb,$(LINK_ENV) VIEW_SOURCE=$(2) VIEW_DIR=$(1)))
+$$(foreach corner,$(4),$$(foreach mode,$(LINK_VIEW_MODES),$$(eval $$(call openroad_stage,$(1),xch_link_$$(corner)_$$(mode).lib,abstract,$(3) $(LINK_SDC),$(LINK_ENV) VIEW_SOURCE=$(2) VIEW_DIR=$(1) VIEW_CORNER=$$(corner) FLOW_MODE=$$(mode)))))
+endef
+$(eval $(call link_views,$(LINK_VIEWS),$(LINK_VIEW_SOURCE),$(LINK_VIEW_INPUTS),$(LINK_VIEW_CORNERS)))
+$(eval $(call link_views,$(LINK_EARLY_VIEWS),3_place,$(LINK)/3_place.odb,SS))
+
+$(LINK)/stamps/lef_match: $(LINK_VIEWS)/xch_link.lef $(LINK_EARLY_VIEWS)/xch_link.lef
+	@cmp $^ || { echo "the routed partition's LEF differs from the early one"; exit 1; }
+	@touch $@
 
 # TOP
-TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LINK_VIEWS)/xch_link.lef
+TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TOP_MACRO_LEFS := $(TOP_SRAM_LEFS) $(LINK_VIEWS)/xch_link.lef
 TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-TOP_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_VIEWS)/xch_link_CORNER_r1.lib" SDC_FILE=$(TOP_SDC) \
+TOP_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_EARLY_VIEWS)/xch_link.lef" \
+  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_EARLY_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
   FLOW_MODE=r1 PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
+  FLOW_MODE=r1 TOP_LAYER=M7
 
 $(TOP)/stamps/1_synth.v.md5: $(TOP_RTL) designs/abaya_xch.json flow/synth.tcl FORCE
 	$(call sums,$(TOP_CELL_ESTIMATE) $(TOP_PERIOD_PS) $(TOP_BLACKBOXES) $(TOP_MACROS))
@@ -95,20 +145,33 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.v.md5
 	  $(YOSYS) -c flow/synth.tcl > $(TOP)/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
 
-TOP_VIEW_LIBS := $(foreach corner,SS,$(LINK_VIEWS)/xch_link_$(corner)_r1.lib)
+TOP_EARLY_LIBS := $(LINK_EARLY_VIEWS)/xch_link_SS_all.lib
+TOP_VIEW_LIBS := $(foreach corner,SS FF,$(LINK_VIEWS)/xch_link_$(corner)_all.lib)
 
-$(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_VIEWS)/xch_link.lef,$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_EARLY_VIEWS)/xch_link.lef,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_2_scan.odb,scan_swap,$(TOP)/2_1_floorplan.odb,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_floorplan.odb,pdn_top,$(TOP)/2_2_scan.odb,$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP),3_1_global.odb,place_global,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP),3_1_global.odb,place_global,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_EARLY_LIBS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),3_2_stitch.odb,scan_stitch,$(TOP)/3_1_global.odb,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),3_place.odb,place,$(TOP)/3_2_stitch.odb $(TOP_SDC),$(TOP_ENV)))
 TOP_PLACE_REPORTS := $(foreach mode,r1 r2 shift,$(TOP)/reports/place_timing_$(mode).txt)
-$(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(TOP),reports/place_timing_$(mode).txt,report_place,$(TOP)/3_place.odb $(TOP_SDC) $(LINK_VIEWS)/xch_link_SS_$(mode).lib,$(subst _r1.lib,_$(mode).lib,$(TOP_ENV)) FLOW_MODE=$(mode))))
+$(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(TOP),reports/place_timing_$(mode).txt,report_place,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_EARLY_LIBS),$(TOP_ENV) FLOW_MODE=$(mode))))
 $(eval $(call openroad_stage,$(TOP),reports/place.png,image,$(TOP)/3_place.odb,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE=runs/abaya_xch_place.png))
 
+# Clock tree, routing and the final database. The partitions' GDS goes into the top's.
+$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(LINK)/stamps/lef_match flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),4_cts.odb,cts_repair,$(TOP)/4_1_tree.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_2_route.odb,$(TOP_ROUTE_ENV)))
+$(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
+	@test -f $@
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LINK)/6_final.gds
+	$(call stream,$(TOP),abaya_xch,$(TOP_MACRO_LEFS),$(CURDIR)/$(LINK)/6_final.gds)
+
 # TARGETS
-.PHONY: synth-link place-link views-link synth-top place-top bench early check-floorplan model model-faults ci signoff \
+.PHONY: synth-link place-link views-link synth-top place-top route-link route-top bench early check-floorplan model model-faults ci signoff \
   fourstate fourstate-case rate-switch rate-switch-case rate-switch-place
 
 synth-link: $(LINK)/1_synth.v
@@ -116,6 +179,8 @@ place-link: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(LINK)/reports/place.png
 views-link: $(LINK_VIEWS)/xch_link.lef $(LINK_LIBS)
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_place.odb $(TOP_PLACE_REPORTS) $(TOP)/reports/place.png
+route-link: $(LINK)/6_final.gds
+route-top: $(TOP)/6_final.gds
 
 bench:
 	$(SIGNOFF) run signoff/xch_link.toml --only design,bench --out build/bench_run/xch_link

@@ -2,7 +2,7 @@ source flow/platform.tcl
 
 set source $::env(VIEW_SOURCE)
 read_db $level_dir/$source.odb
-set views $level_dir/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 # LEF
@@ -32,7 +32,11 @@ if {[string match 3_* $source]} {
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  read_spef $level_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set name ${design}_${corner}_$mode
 write_timing_model -library_name $name -cell_name $design $views/$name.lib.tmp

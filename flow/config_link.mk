@@ -9,7 +9,8 @@ LINK_SDC ?= constraints/xch_link.sdc
 LINK_PLACE_DENSITY := 0.65
 
 # VIEWS
-# Each view is written in a session of its own corner and mode, from this stage's database.
-LINK_VIEW_SOURCE := 3_place
+# Each view is written in a session of its own corner, from the routed partition and its extracted
+# parasitics. Mode all holds no case analysis, so one view serves the top in every mode.
+LINK_VIEW_SOURCE := 6_final
 LINK_VIEW_CORNERS := SS TT FF
-LINK_VIEW_MODES := r1 r2 shift
+LINK_VIEW_MODES := all

@@ -1,0 +1,121 @@
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_step_ps 14.0
+set balance_tolerance_ps 25.0
+set balance_percentile 0.9
+
+proc finite_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e6 || $arrival > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# Register clock pins grouped by clock and by the net that feeds them, with their arrivals
+proc register_groups {excluded} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set arrival [finite_arrival $pin]
+    set clocks [get_property $pin clocks]
+    if {$arrival eq "" || [llength $clocks] != 1} {
+      continue
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {[[$term getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set key [list [get_full_name $clocks] [[$term getNet] getName]]
+    dict lappend groups $key [list $term $arrival]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Registers that arrive early are moved behind a chain of buffers from their own net, so that every
+# group of a clock reaches the given percentile of that clock's arrivals.
+proc balance_clocks {clock_names excluded rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::balance_buffer]
+  set count 0
+  set targets [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set groups [register_groups $excluded]
+    set inserted 0
+    foreach clock_name $clock_names {
+      set arrivals {}
+      dict for {key members} $groups {
+        if {[lindex $key 0] eq $clock_name} {
+          foreach member $members {
+            lappend arrivals [lindex $member 1]
+          }
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      # The target is set once, since the inserted buffers load the tree and move every arrival.
+      set sorted [lsort -real $arrivals]
+      if {![dict exists $targets $clock_name]} {
+        dict set targets $clock_name [lindex $sorted [expr {int($::balance_percentile * ([llength $sorted] - 1))}]]
+      }
+      set target [dict get $targets $clock_name]
+      puts [format "balance %s round %d: %d registers, %.1f to %.1f ps, target %.1f ps" $clock_name $round \
+        [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
+      dict for {key members} $groups {
+        if {[lindex $key 0] ne $clock_name} {
+          continue
+        }
+        set group_arrivals {}
+        foreach member $members {
+          lappend group_arrivals [lindex $member 1]
+        }
+        set need [expr {$target - [mean $group_arrivals]}]
+        if {$need < $::balance_tolerance_ps} {
+          continue
+        }
+        set source_net [$block findNet [lindex $key 1]]
+        set location [[[$source_net getFirstOutput] getInst] getLocation]
+        set stages [expr {max(1, int(round($need / $::balance_step_ps)))}]
+        set net $source_net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set buffer [odb::dbInst_create $block $master clock_balance_$count]
+          set next [odb::dbNet_create $block clock_balance_net_$count]
+          $next setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $next
+          $buffer setLocation {*}$location
+          $buffer setPlacementStatus PLACED
+          set net $next
+          incr count
+        }
+        foreach member $members {
+          set term [lindex $member 0]
+          $term disconnect
+          $term connect $net
+        }
+        incr inserted
+      }
+    }
+    puts "balance round $round: $inserted groups delayed, $count buffers in all"
+    if {$inserted == 0} {
+      break
+    }
+  }
+}

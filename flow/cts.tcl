@@ -1,0 +1,117 @@
+source flow/platform.tcl
+
+read_db $level_dir/3_place.odb
+read_libraries SS
+read_constraints
+# scan_en stays free, so that hold repair sees the shift paths.
+unset_case_analysis [get_ports scan_en]
+set_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs and the partitions on a macro tree of their own, balanced to
+# nothing. Their clock pins are taken off before the tree and hung on it afterwards at the latency
+# each needs.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set pin_name [[$term getMTerm] getName]
+    if {$pin_name in {clk rclk wclk core_clk}} {
+      lappend macro_clock_pins [list $inst $pin_name [[$term getNet] getName]]
+      $term disconnect
+    }
+  }
+}
+
+# TREE
+# The rate muxes' matched cells are released for the tree builder, which buffers their inputs, and held again after it.
+set rate_mux_cells [get_cells -quiet *.u_nand_*]
+unset_dont_touch $rate_mux_cells
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets
+
+# RATE MUXES
+# The tree builder moves each mux's output NAND to its domain's root and leaves the input NANDs at the
+# pins, with a weak cell driving the wire between. The input NANDs follow the output one, and every
+# stage is upsized, the three inputs alike so that the rate paths stay matched.
+set db [ord::get_db]
+set muxes {}
+set channel [open $level_dir/instances.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line path type
+  if {$type eq "xch_clk_gfmux"} {
+    lappend muxes $path
+  }
+}
+close $channel
+foreach mux $muxes {
+  set output [$block findInst $mux.u_nand_out]
+  set location [$output getLocation]
+  $output swapMaster [$db findMaster NAND3x2_ASAP7_75t_L]
+  foreach input {r1 r2 scan} {
+    set inst [$block findInst $mux.u_nand_$input]
+    $inst swapMaster [$db findMaster NAND2x2_ASAP7_75t_L]
+    $inst setLocation {*}$location
+  }
+}
+
+# CLOCK DRIVERS
+# A clock gate or test mux that feeds a subtree stays where placement left it, and its weak output then
+# drives the long wire to the subtree's root buffer. Each such cell is moved beside that buffer and upsized.
+set upsized {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L AO21x1_ASAP7_75t_R AO21x2_ASAP7_75t_L}
+foreach root [$block getInsts] {
+  if {![string match clkbuf_0_* [$root getName]]} {
+    continue
+  }
+  set driver [[[$root findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [string match *.u_nand_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [$inst isFixed]} {
+    continue
+  }
+  if {[dict exists $upsized $master]} {
+    $inst swapMaster [$db findMaster [dict get $upsized $master]]
+  }
+  $inst setLocation {*}[$root getLocation]
+  puts "clock driver [$inst getName] ($master) moved to [$root getName]"
+}
+
+detailed_placement
+set_dont_touch $rate_mux_cells
+set_propagated_clock [all_clocks]
+
+# BALANCE
+# The tree builder balances gated against free branches only coarsely, and at the top the second level
+# of clock gates leaves groups of registers well ahead of the rest. Those are delayed to the late end
+# of the clock. The partition's trees came out within 50 ps and are left as built.
+if {$design eq "abaya_xch"} {
+  source flow/clock_balance.tcl
+  balance_clocks {core_clk} {} 2
+}
+estimate_parasitics -placement
+
+# MACRO CLOCK TAPS
+# Each macro clock pin is fed from the tree net whose slow-corner arrival is nearest its target: the
+# SRAMs about 50 ps ahead of the registers, the partitions ahead by their own insertion delay.
+if {[llength $macro_clock_pins] > 0} {
+  source flow/macro_clock.tcl
+  connect_macro_clocks $macro_clock_pins
+  estimate_parasitics -placement
+}
+
+detailed_placement
+estimate_parasitics -placement
+file mkdir $level_dir/reports
+report_clock_latency -include_internal_latency > $level_dir/reports/tree_latency.txt
+
+write_stage 4_1_tree

@@ -1,0 +1,34 @@
+source flow/platform.tcl
+
+read_db $level_dir/5_2_route.odb
+
+# FILL
+# Decaps first, then plain fillers in what is left.
+set decaps {}
+foreach size {10 6 4 2 1} {
+  lappend decaps DECAPx${size}_ASAP7_75t_R
+}
+filler_placement -prefix FILLER_ $decaps
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+write_stage 6_final
+
+# HAND-OFF FILES
+set physical_only [list]
+foreach lib [ord::get_db_libs] {
+  foreach master [$lib getMasters] {
+    if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
+        || [string match {TAPCELL*} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_def $level_dir/6_final.def
+write_verilog -remove_cells $physical_only $level_dir/6_final.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/6_final.spef

@@ -1,0 +1,53 @@
+source flow/platform.tcl
+
+read_db $level_dir/4_cts.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_parasitics
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# LAYERS
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+
+# GLOBAL ROUTE
+file mkdir $level_dir/reports
+pin_access
+global_route -congestion_report_file $level_dir/reports/congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+# Hold repair may use the kit's delay cells, which the general list bars with every other xp cell.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+set_dont_use $dont_use_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair_timing.rpt
+
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+
+write_guides $level_dir/route.guide
+write_stage 5_1_grt
