@@ -16,6 +16,7 @@ LINK_VIEWS := $(LINK)/views
 include flow/config_link.mk
 include flow/config_top.mk
 include flow/scan_shift.mk
+include flow/coverage.mk
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 LINK_RTL := $(call design_files,designs/xch_link.json)
@@ -64,8 +65,7 @@ define stream
 endef
 
 # LINK PARTITION
-LINK_ENV := DESIGN=xch_link LEVEL_DIR=$(LINK) MACRO_LEFS= MACRO_LIBS= SDC_FILE=$(LINK_SDC) \
-  FLOW_MODE=r1 PLACE_DENSITY=$(LINK_PLACE_DENSITY)
+LINK_ENV := DESIGN=xch_link LEVEL_DIR=$(LINK) MACRO_LEFS= MACRO_LIBS= SDC_FILE=$(LINK_SDC) FLOW_MODE=r1
 
 $(LINK)/stamps/1_synth.v.md5: $(LINK_RTL) designs/xch_link.json flow/synth.tcl FORCE
 	$(call sums,$(LINK_CELL_ESTIMATE) $(LINK_PERIOD_PS))
@@ -81,7 +81,7 @@ $(LINK)/1_synth.v: $(LINK)/stamps/1_synth.v.md5
 $(eval $(call openroad_stage,$(LINK),2_1_floorplan.odb,floorplan_link,$(LINK)/1_synth.v,$(LINK_ENV)))
 $(eval $(call openroad_stage,$(LINK),2_2_scan.odb,scan_swap,$(LINK)/2_1_floorplan.odb,$(LINK_ENV)))
 $(eval $(call openroad_stage,$(LINK),2_floorplan.odb,pdn_link,$(LINK)/2_2_scan.odb,$(LINK_ENV)))
-$(eval $(call openroad_stage,$(LINK),3_1_global.odb,place_global,$(LINK)/2_floorplan.odb $(LINK_SDC),$(LINK_ENV)))
+$(eval $(call openroad_stage,$(LINK),3_1_global.odb,place_global,$(LINK)/2_floorplan.odb $(LINK_SDC),$(LINK_ENV) PLACE_DENSITY=$(LINK_PLACE_DENSITY)))
 $(eval $(call openroad_stage,$(LINK),3_2_stitch.odb,scan_stitch,$(LINK)/3_1_global.odb,$(LINK_ENV)))
 $(eval $(call openroad_stage,$(LINK),3_place.odb,place,$(LINK)/3_2_stitch.odb $(LINK_SDC),$(LINK_ENV)))
 
@@ -128,8 +128,7 @@ TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 TOP_MACRO_LEFS := $(TOP_SRAM_LEFS) $(LINK_VIEWS)/xch_link.lef
 TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TOP_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_EARLY_VIEWS)/xch_link.lef" \
-  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_EARLY_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
-  FLOW_MODE=r1 PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_EARLY_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) FLOW_MODE=r1
 TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
   MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
   FLOW_MODE=r1 TOP_LAYER=M7
@@ -151,7 +150,7 @@ TOP_VIEW_LIBS := $(foreach corner,SS FF,$(LINK_VIEWS)/xch_link_$(corner)_all.lib
 $(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_EARLY_VIEWS)/xch_link.lef,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_2_scan.odb,scan_swap,$(TOP)/2_1_floorplan.odb,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_floorplan.odb,pdn_top,$(TOP)/2_2_scan.odb,$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP),3_1_global.odb,place_global,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_EARLY_LIBS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP),3_1_global.odb,place_global,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_EARLY_LIBS),$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
 $(eval $(call openroad_stage,$(TOP),3_2_stitch.odb,scan_stitch,$(TOP)/3_1_global.odb,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),3_place.odb,place,$(TOP)/3_2_stitch.odb $(TOP_SDC),$(TOP_ENV)))
 TOP_PLACE_REPORTS := $(foreach mode,r1 r2 shift,$(TOP)/reports/place_timing_$(mode).txt)
@@ -217,14 +216,14 @@ rate-switch-place: $(LINK)/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --out build/ownsims/rate_switch_place \
 	  --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y'
 
-# The checks of every landing: the bench and its mutants at both levels, the partition through placement with
+# The checks of every landing: the bench, its mutants and coverage at both levels, the partition through placement with
 # its early sign-off, the top's early sign-off on its netlist, and the floorplan and scan check with its bad case.
 CI := build/ci
 
 ci: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(TOP)/1_synth.v
 	@mkdir -p $(CI)
-	$(SIGNOFF) run signoff/xch_link.toml --only lock,design,bench,mutants --out $(CI)/xch_link
-	$(SIGNOFF) run signoff/abaya_xch.toml --only lock,design,bench,mutants --out $(CI)/abaya_xch
+	$(SIGNOFF) run signoff/xch_link.toml --only lock,design,bench,mutants,coverage --out $(CI)/xch_link
+	$(SIGNOFF) run signoff/abaya_xch.toml --only lock,design,bench,mutants,coverage --out $(CI)/abaya_xch
 	$(SIGNOFF) run signoff/xch_link.toml --early $(LINK)/3_place.odb --out $(CI)/xch_link_early
 	$(SIGNOFF) run signoff/abaya_xch.toml --early $(TOP)/1_synth.v --out $(CI)/abaya_xch_early
 	openroad -python -exit scripts/check_floorplan.py xch_link $(LINK)/3_place.odb

@@ -6,7 +6,7 @@ LINK_PERIOD_PS := 941
 LINK_SDC ?= constraints/xch_link.sdc
 
 # PLACEMENT
-LINK_PLACE_DENSITY := 0.65
+LINK_PLACE_DENSITY := 0.60
 
 # VIEWS
 # Each view is written in a session of its own corner, from the routed partition and its extracted

@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment M2 0.5
 
 # GLOBAL ROUTE
 file mkdir $level_dir/reports

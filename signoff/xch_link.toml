@@ -173,3 +173,10 @@ reason = "status bundles, held stable while their request toggle is out"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# COVERAGE
+[[extra_bench]]
+top = "xch_link_loopback_tb"
+files = ["tb/xch_link_loopback_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+skew"]

@@ -83,6 +83,12 @@ module xch_link_model #(
           ctl[1] = 1'b1;
         if (send_index == sending.drop_index)
           control_word(TYPE_IDLE, 24'h0, data, ctl);
+        if (send_index == sending.control_index) begin
+          control_word(sending.control_type, sending.control_type == TYPE_START ? {16'h0, sending.phase} : 24'h0,
+                       data, ctl);
+          if (sending.control_mixed)
+            data[64 +: 8] = ~data[64 +: 8];
+        end
         if (send_index == sending.skew_index)
           far_skew[PORT][1] = sending.skew_words;
         send_index++;

@@ -7,6 +7,7 @@ package xch_tb_env_pkg;
     int slots = 16;
     int tx_count [PORTS];     // flits sent on each port, 0 when the port is not in TX_MASK
     int rx_count [PORTS];     // flits delivered by each port, 0 when not in RX_MASK
+    logic [4:0] empty_named = '0;   // ports in RX_MASK with no write entry, which a link meets with an empty frame
     int dup_pct = 15;         // the port takes the word of an earlier port in the slot
     int zero_pct = 5;         // bank 6 or 7
     int conflict_pct = 15;    // another word of a bank that the slot already reads
@@ -327,7 +328,7 @@ package xch_tb_env_pkg;
       rxm = '0;
       for (int p = 0; p < PORTS; p++) begin
         txm[p] = knobs.tx_count[p] > 0;
-        rxm[p] = knobs.rx_count[p] > 0;
+        rxm[p] = knobs.rx_count[p] > 0 || knobs.empty_named[p];
         if (knobs.tx_count[p] > knobs.slots)
           knobs.tx_count[p] = knobs.slots;
       end

@@ -14,6 +14,9 @@ package xch_tb_pkg;
     int         ctl_flip_index = -1;  // data word with the control bit of lane 1 set
     int         skew_index = -1;      // data word at which the lane skew of the far end jumps
     int         skew_words = 0;
+    int         control_index = -1;   // data word replaced by a control word of control_type
+    logic [7:0] control_type = 8'h00;
+    bit         control_mixed = 1'b0; // lane 2 of that word carries another payload
   endclass
 
   localparam real R1_PERIOD = 0.941;

@@ -120,11 +120,47 @@
       run_phases(8'd0, 8'd1, 20000.0);
     endtask
 
+    // Each port named in ports writes count masked entries into a bank of its own, the links with gap idle words
+    // between flits. At full rate that asks up to five masks a cycle of the mask memory, which gives four, so the
+    // streams wait for masks. A frame of up to 14 flits fits its RX FIFO however long they wait.
+    static function void plan_masked_phase(logic [7:0] q, int count, logic [4:0] ports, int gap);
+      xch_phase_io io;
+      phase_knobs knobs;
+      int k;
+      k = int'(q[1:0]);
+      io = new;
+      knobs = new;
+      model.set_desc(k, 64 * k, 1, 5'h00, ports);
+      model.rd_sched[64 * k] = '0;
+      model.rd_dirty[64 * k] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p])
+          continue;
+        model.set_desc_port(k, p, 64 * k + 12 * p, count, 64 * k + 12 * p);
+        for (int i = 0; i < count; i++) begin
+          model.set_write_entry(64 * k + 12 * p + i / 6, i % 6, p, i, 1'b1);
+          model.set_mask(64 * k + 12 * p + i / 4, i % 4, $urandom | 32'h1);
+          io.rx_data[p].push_back({$urandom, $urandom, $urandom, $urandom});
+        end
+        knobs.rx_count[p] = count;
+        if (p < LINKS)
+          knobs.gap[p] = gap;
+      end
+      model.predict_reads(q, io);
+      model.apply_writes(q, io);
+      plan_io[int'(q)] = io;
+      plan_knobs[int'(q)] = knobs;
+    endfunction
+
     // MERGES, DUPLICATES AND BANK CONFLICTS
     // The phases are numbered from 62, so the run crosses from 63 to 64.
     static task test_merge();
       phase_knobs knobs;
       logic [7:0] q;
+      int empty_link;
+      logic [4:0] masked_ports;
+      int masked_gap;
+      int masked_count;
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
@@ -174,7 +210,8 @@
 
       // Phase 64 names no link in RX_MASK, so every link's write stream passes over it, and phase 65 names
       // every port with 8 write entries. The peers announce phase 189 throughout, 123 to 125 phases ahead,
-      // which still counts as later. Phase 66 is random.
+      // which still counts as later. Phase 66 is random, except that it names one link and the local port
+      // with no write entry, so that link delivers an empty frame.
       q = q + 8'd2;
       for (int i = 0; i < 3; i++) begin
         knobs = random_knobs(8);
@@ -190,6 +227,11 @@
             knobs.rx_count[p] = 8;
           for (int p = 0; p < LINKS; p++)
             knobs.gap[p] = LINKS;
+        end else begin
+          empty_link = $urandom_range(LINKS - 1, 0);
+          knobs.empty_named = 5'(1 << empty_link) | 5'(1 << LOCAL);
+          knobs.rx_count[empty_link] = 0;
+          knobs.rx_count[LOCAL] = 0;
         end
         knobs.first_merge = 5'($urandom_range(31, 0)) & 5'(((knobs.rx_count[0] > 0) ? 1 : 0) |
                             ((knobs.rx_count[1] > 0) ? 2 : 0) | ((knobs.rx_count[2] > 0) ? 4 : 0) |
@@ -198,6 +240,18 @@
       end
       run_phases(q, q + 8'd3, 20000.0, 189);
       check_last_writes(q + 8'd2);
+
+      // Phase 67: 12 masked writes from every port at full rate, or as +masked_ports, +masked_count and
+      // +masked_gap give
+      if (!$value$plusargs("masked_ports=%h", masked_ports))
+        masked_ports = 5'h1F;
+      if (!$value$plusargs("masked_count=%d", masked_count))
+        masked_count = 12;
+      if (!$value$plusargs("masked_gap=%d", masked_gap))
+        masked_gap = 0;
+      plan_masked_phase(q + 8'd3, masked_count, masked_ports, masked_gap);
+      run_phases(q + 8'd3, q + 8'd4, 20000.0);
+      check_last_writes(q + 8'd3);
 
       check_bank_words(8, 0);
       check_bank_words(8, 1);
@@ -349,8 +403,83 @@
       plan_phase(8'd0, knobs);
       run_phases(8'd0, 8'd1, 20000.0);
       check_last_writes(8'd0);
+      if ($test$plusargs("rewind"))
+        rewind_case();
       check_bank_words(4, 0);
       check_bank_words(4, 1);
+    endtask
+
+    // PHASE_CUR moved back from 70 to 10, with RUN set at once. While RUN is set the ready phase is valid and
+    // equals PHASE_CUR, so no peer may see a later one. Phase 10 sends bank 1 words 0 to 15 to the local port,
+    // and phase 11 writes them from port 0, whose peer sends as soon as the ready phase allows.
+    static task rewind_case();
+      logic [31:0] err;
+      logic [31:0] failed;
+      logic [31:0] phase;
+      xch_phase_io io;
+      bit watching;
+      int announced_max;
+
+      for (int w = 0; w < 16; w++)
+        model.host_bank_write(1, w, {$urandom, $urandom, $urandom, $urandom});
+      sync_model();
+      reg_write(REG_PHASE, {16'h0, 8'd70, 8'd70});
+      #(300.0);
+
+      for (int s = 0; s < 32; s++) begin
+        model.rd_sched[128 + s] = '0;
+        model.set_read_field(128 + s, LOCAL, 1'b1, s == 31, 1, s % 16);
+      end
+      model.set_desc(2, 128, 32, 5'h10, 5'h00);
+      for (int p = 0; p < PORTS; p++)
+        model.set_desc_port(2, p, 0, 0, 0);
+      io = new;
+      model.predict_reads(8'd10, io);
+      plan_io[10] = io;
+      plan_knobs[10] = new;
+
+      model.rd_sched[192] = '0;
+      model.rd_dirty[192] = 1'b1;
+      model.set_desc(3, 192, 1, 5'h00, 5'h01);
+      for (int p = 0; p < PORTS; p++)
+        model.set_desc_port(3, p, 200, p == 0 ? 16 : 0, 0);
+      for (int i = 0; i < 16; i++)
+        model.set_write_entry(200 + i / 6, i % 6, 1, i, 1'b0);
+      io = new;
+      for (int i = 0; i < 16; i++)
+        io.rx_data[0].push_back({$urandom, $urandom, $urandom, $urandom});
+      model.predict_reads(8'd11, io);
+      model.apply_writes(8'd11, io);
+      plan_io[11] = io;
+      plan_knobs[11] = new;
+
+      queue_phase(8'd10, 1'b1);
+      queue_phase(8'd11, 1'b1);
+      for (int p = 0; p < LINKS; p++) begin
+        far_ready[p] = 8'd11;
+        far_ready_valid[p] = 1'b1;
+      end
+      sync_model();
+      watching = 1'b1;
+      announced_max = -1;
+      fork
+        while (watching) begin
+          for (int p = 0; p < LINKS; p++)
+            if (dut_ready_valid[p] && !(dut_ready[p] inside {8'd10, 8'd11, 8'd12})
+                && int'(dut_ready[p]) > announced_max)
+              announced_max = int'(dut_ready[p]);
+          #(core_period);
+        end
+      join_none
+      start_run(8'd10, 8'd12);
+      wait_run_end(20000.0, err, failed, phase);
+      watching = 1'b0;
+      if (announced_max >= 0)
+        fail($sformatf("a link announced ready phase %0d as valid after RUN was set with PHASE_CUR 10", announced_max));
+      if (err != (32'h1 << ERR_DONE))
+        fail($sformatf("phases 10 and 11 after PHASE_CUR moved back: ERR 0x%08h, FAILED 0x%08h", err, failed));
+      drain(3000.0);
+      clear_err();
     endtask
 
     // RATE CHANGES
@@ -476,8 +605,17 @@
       INJECT_SKEW,
       INJECT_CTL,
       INJECT_TIMEOUT,
-      INJECT_LATE
+      INJECT_LATE,
+      INJECT_ABORT,
+      INJECT_START_MIXED,
+      INJECT_RATE_MIXED,
+      INJECT_UNKNOWN,
+      INJECT_LONG,
+      INJECT_PEER_LATE,
+      INJECT_READ_STALL
     } inject_t;
+
+    localparam logic [7:0] TYPE_UNKNOWN = 8'h55;
 
     static task error_case(input inject_t kind, input logic [7:0] q, input int p, input logic [31:0] required,
                               input logic [31:0] allowed, input logic [31:0] irq_enable);
@@ -489,14 +627,21 @@
       logic [31:0] phase;
       logic [31:0] first_bit;
       int saved_skew;
+      int starts [LINKS];
+      int local_flits;
+      bit stall_links;
 
+      // With +read_stall_links the stalled slots also send to every link
+      stall_links = kind == INJECT_READ_STALL && $test$plusargs("read_stall_links");
       knobs = new;
-      knobs.slots = 8;
+      knobs.slots = kind == INJECT_READ_STALL ? 24 : 8;
       for (int i = 0; i < LINKS; i++) begin
-        knobs.tx_count[i] = $urandom_range(8, 1);
+        knobs.tx_count[i] = kind == INJECT_READ_STALL && !stall_links ? 0 : $urandom_range(knobs.slots, 1);
         knobs.rx_count[i] = $urandom_range(12, 8);
         knobs.gap[i] = 4;
       end
+      if (kind == INJECT_READ_STALL)
+        knobs.tx_count[LOCAL] = knobs.slots;
       plan_phase(q, knobs);
       queue_phase(q, 1'b1);
 
@@ -518,19 +663,62 @@
             stale.data.push_back({$urandom, $urandom, $urandom, $urandom});
           far_tx_queue[p].push_front(stale);
         end
+        INJECT_ABORT: begin
+          frame.control_index = 5;
+          frame.control_type = TYPE_ABORT;
+        end
+        INJECT_START_MIXED: begin
+          frame.control_index = 2;
+          frame.control_type = TYPE_START;
+          frame.control_mixed = 1'b1;
+        end
+        INJECT_RATE_MIXED: begin
+          frame.control_index = 3;
+          frame.control_type = TYPE_RATE;
+          frame.control_mixed = 1'b1;
+        end
+        INJECT_UNKNOWN: begin
+          frame.control_index = 6;
+          frame.control_type = TYPE_UNKNOWN;
+        end
+        INJECT_LONG: frame.data.push_back({$urandom, $urandom, $urandom, $urandom});
         default: ;
       endcase
       if (kind == INJECT_TIMEOUT)
         reg_write(REG_TIMEOUT, 32'd3000);
+      else if (kind == INJECT_PEER_LATE || kind == INJECT_READ_STALL)
+        reg_write(REG_TIMEOUT, 32'd1000);
       reg_write(REG_IRQ_EN, irq_enable);
       for (int i = 0; i < LINKS; i++) begin
-        far_ready[i] = q;
+        far_ready[i] = kind == INJECT_PEER_LATE && i == p ? q - 8'd1 : q;
         far_ready_valid[i] = 1'b1;
+        starts[i] = starts_seen[i];
+        if (stall_links)
+          far_tolerant[i] = 1'b1;
+      end
+      local_flits = loc_tx_seen;
+      if (kind == INJECT_READ_STALL) begin
+        loc_tx_credit_pause = 1'b1;
+        loc_tolerant = 1'b1;
       end
       sync_model();
       start_run(q, q + 8'd1);
       wait_run_end(30000.0, err, failed, phase);
       far_skew[p][1] = saved_skew;
+
+      // A phase that times out waiting for a peer issues no read, and one stalled in its reads sends at most
+      // the local flits that the array had credits for
+      if (kind == INJECT_PEER_LATE) begin
+        for (int i = 0; i < LINKS; i++)
+          if (starts_seen[i] != starts[i])
+            fail($sformatf("port %0d: frame sent in phase %0d, which timed out before its reads", i, q));
+        if (loc_tx_seen != local_flits)
+          fail($sformatf("local port: %0d flits sent in phase %0d, which timed out before its reads",
+                         loc_tx_seen - local_flits, q));
+      end
+      if (kind == INJECT_READ_STALL && loc_tx_seen - local_flits != 8)
+        fail($sformatf("local port: %0d flits sent while the array returned no credit, expected 8",
+                       loc_tx_seen - local_flits));
 
       // Outcome of the failed phase
       if ((err & required) != required || (err & ~(required | allowed)) != 0)
@@ -552,14 +740,32 @@
       #(200.0);
       if (irq_level !== 1'b0)
         fail("irq_level still high with ERR clear");
-      if (kind == INJECT_TIMEOUT)
+      if (kind == INJECT_TIMEOUT || kind == INJECT_PEER_LATE || kind == INJECT_READ_STALL)
         reg_write(REG_TIMEOUT, 32'd0);
       reg_write(REG_IRQ_EN, ERR_ALL);
+
+      // Flits that the failed phase never read are not waited for
+      if (kind == INJECT_PEER_LATE || kind == INJECT_READ_STALL) begin
+        for (int i = 0; i < LINKS; i++)
+          exp_tx_queue[i].delete();
+        exp_loc_tx.delete();
+        exp_loc_tx_care.delete();
+      end
+      loc_tx_credit_pause = 1'b0;
+      far_ready[p] = q;
 
       // Replay
       wait_links(4'hF, 5000.0);
       drain(3000.0);
       clear_traffic();
+      if (stall_links || kind == INJECT_READ_STALL) begin
+        while (far_tx_busy[0] || far_tx_busy[1] || far_tx_busy[2] || far_tx_busy[3])
+          #(core_period);
+        #(500.0);
+        for (int i = 0; i < LINKS; i++)
+          far_tolerant[i] = 1'b0;
+        loc_tolerant = 1'b0;
+      end
       queue_phase(q, 1'b1);
       start_run(q, q + 8'd1);
       wait_run_end(30000.0, err, failed, phase);
@@ -666,6 +872,20 @@
       far_tolerant[p] = 1'b0;
       plan_phase(8'd8, random_knobs(8));
       run_phases(8'd8, 8'd9, 20000.0);
+
+      // Words that break a frame at the receiver, a frame longer than WR_COUNT, and timeouts before and during
+      // the reads
+      error_case(INJECT_ABORT, 8'd9, 2, 32'h1 << (ERR_BROKEN + 2),
+                 (32'h1 << (ERR_CRC + 2)) | (32'h1 << (ERR_COUNT + 2)) | (32'h1 << (ERR_SEQ + 2)), ERR_ALL);
+      error_case(INJECT_START_MIXED, 8'd10, 3, 32'h1 << (ERR_BROKEN + 3),
+                 (32'h1 << (ERR_CRC + 3)) | (32'h1 << (ERR_COUNT + 3)) | (32'h1 << (ERR_SEQ + 3)), ERR_ALL);
+      error_case(INJECT_RATE_MIXED, 8'd11, 0, 32'h1 << (ERR_BROKEN + 0),
+                 (32'h1 << (ERR_CRC + 0)) | (32'h1 << (ERR_COUNT + 0)) | (32'h1 << (ERR_SEQ + 0)), ERR_ALL);
+      error_case(INJECT_UNKNOWN, 8'd12, 1, 32'h1 << (ERR_BROKEN + 1),
+                 (32'h1 << (ERR_CRC + 1)) | (32'h1 << (ERR_COUNT + 1)) | (32'h1 << (ERR_SEQ + 1)), ERR_ALL);
+      error_case(INJECT_LONG, 8'd13, 2, 32'h1 << (ERR_COUNT + 2), 32'h0, ERR_ALL);
+      error_case(INJECT_PEER_LATE, 8'd14, 3, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
+      error_case(INJECT_READ_STALL, 8'd15, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -992,14 +1212,15 @@
       side_done = 1'b1;
     endtask
 
-    // Plans and starts phases q to q+count-1 with traffic on every port
-    static task start_traffic(input logic [7:0] q, input int count);
+    // Plans and starts phases q to q+count-1 with traffic on every port, except that the ports in send_only
+    // deliver nothing
+    static task start_traffic(input logic [7:0] q, input int count, input logic [4:0] send_only = 5'h0);
       phase_knobs knobs;
       for (int i = 0; i < count; i++) begin
         knobs = random_knobs(10);
         for (int p = 0; p < PORTS; p++) begin
           knobs.tx_count[p] = $urandom_range(knobs.slots, 1);
-          knobs.rx_count[p] = $urandom_range(12, 6);
+          knobs.rx_count[p] = send_only[p] ? 0 : $urandom_range(12, 6);
         end
         plan_phase(q + 8'(i), knobs);
         queue_phase(q + 8'(i), 1'b1);
@@ -1223,6 +1444,7 @@
       int p;
       bit rx_side;
       int iterations;
+      bit send_only;
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
@@ -1231,12 +1453,14 @@
       q = 8'd1;
       if (!$value$plusargs("iterations=%d", iterations))
         iterations = 2;
+      // With +reset_send_only the phase sends to the port and receives nothing from it
+      send_only = $test$plusargs("reset_send_only");
       for (int it = 0; it < iterations; it++) begin
         p = (seed + it) % LINKS;
         rx_side = it % 2 == 1;
 
         // One phase at a time, so that the ready phase never passes the phase that the reset cuts
-        start_traffic(q, 1);
+        start_traffic(q, 1, send_only ? 5'(1 << p) : 5'h0);
         wait_mid_traffic(p, $urandom_range(30, 0));
         assert_resets(1'b0, 1'b0, rx_side ? 4'h0 : 4'(1 << p), rx_side ? 4'(1 << p) : 4'h0);
         far_tolerant[p] = 1'b1;
