@@ -118,9 +118,14 @@ $$(foreach corner,$(4),$$(foreach mode,$(LINK_VIEW_MODES),$$(eval $$(call openro
 endef
 $(eval $(call link_views,$(LINK_VIEWS),$(LINK_VIEW_SOURCE),$(LINK_VIEW_INPUTS),$(LINK_VIEW_CORNERS)))
 $(eval $(call link_views,$(LINK_EARLY_VIEWS),3_place,$(LINK)/3_place.odb,SS))
+# The top's clock tree and routing start from views of the partition's clock tree stage, so that the
+# top need not wait for the partition's routing. Sign-off reads the routed partition's views.
+LINK_TREE_VIEWS := $(LINK)/views_tree
+$(eval $(call link_views,$(LINK_TREE_VIEWS),4_cts,$(LINK)/4_cts.odb,SS FF))
 
-$(LINK)/stamps/lef_match: $(LINK_VIEWS)/xch_link.lef $(LINK_EARLY_VIEWS)/xch_link.lef
-	@cmp $^ || { echo "the routed partition's LEF differs from the early one"; exit 1; }
+$(LINK)/stamps/lef_match: $(LINK_VIEWS)/xch_link.lef $(LINK_EARLY_VIEWS)/xch_link.lef $(LINK_TREE_VIEWS)/xch_link.lef
+	@cmp $(word 1,$^) $(word 2,$^) || { echo "the routed partition's LEF differs from the early one"; exit 1; }
+	@cmp $(word 1,$^) $(word 3,$^) || { echo "the routed partition's LEF differs from the clock tree stage's"; exit 1; }
 	@touch $@
 
 # TOP
@@ -129,8 +134,8 @@ TOP_MACRO_LEFS := $(TOP_SRAM_LEFS) $(LINK_VIEWS)/xch_link.lef
 TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TOP_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_EARLY_VIEWS)/xch_link.lef" \
   MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_EARLY_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) FLOW_MODE=r1
-TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
+TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_TREE_VIEWS)/xch_link.lef" \
+  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_TREE_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
   FLOW_MODE=r1 TOP_LAYER=M7
 
 $(TOP)/stamps/1_synth.v.md5: $(TOP_RTL) designs/abaya_xch.json flow/synth.tcl FORCE
@@ -145,7 +150,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.v.md5
 	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
 
 TOP_EARLY_LIBS := $(LINK_EARLY_VIEWS)/xch_link_SS_all.lib
-TOP_VIEW_LIBS := $(foreach corner,SS FF,$(LINK_VIEWS)/xch_link_$(corner)_all.lib)
+TOP_VIEW_LIBS := $(foreach corner,SS FF,$(LINK_TREE_VIEWS)/xch_link_$(corner)_all.lib)
 
 $(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_EARLY_VIEWS)/xch_link.lef,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_2_scan.odb,scan_swap,$(TOP)/2_1_floorplan.odb,$(TOP_ENV)))
@@ -158,7 +163,7 @@ $(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(TOP),reports/place_tim
 $(eval $(call openroad_stage,$(TOP),reports/place.png,image,$(TOP)/3_place.odb,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE=runs/abaya_xch_place.png))
 
 # Clock tree, routing and the final database. The partitions' GDS goes into the top's.
-$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(LINK)/stamps/lef_match flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),4_cts.odb,cts_repair,$(TOP)/4_1_tree.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV)))
@@ -166,7 +171,7 @@ $(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_2_route.odb,$(TOP
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LINK)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LINK)/6_final.gds $(LINK)/stamps/lef_match
 	$(call stream,$(TOP),abaya_xch,$(TOP_MACRO_LEFS),$(CURDIR)/$(LINK)/6_final.gds)
 
 # TARGETS

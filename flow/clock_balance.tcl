@@ -91,11 +91,26 @@ proc balance_clocks {clock_names excluded rounds} {
           continue
         }
         set source_net [$block findNet [lindex $key 1]]
-        set location [[[$source_net getFirstOutput] getInst] getLocation]
-        set stages [expr {max(1, int(round($need / $::balance_step_ps)))}]
-        set net $source_net
+        set driver [[$source_net getFirstOutput] getInst]
+        set location [$driver getLocation]
+        # Each round takes about two thirds of the need, since a stage's delay varies with its place.
+        set stages [expr {max(1, int(0.67 * $need / $::balance_step_ps))}]
+
+        # Where a leaf buffer feeds only this group, the chain goes ahead of it and carries no load.
+        # Else the chain takes the group's registers, and its last stage is the driver's own buffer cell.
+        set leaf [expr {[string match BUF* [[$driver getMaster] getName]]
+                        && [llength [$source_net getITerms]] == [llength $members] + 1}]
+        if {$leaf} {
+          set net [[$driver findITerm A] getNet]
+        } else {
+          set net $source_net
+        }
         for {set stage 0} {$stage < $stages} {incr stage} {
-          set buffer [odb::dbInst_create $block $master clock_balance_$count]
+          set cell $master
+          if {!$leaf && $stage == $stages - 1 && [string match BUF* [[$driver getMaster] getName]]} {
+            set cell [$driver getMaster]
+          }
+          set buffer [odb::dbInst_create $block $cell clock_balance_$count]
           set next [odb::dbNet_create $block clock_balance_net_$count]
           $next setSigType CLOCK
           [$buffer findITerm A] connect $net
@@ -105,10 +120,16 @@ proc balance_clocks {clock_names excluded rounds} {
           set net $next
           incr count
         }
-        foreach member $members {
-          set term [lindex $member 0]
-          $term disconnect
-          $term connect $net
+        if {$leaf} {
+          set input [$driver findITerm A]
+          $input disconnect
+          $input connect $net
+        } else {
+          foreach member $members {
+            set term [lindex $member 0]
+            $term disconnect
+            $term connect $net
+          }
         }
         incr inserted
       }
@@ -117,5 +138,19 @@ proc balance_clocks {clock_names excluded rounds} {
     if {$inserted == 0} {
       break
     }
+  }
+  estimate_parasitics -placement
+  dict for {key members} [register_groups $excluded] {
+    set group_arrivals {}
+    foreach member $members {
+      lappend group_arrivals [lindex $member 1]
+    }
+    lappend spread [list [mean $group_arrivals] [lindex $key 1] [llength $members]]
+  }
+  foreach group [lrange [lsort -real -index 0 $spread] 0 4] {
+    puts [format "balance earliest group %.1f ps %s (%d)" {*}$group]
+  }
+  foreach group [lrange [lsort -real -decreasing -index 0 $spread] 0 4] {
+    puts [format "balance latest group %.1f ps %s (%d)" {*}$group]
   }
 }

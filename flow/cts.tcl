@@ -96,7 +96,7 @@ set_propagated_clock [all_clocks]
 # of the clock. The partition's trees came out within 50 ps and are left as built.
 if {$design eq "abaya_xch"} {
   source flow/clock_balance.tcl
-  balance_clocks {core_clk} {} 2
+  balance_clocks {core_clk} {} 4
 }
 estimate_parasitics -placement
 
@@ -112,6 +112,9 @@ if {[llength $macro_clock_pins] > 0} {
 detailed_placement
 estimate_parasitics -placement
 file mkdir $level_dir/reports
+if {[llength $macro_clock_pins] > 0} {
+  report_macro_clocks
+}
 report_clock_latency -include_internal_latency > $level_dir/reports/tree_latency.txt
 
 write_stage 4_1_tree

@@ -3,12 +3,7 @@ source flow/platform.tcl
 read_db $level_dir/5_2_route.odb
 
 # FILL
-# Decaps first, then plain fillers in what is left.
-set decaps {}
-foreach size {10 6 4 2 1} {
-  lappend decaps DECAPx${size}_ASAP7_75t_R
-}
-filler_placement -prefix FILLER_ $decaps
+# Plain fillers only: decap cells placed after routing can break spacing to the wires.
 filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect

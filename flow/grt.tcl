@@ -12,12 +12,19 @@ set_propagated_clock [all_clocks]
 # LAYERS
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The partition's data runs from the PHY pins on one edge to the core pins on the other, so the vertical
+# layers carry about twice the horizontal demand. They keep less margin for the detailed router.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
 
 # GLOBAL ROUTE
 file mkdir $level_dir/reports
 pin_access
-global_route -congestion_report_file $level_dir/reports/congestion.rpt -congestion_iterations 50 -verbose
+# FastRoute's overflow passes did not finish on the partition in 45 minutes. A bounded number is run, the
+# remaining overflow is reported, and the detailed router takes it.
+global_route -congestion_report_file $level_dir/reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -26,7 +33,7 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -36,7 +43,7 @@ repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 4
 set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair_timing.rpt
 
 check_placement -verbose
 global_connect

@@ -1,7 +1,7 @@
 set sram_lead_ps 50.0
 set tap_buffer BUFx12f_ASAP7_75t_SL
-set tap_delay_ps 25.0
-set tap_window_ps 60.0
+set tap_delay_ps 42.0
+set tap_window_ps 40.0
 
 # Insertion delay of a hardened block's clock pin, the mean of the rises of its view's
 # max_clock_tree_path at the slow corner.
@@ -84,8 +84,7 @@ proc tree_arrival {pin_name} {
 proc connect_macro_clocks {macro_pins} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set report [open $::level_dir/reports/macro_clocks.txt w]
-  puts $report [format "%-44s %-8s %10s %10s %10s" instance pin registers_ps target_ps tap_ps]
+  set ::macro_clock_targets {}
   set count 0
   foreach entry $macro_pins {
     lassign $entry inst pin_name net_name
@@ -130,8 +129,19 @@ proc connect_macro_clocks {macro_pins} {
     [$inst findITerm $pin_name] connect $tap_net
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
-    puts $report [format "%-44s %-8s %10.1f %10.1f %10.1f" [$inst getName] $pin_name $register_mean $target [lindex $best 1]]
+    lappend ::macro_clock_targets [list [$inst getName] $pin_name $register_mean $target [lindex $best 1]]
     incr count
+  }
+}
+
+# Each macro clock pin's arrival once the taps are placed, against its target
+proc report_macro_clocks {} {
+  set report [open $::level_dir/reports/macro_clocks.txt w]
+  puts $report [format "%-44s %-8s %12s %10s %10s %10s" instance pin registers_ps target_ps tap_ps pin_ps]
+  foreach entry $::macro_clock_targets {
+    lassign $entry inst_name pin_name register_mean target tap
+    set arrival [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
+    puts $report [format "%-44s %-8s %12.1f %10.1f %10.1f %10.1f" $inst_name $pin_name $register_mean $target $tap $arrival]
   }
   close $report
 }

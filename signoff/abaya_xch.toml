@@ -68,6 +68,21 @@ lib = { slow = "$link_views/xch_link_SS_all.lib", typical = "$link_views/xch_lin
 # POWER
 [power]
 workload = "test=workload"
+# Bumps of each rail on a 43.2 um grid over the M9 straps, the two rails staggered by 21.6 um
+sources.VDD = [
+  ["M9", 7.6, 21.6], ["M9", 7.6, 64.8], ["M9", 7.6, 108.0], ["M9", 7.6, 151.2], ["M9", 7.6, 194.4], ["M9", 7.6, 237.6],
+  ["M9", 50.8, 21.6], ["M9", 50.8, 64.8], ["M9", 50.8, 108.0], ["M9", 50.8, 151.2], ["M9", 50.8, 194.4], ["M9", 50.8, 237.6],
+  ["M9", 94.0, 21.6], ["M9", 94.0, 64.8], ["M9", 94.0, 108.0], ["M9", 94.0, 151.2], ["M9", 94.0, 194.4], ["M9", 94.0, 237.6],
+  ["M9", 137.2, 21.6], ["M9", 137.2, 64.8], ["M9", 137.2, 108.0], ["M9", 137.2, 151.2], ["M9", 137.2, 194.4], ["M9", 137.2, 237.6],
+  ["M9", 180.4, 21.6], ["M9", 180.4, 64.8], ["M9", 180.4, 108.0], ["M9", 180.4, 151.2], ["M9", 180.4, 194.4], ["M9", 180.4, 237.6],
+]
+sources.VSS = [
+  ["M9", 26.0, 43.2], ["M9", 26.0, 86.4], ["M9", 26.0, 129.6], ["M9", 26.0, 172.8], ["M9", 26.0, 216.0], ["M9", 26.0, 259.2],
+  ["M9", 69.2, 43.2], ["M9", 69.2, 86.4], ["M9", 69.2, 129.6], ["M9", 69.2, 172.8], ["M9", 69.2, 216.0], ["M9", 69.2, 259.2],
+  ["M9", 112.4, 43.2], ["M9", 112.4, 86.4], ["M9", 112.4, 129.6], ["M9", 112.4, 172.8], ["M9", 112.4, 216.0], ["M9", 112.4, 259.2],
+  ["M9", 155.6, 43.2], ["M9", 155.6, 86.4], ["M9", 155.6, 129.6], ["M9", 155.6, 172.8], ["M9", 155.6, 216.0], ["M9", 155.6, 259.2],
+  ["M9", 198.8, 43.2], ["M9", 198.8, 86.4], ["M9", 198.8, 129.6], ["M9", 198.8, 172.8], ["M9", 198.8, 216.0], ["M9", 198.8, 259.2],
+]
 
 # SCAN
 [[inserted]]
