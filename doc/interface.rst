@@ -231,7 +231,10 @@ edge has these, all in core_clk:
    * - ``cfg_ready_phase``, ``cfg_ready_valid``
      - in
      - 8, 1
-     - this die's ready phase, changed by at most one a cycle
+     - this die's ready phase, changed by at most one a cycle, and its valid bit; the
+       valid bit rises only after the phase has been steady for 8 cycles, a low valid bit
+       has been low for 8 cycles before the phase moves, and a high one sees only a
+       one-step move
    * - ``sts_port_ready``
      - out
      - 1
@@ -424,3 +427,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The change waits until the frame has ended and the TX FIFO is empty.
    * - APB write of ``ERR`` in the cycle an error is raised
      - The new error stays set.
+   * - ``PHASE`` moved and ``RUN`` set before the ready phase has reached ``PHASE_CUR``
+     - The ready phase walks on with its valid bit low. The phase starts when the walk
+       reaches ``PHASE_CUR``, and the ready phase is announced valid 8 cycles later.
+   * - Port reset in a phase that sends to the port but receives nothing from it
+     - The current phase fails with a broken frame on the port.
+   * - Timeout while read slots wait for local credits
+     - The remaining slots issue to the links and close their frames; their local flits
+       are dropped. The phase then fails with the timeout bit.

@@ -192,7 +192,8 @@ The latency from the read schedule access to the TX FIFO entry is 6 core cycles.
 specification allows 7, and the spare cycle is kept for a repeater stage in a channel.
 An assertion in ``xch_seq`` checks the bound.
 
-A slot issues only when every port that it names has a transmit credit. The top starts
+A slot issues only when every port that it names has a transmit credit, except after a
+timeout, when the local port is left out (see errors and replay). The top starts
 with 32 credits for each link port and 8 for the local port, and regains one for each
 pulse on ``core_tx_credit`` or ``loc_tx_credit``. The issue check of a cycle is formed
 in the cycle before, from the count after that cycle's issue and without that cycle's
@@ -351,11 +352,30 @@ Stream rules
 - A fall of ``sts_port_ready`` during a frame, or a pop whose entry never arrives, is a
   broken frame.
 - Masks are taken in order as the writes arrive. A masked entry is granted only when a
-  mask is held that no write in flight has reserved. The mask memory gives at most four
-  masks a cycle over all ports, so masked writes are limited to that rate.
+  mask is held that no write in flight has reserved. Masked writes are limited as the
+  next section states.
 - When ``RUN`` clears, every stream returns to phase ``PHASE_CUR``.
 - Local count error (``ERR`` bit 16) is a flit that arrives with the local queue full,
   which is a credit violation by the array.
+
+Masked writes
+~~~~~~~~~~~~~
+
+A write stream holds two mask words, eight masks. A mask is reserved when its write is
+granted and used when the flit arrives 4 cycles later, and a word is freed by the use of
+its last mask. The mask memory returns a word 2 cycles after the fetch is granted. A
+stream asks for a word whenever it holds fewer than two, and also when the masked writes
+in flight will use up its current word within those 2 cycles, so that the new word lands
+in the cycle that frees a register. One stream alone therefore takes one masked write a
+cycle for as long as its flits arrive.
+
+The mask memory grants one fetch a cycle, four masks, in rotation among the streams that
+ask, and an APB access to it takes a cycle of its own. A stream at one masked write a
+cycle asks once every 4 cycles and must be granted in the cycle that it asks. Each cycle
+that it waits is a cycle in which it writes nothing. While ``n`` streams take masks in
+the same cycles, a fetch waits at most ``n-1`` cycles, so each stream keeps at least
+``4/(n+3)`` masked writes a cycle: 0.8 for two streams, 0.67 for three, 0.57 for four and
+0.5 for five. The sum never exceeds four masks a cycle.
 
 Conflict bound
 ~~~~~~~~~~~~~~
@@ -367,6 +387,17 @@ per cycle, apart from bursts of at most 12 flits. Combining two full-rate ports 
 same words does not meet the bound unless both arrive in the same cycles, and the
 compiler cannot rely on that, so such merges are spread over empty read slots. An
 overflow is reported as a broken frame.
+
+Masked writes have a bound of their own. A link at line rate in R1 keeps 13 of its 16
+RX FIFO entries in flight: about 9 in the loop from an entry's write through its token
+and pop until the RX side sees it freed, and 4 that arrive while the stream checks the
+start entry. That leaves 3, so the link's write stream may fall at most 2 flits behind
+its arrivals. While ``n`` streams take masks in the same cycles, the compiler therefore
+has each link among them deliver its masked flits at no more than ``4/(n+3)`` a cycle,
+with at most 2 flits ahead of that rate, and one flit less for each APB access to the
+mask memory that the host makes during the phase. A single masked stream, a link in R2
+(one flit every two cycles) and the local port, whose credits hold the array back, need
+no such limit.
 
 Phases
 ------
@@ -394,9 +425,12 @@ The host loads the banks, schedules, masks and descriptors, writes ``PHASE_CUR``
 3. When the last slot's flits have left the read crossbar, the reads of ``q`` are done.
 4. It waits until every port in ``RX_MASK`` has completed phase ``q`` on its write
    stream and every granted write has reached its bank.
-5. If phase ``q`` collected no error, ``PHASE_CUR`` and the ready phase become ``q+1``,
-   and ``RUN`` clears with ``DONE`` when that equals ``PHASE_END``. Otherwise ``FAILED`` records ``q``,
-   ``RUN`` clears, and ``PHASE_CUR`` stays at ``q``.
+5. If phase ``q`` collected no error, ``PHASE_CUR`` becomes ``q+1``. ``RUN`` clears
+   with ``DONE`` when that equals ``PHASE_END``, or on a stop request. If ``RUN`` stays
+   set, the ready phase becomes ``q+1`` in the same cycle. Otherwise it follows once its
+   valid bit has been low for 8 cycles, as the ready phase section states. If phase
+   ``q`` collected an error, ``FAILED`` records ``q``, ``RUN`` clears, and ``PHASE_CUR``
+   stays at ``q``.
 
 A write stream for phase ``w`` starts when ``w`` is at most the die's ready phase. A
 port not named in ``RX_MASK`` completes ``w`` at once. Because the ready phase moves only
@@ -406,15 +440,35 @@ Ready phase
 ~~~~~~~~~~~
 
 The ready phase tells the neighbours which phase they may send. It is valid while
-``RUN`` is set. It equals ``PHASE_CUR``, and becomes ``PHASE_CUR+1`` only when phase
-``PHASE_CUR`` has passed its barrier with no error (step 5), since phase ``q+1`` writes
-the half that phase ``q`` reads. Moving it at the end of the reads instead would let a
-neighbour overwrite the source half of a phase that may still fail, and the protocol
-model shows that the replay then sends changed data. The cost is less overlap between
-neighbours that start far apart. The framer sends the ready phase in every ALIGN word
-and in a READY word whenever it changes, so a lost word is repaired by the next marker. A
-die sends phase ``q`` on a link only when the peer's ready phase is ``q`` or later,
-compared modulo 256 (the difference is below 128).
+``RUN`` is set and the ready phase has settled, as below. It equals ``PHASE_CUR``, and
+becomes ``PHASE_CUR+1`` only when phase ``PHASE_CUR`` has passed its barrier with no
+error (step 5), since phase ``q+1`` writes the half that phase ``q`` reads. Moving it at
+the end of the reads instead would let a neighbour overwrite the source half of a phase
+that may still fail, and the protocol model shows that the replay then sends changed
+data. The cost is less overlap between neighbours that start far apart. The framer sends
+the ready phase in every ALIGN word and in a READY word whenever it changes, so a lost
+word is repaired by the next marker. A die sends phase ``q`` on a link only when the
+peer's ready phase is ``q`` or later, compared modulo 256 (the difference is below 128).
+
+The ready phase and its valid bit reach each TX clock through separate synchronizers.
+The phase passes two core-clock registers in the partition (the input register and its
+Gray code) and the valid bit one, ahead of two TX flops each. So that no framer pairs a
+valid bit with a phase that is still moving, the sequencer keeps the two apart by 8 core
+cycles:
+
+- The valid bit rises only when ``RUN`` is set and the ready phase has equalled
+  ``PHASE_CUR`` for 8 cycles.
+- While ``RUN`` is clear the ready phase steps toward ``PHASE_CUR``, one step a cycle,
+  but only once the valid bit has been low for 8 cycles. It does so after a write of
+  ``PHASE`` and after a run that ends at a barrier.
+- While ``RUN`` stays set the ready phase moves only at a barrier, one step together with
+  ``PHASE_CUR``, and the valid bit stays high. Both values are then phases that the peer
+  may be told, and the Gray code changes one bit.
+
+The 8 cycles cover the 2 partition registers and 3 cycles of an R2 TX clock (1.882 ns,
+2 core cycles each), which is the worst case for a synchronizer whose first flop samples
+a bit as it changes. So ``PHASE_CUR`` can be moved back and ``RUN`` set at once: no
+neighbour sees a valid ready phase until the walk has ended and settled.
 
 Errors and replay
 ~~~~~~~~~~~~~~~~~
@@ -428,14 +482,28 @@ Each error of a phase sets its sticky bit in ``ERR`` and raises ``apb_irq`` if e
 - a timeout, when ``TIMEOUT`` is not zero and the phase has waited that many core
   cycles since it became current.
 
-A port that reported an error discards input up to its next start entry. The barrier
-of a failed phase waits for the reads and for every granted write to land, but not for
-the write streams. A timeout in step 1 fails the phase without any reads, and a timeout
-during the reads lets them finish first. The sequencer
-completes the barrier of the failed phase and stops there with ``RUN`` clear, so that
-the phase is not followed by another that would pass the damage on. The host replays it
-by setting ``RUN`` again. A phase number in every START and END word keeps a late frame
-from being taken for the next phase.
+An error that a write stream reports belongs to that stream's phase, which is the next
+phase when the stream has already completed the current one. A reset of a port that the
+current phase sends to (``TX_MASK``) fails the current phase, even when the port's write
+stream has moved on, because the reset cuts the frame that the phase sends.
+
+A port that reported an error discards input up to its next start entry. The barrier of
+a failed phase waits for the reads and for every granted write to land, but not for the
+write streams. A timeout in step 1 fails the phase without any reads. A timeout during
+the reads lets the remaining read slots issue to the links, so that every frame that the
+phase opened ends with its last flit and its END word. The flits of those slots for the
+local port are dropped and take no credit, because a stalled array may be what the phase
+waits for, and the local port has no frame to close. The top cannot close a frame early:
+a filler flit marked last could give a frame of ``WR_COUNT`` flits that the receiver
+takes as good, and only the partition sends ABORT. The frames carry the phase's own
+words, which the failed phase has not changed. A link whose credits stop during these
+reads, because its peer no longer allows the phase, holds the barrier until the peer
+allows it again or the port is reset. The timeout bit is set in ``ERR`` when the timeout
+occurs, so the host learns of it at once. The sequencer completes the barrier of the
+failed phase and stops there with ``RUN`` clear, so that the phase is not followed by
+another that would pass the damage on. The host replays it by setting ``RUN`` again. A
+phase number in every START and END word keeps a late frame from being taken for the
+next phase.
 
 Link protocol
 -------------

@@ -19,6 +19,15 @@ set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
 
+# CLOCK NET RULES
+# The tree builder gives clock nets double spacing. Global routing then drops the rule net by net while
+# congested and reruns its overflow passes after each, which did not end. Clock nets keep default rules.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 file mkdir $level_dir/reports
 pin_access

@@ -135,8 +135,3 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 module = "xch_regs"
 text = ["if (!any_ack) begin"]
 reason = "the next MACRO_CMD reaches the core at least four cycles after the one before completes, since the APB request must fall and rise again through the two-flop synchronizer, and every unit drops its acknowledge within two cycles of completion"
-
-[[coverage.exclude]]
-module = "xch_wr_stream"
-text = ["end else if (!mask_word_valid || mask_vacate) begin"]
-reason = "the next mask word is loaded only by a return while the current word is held, no fetch is requested while both are held, and the next word moves to the current one in the cycle that one is used up, so no fetch returns while the next word is held"

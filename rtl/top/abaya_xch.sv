@@ -250,6 +250,7 @@ module abaya_xch (
   logic [NDESC-1:0][NPORT-1:0][8:0]  desc_wr_count;
   logic [NDESC-1:0][NPORT-1:0][7:0]  desc_mask_base;
   logic                              read_active;
+  logic                              read_drain;
   logic [7:0]                        read_base;
   logic [8:0]                        read_count;
   logic                              read_half;
@@ -608,6 +609,7 @@ module abaya_xch (
     .peer_phase     (peer_phase_q),
     .peer_valid     (peer_valid_q),
     .read_active    (read_active),
+    .read_drain     (read_drain),
     .read_base      (read_base),
     .read_count     (read_count),
     .read_half      (read_half),
@@ -636,6 +638,7 @@ module abaya_xch (
     .clk               (clk_gated),
     .rst               (core_rst),
     .read_active       (read_active),
+    .read_drain        (read_drain),
     .read_base         (read_base),
     .read_count        (read_count),
     .read_half         (read_half),

@@ -7,6 +7,7 @@ module xch_sched
 
   // Read phase control from the sequencer
   input  logic                          read_active,
+  input  logic                          read_drain,      // the phase timed out; the local port is left out
   input  logic [7:0]                    read_base,
   input  logic [8:0]                    read_count,
   input  logic                          read_half,       // phase bit 0
@@ -98,6 +99,8 @@ module xch_sched
   logic [7:0]                  next_addr;
   logic [NBANK-1:0]            bank_want;
   logic [NPORT-1:0]            served;
+  logic [NPORT-1:0]            kept;             // ports that still take flits and credits
+  logic [NPORT-1:0]            credit_pass;
 
   logic                        take_read_sched;
   logic                        take_write_sched;
@@ -228,10 +231,14 @@ module xch_sched
   assign slot_go     = word_valid & go_ready & ~bank_take;
   assign slot_finish = finish_ready & ~bank_take;
 
+  // After a timeout the local port's flits are dropped without a credit, because the array may be what stalls.
+  assign kept        = {~read_drain, {NLINK{1'b1}}};
+  assign credit_pass = credit_ok_next | ~kept;
+
   always_comb begin
     for (int p = 0; p < NPORT; p++) begin
-      served[p]      = slot_go & serve_ready[p];
-      credit_take[p] = slot_go & word_port[p] & (round == 3'd0);
+      served[p]      = slot_go & serve_ready[p] & kept[p];
+      credit_take[p] = slot_go & word_port[p] & (round == 3'd0) & kept[p];
     end
   end
 
@@ -323,7 +330,7 @@ module xch_sched
       serve_ready_next[p] = word_port_next[p] & ((word_load ? slot_round[p] : word_round[p]) == round_next);
     end
 
-    go_ready_next     = (round_next != 3'd0) | (&(credit_ok_next | ~word_port_next));
+    go_ready_next     = (round_next != 3'd0) | (&(credit_pass | ~word_port_next));
     finish_ready_next = word_valid_next & go_ready_next & (round_next == word_rounds_next);
   end
 

@@ -40,6 +40,7 @@ module xch_seq
 
   // Read side
   output logic                        read_active,
+  output logic                        read_drain,
   output logic [7:0]                  read_base,
   output logic [8:0]                  read_count,
   output logic                        read_half,
@@ -77,6 +78,10 @@ module xch_seq
   // The gated branch stays open this many cycles after its last use.
   localparam int GATE_HOLD = 4;
 
+  // The ready phase and its valid bit reach the TX side through separate synchronizers, so neither changes until
+  // the other has been steady this many cycles. It covers the partition's two input stages and three R2 TX cycles.
+  localparam int READY_SETTLE = 8;
+
   seq_state_t           state;
   logic [7:0]           phase_end;
   logic                 stop_request;
@@ -99,12 +104,15 @@ module xch_seq
   logic [24:0]          err_new;
   logic [NLINK-1:0]     ready_before;
   logic [NLINK-1:0]     port_lost;
+  logic [15:0]          stream_error;
   logic [NPORT-1:0]     stream_current;
   logic [NLINK-1:0]     stream_next;
   logic                 gate_want;
   logic [2:0]           gate_hold;
   logic                 gate_live;
   logic                 run_start;
+  logic [3:0]           ready_settle;    // cycles the ready phase has equalled PHASE_CUR
+  logic [3:0]           ready_quiet;     // cycles the ready phase has been announced invalid
 
   assign cur_index   = phase_cur[1:0];
   assign tx_mask_cur = desc_tx_mask[cur_index];
@@ -145,10 +153,9 @@ module xch_seq
       port_lost[p] = ready_before[p] & ~port_ready[p] & tx_mask_cur[p]
                    & ((state == SEQ_READS) | (state == SEQ_WRITES) | (state == SEQ_WAIT_READY));
     end
+    stream_error    = {error_broken, error_sequence, error_count, error_crc};
     err_new         = '0;
-    err_new[3:0]    = error_crc;
-    err_new[7:4]    = error_count;
-    err_new[11:8]   = error_sequence;
+    err_new[15:0]   = stream_error;
     err_new[15:12]  = error_broken | port_lost;
     err_new[16]     = error_local;
     err_new[17]     = timed_out;
@@ -183,6 +190,7 @@ module xch_seq
       error_next    <= 1'b0;
       wait_count    <= '0;
       read_active   <= 1'b0;
+      read_drain    <= 1'b0;
       stream_run    <= 1'b0;
     end else begin
       stream_run <= run & (state != SEQ_IDLE);
@@ -190,11 +198,13 @@ module xch_seq
       // Sticky errors; a clear in the cycle that an error is raised leaves the new error set.
       err[24:0] <= (err_write ? (err & ~write_data[24:0]) : err) | err_new;
 
+      // A stream error belongs to the stream's own phase. A lost port belongs to the phase that sends to it, even
+      // when the port's write stream has already moved on.
       if (|err_new[17:0]) begin
-        if ((|(err_new[15:0] & {4{~stream_next}})) || err_new[16] || err_new[17]) begin
+        if ((|(stream_error & {4{~stream_next}})) || (|port_lost) || err_new[16] || err_new[17]) begin
           error_current <= 1'b1;
         end
-        if (|(err_new[15:0] & {4{stream_next}})) begin
+        if (|(stream_error & {4{stream_next}})) begin
           error_next <= 1'b1;
         end
       end
@@ -219,8 +229,9 @@ module xch_seq
 
       case (state)
         SEQ_IDLE: begin
-          // The ready phase walks to PHASE_CUR one step a cycle, as the partitions cross it in Gray code.
-          if (ready_phase != phase_cur) begin
+          // The ready phase walks to PHASE_CUR one step a cycle, as the partitions cross it in Gray code, once it
+          // has been announced invalid long enough.
+          if (ready_phase != phase_cur && ready_quiet == 4'(READY_SETTLE)) begin
             ready_phase <= ready_gap[7] ? ready_phase - 8'd1 : ready_phase + 8'd1;
           end
           if (run_start) begin
@@ -250,8 +261,8 @@ module xch_seq
 
         SEQ_READS: begin
           if (timed_out) begin
-            read_active <= 1'b0;
-            state       <= SEQ_ABORT;
+            read_drain <= 1'b1;
+            state      <= SEQ_ABORT;
           end else if (read_done) begin
             read_active <= 1'b0;
             state       <= SEQ_WRITES;
@@ -267,8 +278,8 @@ module xch_seq
               run    <= 1'b0;
               state  <= SEQ_IDLE;
             end else begin
+              // A run that stops here leaves the ready phase to the walk, so that it moves after its valid bit falls.
               phase_cur     <= phase_next;
-              ready_phase   <= phase_next;
               wait_count    <= '0;
               error_current <= error_next;
               error_next    <= 1'b0;
@@ -280,26 +291,51 @@ module xch_seq
                 run   <= 1'b0;
                 state <= SEQ_IDLE;
               end else begin
-                state <= SEQ_WAIT_READY;
+                ready_phase <= phase_next;
+                state       <= SEQ_WAIT_READY;
               end
             end
           end
         end
 
         default: begin
-          // A timed-out phase stops its reads, lets the slots in flight finish and stops with FAILED.
-          read_active <= 1'b0;
+          // A phase timed out in its reads issues its remaining slots without the local port, so that every link
+          // frame it opened is closed by its last flit. It then stops with FAILED.
+          if (read_done) begin
+            read_active <= 1'b0;
+          end
           if (read_idle && !read_active) begin
-            failed <= {1'b1, phase_cur};
-            run    <= 1'b0;
-            state  <= SEQ_IDLE;
+            failed     <= {1'b1, phase_cur};
+            run        <= 1'b0;
+            read_drain <= 1'b0;
+            state      <= SEQ_IDLE;
           end
         end
       endcase
     end
   end
 
-  assign ready_valid = run;
+  // READY PHASE SETTLING
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_settle <= '0;
+      ready_quiet  <= '0;
+    end else begin
+      if (ready_phase != phase_cur) begin
+        ready_settle <= '0;
+      end else if (ready_settle != 4'(READY_SETTLE)) begin
+        ready_settle <= ready_settle + 4'd1;
+      end
+
+      if (ready_valid) begin
+        ready_quiet <= '0;
+      end else if (ready_quiet != 4'(READY_SETTLE)) begin
+        ready_quiet <= ready_quiet + 4'd1;
+      end
+    end
+  end
+
+  assign ready_valid = run & (ready_settle == 4'(READY_SETTLE));
   assign read_base   = desc_rd_base[cur_index];
   assign read_count  = desc_rd_count[cur_index];
   assign read_half   = phase_cur[0];

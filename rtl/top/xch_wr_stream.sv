@@ -121,6 +121,8 @@ module xch_wr_stream
   logic                   mask_ok;
   logic                   mask_use;
   logic                   mask_vacate;
+  logic [2:0]             mask_arriving;  // masked pops that arrive within two cycles
+  logic                   mask_used_up;   // the current word is used up by the time a fetch returns
 
   pop_info_t [DELAY:1]    pop_stage;
   pop_info_t              pop_now;
@@ -416,7 +418,24 @@ module xch_wr_stream
     end
   end
 
-  assign mask_fetch_request = (state != STREAM_WAIT) & ~mask_outstanding & ~(mask_word_valid & mask_next_valid);
+  // With both words held, the next fetch goes out as soon as the pops in flight will use up the current word
+  // within the two cycles of the fetch. Its word then lands in the cycle that frees a register or later, which
+  // keeps one masked write a cycle going.
+  always_comb begin
+    for (int s = 2; s <= DELAY; s++) begin
+      mask_arriving[s-2] = pop_stage[s].valid & (pop_stage[s].kind == POP_DATA) & pop_stage[s].masked;
+    end
+    case (mask_index)
+      2'd1:    mask_used_up = &mask_arriving;
+      2'd2:    mask_used_up = (mask_arriving[0] & mask_arriving[1]) | (mask_arriving[0] & mask_arriving[2])
+                            | (mask_arriving[1] & mask_arriving[2]);
+      2'd3:    mask_used_up = |mask_arriving;
+      default: mask_used_up = 1'b0;
+    endcase
+  end
+
+  assign mask_fetch_request = (state != STREAM_WAIT) & ~mask_outstanding
+                            & (~(mask_word_valid & mask_next_valid) | mask_used_up);
   assign mask_fetch_addr    = mask_pointer;
 
   always_ff @(posedge clk) begin
