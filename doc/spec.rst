@@ -906,3 +906,7 @@ Power grid
   an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch over the whole die. The M6 to M7
   and M8 to M9 vias use cut pitches of 0.078 um and 0.114 um, which the deck's via
   spacing needs.
+
+For IR analysis the top is fed from bumps on its M9 straps. Each rail has a bump every
+43.2 um in x and y (30 a rail over the die), and the VSS bumps sit 21.6 um from the VDD
+bumps in both directions. A partition is fed over its M6 supply pins.
