@@ -95,6 +95,8 @@ $(eval $(call openroad_stage,$(LINK),6_final.odb,final,$(LINK)/5_2_route.odb,$(L
 $(LINK)/6_final.spef $(LINK)/6_final.v $(LINK)/6_final.def: $(LINK)/6_final.odb
 	@test -f $@
 
+$(eval $(call openroad_stage,$(LINK),6_final_SS.sdf,sdf,$(LINK)/6_final.odb $(LINK)/6_final.spef $(LINK_SDC),$(LINK_ROUTE_ENV)))
+
 $(LINK)/6_final.gds: $(LINK)/6_final.odb
 	$(call stream,$(LINK),xch_link,,)
 
@@ -176,7 +178,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LINK)/6_final.gds $(LINK)/stamps/lef_ma
 
 # TARGETS
 .PHONY: synth-link place-link views-link synth-top place-top route-link route-top bench early check-floorplan model model-faults ci signoff \
-  fourstate fourstate-case rate-switch rate-switch-case rate-switch-place
+  fourstate fourstate-case rate-switch rate-switch-case rate-switch-place rate-switch-final
 
 synth-link: $(LINK)/1_synth.v
 place-link: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(LINK)/reports/place.png
@@ -217,6 +219,10 @@ rate-switch:
 rate-switch-case:
 	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --seeds "1 2" --case tests/cases/rate_switch_plain_mux
 
+rate-switch-final: $(LINK)/6_final.odb $(LINK)/6_final_SS.sdf
+	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --sdf $(LINK)/6_final_SS.sdf --out build/ownsims/rate_switch_final \
+	  --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y'
+
 rate-switch-place: $(LINK)/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --out build/ownsims/rate_switch_place \
 	  --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y'
@@ -236,8 +242,10 @@ ci: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(TOP)/1_synth.v
 	  > $(CI)/floorplan_bad.log 2>&1
 	grep -q "^FLOORPLAN FAIL xch_link: " $(CI)/floorplan_bad.log
 
-# Clock tree, routing and the final databases are not in this flow yet, so this target stops at the
-# first of them that it cannot make.
-signoff: $(LINK)/6_final.gds $(TOP)/6_final.gds
-	$(SIGNOFF) run signoff/xch_link.toml
-	$(SIGNOFF) run signoff/abaya_xch.toml
+# Every level from its sources to GDS, the sign-off of each and the project's own checks after layout.
+# The partition is signed off first, since the top's check of its levels reads that run.
+signoff: $(LINK)/6_final.gds $(LINK_LIBS) $(LINK_VIEWS)/xch_link.lef $(TOP)/6_final.gds
+	$(SIGNOFF) run signoff/xch_link.toml -j $(THREADS) --record
+	$(SIGNOFF) run signoff/abaya_xch.toml -j $(THREADS) --record
+	$(MAKE) scan-shift SCAN_SHIFT_LINK_DB=$(LINK)/6_final.odb SCAN_SHIFT_TOP_DB=$(TOP)/6_final.odb
+	$(MAKE) rate-switch-final fourstate

@@ -6,7 +6,6 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # DETAILED ROUTE
 detailed_route -output_drc $level_dir/reports/route_drc.rpt \
-  -top_routing_layer $top_layer \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # ANTENNAS

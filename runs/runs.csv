@@ -11,3 +11,7 @@ top-place-03,abaya_xch,3_place,r1,-106.2,-8432.5,11.9,,,6700.5,79.7,40931,top_pl
 top-place-04,abaya_xch,3_place,r1,-50.6,-7416.7,11.8,,,6718.7,79.8,41167,top_place_02.rst
 top-place-05,abaya_xch,3_place,r1,-201.9,-13575.0,11.8,,,6875.8,80.0,42206,top_place_02.rst
 top-place-06,abaya_xch,3_place,r1,31.8,0.0,11.8,,,6735.4,79.8,41131,top_place_03.rst
+link-cts-01,xch_link,4_cts,r1,107.0,0.0,5.0,,,5484,67,,link_route_01.rst
+link-grt-01,xch_link,5_1_grt,r1,35.9,0.0,-9.1,11463,,5585,68,,link_route_01.rst
+top-cts-01,abaya_xch,4_cts,r1,11.3,0.0,7.1,,,47177,81,,top_route_01.rst
+top-grt-01,abaya_xch,5_1_grt,r1,-401.6,,-36.9,78501,,,,,top_route_01.rst
