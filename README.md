@@ -11,40 +11,49 @@ partition, `xch_link`, used four times, and 15 SRAM macros.
 
 ![placed top level](runs/abaya_xch_place_small.png)
 
-**Status: not signed off.** Both levels are at their trial netlist: synthesized,
-scanned, floorplanned with their power grids, and placed, with setup met at placement at
-SS in every mode. Clock trees, routing, GDS, the hand-off views and the full sign-off
-runs have not been made yet, so the targets that need them are open. The bench, its
-mutants, the protocol models and the early sign-off checks pass. The table says what is
-met and what is open.
+**Status: not signed off.** Both levels are synthesized, scanned, placed and given clock
+trees, and both have been through global routing. The partition is in detailed routing; the top
+is not, because its global route ended with overflow in the channels between the partitions
+(runs/top_route_01.rst). No GDS, hand-off view of the routed partition or full sign-off run
+exists yet, so the targets that need them are open. The bench, coverage, mutants, the protocol
+models, the scan shift simulation and the early sign-off checks pass. RTL is not frozen.
 
 Targets and results
 -------------------
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL | met |
+| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit 1391f7b | met |
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
-| Bench at both levels | 12 runs pass | 12 of 12, 19 to 22 s | `make ci` | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; partition passes | `make ci` | met |
+| Bench at both levels | 12 runs pass | 12 of 12, about 18 s; partition also its loopback bench | `make ci`, commit 1391f7b | met |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.26% / 98.46% | `make coverage`, commit 1391f7b | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; partition 27 of 30, 18 of 20 | `make ci` | met, top at the bar |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,717 after synthesis | `place-top` | over the plan, under the ceiling; see `doc/spec.rst`, Size |
-| Partition utilization and outline | 58%, about 1:1.2 | 58.1%, 99.8 x 84.2 um (1.18:1) | `place-link`, `scripts/check_floorplan.py` | met |
-| Partition setup at placement, SS | WNS within 5% of 0.941 ns | r1 +156.3 ps, r2 +156.3 ps, shift +676.3 ps | `place-link` | met |
-| Top setup at placement, SS | WNS within 5% of 0.941 ns (-47 ps) | r1 +31.8 ps, r2 +31.8 ps, shift +524.9 ps, TNS 0 | `place-top` | met |
-| SLVT share | at most 28% of cells | partition 8.5%, top 4.2% (placed) | `synth_stats.txt`, placement | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369 | `scripts/check_floorplan.py` | met |
-| Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met |
-| Four-state check, rate-switch check | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL (minimum pulse 470.6 ps) | `make fourstate`, `make rate-switch` | met on RTL; netlist with delays open |
-| Clock insertion and skew | 595 ps / 100 ps core, 350 ps / 80 ps link | no clock tree yet | | open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | early checks only (sdc, constrained, exceptions) | `make ci` | open |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,474 after synthesis | `place-top`, commit 1391f7b | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Partition utilization and outline | 58%, about 1:1.2 | 58% placed (67% after hold repair), 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` | met at placement |
+| Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
+| SLVT share | at most 28% of cells | partition 8.5%, top 3.7% (placed) | placement reports | met at placement |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369, and every chain of both levels flushed | `scripts/check_floorplan.py`, `make scan-shift` on the placed databases | met at placement |
+| Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met, but the channels overflow in global routing |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | top registers 455 to 497 ps, partition registers 170 to 237 ps after their pins at about 255 to 272 ps | tree stage reports, SS, placement parasitics (runs/top_route_01.rst) | estimate only, not routed |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | tx_clk_r1 236 to 263 ps, rx_clk_r1 264 to 296 ps | partition tree stage, SS, placement parasitics (runs/link_route_01.rst) | estimate only, not routed |
+| Routing | no overflow, no violation | partition global route overflow 11,463; top 78,501 | runs link-grt-01, top-grt-01 | open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | early checks only | `make ci` | open |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL | `make fourstate`, `make rate-switch` | met on RTL; routed netlist with SDF open |
 | Idle power ratio (E2) | at most 15% | not measured | | open |
-| IR drop | 2.5% top, 0.5% partition | not measured | | open |
+| IR drop | 2.5% top, 0.5% partition | not measured; bump feed points set | | open |
 
-Open items, with their figures and causes, are listed in `signoff/pending`.
+Open items, with their figures and causes, are listed in `signoff/pending`. The clock tree and
+routing figures come from runs of this session on commit 1391f7b's RTL (runs `link-cts-01`,
+`link-grt-01`, `top-cts-01`, `top-grt-01` in `runs/runs.csv`); the top's placement figures come
+from `make place-top` on the same RTL. The bench, coverage and mutant figures come from `make ci`
+and `make coverage`.
 
-The placement figures come from `make place-link` and `make place-top` on the RTL and flow of commit 45b73d2 (runs `link-place-06` and `top-place-06` in `runs/runs.csv`); the bench, mutant and early figures from `make ci` on commit 8eb6c87 and later.
+Known weaknesses of the bench: the four cases that found the last RTL defects run only when
+their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
+with `+masked_count`), since the bench already has the twelve runs that the sign-off command
+allows; one control mutant (the index-1 arm of `mask_used_up`) survives for that reason.
 
 Layout of the repository
 ------------------------
@@ -77,16 +86,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench on RTL at both levels through `signoff run --only lock,design,bench`,
-the partition flow through global placement with the early sign-off checks at both
-levels, and the floorplan and scan check. Other targets:
+It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
+lock,design,bench,mutants,coverage`, the partition flow through placement with the early
+sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
+29 minutes on a fresh clone with an empty HOME on a loaded machine. Other targets:
 
 | Target | Does |
 |---|---|
 | `make place-link`, `make place-top` | synthesis, scan, floorplan, power grid and placement of each level |
 | `make views-link` | the partition's LEF and Liberty views for the top |
 | `make model` | the Murphi models (outside CI, several minutes) |
-| `make fourstate`, `make rate-switch` | the project's own simulation checks |
-| `make signoff` | every level from a clean checkout to GDS and the full sign-off (not yet reachable) |
+| `make route-link`, `make route-top` | clock tree, routing, fill, extraction and GDS of each level |
+| `make scan-shift`, `make scan-shift-case` | the scan shift simulation through every chain of both levels, and its bad case |
+| `make coverage` | the coverage check at both levels |
+| `make fourstate`, `make rate-switch`, `make rate-switch-final` | the project's own simulation checks (the last on the routed partition with SDF) |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout (not yet reachable: the top does not route) |
 
 `build/` is made by the flow; a fresh checkout builds every result from committed files.
