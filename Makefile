@@ -249,3 +249,6 @@ signoff: $(LINK)/6_final.gds $(LINK_LIBS) $(LINK_VIEWS)/xch_link.lef $(TOP)/6_fi
 	$(SIGNOFF) run signoff/abaya_xch.toml -j $(THREADS) --record
 	$(MAKE) scan-shift SCAN_SHIFT_LINK_DB=$(LINK)/6_final.odb SCAN_SHIFT_TOP_DB=$(TOP)/6_final.odb
 	$(MAKE) rate-switch-final fourstate
+	$(MAKE) -j3 clock-tree flat-timing
+	$(MAKE) idle-ratio slvt
+include flow/checks.mk

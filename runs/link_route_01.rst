@@ -59,3 +59,17 @@ showed a dense band across the middle of the partition. The partition is now pla
 within 45 minutes, so global routing is bounded to ten passes and the detailed router takes the
 rest. This breaks the rule of starting detailed routing only without overflow; the figures of
 the routed partition say whether it holds.
+
+With the clock nets' double-spacing rule removed and ten overflow passes, global routing ended
+with 11,463 overflow (M3 7,618, M5 3,804), setup +35.9 ps and hold -9.1 ps with global-route
+parasitics after repair, and 68% utilization. Detailed routing then started::
+
+    [INFO DRT-0199]   Number of violations = 64587.    (first pass, 45 minutes)
+    [INFO DRT-0199]   Number of violations = 47429.    (second pass, 30 minutes)
+
+At that rate the router does not converge within a session, and the run was still in its third
+pass when this record was written. The partition needs less vertical demand before it can route
+on M2 to M6: the two FIFOs (32 entries of 137 bits and 16 of 129) are about 6,400 of its 8,300
+flops, and their write and read nets run the height of the partition. Halving the TX FIFO, placing
+the FIFO storage in columns under their read muxes, or moving the core-side pins nearer the FIFOs
+are the candidates; each needs a check against the specification's latency and rate.

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import odb
@@ -20,6 +21,10 @@ EDGE_INSET_TOLERANCE_UM = 0.3
 CHAIN_COUNT = 24
 CHAIN_MAX_FLOPS = 400
 TOP_LAYER = {"xch_link": "M6", "abaya_xch": "M7"}
+SLVT_MAX_PCT = 28.0
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+# Fillers, decaps and taps are left out of the count, since they switch nothing.
+LOGIC_TYPES = ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")
 SRAM_PREFIXES = ("fakeram", "fakeregfile")
 SRAM_ORIENTATIONS = ("R0", "MY")
 LINK_ORIENTATION = {"N": "R0", "S": "MX"}
@@ -125,6 +130,27 @@ def check_partition_area(block):
     ratio = die.dx() / die.dy()
     report(abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE, "outline",
            "%.2f x %.2f um, %.2f:1 along the edge, target %.1f:1" % (um(block, die.dx()), um(block, die.dy()), ratio, OUTLINE_RATIO))
+
+
+# VT MIX
+def check_vt(block):
+    counts = {"R": 0, "L": 0, "SL": 0}
+    unknown = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() not in LOGIC_TYPES:
+            continue
+        match = VT_SUFFIX.search(master.getName())
+        if match is None:
+            unknown.add(master.getName())
+            continue
+        counts[match.group(1)] += 1
+    cells = sum(counts.values())
+    share = 100.0 * counts["SL"] / cells if cells else 100.0
+    report(cells > 0 and not unknown and share <= SLVT_MAX_PCT, "slvt_share",
+           "%d of %d cells SLVT (%.1f%%), at most %.0f%%, with %d LVT and %d RVT%s"
+           % (counts["SL"], cells, share, SLVT_MAX_PCT, counts["L"], counts["R"],
+              ", masters of no known Vt %s" % sorted(unknown)[:5] if unknown else ""))
 
 
 # PIN SIDES
@@ -384,6 +410,7 @@ def main():
         report(False, "design", "the database holds %s, not %s" % (block.getName(), level))
 
     check_layers(block, level)
+    check_vt(block)
     check_pin_sides(block, level)
     if level == "xch_link":
         check_partition_area(block)

@@ -1,0 +1,165 @@
+set platform_dir $::env(PLATFORM_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set links {xp xn yp yn}
+suppress_msg 1212
+
+# LIBRARIES
+# The cell files of one corner, as flow/platform.tcl reads them, and the macros' typical views
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+set macro_cells {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
+foreach macro $macro_cells {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# NETLISTS
+read_verilog $::env(LINK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design abaya_xch
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach link $links {
+  read_spef -path u_link_$link $::env(LINK_SPEF)
+}
+
+# CONSTRAINTS
+set ::env(XCH_MODE) $mode
+set ::clock_tree_built 1
+read_sdc constraints/abaya_xch.sdc
+set_propagated_clock [all_clocks]
+
+# PARTITIONS IN PLACE
+# The top's constraints stop the idle PHY clocks at each partition pin, because its timing views
+# cannot state the rate muxes. Flat, the pins are opened again and each partition's own case
+# analysis picks the rate, so that the muxes' select synchronizers keep their clocks.
+set phy_clock_pins {}
+foreach link $links {
+  foreach side {tx rx} {
+    foreach rate {r1 r2} {
+      lappend phy_clock_pins u_link_$link/${side}_clk_$rate
+    }
+  }
+}
+unset_disable_timing [get_pins $phy_clock_pins]
+foreach rate {r1 r2} {
+  set mux_inputs [get_pins [list u_link_*/u_tx_mux?u_nand_$rate/B u_link_*/u_rx_mux?u_nand_$rate/B]]
+  if {$mode eq $rate} {
+    # The rate muxes pass the input of the mode
+    set_case_analysis 1 $mux_inputs
+  } elseif {$mode ne "shift"} {
+    # The rate muxes stop the other input
+    set_case_analysis 0 $mux_inputs
+  }
+}
+
+# Each partition's crossings, as its own constraints bound them, on the top's clock names
+foreach link $links {
+  set tx_clocks [get_clocks [list ${link}_tx_clk_r1 ${link}_tx_clk_r2]]
+  set rx_clocks [get_clocks [list ${link}_rx_clk_r1 ${link}_rx_clk_r2]]
+  if {$mode eq "shift"} {
+    # Rate registers on scan_clk into the rate muxes' select synchronizers
+    set_max_delay -ignore_clock_latency 941 -from [get_clocks scan_clk] -to [concat $tx_clocks $rx_clocks]
+    # Rate select paths end in synchronizers.
+    set_false_path -hold -from [get_clocks scan_clk] -to [concat $tx_clocks $rx_clocks]
+  } else {
+    # Core to link: Gray pointers, FIFO words read under a synchronized pointer, configuration, reset handshake
+    set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [concat $tx_clocks $rx_clocks]
+    # Core to link paths end in synchronizers or are read under a synchronized pointer.
+    set_false_path -hold -from [get_clocks core_clk] -to [concat $tx_clocks $rx_clocks]
+    # Link to core: Gray pointers, RX FIFO entries read under a synchronized pointer, status, reset handshake
+    set_max_delay -ignore_clock_latency 941 -from [concat $tx_clocks $rx_clocks] -to [get_clocks core_clk]
+    # Link to core paths end in synchronizers or are read under a synchronized pointer.
+    set_false_path -hold -from [concat $tx_clocks $rx_clocks] -to [get_clocks core_clk]
+    # TX and RX reset release handshake
+    set_max_delay -ignore_clock_latency 941 -from $tx_clocks -to $rx_clocks
+    # TX to RX paths end in synchronizers.
+    set_false_path -hold -from $tx_clocks -to $rx_clocks
+    # RX and TX reset release handshake
+    set_max_delay -ignore_clock_latency 941 -from $rx_clocks -to $tx_clocks
+    # RX to TX paths end in synchronizers.
+    set_false_path -hold -from $rx_clocks -to $tx_clocks
+  }
+  foreach side {tx rx} {
+    set r1 [get_clocks ${link}_${side}_clk_r1]
+    set r2 [get_clocks ${link}_${side}_clk_r2]
+    # Rate mux handshake: each input's enable is synchronized on the falling edge of the other input.
+    set_max_delay -ignore_clock_latency 941 -from $r1 -to $r2
+    # Rate mux handshake into falling-edge synchronizers.
+    set_false_path -hold -from $r1 -to $r2
+    # Rate mux handshake: each input's enable is synchronized on the falling edge of the other input.
+    set_max_delay -ignore_clock_latency 941 -from $r2 -to $r1
+    # Rate mux handshake into falling-edge synchronizers.
+    set_false_path -hold -from $r2 -to $r1
+  }
+}
+
+# CLOCK GATES HELD OPEN
+# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, by a
+# tie cell or by case analysis, and would leave the registers behind it untimed: the always-on
+# branch in every mode, and each gated branch in shift. Such an input is set to don't-care, which
+# lets both edges through. Its own check against a constant then has no data and is not counted
+# as an unconstrained endpoint.
+set held_gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
+      set_logic_dc $pin
+      lappend held_gate_pins [get_full_name $pin]
+    }
+  }
+}
+
+# CASE
+# A failure case adds its own commands here, after everything it might change has been read.
+if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
+  source $::env(FLAT_CASE)
+}
+
+# Pin properties such as arrivals are read only after a full timing update, which this forces.
+sta::worst_slack -max
+
+# A net without parasitics would be timed as a bare pin load, so each loaded net must come from a
+# SPEF. Inputs that drive nothing, such as the APB byte address bits, have no net to annotate.
+proc unannotated_nets {scratch} {
+  report_parasitic_annotation -report_unannotated > $scratch
+  set annotation [exec cat $scratch]
+  file delete $scratch
+  if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> listed partial]} {
+    error "no parasitic annotation summary"
+  }
+  set unannotated {}
+  foreach name [split [string trim $listed] "\n"] {
+    set name [string trim $name]
+    if {[get_ports -quiet $name] ne ""} {
+      set nets [get_nets -quiet $name]
+    } else {
+      set nets [get_nets -quiet -of_objects [get_pins $name]]
+    }
+    set loads {}
+    foreach net $nets {
+      if {$net ne "NULL"} {
+        lappend loads {*}[get_pins -quiet -of_objects $net]
+      }
+    }
+    if {[llength $loads] > 0} {
+      lappend unannotated $name
+    }
+  }
+  return [list $unannotated $partial $annotation]
+}
+
+proc flat_inputs {} {
+  return [list \
+    "netlists  $::env(TOP_NETLIST) $::env(LINK_NETLIST)" \
+    "spef      $::env(TOP_SPEF) $::env(LINK_SPEF) (each partition by -path)" \
+    "sdc       constraints/abaya_xch.sdc with XCH_MODE=$::mode, the partitions' own exceptions in place" \
+    "corner    $::corner"]
+}
