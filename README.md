@@ -33,22 +33,24 @@ Targets and results
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,474 after synthesis | `place-top`, commit 1391f7b | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58% placed (67% after hold repair), 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` | met at placement |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
-| SLVT share | at most 28% of cells | partition 8.5%, top 3.7% (placed) | placement reports | met at placement |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369, and every chain of both levels flushed | `scripts/check_floorplan.py`, `make scan-shift` on the placed databases | met at placement |
+| SLVT share | at most 28% of cells | partition 13.9%, top 9.2% after the clock trees | `make slvt OWN_STAGE=4_cts` | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains flushed at the top (41,844 flops) | `scripts/check_floorplan.py`, `make scan-shift` on the placed databases | met at placement |
 | Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met, but the channels overflow in global routing |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | top registers 455 to 497 ps, partition registers 170 to 237 ps after their pins at about 255 to 272 ps | tree stage reports, SS, placement parasitics (runs/top_route_01.rst) | estimate only, not routed |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | tx_clk_r1 236 to 263 ps, rx_clk_r1 264 to 296 ps | partition tree stage, SS, placement parasitics (runs/link_route_01.rst) | estimate only, not routed |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 511.7 ps, skew 116.1 ps at SS (87.2 ps at FF) | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | skew missed; not routed |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
 | Routing | no overflow, no violation | partition global route overflow 11,463; top 78,501 | runs link-grt-01, top-grt-01 | open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | early checks only | `make ci` | open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL | `make fourstate`, `make rate-switch` | met on RTL; routed netlist with SDF open |
-| Idle power ratio (E2) | at most 15% | not measured | | open |
+| Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
+| Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
 | IR drop | 2.5% top, 0.5% partition | not measured; bump feed points set | | open |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. The clock tree and
 routing figures come from runs of this session on commit 1391f7b's RTL (runs `link-cts-01`,
 `link-grt-01`, `top-cts-01`, `top-grt-01` in `runs/runs.csv`); the top's placement figures come
 from `make place-top` on the same RTL. The bench, coverage and mutant figures come from `make ci`
-and `make coverage`.
+and `make coverage`; the own checks' figures from the commit that added them (7c4aa1c), run on the
+clock tree databases of both levels.
 
 Known weaknesses of the bench: the four cases that found the last RTL defects run only when
 their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
