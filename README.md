@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-29 minutes on a fresh clone with an empty HOME on a loaded machine. Other targets:
+19 minutes on a fresh clone with an empty HOME (commit c33a99a). Other targets:
 
 | Target | Does |
 |---|---|
