@@ -48,6 +48,11 @@ if {$mode eq "r2"} {
   set_disable_timing [get_pins {u_link_*/tx_clk_r1 u_link_*/rx_clk_r1}]
 }
 
+# ALWAYS-ON ROOT GATE
+# The always-on root gate has its enable tied high, and OpenSTA passes no rising edge through a clock
+# gate whose enable is held at 1. The pin is set to don't-care so that the registers behind it are timed.
+set_logic_dc [get_pins u_gate_on.u_cell/ENA]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

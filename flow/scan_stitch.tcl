@@ -37,9 +37,30 @@ proc clock_root {net} {
   }
 }
 
+# A flop's gate is the nearest clock gate above it, or none.
+proc clock_gate {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
 # ORDER
-# Within a tree the flops run in a serpentine over bands 5.4 um high, so that neighbours on a chain
-# are neighbours on the die. Trees follow each other in name order.
+# Within a tree the flops behind one clock gate follow each other, so that a shift path joins two
+# leaves of the same gated branch and sees little skew. Within a gate the flops run in a serpentine
+# over bands 5.4 um high, so that neighbours on a chain are neighbours on the die. Trees and gates
+# follow each other in name order. lsort is stable, so the last sort is the first key.
 set band [expr {5.4 * $dbu}]
 set trees [dict create]
 foreach inst [$block getInsts] {
@@ -49,11 +70,16 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {int($y / $band)}]
   set key [expr {$row % 2 == 0 ? $x : -$x}]
-  dict lappend trees [clock_root [[$inst findITerm CLK] getNet]] [list $row $key [$inst getName] $inst]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend trees [clock_root $clock_net] [list $row $key [$inst getName] $inst [clock_gate $clock_net]]
 }
 set order {}
 foreach root [lsort [dict keys $trees]] {
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -index 2 [dict get $trees $root]]]] {
+  set flops [lsort -index 2 [dict get $trees $root]]
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  set flops [lsort -index 4 $flops]
+  foreach entry $flops {
     lappend order [list $root [lindex $entry 3]]
   }
 }
