@@ -59,9 +59,9 @@ define stream
 	  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(1)
 	@cd $(1) && GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(2) \
 	  -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" \
-	  -rd out_file=6_final.gds.tmp -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -rd out_file=6_final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_stream.log 2>&1 || { tail -n 30 logs/6_stream.log; exit 1; }
-	@mv $(1)/6_final.gds.tmp $(1)/6_final.gds
+	@mv $(1)/6_final.tmp.gds $(1)/6_final.gds
 endef
 
 # LINK PARTITION
@@ -103,12 +103,13 @@ $(LINK)/6_final.gds: $(LINK)/6_final.odb
 # Timing at placement in each mode, and a picture of the placed partition
 LINK_PLACE_REPORTS := $(foreach mode,r1 r2 shift,$(LINK)/reports/place_timing_$(mode).txt)
 $(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(LINK),reports/place_timing_$(mode).txt,report_place,$(LINK)/3_place.odb $(LINK_SDC),$(LINK_ENV) FLOW_MODE=$(mode))))
-$(eval $(call openroad_stage,$(LINK),reports/place.png,image,$(LINK)/3_place.odb,$(LINK_ENV) QT_QPA_PLATFORM=offscreen IMAGE=runs/xch_link_place.png))
+$(eval $(call openroad_stage,$(LINK),reports/place.png,image,$(LINK)/3_place.odb,$(LINK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=3_place IMAGE_REPORT=place IMAGE=runs/xch_link_place.png))
+$(eval $(call openroad_stage,$(LINK),reports/route.png,image,$(LINK)/6_final.odb,$(LINK_ROUTE_ENV) QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=6_final IMAGE_REPORT=route IMAGE=runs/xch_link_route.png))
 
 # LINK VIEWS
 # The top is placed against early views from the placed partition, with a clock tree estimated in the
-# view's own session, and its own tree, routing and sign-off use the views of the routed partition. The partition's floorplan fixes its outline and pins,
-# so both LEFs must be equal.
+# view's own session, and its own tree, routing and sign-off use the views of the routed partition.
+# The partition's floorplan fixes its outline and pins, so both LEFs must be equal.
 LINK_LIBS := $(foreach corner,$(LINK_VIEW_CORNERS),$(foreach mode,$(LINK_VIEW_MODES),$(LINK_VIEWS)/xch_link_$(corner)_$(mode).lib))
 LINK_EARLY_VIEWS := $(LINK)/views_early
 LINK_VIEW_INPUTS := $(LINK)/$(LINK_VIEW_SOURCE).odb $(if $(filter 6_final,$(LINK_VIEW_SOURCE)),$(LINK)/6_final.spef)
@@ -120,14 +121,9 @@ $$(foreach corner,$(4),$$(foreach mode,$(LINK_VIEW_MODES),$$(eval $$(call openro
 endef
 $(eval $(call link_views,$(LINK_VIEWS),$(LINK_VIEW_SOURCE),$(LINK_VIEW_INPUTS),$(LINK_VIEW_CORNERS)))
 $(eval $(call link_views,$(LINK_EARLY_VIEWS),3_place,$(LINK)/3_place.odb,SS))
-# The top's clock tree and routing start from views of the partition's clock tree stage, so that the
-# top need not wait for the partition's routing. Sign-off reads the routed partition's views.
-LINK_TREE_VIEWS := $(LINK)/views_tree
-$(eval $(call link_views,$(LINK_TREE_VIEWS),4_cts,$(LINK)/4_cts.odb,SS FF))
 
-$(LINK)/stamps/lef_match: $(LINK_VIEWS)/xch_link.lef $(LINK_EARLY_VIEWS)/xch_link.lef $(LINK_TREE_VIEWS)/xch_link.lef
+$(LINK)/stamps/lef_match: $(LINK_VIEWS)/xch_link.lef $(LINK_EARLY_VIEWS)/xch_link.lef
 	@cmp $(word 1,$^) $(word 2,$^) || { echo "the routed partition's LEF differs from the early one"; exit 1; }
-	@cmp $(word 1,$^) $(word 3,$^) || { echo "the routed partition's LEF differs from the clock tree stage's"; exit 1; }
 	@touch $@
 
 # TOP
@@ -136,8 +132,8 @@ TOP_MACRO_LEFS := $(TOP_SRAM_LEFS) $(LINK_VIEWS)/xch_link.lef
 TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TOP_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_EARLY_VIEWS)/xch_link.lef" \
   MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_EARLY_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) FLOW_MODE=r1
-TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_TREE_VIEWS)/xch_link.lef" \
-  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_TREE_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
+TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) $(LINK_VIEWS)/xch_link.lef" \
+  MACRO_LIBS="$(TOP_MACRO_LIBS) $(LINK_VIEWS)/xch_link_CORNER_all.lib" SDC_FILE=$(TOP_SDC) \
   FLOW_MODE=r1 TOP_LAYER=M7
 
 $(TOP)/stamps/1_synth.v.md5: $(TOP_RTL) designs/abaya_xch.json flow/synth.tcl FORCE
@@ -152,7 +148,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.v.md5
 	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
 
 TOP_EARLY_LIBS := $(LINK_EARLY_VIEWS)/xch_link_SS_all.lib
-TOP_VIEW_LIBS := $(foreach corner,SS FF,$(LINK_TREE_VIEWS)/xch_link_$(corner)_all.lib)
+TOP_VIEW_LIBS := $(foreach corner,SS FF,$(LINK_VIEWS)/xch_link_$(corner)_all.lib)
 
 $(eval $(call openroad_stage,$(TOP),2_1_floorplan.odb,floorplan_top,$(TOP)/1_synth.v $(LINK_EARLY_VIEWS)/xch_link.lef,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP),2_2_scan.odb,scan_swap,$(TOP)/2_1_floorplan.odb,$(TOP_ENV)))
@@ -162,10 +158,11 @@ $(eval $(call openroad_stage,$(TOP),3_2_stitch.odb,scan_stitch,$(TOP)/3_1_global
 $(eval $(call openroad_stage,$(TOP),3_place.odb,place,$(TOP)/3_2_stitch.odb $(TOP_SDC),$(TOP_ENV)))
 TOP_PLACE_REPORTS := $(foreach mode,r1 r2 shift,$(TOP)/reports/place_timing_$(mode).txt)
 $(foreach mode,r1 r2 shift,$(eval $(call openroad_stage,$(TOP),reports/place_timing_$(mode).txt,report_place,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_EARLY_LIBS),$(TOP_ENV) FLOW_MODE=$(mode))))
-$(eval $(call openroad_stage,$(TOP),reports/place.png,image,$(TOP)/3_place.odb,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE=runs/abaya_xch_place.png))
+$(eval $(call openroad_stage,$(TOP),reports/place.png,image,$(TOP)/3_place.odb,$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=3_place IMAGE_REPORT=place IMAGE=runs/abaya_xch_place.png))
+$(eval $(call openroad_stage,$(TOP),reports/route.png,image,$(TOP)/6_final.odb,$(TOP_ROUTE_ENV) QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=6_final IMAGE_REPORT=route IMAGE=runs/abaya_xch_route.png))
 
 # Clock tree, routing and the final database. The partitions' GDS goes into the top's.
-$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(LINK)/stamps/lef_match flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),4_cts.odb,cts_repair,$(TOP)/4_1_tree.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV)))
@@ -185,8 +182,8 @@ place-link: $(LINK)/3_place.odb $(LINK_PLACE_REPORTS) $(LINK)/reports/place.png
 views-link: $(LINK_VIEWS)/xch_link.lef $(LINK_LIBS)
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_place.odb $(TOP_PLACE_REPORTS) $(TOP)/reports/place.png
-route-link: $(LINK)/6_final.gds
-route-top: $(TOP)/6_final.gds
+route-link: $(LINK)/6_final.gds $(LINK)/reports/route.png
+route-top: $(TOP)/6_final.gds $(TOP)/reports/route.png
 
 bench:
 	$(SIGNOFF) run signoff/xch_link.toml --only design,bench --out build/bench_run/xch_link

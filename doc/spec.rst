@@ -740,6 +740,13 @@ clock tree to another. The flops that stay off the chains are the first stages o
 synchronizers, the reset synchronizers and the rate mux flops. Scan ports stand in the
 RTL with their outputs tied low, and the flow swaps and stitches the flops.
 
+On a chain the flops behind one clock gate follow each other, in a serpentine over bands
+5.4 um high, so that a shift path joins two leaves of one gated branch and sees little
+skew. In shift a partition's core_clk pin receives scan_clk through the top's test mux and
+core tree, while its scan_clk pin is fed directly. The top delays each partition's scan_clk
+pin to the arrival of its core_clk pin, because the partition's own shift timing assumes
+that both pins carry the clock at the same time.
+
 Memories
 --------
 

@@ -192,4 +192,8 @@ and the four PHY clock pins in ``shift``.
 At the top, ``at_mean_arrival`` does not see the registers inside the partitions, so the
 PHY budgets there count from the top's clock pins, and the partition's link insertion
 (up to 350 ps) comes out of the output budget and adds to the hold needed at the inputs.
-The flat timing run measures both against the partition's own registers.
+The flat timing run measures both against the partition's own registers. The budget is
+stated against those registers, so the top's flow keeps the nets from the RX lane ports to
+the partition pins out of repair. Delaying them by the partition's RX insertion would meet
+the hold that the top sees and fail setup in the flat run. The top's sign-off therefore
+reads the RX lane inputs' hold against the port clock, and the flat run judges them.

@@ -106,6 +106,7 @@ estimate_parasitics -placement
 if {[llength $macro_clock_pins] > 0} {
   source flow/macro_clock.tcl
   connect_macro_clocks $macro_clock_pins
+  trim_block_clocks 3
   estimate_parasitics -placement
 }
 

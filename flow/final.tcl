@@ -3,8 +3,10 @@ source flow/platform.tcl
 read_db $level_dir/5_2_route.odb
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only: decap cells placed after routing can break spacing to the wires. Each threshold
+# voltage has its own implant layer, so each gets its own fillers.
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
@@ -12,7 +14,7 @@ write_stage 6_final
 
 # HAND-OFF FILES
 set physical_only [list]
-foreach lib [ord::get_db_libs] {
+foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
         || [string match {TAPCELL*} [$master getName]]} {

@@ -129,9 +129,164 @@ proc connect_macro_clocks {macro_pins} {
     [$inst findITerm $pin_name] connect $tap_net
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
-    lappend ::macro_clock_targets [list [$inst getName] $pin_name $register_mean $target [lindex $best 1]]
+    lappend ::macro_clock_targets [list [$inst getName] $pin_name $register_mean $target [lindex $best 1] [$buffer getName]]
     incr count
   }
+}
+
+# The tap's wire to a partition pin can be tens of um long, so the pin's arrival misses its target by
+# up to 80 ps. A pin that arrives early gets delay stages ahead of its load, and one that arrives late
+# loses stages or, with none left, moves one level up the tree. Each stage adds about 20 ps at SS.
+set trim_buffer BUFx4_ASAP7_75t_SL
+set trim_step_ps 20.0
+set trim_count 0
+
+# Moves the arrival at a clock load by about need ps, over the chain of stages already ahead of it, and
+# returns the chain.
+proc retime_load {load chain need location} {
+  set block [ord::get_db_block]
+  if {abs($need) < 0.5 * $::trim_step_ps} {
+    return $chain
+  }
+  set stages [expr {max(1, int(round(0.7 * abs($need) / $::trim_step_ps)))}]
+  set net [$load getNet]
+  if {$need > 0} {
+    set master [[ord::get_db] findMaster $::trim_buffer]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master clock_trim_$::trim_count]
+      set next [odb::dbNet_create $block clock_trim_net_$::trim_count]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      lappend chain [$buffer getName]
+      set net $next
+      incr ::trim_count
+    }
+  } elseif {[llength $chain] > 0} {
+    set stages [expr {min($stages, [llength $chain])}]
+    foreach name [lreverse [lrange $chain end-[expr {$stages - 1}] end]] {
+      set buffer [$block findInst $name]
+      set output [[$buffer findITerm Y] getNet]
+      set net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    set chain [lrange $chain 0 end-$stages]
+  } else {
+    # Up the tree to the first buffer output that arrives early enough
+    set goal [expr {[net_arrival $net] + $need}]
+    set start $net
+    while {1} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {[net_arrival $net] <= $goal} {
+        break
+      }
+    }
+    if {$net eq $start} {
+      return $chain
+    }
+  }
+  $load disconnect
+  $load connect $net
+  return $chain
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+proc trim_block_clocks {rounds} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach entry $::macro_clock_targets {
+      lassign $entry inst_name pin_name register_mean target tap buffer_name
+      set inst [$block findInst $inst_name]
+      if {[string match fake* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set need [expr {$target - [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]}]
+      puts [format "trim %s round %d: %.1f ps early" $inst_name $round $need]
+      if {$round == $rounds} {
+        continue
+      }
+      set buffer [$block findInst $buffer_name]
+      set chain [expr {[dict exists $chains $inst_name] ? [dict get $chains $inst_name] : {}}]
+      dict set chains $inst_name [retime_load [$buffer findITerm A] $chain $need [$buffer getLocation]]
+    }
+  }
+  puts "trim: $::trim_count stages ahead of partition taps"
+  align_shift_clocks $rounds
+}
+
+# SHIFT CLOCK
+# In shift both clock pins of a partition carry scan_clk, its core_clk pin through the top's test mux and
+# tree, and the partition's own timing counts on the two arriving together. The tree builder balances
+# scan_clk's branch into the test mux against the partitions' scan_clk pins with a chain of delay buffers,
+# which puts the core side several hundred ps late in shift. That chain is taken out, and each partition's
+# scan_clk pin is delayed instead to its core_clk pin's arrival in shift.
+proc align_shift_clocks {rounds} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_scan_clk [$inst getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach term [$output_net getITerms] {
+      if {[$term getInst] ne $inst} {
+        $term disconnect
+        $term connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "shift clock: $removed delay buffers taken off scan_clk"
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm scan_clk] ne "NULL" && [$inst findITerm core_clk] ne "NULL"} {
+      lappend partitions $inst
+    }
+  }
+  set first $::trim_count
+  set chains [dict create]
+  set_case_analysis 1 [get_ports test_mode]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach inst $partitions {
+      set name [$inst getName]
+      set core_arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
+      set scan_arrival [get_property [get_pins $name/scan_clk] arrival_max_rise]
+      foreach arrival [list $core_arrival $scan_arrival] {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          error "shift clock: no scan_clk arrival at the clock pins of $name"
+        }
+      }
+      puts [format "shift clock %s round %d: core_clk pin %.1f ps, scan_clk pin %.1f ps" $name $round $core_arrival $scan_arrival]
+      if {$round == $rounds} {
+        continue
+      }
+      set pin [$inst findITerm scan_clk]
+      set box [$pin getBBox]
+      set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+      dict set chains $name [retime_load $pin $chain [expr {$core_arrival - $scan_arrival}] [list [$box xMin] [$box yMin]]]
+    }
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set count [expr {$::trim_count - $first}]
+  puts "shift clock: $count stages ahead of partition scan_clk pins"
 }
 
 # Each macro clock pin's arrival once the taps are placed, against its target
@@ -139,9 +294,58 @@ proc report_macro_clocks {} {
   set report [open $::level_dir/reports/macro_clocks.txt w]
   puts $report [format "%-44s %-8s %12s %10s %10s %10s" instance pin registers_ps target_ps tap_ps pin_ps]
   foreach entry $::macro_clock_targets {
-    lassign $entry inst_name pin_name register_mean target tap
+    lassign $entry inst_name pin_name register_mean target tap buffer_name
     set arrival [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
     puts $report [format "%-44s %-8s %12.1f %10.1f %10.1f %10.1f" $inst_name $pin_name $register_mean $target $tap $arrival]
   }
   close $report
 }
+
+# PHY INPUTS
+# The PHY input budgets count from the mean register clock, and the registers that these ports feed lie
+# inside the partitions. The top sees only the partitions' pins, times such an input against the port
+# clock, and would delay the net by the partition's internal insertion (about 290 ps at SS), which the
+# flat timing then reads as a setup miss. Nets from an input port through its port buffer to partition
+# pins alone are therefore kept out of repair.
+proc keep_block_inputs {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match *_rx_lane_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set path [list [$bterm getNet]]
+    set net [$bterm getNet]
+    set block_pins 0
+    set other 0
+    while {1} {
+      set next ""
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$term isOutputSignal]} {
+          continue
+        } elseif {[$master isBlock]} {
+          incr block_pins
+        } elseif {[string match BUF* [$master getName]] && [llength [$net getITerms]] == 1 && $next eq ""} {
+          set next [[$inst findITerm Y] getNet]
+        } else {
+          incr other
+        }
+      }
+      if {$next eq "" || $next eq "NULL"} {
+        break
+      }
+      lappend path $next
+      set net $next
+    }
+    if {$block_pins > 0 && $other == 0} {
+      foreach net $path {
+        $net setDoNotTouch 1
+      }
+      incr kept
+    }
+  }
+  puts "PHY inputs: $kept ports to partition pins kept out of repair"
+}
+
+keep_block_inputs
