@@ -888,18 +888,21 @@ partition: a 5 um inset from the die edge, 8 um between the two partitions of an
   RX lanes over the east half, each lane's control bit first. Its core pins are on the
   inner edge: TX inputs under the TX half, RX outputs under the RX half, and clock,
   configuration, status and scan pins in a 24 um span in the middle.
-- The center band holds the banks in two rows of three. Each bank is a pair of macros,
-  the low one in MY and the high one in R0, whose pins face a shared 8 um channel that
-  holds that bank's registers. The read crossbar selects within a bank row before words
-  cross to the other side. The write crossbar and arbiter sit in the band between the
-  bank rows.
-- The schedule and mask macros stand upright in an east column: both schedule macros
-  stacked in MY face the mask macro in R0 across an 8 um channel, beside the sequencer
-  and APB. Every SRAM has a 1 um halo. Every fakeram stays in R0 or MY, because its M4
-  supply pins must cross the M5 straps.
+- The center band holds the banks in two rows of three, banks 0 to 2 in the north row
+  and 3 to 5 in the south row. Each bank is a pair of macros, the low one in MY and the
+  high one in R0, whose pins face a shared 8 um channel that holds that bank's
+  registers. The read crossbar selects within a bank row before words cross to the other
+  side. The write crossbar and arbiter sit in the band between the bank rows. The rows
+  are staggered, so that a north-south line crosses at most one bank. The macros block
+  M2 to M4, and the words that cross the band from east to west need those layers.
+- The mask and schedule macros stand upright in an east column, all with their pins
+  west: the mask first, then both schedule macros stacked, 8 um east of it, beside the
+  sequencer and APB. Every SRAM has a 1 um halo. Every fakeram stays in R0 or MY,
+  because its M4 supply pins must cross the M5 straps.
 - The local port and ``core_clk`` pins are on the west edge within the band, APB and
-  test pins on the east edge. Each PHY port of the top sits straight out from its
-  partition pin.
+  test pins on the east edge, except the scan pins of the west partitions (xn, scan
+  bits 48 to 71, and yn, bits 96 to 119), which are on the west edge. Each PHY port of
+  the top sits straight out from its partition pin.
 - Partitions route signals on M2 to M6 and the top on M2 to M7, with only M7 over a
   partition. M1 carries the cells' pins and rails. M8 and M9 carry power.
 

@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $level_dir/5_2_route.odb
+read_db $level_dir/$::env(FINAL_SOURCE).odb
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires. Each threshold

@@ -76,7 +76,10 @@ set band_middle [expr {($band_low + $band_high) / 2}]
 # MACROS
 # Banks stand in two rows of three between the local port logic in the west and the schedule column
 # in the east. The two macros of a bank face each other across a channel that holds the bank's
-# registers: the low half mirrored on the west, the high half upright on the east.
+# registers: the low half mirrored on the west, the high half upright on the east. The rows are
+# staggered, so that a north-south line crosses at most one bank. The macros block M2 to M4, and with
+# the rows in line the words that cross the band from east to west had only M6 over two banks.
+# Global routing then overflowed by 30,000 in the bank columns.
 set halo 1.0
 set bank_channel 8.0
 set west_zone 20.0
@@ -97,20 +100,24 @@ if {[llength $bank_names] != 6} {
   error "Expected 6 banks, found [llength $bank_names]: $bank_names"
 }
 set bank_width [expr {2 * $bank_macro_width + $bank_channel}]
-set bank_pitch [expr {($column_x - $west_zone) / 3.0}]
+set bank_step [expr {($column_x - $column_channel - $west_zone - $bank_width) / 5.0}]
 set row_y [list \
   [snap [expr {$band_high - $row_gap - $bank_macro_height}] 0.27] \
   [snap [expr {$band_low + $row_gap}] 0.27]]
+# Banks 0 to 2 keep the north row and 3 to 5 the south row, as the read crossbar groups them.
 for {set index 0} {$index < 6} {incr index} {
   set bank [lindex $bank_names $index]
-  set y [lindex $row_y [expr {$index / 3}]]
-  set x [snap [expr {$west_zone + ($index % 3) * $bank_pitch + ($bank_pitch - $bank_width) / 2}] 0.432]
+  set row [expr {$index / 3}]
+  set y [lindex $row_y $row]
+  set x [snap [expr {$west_zone + (2 * ($index % 3) + $row) * $bank_step}] 0.432]
   place_macro -macro_name [dict get $banks $bank low] -location [list $x $y] -orientation MY
   place_macro -macro_name [dict get $banks $bank high] \
     -location [list [snap [expr {$x + $bank_macro_width + $bank_channel}] 0.432] $y] -orientation R0
 }
 
-# The two schedules stand one above the other, pins east, and the mask faces them from the east.
+# The mask stands first with its pins west, toward the banks, and the two schedules one above the
+# other east of it, also with their pins west. Only the schedule words then cross a macro, the mask,
+# where before both kinds of word crossed the schedules.
 set schedules {}
 set mask ""
 foreach inst [$block getInsts] {
@@ -121,12 +128,12 @@ foreach inst [$block getInsts] {
 }
 set schedules [lsort $schedules]
 set column_low [snap [expr {$band_middle - $mask_height / 2}] 0.27]
+place_macro -macro_name $mask -orientation R0 -location [list $column_x $column_low]
 foreach schedule $schedules offset {1 0} {
-  place_macro -macro_name $schedule -orientation MY \
-    -location [list $column_x [expr {$column_low + $offset * $schedule_height}]]
+  place_macro -macro_name $schedule -orientation R0 \
+    -location [list [snap [expr {$column_x + $mask_width + $column_channel}] 0.432] \
+      [expr {$column_low + $offset * $schedule_height}]]
 }
-place_macro -macro_name $mask -orientation R0 \
-  -location [list [snap [expr {$column_x + $schedule_width + $column_channel}] 0.432] $column_low]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -184,11 +191,24 @@ proc bus {name width} {
   return $bits
 }
 
-set west_pins [concat loc_tx_valid [bus loc_tx_data 128] loc_tx_credit core_clk core_rst_n \
-  loc_rx_credit loc_rx_valid [bus loc_rx_data 128]]
+# The scan pins of the west partitions (xn, bits 48 to 71, and yn, bits 96 to 119) are on the west edge,
+# so that their chains do not cross the band.
+proc scan_bits {name from to} {
+  set bits {}
+  for {set i $from} {$i <= $to} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set west_scan [concat [scan_bits scan_in 48 71] [scan_bits scan_out 48 71] [scan_bits scan_in 96 119] \
+  [scan_bits scan_out 96 119]]
+set east_scan [concat [scan_bits scan_in 0 47] [scan_bits scan_out 0 47] [scan_bits scan_in 72 95] \
+  [scan_bits scan_out 72 95]]
+set west_pins [concat [lrange $west_scan 0 47] loc_tx_valid [bus loc_tx_data 128] loc_tx_credit core_clk \
+  core_rst_n loc_rx_credit loc_rx_valid [bus loc_rx_data 128] [lrange $west_scan 48 end]]
 set east_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
   [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr apb_irq \
-  scan_clk scan_en test_mode [bus scan_in 120] [bus scan_out 120]]
+  scan_clk scan_en test_mode $east_scan]
 place_side_pins $west_pins west [expr {$band_low + 1.0}] [expr {$band_high - 1.0}]
 place_side_pins $east_pins east [expr {$band_low + 1.0}] [expr {$band_high - 1.0}]
 

@@ -32,14 +32,16 @@ proc block_insertion {master pin_name} {
 }
 
 # Buffers of the tree below a net, with the arrival at each output, and the mean arrival at the
-# registers that the tree reaches through buffers and clock gates.
+# registers that the tree reaches through buffers and clock gates. A tap point lies ahead of every
+# clock gate, so that the macro keeps the gating of the net that it was taken from.
 proc tree_points {net} {
   set points [list [list $net [tree_arrival [driver_pin $net]]]]
   set register_sum 0.0
   set registers 0
-  set queue [list $net]
+  set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
+    set queue [lassign $queue entry]
+    lassign $entry current gated
     foreach term [$current getITerms] {
       if {[$term isOutputSignal]} {
         continue
@@ -47,10 +49,11 @@ proc tree_points {net} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] || [string match ICG* $master]} {
+        set behind_gate [expr {$gated || [string match ICG* $master]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-            if {[string match BUF* $master]} {
+            lappend queue [list [$output getNet] $behind_gate]
+            if {!$behind_gate} {
               lappend points [list [$output getNet] [tree_arrival [$inst getName]/[[$output getMTerm] getName]]]
             }
           }
@@ -269,9 +272,11 @@ proc align_shift_clocks {rounds} {
       set name [$inst getName]
       set core_arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
       set scan_arrival [get_property [get_pins $name/scan_clk] arrival_max_rise]
-      foreach arrival [list $core_arrival $scan_arrival] {
+      foreach arrival [list $core_arrival $scan_arrival] pin_name {core_clk scan_clk} {
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-          error "shift clock: no scan_clk arrival at the clock pins of $name"
+          set net [[$inst findITerm $pin_name] getNet]
+          set driver [expr {$net eq "NULL" ? "none" : [[[$net getFirstOutput] getInst] getName]}]
+          error "shift clock: no scan_clk arrival ($arrival) at $name/$pin_name, driven by $driver"
         }
       }
       puts [format "shift clock %s round %d: core_clk pin %.1f ps, scan_clk pin %.1f ps" $name $round $core_arrival $scan_arrival]

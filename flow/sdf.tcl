@@ -7,5 +7,5 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $level_dir/6_final.spef
 
-write_sdf -corner default -divider . $level_dir/6_final_SS.sdf.tmp
+write_sdf -corner default -divider / $level_dir/6_final_SS.sdf.tmp
 file rename -force $level_dir/6_final_SS.sdf.tmp $level_dir/6_final_SS.sdf

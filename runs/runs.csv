@@ -15,3 +15,11 @@ link-cts-01,xch_link,4_cts,r1,107.0,0.0,5.0,,,5484,67,,link_route_01.rst
 link-grt-01,xch_link,5_1_grt,r1,35.9,0.0,-9.1,11463,,5585,68,,link_route_01.rst
 top-cts-01,abaya_xch,4_cts,r1,11.3,0.0,7.1,,,47177,81,,top_route_01.rst
 top-grt-01,abaya_xch,5_1_grt,r1,-401.6,,-36.9,78501,,,,,top_route_01.rst
+link-grt-02,xch_link,5_1_grt,r1,109.2,0.0,4.5,0,,5841,71,,link_route_02.rst
+link-grt-03,xch_link,5_1_grt,r1,112.8,0.0,5.8,0,,5264,64,,link_route_02.rst
+link-route-01,xch_link,6_final,r1,128.6,0.0,-72.8,0,0,5233,,,link_route_03.rst
+link-eco-01,xch_link,6_final,all,128.6,0.0,-66.0,0,0,5236,,,link_route_03.rst
+top-cts-02,abaya_xch,4_cts,r1,14.3,,-96.2,,,46972,81,,top_route_02.rst
+top-grt-02,abaya_xch,5_1_grt,r1,,,,40397,,,,,top_route_02.rst
+top-cts-03,abaya_xch,4_cts,r1,11.1,,-96.2,,,46889,80,,top_route_02.rst
+top-grt-03,abaya_xch,5_1_grt,r1,-75.6,-2678.7,-95.6,19369,,47044,81,,top_route_02.rst

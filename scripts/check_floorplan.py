@@ -163,6 +163,9 @@ def expected_side(level, name):
         return "S"
     if name.startswith("loc_") or name in ("core_clk", "core_rst_n"):
         return "W"
+    if name.startswith(("scan_in[", "scan_out[")):
+        bit = int(name[name.index("[") + 1:-1])
+        return "W" if 48 <= bit <= 71 or 96 <= bit <= 119 else "E"
     return "E"
 
 

@@ -69,6 +69,62 @@ fi
 
 [ -z "$sdf" ] || [ -f "$sdf" ] || fail "no SDF $sdf"
 
+# NAMES FOR THE SDF
+# Icarus splits an SDF path at every dot, escaped or not, so it finds no cell whose flattened name
+# holds one (u_tx_fifo.g_entry[1].entry[130]$_DFF_P_). With an SDF, the cells are renamed to plain
+# identifiers in a copy of the netlist and of the SDF, and the probes follow.
+if [ -n "$sdf" ]; then
+  [ ${#netlists[@]} -eq 1 ] || fail "an SDF run takes one netlist"
+  python3 - "${netlists[0]}" "$sdf" "$out" "$tx_net" "$rx_net" <<'PYTHON' || fail "the cell names of the netlist and SDF could not be mapped"
+import re
+import sys
+
+netlist, sdf, out, tx_net, rx_net = sys.argv[1:]
+cell = re.compile(r"^(\s*[A-Za-z0-9_]+\s+)\\(\S+)(\s+\()")
+names = {}
+used = set()
+lines = []
+for line in open(netlist):
+    match = cell.match(line)
+    if match:
+        raw = match.group(2)
+        plain = re.sub(r"[^A-Za-z0-9_]", "_", raw)
+        while plain in used:
+            plain += "_"
+        used.add(plain)
+        names[raw] = plain
+        line = match.group(1) + plain + match.group(3) + line[match.end():]
+    lines.append(line)
+open(out + "/sdf_netlist.v", "w").write("".join(lines))
+
+def unescape(path):
+    return re.sub(r"\\(.)", r"\1", path)
+
+def rename(path):
+    inst, _, pin = unescape(path).rpartition("/")
+    if not inst:
+        return path
+    return names.get(inst, inst) + "/" + pin
+
+text = open(sdf).read()
+text = re.sub(r"\(INSTANCE ([^)\s]+)\)", lambda m: "(INSTANCE %s)" % names.get(unescape(m.group(1)), unescape(m.group(1))), text)
+text = re.sub(r"\(INTERCONNECT (\S+) (\S+)", lambda m: "(INTERCONNECT %s %s" % (rename(m.group(1)), rename(m.group(2))), text)
+open(out + "/sdf_names.sdf", "w").write(text)
+
+probes = []
+for net in (tx_net, rx_net):
+    match = re.match(r"^dut\.\\(\S+) \.(\w+)$", net)
+    if not match or match.group(1) not in names:
+        sys.exit("run_rate_switch: probe %s names no cell of the netlist" % net)
+    probes.append("dut.%s.%s" % (names[match.group(1)], match.group(2)))
+open(out + "/sdf_probes", "w").write("\n".join(probes) + "\n")
+PYTHON
+  netlists[0]="$out/sdf_netlist.v"
+  sdf="$out/sdf_names.sdf"
+  tx_net=$(sed -n 1p "$out/sdf_probes")
+  rx_net=$(sed -n 2p "$out/sdf_probes")
+fi
+
 # DESIGN FILES
 # A netlist takes every cell model of the kit. Its files carry a 10 ps precision, so the
 # bench reads copies at 1 ps made here, with the same models renamed for the L and SL flavours.
@@ -141,7 +197,7 @@ need iverilog
 need vvp
 flags=(-g2012 -o "$out/rate_switch.vvp" -s rate_switch_tb -I "$out")
 if [ -n "$sdf" ]; then
-  flags+=(-gspecify -DRATE_SWITCH_SDF)
+  flags+=(-gspecify -ginterconnect -DRATE_SWITCH_SDF)
 fi
 iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
   || { grep -E -i "error|sorry" "$out/build.log" | grep -v -E "ifnone|constant selects" \
@@ -160,6 +216,8 @@ for seed in $seeds; do
   fi
   if [ "$code" -eq 124 ]; then
     result="time-out"
+  elif grep -q "SDF ERROR" "$log"; then
+    result="sdf-error"
   elif grep -q "^RATE SWITCH PASS" "$log"; then
     result="pass"
   elif grep -q "^RATE SWITCH FAIL" "$log"; then

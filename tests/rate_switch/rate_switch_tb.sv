@@ -149,7 +149,8 @@ module rate_switch_tb;
 
   initial begin
     if ($value$plusargs("sdf=%s", sdf_file)) begin
-      $sdf_annotate(sdf_file, dut);
+      // The SDF is of the slow corner and gives each delay as min::max, with no typical value.
+      $sdf_annotate(sdf_file, dut, , , "MAXIMUM");
     end
   end
 `endif
