@@ -11,12 +11,12 @@ partition, `xch_link`, used four times, and 15 SRAM macros.
 
 ![placed top level](runs/abaya_xch_place_small.png)
 
-**Status: not signed off.** Both levels are synthesized, scanned, placed and given clock
-trees, and both have been through global routing. The partition is in detailed routing; the top
-is not, because its global route ended with overflow in the channels between the partitions
-(runs/top_route_01.rst). No GDS, hand-off view of the routed partition or full sign-off run
-exists yet, so the targets that need them are open. The bench, coverage, mutants, the protocol
-models, the scan shift simulation and the early sign-off checks pass. RTL is not frozen.
+**Status: not signed off.** The partition is routed, streamed and through its full sign-off run:
+every check passes but slack, where six scan-input paths miss hold in shift by up to 66.0 ps at SS
+(runs/link_route_03.rst, runs/signoff.csv). The top is placed and given its clock tree, but its
+global route still ends with 19,369 overflow in the middle of the band (runs/top_route_02.rst), so
+it has no detailed route, GDS or sign-off run. RTL is not frozen. Figures below come from commit
+e7c0910 unless a row names another.
 
 Targets and results
 -------------------
@@ -31,16 +31,16 @@ Targets and results
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,474 after synthesis | `place-top`, commit 1391f7b | over the plan, under the ceiling; see `doc/spec.rst`, Size |
-| Partition utilization and outline | 58%, about 1:1.2 | 58% placed (67% after hold repair), 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` | met at placement |
+| Partition utilization and outline | 58%, about 1:1.2 | 58% placed (64% after hold repair), 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` | met at placement |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
 | SLVT share | at most 28% of cells | partition 13.9%, top 9.2% after the clock trees | `make slvt OWN_STAGE=4_cts` | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains flushed at the top (41,844 flops) | `scripts/check_floorplan.py`, `make scan-shift` on the placed databases | met at placement |
 | Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met, but the channels overflow in global routing |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 511.7 ps, skew 116.1 ps at SS (87.2 ps at FF) | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | skew missed; not routed |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition global route overflow 11,463; top 78,501 | runs link-grt-01, top-grt-01 | open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | early checks only | `make ci` | open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL | `make fourstate`, `make rate-switch` | met on RTL; routed netlist with SDF open |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and ECO; top global route 19,369 overflow | runs link-grt-03, link-eco-01, top-grt-03 | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: 25 checks pass, slack fails (shift hold -66.0 ps at SS on 6 scan inputs); top: not run | `signoff run signoff/xch_link.toml`, runs/signoff.csv | open |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; the routed partition's SDF run stops on an SDF syntax error in the renamed SDF | `make fourstate`, `make rate-switch`, `make rate-switch-final` | open on the routed netlist |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
 | IR drop | 2.5% top, 0.5% partition | not measured; bump feed points set | | open |
@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-19 minutes on a fresh clone with an empty HOME (commit c33a99a). Other targets:
+17 minutes on a fresh clone with an empty HOME (commit e7c0910). Other targets:
 
 | Target | Does |
 |---|---|
