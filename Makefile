@@ -96,7 +96,7 @@ $(eval $(call openroad_stage,$(LINK),5_2_route.odb,drt,$(LINK)/5_1_grt.odb,$(LIN
 $(eval $(call openroad_stage,$(LINK),5_2_route.spef,extract,$(LINK)/5_2_route.odb,$(LINK_ROUTE_ENV) EXTRACT_SOURCE=5_2_route))
 $(eval $(call openroad_stage,$(LINK),5_3_eco.spef,extract,$(LINK)/5_3_eco.odb,$(LINK_ROUTE_ENV) EXTRACT_SOURCE=5_3_eco))
 $(eval $(call openroad_stage,$(LINK),5_3_eco.odb,eco,$(LINK)/5_2_route.odb $(LINK)/5_2_route.spef $(LINK_SDC),$(LINK_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3))
-$(eval $(call openroad_stage,$(LINK),5_4_eco.odb,eco,$(LINK)/5_3_eco.odb $(LINK)/5_3_eco.spef $(LINK_SDC),$(LINK_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS=SS ECO_HOLD_MARGIN=10))
+$(eval $(call openroad_stage,$(LINK),5_4_eco.odb,eco,$(LINK)/5_3_eco.odb $(LINK)/5_3_eco.spef $(LINK_SDC),$(LINK_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10))
 $(eval $(call openroad_stage,$(LINK),6_final.odb,final,$(LINK)/5_4_eco.odb,$(LINK_ROUTE_ENV) FINAL_SOURCE=5_4_eco))
 $(LINK)/6_final.spef $(LINK)/6_final.v $(LINK)/6_final.def: $(LINK)/6_final.odb
 	@test -f $@
@@ -175,7 +175,7 @@ $(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_R
 $(eval $(call openroad_stage,$(TOP),5_2_route.spef,extract,$(TOP)/5_2_route.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_2_route))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.spef,extract,$(TOP)/5_3_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_3_eco))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3))
-$(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS=SS ECO_HOLD_MARGIN=10))
+$(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10))
 $(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_4_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@

@@ -872,7 +872,7 @@ the figures below.
      - 8 um
    * - bank channel
      - about 8 um
-     - 8 um
+     - 6 um
 
 The partition's core area is sized from its netlist with every plain flop counted as its
 scan flop, at 58% and 1.2:1. Widths are kept to steps of 0.432 um and heights to steps of
@@ -890,14 +890,18 @@ partition: a 5 um inset from the die edge, 8 um between the two partitions of an
   configuration, status and scan pins in a 24 um span in the middle.
 - The center band holds the banks in two rows of three, banks 0 to 2 in the north row
   and 3 to 5 in the south row. Each bank is a pair of macros, the low one in MY and the
-  high one in R0, whose pins face a shared 8 um channel that holds that bank's
+  high one in R0, whose pins face a shared 6 um channel that holds that bank's
   registers. The read crossbar selects within a bank row before words cross to the other
   side. The write crossbar and arbiter sit in the band between the bank rows. The rows
-  are staggered, so that a north-south line crosses at most one bank. The macros block
-  M2 to M4, and the words that cross the band from east to west need those layers.
+  are staggered so that no two banks share a column, because the macros block M2 to M4
+  and the words that cross the band from east to west need those layers. The banks take
+  six slots between a 16 um west zone and the mask, and each bank moves by steps of
+  0.432 um until a VSS and VDD pair of the M5 straps lies inside its channel's rows,
+  which would otherwise not reach the grid.
 - The mask and schedule macros stand upright in an east column, all with their pins
-  west: the mask first, then both schedule macros stacked, 8 um east of it, beside the
-  sequencer and APB. Every SRAM has a 1 um halo. Every fakeram stays in R0 or MY,
+  west: the mask first, at least 6 um east of the last bank, then both schedule macros
+  stacked, 8 um east of it, and a 10 um zone for the sequencer and APB along the east
+  edge. Every SRAM has a 1 um halo. Every fakeram stays in R0 or MY,
   because its M4 supply pins must cross the M5 straps.
 - The local port and ``core_clk`` pins are on the west edge within the band, APB and
   test pins on the east edge, except the scan pins of the west partitions (xn, scan

@@ -51,6 +51,13 @@ clock is created on both pins. The PHY clocks are still defined in ``shift``, be
 keep running and clock the rate muxes' select synchronizers, which stay off the chains.
 The sign-off configurations add clock entries for that case.
 
+OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at
+1. Every clock gate's ``SE`` pin is therefore set to don't-care in ``shift``, and at the top
+the always-on root gate's ``ENA`` in every mode. Without that, the flow left the gated
+registers untimed in ``shift`` (most of the partition's FIFO entries), chose a port
+reference register 27 ps later than sign-off's, and its hold ECO did not see the scan
+inputs that sign-off read at -66.0 ps.
+
 Port budgets
 ------------
 

@@ -77,16 +77,39 @@ set band_middle [expr {($band_low + $band_high) / 2}]
 # Banks stand in two rows of three between the local port logic in the west and the schedule column
 # in the east. The two macros of a bank face each other across a channel that holds the bank's
 # registers: the low half mirrored on the west, the high half upright on the east. The rows are
-# staggered, so that a north-south line crosses at most one bank. The macros block M2 to M4, and with
-# the rows in line the words that cross the band from east to west had only M6 over two banks.
-# Global routing then overflowed by 30,000 in the bank columns.
+# staggered, so that a north-south line crosses at most one bank. The macros block M2 to M4, and where
+# two banks stand in one column the words that cross the band from east to west have only M6. With 8 um
+# channels the staggered banks still shared 3 um wide columns, and global routing overflowed by 19,000
+# there. The channels are 6 um, so that every bank has columns of its own.
 set halo 1.0
-set bank_channel 8.0
-set west_zone 20.0
-set east_zone 14.0
+set bank_channel 6.0
+set west_zone 16.0
+set east_zone 10.0
 set column_channel 8.0
+set mask_gap 6.0
 set column_width [expr {$schedule_width + $column_channel + $mask_width}]
 set column_x [snap [expr {$die_width - $east_zone - $column_width}] 0.432]
+
+# Rows in a gap narrower than the M5 strap pitch reach the grid only if a VSS and VDD strap pair lies
+# inside them, so each bank is moved by whole steps of 0.432 um until its channel holds one. The pair
+# is the one that pdn_top.tcl draws: VSS centred 0.3 um from the core edge, VDD 0.192 um east of it,
+# 0.12 um wide, every 5.4 um.
+set strap_low [expr {0.432 + 0.3 - 0.06}]
+set strap_high [expr {$strap_low + 0.192 + 0.12}]
+proc rows_reach_grid {low high} {
+  set low [expr {$low + 0.06}]
+  set high [expr {$high - 0.06}]
+  if {$high - $low < 0.3} {
+    return 1
+  }
+  set first [expr {int(floor(($low - $::strap_low) / 5.4))}]
+  for {set k $first} {$k <= $first + 2} {incr k} {
+    if {$::strap_low + 5.4 * $k >= $low && $::strap_high + 5.4 * $k <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -100,19 +123,40 @@ if {[llength $bank_names] != 6} {
   error "Expected 6 banks, found [llength $bank_names]: $bank_names"
 }
 set bank_width [expr {2 * $bank_macro_width + $bank_channel}]
-set bank_step [expr {($column_x - $column_channel - $west_zone - $bank_width) / 5.0}]
+set bank_limit [expr {$column_x - $mask_gap}]
+set bank_step [expr {($bank_limit - $west_zone - $bank_width) / 5.0}]
 set row_y [list \
   [snap [expr {$band_high - $row_gap - $bank_macro_height}] 0.27] \
   [snap [expr {$band_low + $row_gap}] 0.27]]
-# Banks 0 to 2 keep the north row and 3 to 5 the south row, as the read crossbar groups them.
-for {set index 0} {$index < 6} {incr index} {
+
+# SLOTS
+# Slot 2 * (bank % 3) + row from the west, banks 0 to 2 in the north row and 3 to 5 in the south row,
+# as the read crossbar groups them. Each slot starts clear of the one before it.
+set previous_end -1.0
+for {set slot 0} {$slot < 6} {incr slot} {
+  set index [expr {($slot % 2) * 3 + $slot / 2}]
+  set nominal [expr {$west_zone + $slot * $bank_step}]
+  set x ""
+  foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {[snap $nominal 0.432] + 0.432 * $offset}]
+    set high_x [snap [expr {$candidate + $bank_macro_width + $bank_channel}] 0.432]
+    set end [expr {$high_x + $bank_macro_width}]
+    if {$candidate < $west_zone - 0.001 || $end > $bank_limit + 0.001} continue
+    if {$candidate < $previous_end + 0.432 - 0.001} continue
+    if {![rows_reach_grid [expr {$candidate + $bank_macro_width + $halo}] [expr {$high_x - $halo}]]} continue
+    if {$slot == 5 && ![rows_reach_grid [expr {$end + $halo}] [expr {$column_x - $halo}]]} continue
+    set x $candidate
+    break
+  }
+  if {$x eq ""} {
+    error [format "No place for bank %d in slot %d near %.3f um" $index $slot $nominal]
+  }
+  set previous_end $end
   set bank [lindex $bank_names $index]
-  set row [expr {$index / 3}]
-  set y [lindex $row_y $row]
-  set x [snap [expr {$west_zone + (2 * ($index % 3) + $row) * $bank_step}] 0.432]
+  set y [lindex $row_y [expr {$slot % 2}]]
   place_macro -macro_name [dict get $banks $bank low] -location [list $x $y] -orientation MY
-  place_macro -macro_name [dict get $banks $bank high] \
-    -location [list [snap [expr {$x + $bank_macro_width + $bank_channel}] 0.432] $y] -orientation R0
+  place_macro -macro_name [dict get $banks $bank high] -location [list $high_x $y] -orientation R0
+  puts [format "Bank %d: slot %d, x %.3f to %.3f um" $index $slot $x $end]
 }
 
 # The mask stands first with its pins west, toward the banks, and the two schedules one above the

@@ -109,6 +109,62 @@ def rename(path):
 text = open(sdf).read()
 text = re.sub(r"\(INSTANCE ([^)\s]+)\)", lambda m: "(INSTANCE %s)" % names.get(unescape(m.group(1)), unescape(m.group(1))), text)
 text = re.sub(r"\(INTERCONNECT (\S+) (\S+)", lambda m: "(INTERCONNECT %s %s" % (rename(m.group(1)), rename(m.group(2))), text)
+
+# Icarus reads no COND expression with an inverted port (COND ~B). OpenSTA writes each COND on a line of
+# its own, with the entry that it guards on the next. Conditional delays of a cell are merged into one
+# unconditional IOPATH per arc with the largest of each value. Icarus applies no timing check, so
+# conditional checks lose their condition, or are left out where the condition sits on a port.
+def triples(entry):
+    return [[float(v) if v else None for v in triple.split(":")] for triple in re.findall(r"\(([-\d.:]*)\)", entry)]
+
+def larger(old, new):
+    return [[b if a is None else a if b is None else max(a, b) for a, b in zip(x, y)] for x, y in zip(old, new)]
+
+lines = text.split("\n")
+merged = []
+arcs = {}
+index = 0
+while index < len(lines):
+    line = lines[index]
+    stripped = line.strip()
+    if stripped.startswith("(CELL"):
+        arcs = {}
+    guarded = stripped.startswith("(COND")
+    if guarded:
+        index += 1
+        line = lines[index]
+        if not line.rstrip().endswith("))"):
+            sys.exit("run_rate_switch: unexpected entry after COND at SDF line %d" % (index + 1))
+        line = line.rstrip()[:-1]
+        stripped = line.strip()
+    arc = re.match(r"\(IOPATH (\S+) (\S+)((?: \([-\d.:]*\))+)\)$", stripped)
+    if arc:
+        key = (arc.group(1), arc.group(2))
+        values = triples(arc.group(3))
+        if key in arcs:
+            slot = arcs[key]
+            merged[slot] = (merged[slot][0], key, larger(merged[slot][2], values))
+        else:
+            arcs[key] = len(merged)
+            merged.append(("    ", key, values))
+    elif guarded and not re.match(r"\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD) ", stripped):
+        sys.exit("run_rate_switch: unexpected conditional entry at SDF line %d" % (index + 1))
+    elif "(COND" in stripped and re.match(r"\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD) ", stripped):
+        pass
+    else:
+        merged.append(line)
+    index += 1
+
+def written(item):
+    if isinstance(item, str):
+        return item
+    indent, key, values = item
+    return "%s(IOPATH %s %s %s)" % (indent, key[0], key[1], " ".join(
+        "(%s)" % ":".join("" if v is None else "%.3f" % v for v in triple) for triple in values))
+
+text = "\n".join(written(item) for item in merged)
+if "(COND" in text:
+    sys.exit("run_rate_switch: conditional delays left in the SDF")
 open(out + "/sdf_names.sdf", "w").write(text)
 
 probes = []
@@ -197,7 +253,8 @@ need iverilog
 need vvp
 flags=(-g2012 -o "$out/rate_switch.vvp" -s rate_switch_tb -I "$out")
 if [ -n "$sdf" ]; then
-  flags+=(-gspecify -ginterconnect -DRATE_SWITCH_SDF)
+  # The SDF gives each delay as min::max, and -T max takes the slow value.
+  flags+=(-gspecify -ginterconnect -T max -DRATE_SWITCH_SDF)
 fi
 iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
   || { grep -E -i "error|sorry" "$out/build.log" | grep -v -E "ifnone|constant selects" \

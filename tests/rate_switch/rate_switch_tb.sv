@@ -149,8 +149,8 @@ module rate_switch_tb;
 
   initial begin
     if ($value$plusargs("sdf=%s", sdf_file)) begin
-      // The SDF is of the slow corner and gives each delay as min::max, with no typical value.
-      $sdf_annotate(sdf_file, dut, , , "MAXIMUM");
+      // The SDF is of the slow corner, and the build takes its maximum values (iverilog -T max).
+      $sdf_annotate(sdf_file, dut);
     end
   end
 `endif
