@@ -226,8 +226,9 @@ rate-switch:
 rate-switch-case:
 	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --seeds "1 2" --case tests/cases/rate_switch_plain_mux
 
-rate-switch-final: $(LINK)/6_final.odb $(LINK)/6_final_SS.sdf
-	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --sdf $(LINK)/6_final_SS.sdf --out build/ownsims/rate_switch_final \
+rate-switch-final: $(LINK)/6_final.odb $(LINK)/6_final.spef $(LINK)/6_final_SS.sdf
+	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --spef $(LINK)/6_final.spef --sdf $(LINK)/6_final_SS.sdf \
+	  --out build/ownsims/rate_switch_final \
 	  --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y'
 
 rate-switch-place: $(LINK)/3_place.odb

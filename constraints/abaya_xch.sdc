@@ -29,10 +29,14 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift selects the scan input of every scan flop
   set_case_analysis 1 [get_ports scan_en]
-  # Every clock gate's test enable is held at 1 in shift, and OpenSTA passes no rising edge through a
-  # clock gate with an input held at 1. The pins are set to don't-care, so that the gated registers are
-  # timed and count toward the mean clock arrival that the port delays refer to.
-  set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx*" *] -filter "lib_pin_name == SE"]
+  # Every clock gate's test enable is held at 1 in shift, and the flow's OpenSTA passes no rising edge
+  # through a clock gate with an input held at 1. In the flow the pins are set to don't-care, so that the
+  # gated registers are timed and count toward the mean clock arrival that the port delays refer to.
+  # Sign-off times those registers with the pins held, and there a don't-care pin driven from scan_en
+  # would be a check without a launching clock.
+  if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx*" *] -filter "lib_pin_name == SE"]
+  }
   # The partitions' link registers run on scan_clk in shift, so their PHY clock pins time nothing.
   set_disable_timing [get_pins {u_link_*/tx_clk_r1 u_link_*/tx_clk_r2 u_link_*/rx_clk_r1 u_link_*/rx_clk_r2}]
 } else {

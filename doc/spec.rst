@@ -866,7 +866,7 @@ the figures below.
      - 99.792 x 84.240 um (1.18:1), 58.1% at placement
    * - die
      - about 200 x 265 um
-     - 217.728 x 270.000 um, 58,787 um2
+     - 217.728 x 280.800 um, 61,138 um2
    * - gap between the partitions of an edge
      - at most 12 um
      - 8 um
@@ -878,7 +878,9 @@ The partition's core area is sized from its netlist with every plain flop counte
 scan flop, at 58% and 1.2:1. Widths are kept to steps of 0.432 um and heights to steps of
 2.16 um, so that every copy lands its pins on the top's tracks. The die follows from the
 partition: a 5 um inset from the die edge, 8 um between the two partitions of an edge,
-6 um from each partition to its bank row, and a 12 um write band between the bank rows.
+11 um from each partition to its bank row, and a 12 um write band between the bank rows. Only
+M6 crosses a bank from east to west, and with 6 um strips beside the partitions global routing
+overflowed over the banks and in the strips (runs/top_route_03.rst).
 
 - The north partitions (xn at NW, xp at NE) and the south ones (yn at SW, yp at SE)
   stand with their outer edges 5 um inside the die edge, which leaves a row strip for
@@ -915,7 +917,8 @@ Power grid
 
 - Partition: M1 rails with M2 followpins, M5 and M6 straps at a 5.4 um pitch, and the
   M6 straps as its supply pins.
-- Top: the same lower grid in its own rows, M5 straps over the macros to reach their M4
+- Top: the same lower grid in its own rows but with M6 straps at a 10.8 um pitch, which
+  leaves M6 room over the banks, M5 straps over the macros to reach their M4
   supply pins, M7 straps of 0.544 um at a 10.8 um pitch crossing the partition pins, and
   an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch over the whole die. The M6 to M7
   and M8 to M9 vias use cut pitches of 0.078 um and 0.114 um, which the deck's via

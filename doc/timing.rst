@@ -52,11 +52,14 @@ keep running and clock the rate muxes' select synchronizers, which stay off the 
 The sign-off configurations add clock entries for that case.
 
 OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at
-1. Every clock gate's ``SE`` pin is therefore set to don't-care in ``shift``, and at the top
-the always-on root gate's ``ENA`` in every mode. Without that, the flow left the gated
-registers untimed in ``shift`` (most of the partition's FIFO entries), chose a port
+1. In the flow every clock gate's ``SE`` pin is therefore set to don't-care in ``shift``, and
+at the top the always-on root gate's ``ENA`` in every mode. Without that, the flow left the
+gated registers untimed in ``shift`` (most of the partition's FIFO entries), chose a port
 reference register 27 ps later than sign-off's, and its hold ECO did not see the scan
-inputs that sign-off read at -66.0 ps.
+inputs that sign-off read at -66.0 ps. Sign-off times the gated registers with the pins
+held, so the SDC leaves the ``SE`` pins alone when ``SIGNOFF_MODE`` is set. There a
+don't-care ``SE`` pin driven from ``test_mode`` or ``scan_en``, which shift holds, would be
+a timing check without a launching clock.
 
 Port budgets
 ------------

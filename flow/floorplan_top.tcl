@@ -25,9 +25,11 @@ proc snap {value step} {
 }
 
 # OUTLINE
-# The partitions fix the die. Each stands 5 um inside its corner of the die, the two of an edge 8 um
-# apart. The band between the partition rows holds the bank rows, each 6 um from its partitions, with
-# a 12 um band between them for the write crossbar and arbiter.
+# The partitions fix the die's width. Each stands 5 um inside its corner of the die, the two of an edge
+# 8 um apart. The band between the partition rows holds the bank rows, each 11 um from its partitions,
+# with a 12 um band between them for the write crossbar and arbiter. Over a bank only M6 runs east to
+# west, and with 6 um strips beside the partitions global routing overflowed by 16,700 over the banks
+# and in the strips, while the write band had room.
 lassign [master_size xch_link] link_width link_height
 lassign [master_size fakeregfile_128x64] bank_macro_width bank_macro_height
 lassign [master_size fakeram_256x64] schedule_width schedule_height
@@ -35,7 +37,7 @@ lassign [master_size fakeram_256x128] mask_width mask_height
 
 set inset 5.0
 set link_gap 8.0
-set row_gap 6.0
+set row_gap 11.0
 set write_band 12.0
 set band [expr {2 * $row_gap + 2 * $bank_macro_height + $write_band}]
 if {$band < $mask_height + 2.0} {

@@ -7,11 +7,10 @@ cd "$root"
 seeds="1 2 3 4"
 netlists=()
 odb=""
+spef=""
 sdf=""
 tx_net="dut.u_tx_mux.clk_out"
 rx_net="dut.u_rx_mux.clk_out"
-core_insertion="0"
-link_insertion="0"
 rtl_root="."
 case_dir=""
 out="build/ownsims/rate_switch"
@@ -22,19 +21,18 @@ while [ $# -gt 0 ]; do
     --seeds)          seeds="$2"; shift 2 ;;
     --netlist)        netlists+=("$2"); shift 2 ;;
     --odb)            odb="$2"; shift 2 ;;
+    --spef)           spef="$2"; shift 2 ;;
     --sdf)            sdf="$2"; shift 2 ;;
     --tx-net)         tx_net="$2"; shift 2 ;;
     --rx-net)         rx_net="$2"; shift 2 ;;
-    --core-insertion) core_insertion="$2"; shift 2 ;;
-    --link-insertion) link_insertion="$2"; shift 2 ;;
     --rtl-root)       rtl_root="$2"; shift 2 ;;
     --case)           case_dir="$2"; shift 2 ;;
     --out)            out="$2"; shift 2 ;;
     --timeout)        timeout_seconds="$2"; shift 2 ;;
     *)
       echo "run_rate_switch: unknown option $1" >&2
-      echo "options: --seeds LIST --netlist FILE --odb FILE --sdf FILE --tx-net NAME --rx-net NAME" >&2
-      echo "         --core-insertion NS --link-insertion NS --rtl-root DIR --case DIR --out DIR --timeout SECONDS" >&2
+      echo "options: --seeds LIST --netlist FILE --odb FILE --spef FILE --sdf FILE --tx-net NAME --rx-net NAME" >&2
+      echo "         --rtl-root DIR --case DIR --out DIR --timeout SECONDS" >&2
       exit 2
       ;;
   esac
@@ -55,19 +53,34 @@ kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 [ -d "$kit" ] || fail "no cell models in $kit"
 mkdir -p "$out"
 
-# NETLIST FROM A DATABASE
+# NETLIST AND INSERTION DELAYS FROM A DATABASE
+# An SDF run places the bench's core side and line sampling behind the partition's own clock
+# insertion, measured on the same layout with its SPEF. Without delays both stay at zero.
+[ -z "$sdf" ] || [ -f "$sdf" ] || fail "no SDF $sdf"
+[ -z "$sdf" ] || [ -n "$odb" ] || fail "an SDF run takes the database, for its netlist and clock insertion"
+[ -z "$sdf" ] || [ -n "$spef" ] || fail "an SDF run takes the SPEF, for the clock insertion"
+[ -z "$spef" ] || [ -f "$spef" ] || fail "no SPEF $spef"
+core_insertion="0"
+link_insertion="0"
 if [ -n "$odb" ]; then
   need openroad
   [ -f "$odb" ] || fail "no database $odb"
   netlist="$out/$(basename "$odb" .odb).v"
-  echo "read_db $odb" > "$out/write_netlist.tcl"
-  echo "write_verilog $netlist" >> "$out/write_netlist.tcl"
-  openroad -no_init -no_splash -exit -threads 1 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
-    || fail "openroad could not write the netlist, see $out/write_netlist.log"
+  report="$out/insertion.txt"
+  rm -f "$report"
+  PLATFORM_DIR="$FLOW_HOME/platforms/asap7" LEVEL_DIR="$out" DESIGN=xch_link THREADS=1 MACRO_LEFS= MACRO_LIBS= \
+    SDC_FILE=constraints/xch_link.sdc FLOW_MODE=r1 DATABASE="$odb" NETLIST="$netlist" SPEF="$spef" INSERTION_REPORT="$report" \
+    openroad -no_init -no_splash -exit -threads 1 scripts/rate_switch_layout.tcl > "$out/layout.log" 2>&1 \
+    || fail "openroad could not read the layout, see $out/layout.log"
+  [ -f "$netlist" ] || fail "openroad wrote no netlist, see $out/layout.log"
   netlists+=("$netlist")
+  if [ -n "$spef" ]; then
+    core_insertion=$(sed -n 's/^core_insertion_ns //p' "$report")
+    link_insertion=$(sed -n 's/^link_insertion_ns //p' "$report")
+    [ -n "$core_insertion" ] && [ -n "$link_insertion" ] || fail "no insertion delays measured, see $out/layout.log"
+    echo "run_rate_switch: clock insertion at SS, core_clk $core_insertion ns, TX link clock behind the mux $link_insertion ns"
+  fi
 fi
-
-[ -z "$sdf" ] || [ -f "$sdf" ] || fail "no SDF $sdf"
 
 # NAMES FOR THE SDF
 # Icarus splits an SDF path at every dot, escaped or not, so it finds no cell whose flattened name
@@ -75,16 +88,21 @@ fi
 # identifiers in a copy of the netlist and of the SDF, and the probes follow.
 if [ -n "$sdf" ]; then
   [ ${#netlists[@]} -eq 1 ] || fail "an SDF run takes one netlist"
-  python3 - "${netlists[0]}" "$sdf" "$out" "$tx_net" "$rx_net" <<'PYTHON' || fail "the cell names of the netlist and SDF could not be mapped"
+  python3 - "${netlists[0]}" "$sdf" "$out" "$tx_net" "$rx_net" <<'PYTHON' || fail "the netlist and SDF could not be prepared for Icarus"
 import re
 import sys
 
 netlist, sdf, out, tx_net, rx_net = sys.argv[1:]
 cell = re.compile(r"^(\s*[A-Za-z0-9_]+\s+)\\(\S+)(\s+\()")
+instance = re.compile(r"^\s*([A-Za-z0-9_]+)\s+\\?(\S+)\s+\(")
 names = {}
+types = {}
 used = set()
 lines = []
 for line in open(netlist):
+    match = instance.match(line)
+    if match and match.group(1) != "module":
+        types[match.group(2)] = match.group(1)
     match = cell.match(line)
     if match:
         raw = match.group(2)
@@ -100,24 +118,58 @@ open(out + "/sdf_netlist.v", "w").write("".join(lines))
 def unescape(path):
     return re.sub(r"\\(.)", r"\1", path)
 
-def rename(path):
-    inst, _, pin = unescape(path).rpartition("/")
-    if not inst:
-        return path
-    return names.get(inst, inst) + "/" + pin
-
 text = open(sdf).read()
-text = re.sub(r"\(INSTANCE ([^)\s]+)\)", lambda m: "(INSTANCE %s)" % names.get(unescape(m.group(1)), unescape(m.group(1))), text)
-text = re.sub(r"\(INTERCONNECT (\S+) (\S+)", lambda m: "(INTERCONNECT %s %s" % (rename(m.group(1)), rename(m.group(2))), text)
 
+# SAME LAYOUT
+# An SDF written before the last ECO still annotates, and leaves the new cells without delays.
+annotated = {}
+for celltype, path in re.findall(r"\(CELLTYPE \"([^\"]*)\"\)\s*\(INSTANCE ([^)\s]*)\)", text):
+    if path:
+        annotated[unescape(path)] = celltype
+strangers = [name for name in annotated if types.get(name) != annotated[name]]
+unannotated = [name for name, celltype in types.items() if name not in annotated and not celltype.startswith("TIE")]
+if strangers or unannotated:
+    sys.exit("run_rate_switch: the SDF is not of this netlist: %d cells differ or are missing (%s), %d have no delays (%s)"
+             % (len(strangers), " ".join(strangers[:3]), len(unannotated), " ".join(unannotated[:3])))
+
+text = re.sub(r"\(INSTANCE ([^)\s]+)\)", lambda m: "(INSTANCE %s)" % names.get(unescape(m.group(1)), unescape(m.group(1))), text)
+
+# TIME UNIT
+# Icarus ignores the SDF's TIMESCALE and reads each value in the time unit of the cell's module, so
+# a delay of 19 ps became 19 ns and no clock edge passed the tree. The copy is written in ns, the unit
+# of the cell models below.
+timescale = re.search(r"\(TIMESCALE (\d+(?:\.\d+)?) ?(s|ms|us|ns|ps|fs)\)", text)
+if not timescale:
+    sys.exit("run_rate_switch: the SDF gives no TIMESCALE")
+to_ns = float(timescale.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[timescale.group(2)]
+text = text.replace(timescale.group(0), "(TIMESCALE 1ns)")
+
+# Icarus took over half an hour to annotate the partition's net delays, so the SDF copy keeps only
+# the cells' delays. The largest net delay left out is reported, since it bounds the error. Icarus
+# applies no timing check, so those are left out too.
+net_delays = re.findall(r"\(INTERCONNECT \S+ \S+ ((?:\([-\d.:]*\) ?)+)\)", text)
+largest = max([float(v) for entry in net_delays for v in re.findall(r"-?[\d.]+", entry)] or [0.0])
+text = re.sub(r"\n *\(INTERCONNECT [^\n]*", "", text)
+text = re.sub(r"\n  \(TIMINGCHECK\n(?:    [^\n]*\n)*  \)", "", text)
+text = re.sub(r"\n \(CELL\n  \(CELLTYPE \"[^\"]*\"\)\n  \(INSTANCE\)\n  \(DELAY\n   \(ABSOLUTE\n   \)\n  \)\n \)", "", text)
+print("run_rate_switch: %d net delays left out of the SDF, the largest %.1f ps" % (len(net_delays), largest * to_ns * 1000.0))
+
+# CONDITIONAL DELAYS
 # Icarus reads no COND expression with an inverted port (COND ~B). OpenSTA writes each COND on a line of
 # its own, with the entry that it guards on the next. Conditional delays of a cell are merged into one
-# unconditional IOPATH per arc with the largest of each value. Icarus applies no timing check, so
-# conditional checks lose their condition, or are left out where the condition sits on a port.
+# unconditional IOPATH per arc with the largest of each value. A single value stands for every transition.
 def triples(entry):
-    return [[float(v) if v else None for v in triple.split(":")] for triple in re.findall(r"\(([-\d.:]*)\)", entry)]
+    found = []
+    for triple in re.findall(r"\(([-\d.:]*)\)", entry):
+        values = [float(v) * to_ns if v else None for v in triple.split(":")] if triple else [None]
+        found.append(values * 3 if len(values) == 1 else values)
+    return found
 
 def larger(old, new):
+    if len(old) == 1:
+        old = old * len(new)
+    if len(new) == 1:
+        new = new * len(old)
     return [[b if a is None else a if b is None else max(a, b) for a, b in zip(x, y)] for x, y in zip(old, new)]
 
 lines = text.split("\n")
@@ -147,10 +199,8 @@ while index < len(lines):
         else:
             arcs[key] = len(merged)
             merged.append(("    ", key, values))
-    elif guarded and not re.match(r"\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD) ", stripped):
-        sys.exit("run_rate_switch: unexpected conditional entry at SDF line %d" % (index + 1))
-    elif "(COND" in stripped and re.match(r"\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD) ", stripped):
-        pass
+    elif guarded or re.match(r"\((PORT|DEVICE|INCREMENT|PATHPULSE|PATHPULSEPERCENT|INTERCONNECT|TIMINGCHECK) ", stripped):
+        sys.exit("run_rate_switch: unexpected entry at SDF line %d" % (index + 1))
     else:
         merged.append(line)
     index += 1
@@ -160,7 +210,7 @@ def written(item):
         return item
     indent, key, values = item
     return "%s(IOPATH %s %s %s)" % (indent, key[0], key[1], " ".join(
-        "(%s)" % ":".join("" if v is None else "%.3f" % v for v in triple) for triple in values))
+        "(%s)" % ":".join("" if v is None else "%.6f" % v for v in triple) for triple in values))
 
 text = "\n".join(written(item) for item in merged)
 if "(COND" in text:
@@ -183,7 +233,7 @@ fi
 
 # DESIGN FILES
 # A netlist takes every cell model of the kit. Its files carry a 10 ps precision, so the
-# bench reads copies at 1 ps made here, with the same models renamed for the L and SL flavours.
+# bench reads copies at 1 fs made here, with the same models renamed for the L and SL flavours.
 design=()
 if [ ${#netlists[@]} -gt 0 ]; then
   for file in "${netlists[@]}"; do
@@ -195,11 +245,14 @@ if [ ${#netlists[@]} -gt 0 ]; then
   for file in "$kit"/asap7sc7p5t_*.v "$kit"/empty.v; do
     name=$(basename "$file" .v)
     for flavour in R L SL; do
-      sed -e 's#`timescale 1ns/10ps#`timescale 1ns/1ps#' \
+      sed -e 's#`timescale 1ns/10ps#`timescale 1ns/1fs#' \
           -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$models/${name}_$flavour.v"
       design+=("$models/${name}_$flavour.v")
     done
   done
+  # The SDF copy is in ns, the unit of every model.
+  units=$(grep -h '`timescale' "$models"/*.v | sort -u)
+  [ "$units" = '`timescale 1ns/1fs' ] || fail "the cell models are not all at 1ns/1fs: $units"
 else
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/xch_link.json"))["files"]))')
   [ ${#design[@]} -gt 0 ] || fail "designs/xch_link.json lists no files"
@@ -254,7 +307,7 @@ need vvp
 flags=(-g2012 -o "$out/rate_switch.vvp" -s rate_switch_tb -I "$out")
 if [ -n "$sdf" ]; then
   # The SDF gives each delay as min::max, and -T max takes the slow value.
-  flags+=(-gspecify -ginterconnect -T max -DRATE_SWITCH_SDF)
+  flags+=(-gspecify -T max -DRATE_SWITCH_SDF)
 fi
 iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
   || { grep -E -i "error|sorry" "$out/build.log" | grep -v -E "ifnone|constant selects" \
@@ -266,12 +319,12 @@ run=(vvp -n "$out/rate_switch.vvp")
 status=0
 for seed in $seeds; do
   log="$out/seed_$seed.log"
-  if timeout "$timeout_seconds" "${run[@]}" "+seed=$seed" "${plusargs[@]}" > "$log" 2>&1; then
+  if timeout -k 30 "$timeout_seconds" "${run[@]}" "+seed=$seed" "${plusargs[@]}" > "$log" 2>&1; then
     code=0
   else
     code=$?
   fi
-  if [ "$code" -eq 124 ]; then
+  if [ "$code" -eq 124 ] || [ "$code" -eq 137 ]; then
     result="time-out"
   elif grep -q "SDF ERROR" "$log"; then
     result="sdf-error"
