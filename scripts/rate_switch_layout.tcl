@@ -27,13 +27,29 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 # INSERTION DELAYS
-# The top's registers see core_clk at the partition's mean arrival, as the port budgets assume.
-# The bench probes the rate mux output, so the link insertion counts from that pin. Its mean over
-# the TX registers takes in the mux's own two flops, a fraction of a picosecond.
-set core_insertion [mean_clock_arrival core_clk]
+# Each insertion is the mean over the domain's registers of the midpoint of early and late arrival, as
+# the port budgets take it. The top's registers see core_clk there. The bench probes the rate mux
+# output, so the link insertion counts from that pin, and the mux's own flops, ahead of it, are left out.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {[string match u_tx_mux.* [get_full_name $pin]]} {
+      continue
+    }
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no registers on $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+set core_insertion [mean_register_arrival core_clk]
 set mux_output [get_pins u_tx_mux.u_nand_out/Y]
 set mux_arrival [expr {([get_property $mux_output arrival_min_rise] + [get_property $mux_output arrival_max_rise]) / 2.0}]
-set link_insertion [expr {[mean_clock_arrival tx_clk_r1] - $mux_arrival}]
+set link_insertion [expr {[mean_register_arrival tx_clk_r1] - $mux_arrival}]
 
 set channel [open $::env(INSERTION_REPORT) w]
 foreach {name value} [list core_insertion_ns $core_insertion link_insertion_ns $link_insertion] {

@@ -14,7 +14,7 @@ rx_net="dut.u_rx_mux.clk_out"
 rtl_root="."
 case_dir=""
 out="build/ownsims/rate_switch"
-timeout_seconds=900
+timeout_seconds=""
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -67,7 +67,7 @@ if [ -n "$odb" ]; then
   [ -f "$odb" ] || fail "no database $odb"
   netlist="$out/$(basename "$odb" .odb).v"
   report="$out/insertion.txt"
-  rm -f "$report"
+  rm -f "$netlist" "$report"
   PLATFORM_DIR="$FLOW_HOME/platforms/asap7" LEVEL_DIR="$out" DESIGN=xch_link THREADS=1 MACRO_LEFS= MACRO_LIBS= \
     SDC_FILE=constraints/xch_link.sdc FLOW_MODE=r1 DATABASE="$odb" NETLIST="$netlist" SPEF="$spef" INSERTION_REPORT="$report" \
     openroad -no_init -no_splash -exit -threads 1 scripts/rate_switch_layout.tcl > "$out/layout.log" 2>&1 \
@@ -316,6 +316,10 @@ iverilog "${flags[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
 run=(vvp -n "$out/rate_switch.vvp")
 
 # RUNS
+# Annotating the SDF takes about five minutes of a run, and over eight on a loaded machine.
+if [ -z "$timeout_seconds" ]; then
+  timeout_seconds=$([ -n "$sdf" ] && echo 1800 || echo 900)
+fi
 status=0
 for seed in $seeds; do
   log="$out/seed_$seed.log"
@@ -346,6 +350,7 @@ for seed in $seeds; do
     fi
   elif [ "$result" != pass ]; then
     grep -m 10 "ERROR" "$log" | sed 's/^/  /' || true
+    grep -E "^(tx|rx) mux: " "$log" | sed 's/^/  /' || true
     status=1
   fi
 done

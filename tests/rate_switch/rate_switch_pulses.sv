@@ -16,6 +16,8 @@ module rate_switch_pulses #(
 
   real     min_high = 1.0e9;
   real     min_low  = 1.0e9;
+  realtime min_high_at = 0;
+  realtime min_low_at  = 0;
   int      high_count = 0;
   int      low_count = 0;
   int      wide_count = 0;
@@ -49,7 +51,8 @@ module rate_switch_pulses #(
         end else if (clock == 1'b0) begin
           high_count++;
           if (width < min_high) begin
-            min_high = width;
+            min_high    = width;
+            min_high_at = $realtime;
           end
           if (width < LIMIT_NS) begin
             report_short("high", width);
@@ -57,7 +60,8 @@ module rate_switch_pulses #(
         end else begin
           low_count++;
           if (width < min_low) begin
-            min_low = width;
+            min_low    = width;
+            min_low_at = $realtime;
           end
           if (width < LIMIT_NS) begin
             report_short("low", width);

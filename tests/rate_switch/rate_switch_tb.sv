@@ -498,10 +498,12 @@ module rate_switch_tb;
       fail("a mux output was unknown while measured");
     end
 
-    $display("tx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.6f ns, min low %0.6f ns",
-             u_tx_pulses.high_count, u_tx_pulses.low_count, tx_wide_r2, u_tx_pulses.min_high, u_tx_pulses.min_low);
-    $display("rx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.6f ns, min low %0.6f ns",
-             u_rx_pulses.high_count, u_rx_pulses.low_count, rx_wide_r2, u_rx_pulses.min_high, u_rx_pulses.min_low);
+    $display("tx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.6f ns ending at %0.3f ns, min low %0.6f ns ending at %0.3f ns",
+             u_tx_pulses.high_count, u_tx_pulses.low_count, tx_wide_r2, u_tx_pulses.min_high, u_tx_pulses.min_high_at,
+             u_tx_pulses.min_low, u_tx_pulses.min_low_at);
+    $display("rx mux: %0d high, %0d low pulses, %0d of R2 width, min high %0.6f ns ending at %0.3f ns, min low %0.6f ns ending at %0.3f ns",
+             u_rx_pulses.high_count, u_rx_pulses.low_count, rx_wide_r2, u_rx_pulses.min_high, u_rx_pulses.min_high_at,
+             u_rx_pulses.min_low, u_rx_pulses.min_low_at);
     $display("FIGURE pulse_min_ns %0.6f", min4(u_tx_pulses.min_high, u_tx_pulses.min_low,
                                               u_rx_pulses.min_high, u_rx_pulses.min_low));
     $display("FIGURE flits_checked %0d", flits_checked);

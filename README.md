@@ -40,7 +40,7 @@ Targets and results
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
 | Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and ECO; top global route 19,369 overflow | runs link-grt-03, link-eco-01, top-grt-03 | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: 25 checks pass, slack fails (shift hold -66.0 ps at SS on 6 scan inputs); top: not run | `signoff run signoff/xch_link.toml`, runs/signoff.csv | open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; the routed partition's SDF run stops on an SDF syntax error in the renamed SDF | `make fourstate`, `make rate-switch`, `make rate-switch-final` | open on the routed netlist |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost, but the rate muxes glitch at each switch (38.9 ps at TX) and the steady R1 high pulse is 469.2 ps | `make fourstate`, `make rate-switch`, `make rate-switch-final` | missed on the routed netlist |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
 | IR drop | 2.5% top, 0.5% partition | not measured; bump feed points set | | open |
