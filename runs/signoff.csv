@@ -8,7 +8,7 @@ xch_link,cell_area_um2,5275.25
 xch_link,core_area_um2,8226.85
 xch_link,die_area_um2,8406.48
 xch_link,excepted_endpoints,1664
-xch_link,exceptions,33
+xch_link,exceptions,32
 xch_link,hold_slack_ns,0.008403
 xch_link,max_delays_ns,0.941
 xch_link,period_ns,0.941
