@@ -62,6 +62,42 @@ foreach mux $muxes {
   }
 }
 
+# RATE MUX SELECT FLOPS
+# The tree builder balances each PHY clock's select flops against the whole tree behind the mux and
+# puts up to 39 delay buffers ahead of them. Their falling edge then came about 400 ps late at SS,
+# the select changed just after the next rising edge at the mux, and the netlist simulation saw
+# 38.9 ps pulses at each switch. The delay buffers between the pins and those flops are taken out.
+set removed 0
+foreach mux $muxes {
+  foreach inst [$block getInsts] {
+    if {![string match $mux.* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$step < 200} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set input_net [[$cell findITerm A] getNet]
+      if {[string match delaybuf_* [$cell getName]]} {
+        foreach term [$net getITerms] {
+          if {[$term getInst] ne $cell} {
+            $term disconnect
+            $term connect $input_net
+          }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      set net $input_net
+    }
+  }
+}
+puts "rate muxes: $removed delay buffers taken off the select flops' clocks"
+
 # CLOCK DRIVERS
 # A clock gate or test mux that feeds a subtree stays where placement left it, and its weak output then
 # drives the long wire to the subtree's root buffer. Each such cell is moved beside that buffer and upsized.
