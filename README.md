@@ -11,11 +11,13 @@ partition, `xch_link`, used four times, and 15 SRAM macros.
 
 ![placed top level](runs/abaya_xch_place_small.png)
 
-**Status: not signed off.** The partition is routed, streamed and through its full sign-off run:
-every check passes but slack, where six scan-input paths miss hold in shift by up to 66.0 ps at SS
-(runs/link_route_03.rst, runs/signoff.csv). The top is placed and given its clock tree, but its
-global route still ends with 19,369 overflow in the middle of the band (runs/top_route_02.rst), so
-it has no detailed route, GDS or sign-off run. RTL is not frozen. Figures below come from commit
+**Status: not signed off.** The partition is routed, streamed and signed off: SIGNOFF PASS in r1,
+r2 and shift at SS and FF (commit 6144634, runs/link_route_04.rst, runs/signoff.csv). Its rate-switch
+check on the routed netlist fails on pulse width at the rate muxes. The tree stage now removes the
+cause of the switch glitches (commit 635ffbb), but the partition has not been routed and signed off
+again with that change. The top's global route is down to 1,698 overflow on a taller die
+(runs/top_route_03.rst). Its detailed route was started but had not converged when the session
+ended, so the top has no GDS and no sign-off run. RTL is not frozen. Figures below come from commit
 e7c0910 unless a row names another.
 
 Targets and results
@@ -35,11 +37,11 @@ Targets and results
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
 | SLVT share | at most 28% of cells | partition 13.9%, top 9.2% after the clock trees | `make slvt OWN_STAGE=4_cts` | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains flushed at the top (41,844 flops) | `scripts/check_floorplan.py`, `make scan-shift` on the placed databases | met at placement |
-| Top channels | at most 12 um | 8 um between partitions and macros | `scripts/check_floorplan.py` | met, but the channels overflow in global routing |
+| Top channels | at most 12 um | 8 um between partitions, 11 um from partitions to bank rows | `flow/floorplan_top.tcl`, commit f8c5099 | met by construction; `check_floorplan.py` not run on the new top |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and ECO; top global route 19,369 overflow | runs link-grt-03, link-eco-01, top-grt-03 | partition met; top open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: 25 checks pass, slack fails (shift hold -66.0 ps at SS on 6 scan inputs); top: not run | `signoff run signoff/xch_link.toml`, runs/signoff.csv | open |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs; top global route 1,698 overflow, detailed route 18,476 violations after its third pass when stopped | runs link-eco-02, top-grt-05, runs/top_route_03.rst | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +25.6 ps, hold +8.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 6144634, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost, but the rate muxes glitch at each switch (38.9 ps at TX) and the steady R1 high pulse is 469.2 ps | `make fourstate`, `make rate-switch`, `make rate-switch-final` | missed on the routed netlist |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
@@ -91,7 +93,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-17 minutes on a fresh clone with an empty HOME (commit e7c0910). Other targets:
+18 minutes on a fresh clone with an empty HOME (commit afa7de9). Other targets:
 
 | Target | Does |
 |---|---|
