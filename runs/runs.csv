@@ -26,3 +26,4 @@ top-grt-03,abaya_xch,5_1_grt,r1,-75.6,-2678.7,-95.6,19369,,47044,81,,top_route_0
 top-grt-04,abaya_xch,5_1_grt,r1,,,,16693,,,,,top_route_03.rst
 top-grt-05,abaya_xch,5_1_grt,r1,-60.4,-327.3,-79.3,1698,,47123,78,,top_route_03.rst
 link-eco-02,xch_link,6_final,all,25.6,0.0,8.4,0,0,5275,,,link_route_04.rst
+top-drt-01,abaya_xch,5_2_route,r1,,,,,1799,,,,top_route_03.rst

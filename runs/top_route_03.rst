@@ -61,3 +61,17 @@ corners. The hold figure is the RX lane inputs (signoff/pending, top_rx_input_ho
 left one slew miss, 788.8 ps at clone_1__56726_/A1, on the select of the APB clock mux, which runs
 from one INVx1 at the east edge to three gates across the die; repair_design did not buffer it.
 The run went on to detailed routing with this overflow, since the 1,698 are 0.15% of the demand.
+
+Detailed route, diagnostic
+--------------------------
+
+The detailed router ran on top-grt-05 for the rest of the session. Its violation count after each
+pass::
+
+    44,775  19,366  18,476  6,664  3,980  2,874  2,250  1,924  1,799
+
+It had not converged when the session ended, so there is no routed database. A second run of the
+stages up to global routing with the same inputs and thread count gave identical databases up to
+the tree repair, but not after global routing, so the detailed route above belongs to a database
+that the flow no longer reproduces. The tree stage has changed since (rate-mux select flops, see
+link_route_04.rst), and the top is routed again from its tree.
