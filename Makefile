@@ -170,8 +170,8 @@ $(eval $(call openroad_stage,$(TOP),reports/route.png,image,$(TOP)/6_final.odb,$
 # Clock tree, routing and the final database. The partitions' GDS goes into the top's.
 $(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(LINK)/stamps/lef_match flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),4_cts.odb,cts_repair,$(TOP)/4_1_tree.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
-$(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
-$(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) GRT_ADJUST="M6 0.05"))
+$(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV) DRT_END_ITER=$(TOP_DRT_END_ITER)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.spef,extract,$(TOP)/5_2_route.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_2_route))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.spef,extract,$(TOP)/5_3_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_3_eco))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3))

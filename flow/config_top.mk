@@ -11,3 +11,8 @@ TOP_SDC ?= constraints/abaya_xch.sdc
 
 # PLACEMENT
 TOP_PLACE_DENSITY := 0.60
+
+# ROUTING
+# Detailed routing of the top took 10 to 37 minutes a pass on 8 threads; it is bounded so that a run
+# ends with its remaining violations in the report.
+TOP_DRT_END_ITER := 24

@@ -18,6 +18,13 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
+# A level may give its own adjustments after these, as layer and value pairs. Over the top's banks M6 is
+# the only horizontal layer and has no pins to reach, so the top keeps less margin on it.
+if {[info exists ::env(GRT_ADJUST)]} {
+  foreach {layer value} $::env(GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
 
 # CLOCK NET RULES
 # The tree builder gives clock nets double spacing. Global routing then drops the rule net by net while
