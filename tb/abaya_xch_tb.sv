@@ -206,7 +206,7 @@ module abaya_xch_tb;
         wait (clocks_set);
         #(CLOCK_START + link_offset[p][c]);
         forever begin
-          link_clk[p][c] = 1'b1;
+          link_clk[p][c] = !link_clock_stopped[p][c];
           #(link_high[p][c]);
           link_clk[p][c] = 1'b0;
           #(link_low[p][c]);

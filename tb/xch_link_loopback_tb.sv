@@ -307,6 +307,24 @@ module xch_link_loopback_tb;
     end
   endtask
 
+  // Holds the pops while a frame of 14 flits fills all 16 entries of the RX FIFO, keeps it full while the
+  // lanes carry only idle words, and then checks every entry as it is popped
+  task automatic fill_rx_fifo(input string what);
+    int limit = 2000;
+    pop_enable = 1'b0;
+    queue_frame(cfg_ready_phase, 14);
+    while (tokens < 16 && limit > 0) begin
+      @(posedge core_clk);
+      limit--;
+    end
+    if (tokens != 16) begin
+      fail($sformatf("%s: RX FIFO holds %0d tokens with pops held, expected 16", what, tokens));
+    end
+    wait_core(40);
+    pop_enable = 1'b1;
+    wait_drained(what);
+  endtask
+
   // LANE MONITOR
   // Decodes the TX lanes at the selected rate, so the CRC and count in every END word are
   // checked against a byte-wise CRC-32 computed here.
@@ -426,6 +444,18 @@ module xch_link_loopback_tb;
     end
     monitor_on = 1'b1;
     run_phases(2, "after TX reset");
+
+    // RX FIFO full at each write position
+    // A one-flit frame ahead of each fill moves the write pointer on by 3 entries, so 16 fills cover every entry.
+    for (int position = 0; position < 16; position++) begin
+      wait_link(1'b0, "RX FIFO full");
+      queue_frame(cfg_ready_phase, 1);
+      wait_drained("RX FIFO full");
+      fill_rx_fifo("RX FIFO full");
+      cfg_ready_phase <= cfg_ready_phase + 1'b1;
+      wait_core(2);
+    end
+    $display("RX FIFO full: %0d entries checked", entries_checked);
 
     if (end_words_seen == 0 || entries_checked == 0) begin
       fail("no traffic was checked");

@@ -57,7 +57,11 @@ module xch_link_model #(
     bit switch_rate;
     switch_rate = 1'b0;
 
-    if (far_garbage[PORT]) begin
+    if (far_lane_probe[PORT]) begin
+      control_word(TYPE_IDLE, 24'h0, data, ctl);
+      data[32*PORT+24 +: 8] = TYPE_READY;
+
+    end else if (far_garbage[PORT]) begin
       // A PHY at the wrong rate delivers noise; an ALIGN or READY type is kept out so the hunt
       // is not reset by a chance alignment.
       for (int l = 0; l < 4; l++) begin

@@ -88,6 +88,10 @@ package xch_tb_pkg;
   bit         far_rate_word [LINKS] = '{1, 1, 1, 1};   // a switch is announced by a RATE word
   bit         far_rx_rate_force [LINKS] = '{default: 0};
   bit         far_rx_rate_forced [LINKS] = '{default: 0};
+  bit         far_lane_probe [LINKS] = '{default: 0};     // READY on lane p alone, IDLE on the other lanes
+
+  // PHY CLOCKS HELD LOW
+  bit         link_clock_stopped [LINKS][4] = '{default: '{default: 0}};   // tx r1, tx r2, rx r1, rx r2
 
   // FAR-END STATUS
   bit         far_tx_rate [LINKS] = '{default: 0};

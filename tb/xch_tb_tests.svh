@@ -612,7 +612,8 @@
       INJECT_UNKNOWN,
       INJECT_LONG,
       INJECT_PEER_LATE,
-      INJECT_READ_STALL
+      INJECT_READ_STALL,
+      INJECT_ALIGN_MIXED
     } inject_t;
 
     localparam logic [7:0] TYPE_UNKNOWN = 8'h55;
@@ -682,6 +683,11 @@
           frame.control_type = TYPE_UNKNOWN;
         end
         INJECT_LONG: frame.data.push_back({$urandom, $urandom, $urandom, $urandom});
+        INJECT_ALIGN_MIXED: begin
+          frame.control_index = 5;
+          frame.control_type = TYPE_ALIGN;
+          frame.control_mixed = 1'b1;
+        end
         default: ;
       endcase
       if (kind == INJECT_TIMEOUT)
@@ -886,6 +892,11 @@
       error_case(INJECT_LONG, 8'd13, 2, 32'h1 << (ERR_COUNT + 2), 32'h0, ERR_ALL);
       error_case(INJECT_PEER_LATE, 8'd14, 3, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
       error_case(INJECT_READ_STALL, 8'd15, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
+
+      // An ALIGN word whose lanes disagree, four idle words after a flit. Neither wakes the RX datapath, so the
+      // loss of alignment alone must break the frame.
+      error_case(INJECT_ALIGN_MIXED, 8'd16, 1, 32'h1 << (ERR_BROKEN + 1),
+                 (32'h1 << (ERR_CRC + 1)) | (32'h1 << (ERR_COUNT + 1)) | (32'h1 << (ERR_SEQ + 1)), ERR_ALL);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -1510,12 +1521,49 @@
         clear_err();
         q = q + 8'd1;
       end
+      held_receiver_case((seed + iterations) % LINKS);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
 
+    // The PHY stops both receive clocks of port p within its reset, so the RX side stays in reset after the
+    // pin is released. The port must not become ready, and its transmitter must not take up a rate request.
+    static task held_receiver_case(input int p);
+      logic [31:0] status;
+
+      assert_resets(1'b0, 1'b0, 4'(1 << p), 4'h0);
+      far_tolerant[p] = 1'b1;
+      #(RESET_NS / 2.0);
+      link_clock_stopped[p][2] = 1'b1;
+      link_clock_stopped[p][3] = 1'b1;
+      #(RESET_NS / 2.0);
+      drive_tx_rst_n[p] = 1'b1;
+      -> reset_change;
+
+      rate_request[p] = 1'b1;
+      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
+      #(1000.0);
+      reg_read(REG_STATUS, status);
+      if (status[4 + p])
+        fail($sformatf("port %0d: ready with its receive clocks stopped in reset, STATUS 0x%08h", p, status));
+      if (status[12 + p])
+        fail($sformatf("port %0d: transmitter switched to R2 while its RX side was held in reset, STATUS 0x%08h", p,
+                       status));
+
+      // The request is withdrawn before the clocks return, so the link comes back at R1
+      rate_request[p] = 1'b0;
+      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
+      #(20.0);
+      link_clock_stopped[p][2] = 1'b0;
+      link_clock_stopped[p][3] = 1'b0;
+      wait_links(4'hF, 5000.0);
+      far_tolerant[p] = 1'b0;
+      note($sformatf("port %0d: receive clocks stopped in reset, transmitter held at R1", p));
+    endtask
+
     static task test_reset_all();
       logic [7:0] q;
+      logic [31:0] drops;
       int iterations;
 
       start_up(1'b1);
@@ -1538,15 +1586,36 @@
         assert_resets(1'b1, 1'b1, 4'hF, 4'hF);
         after_cut(q, 1'b1);
         note($sformatf("every reset asserted in iteration %0d", it));
+
+        // Far end p sends READY on lane p alone until the port is well past ready, so each port drops only
+        // words that are IDLE on every lane but one
+        if (it == 0)
+          for (int p = 0; p < LINKS; p++)
+            far_lane_probe[p] = 1'b1;
         if (it % 2 == 1)
           wait (side_done);
         #(RESET_NS);
         release_resets();
+        if (it == 0)
+          fork
+            begin
+              #(30.0);
+              for (int p = 0; p < LINKS; p++)
+                far_lane_probe[p] = 1'b0;
+            end
+          join_none
         reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in the first access after every reset");
         reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after every reset");
         reg_expect(REG_PHASE, 32'hFFFF_FFFF, 32'h0, "PHASE after every reset");
         reg_write(REG_IRQ_EN, ERR_ALL);
         wait_links(4'hF, 5000.0);
+        if (it == 0) begin
+          reg_read(REG_DROPS, drops);
+          for (int p = 0; p < LINKS; p++)
+            if (drops[8*p +: 8] == 8'h0)
+              fail($sformatf("port %0d: DROPS 0x%08h counts none of the words with READY on lane %0d alone that came before the port was ready",
+                             p, drops, p));
+        end
         drain(2000.0);
         for (int k = 0; k < 4; k++)
           model.desc_dirty[k] = 1'b1;
