@@ -26,6 +26,41 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SETUP GUARD
+# The shift ECO times only the shift clocks, so it can put hold buffers on a node that a functional
+# path shares (it cost the partition 74 ps of r1 setup at SS). The functional ECO lists the nets of
+# its paths with little setup slack, and the shift ECO leaves those nets alone.
+if {[info exists ::env(ECO_GUARD_WRITE)]} {
+  set guard_nets [dict create]
+  set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_GUARD_SLACK) \
+    -group_path_count 1000000 -endpoint_path_count 4]
+  # Only the nets that gates drive: a register's output may still be split for its scan load.
+  foreach path $paths {
+    foreach pin [lrange [[$path path] pins] 2 end] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      dict set guard_nets [get_full_name [$pin net]] 1
+    }
+  }
+  file mkdir [file dirname $::env(ECO_GUARD_WRITE)]
+  set channel [open $::env(ECO_GUARD_WRITE) w]
+  puts $channel [join [lsort [dict keys $guard_nets]] \n]
+  close $channel
+  puts "eco: [llength $paths] paths under $::env(ECO_GUARD_SLACK) ps, [dict size $guard_nets] nets guarded"
+}
+if {[info exists ::env(ECO_GUARD_READ)]} {
+  set channel [open $::env(ECO_GUARD_READ)]
+  set guard_names [split [string trim [read $channel]] \n]
+  close $channel
+  set guard_nets [get_nets -quiet $guard_names]
+  if {[llength $guard_nets] != [llength $guard_names]} {
+    error "eco: [llength $guard_names] guarded nets listed, [llength $guard_nets] found"
+  }
+  set_dont_touch $guard_nets
+  puts "eco: [llength $guard_nets] nets guarded"
+}
+
 # Each net's pins before the repair, to find the nets that it changes
 proc net_pins {net} {
   set pins {}
@@ -47,11 +82,29 @@ foreach inst [$block getInsts] {
 }
 
 # HOLD
-# Only delay cells and buffers are added, and only new cells are placed.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# Only delay cells and buffers are added, and only new cells are placed. A level's shift ECO takes
+# the smallest delay cell alone, since its misses are a few picoseconds and an HB4 costs about 100 ps
+# at SS on a path that the functional mode may share.
+set hold_cells {}
+foreach size $::env(ECO_HOLD_CELLS) {
+  lappend hold_cells */HB${size}xp67_ASAP7_75t_*
+}
+unset_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
+
+# TEST SELECT NETS
+# Repair leaves a net alone while case analysis holds it, and the top's clock test select spans the
+# die from one inverter. Its nets are repaired here with test_mode free.
+if {[info exists ::env(ECO_RELEASE_TEST_MODE)]} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis [expr {$::env(FLOW_MODE) eq "shift"}] [get_ports test_mode]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $dont_use_cells
+if {[info exists guard_nets] && [info exists ::env(ECO_GUARD_READ)]} {
+  unset_dont_touch $guard_nets
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
