@@ -107,6 +107,7 @@ module xch_link_model #(
         data[64 +: 24] = {16'h0, send_crc[31:24]};
         ctl = 4'hF;
         frames_sent[PORT]++;
+        far_end_at[PORT] = $realtime;
         sending = null;
         far_tx_busy[PORT] = 1'b0;
       end

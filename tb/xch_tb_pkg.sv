@@ -111,6 +111,7 @@ package xch_tb_pkg;
   int         starts_seen [LINKS] = '{default: 0};
   realtime    first_data_time [LINKS] = '{default: 0};
   realtime    last_data_time [LINKS] = '{default: 0};
+  realtime    far_end_at [LINKS] = '{default: 0};        // END word of the far end's last frame
 
   // DUT READY PHASE AS EACH LINK ANNOUNCED IT
   // Valid bit and phase of the last ALIGN or READY word, and when it came
@@ -118,6 +119,7 @@ package xch_tb_pkg;
   realtime    announced_at [LINKS] = '{default: 0};
   bit         announced_known [LINKS] = '{default: 0};
   int         ready_words [LINKS] = '{default: 0};
+  realtime    ready_fall_at [LINKS] = '{default: 0};     // last ALIGN or READY that turned the valid bit low
   bit         stale_reported [LINKS] = '{default: 0};
 
   // LOCAL PORT CONTROL AND STATUS
@@ -189,6 +191,8 @@ package xch_tb_pkg;
         fail($sformatf("port %0d: READY word repeats the announced ready phase %0d (valid %0d)", p, value[7:0],
                        value[8]));
     end
+    if (announced_known[p] && announced[p][8] && !value[8])
+      ready_fall_at[p] = $realtime;
     announced[p] = value;
     announced_at[p] = $realtime;
     announced_known[p] = 1'b1;

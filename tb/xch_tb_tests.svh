@@ -152,6 +152,49 @@
       plan_knobs[int'(q)] = knobs;
     endfunction
 
+    // SINGLE MASKED STREAM
+    // Phases first to first+3 each take 48 masked flits at line rate from one link alone, which a single masked
+    // stream keeps up with. Each phase runs alone, so its barrier drops the ready valid bit. With the clocks in
+    // lockstep every link has the same path from the END word on its lanes to that barrier, so the valid bit must
+    // fall equally long after each link's END word.
+    static task single_masked_links(input logic [7:0] first);
+      realtime latency [LINKS];
+      realtime fall;
+      real spread_cycles;
+      int shortest;
+      int longest;
+
+      for (int p = 0; p < LINKS; p++) begin
+        plan_masked_phase(first + 8'(p), 48, 5'(1 << p), 0);
+        run_phases(first + 8'(p), first + 8'(p + 1), 20000.0);
+        check_last_writes(first + 8'(p));
+
+        fall = 0;
+        for (int r = 0; r < LINKS; r++)
+          if (ready_fall_at[r] > far_end_at[p] && (fall == 0 || ready_fall_at[r] < fall))
+            fall = ready_fall_at[r];
+        if (fall == 0)
+          fail($sformatf("phase %0d: no link announced the ready phase invalid after the END word of port %0d",
+                         first + 8'(p), p));
+        latency[p] = fall - far_end_at[p];
+      end
+
+      shortest = 0;
+      longest = 0;
+      for (int p = 1; p < LINKS; p++) begin
+        if (latency[p] < latency[shortest])
+          shortest = p;
+        if (latency[p] > latency[longest])
+          longest = p;
+      end
+      spread_cycles = (latency[longest] - latency[shortest]) / core_period;
+      note($sformatf("END word to ready valid low: %0.1f %0.1f %0.1f %0.1f ns on ports 0 to 3", latency[0], latency[1],
+                     latency[2], latency[3]));
+      if (lockstep && spread_cycles > 1.0)
+        fail($sformatf("the barrier followed the END word of port %0d %0.1f core cycles sooner than that of port %0d",
+                       shortest, spread_cycles, longest));
+    endtask
+
     // MERGES, DUPLICATES AND BANK CONFLICTS
     // The phases are numbered from 62, so the run crosses from 63 to 64.
     static task test_merge();
@@ -252,6 +295,8 @@
       plan_masked_phase(q + 8'd3, masked_count, masked_ports, masked_gap);
       run_phases(q + 8'd3, q + 8'd4, 20000.0);
       check_last_writes(q + 8'd3);
+
+      single_masked_links(q + 8'd4);
 
       check_bank_words(8, 0);
       check_bank_words(8, 1);
@@ -1522,8 +1567,64 @@
         q = q + 8'd1;
       end
       held_receiver_case((seed + iterations) % LINKS);
+      unnamed_reset_case(q);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
+    endtask
+
+    // Phase q names only the local port, and the array holds back its flits, so the phase waits in its writes
+    // while each link is reset in turn, from the TX and the RX side alternately. A phase fails only for a port
+    // that it names, so this one must pass once the array sends.
+    static task unnamed_reset_case(input logic [7:0] q);
+      phase_knobs knobs;
+      logic [31:0] status;
+      logic [31:0] err;
+      logic [31:0] failed;
+      logic [31:0] phase;
+      int local_flits;
+
+      knobs = new;
+      knobs.slots = 8;
+      knobs.tx_count[LOCAL] = 8;
+      knobs.rx_count[LOCAL] = 8;
+      plan_phase(q, knobs);
+      loc_rx_pause = 1'b1;
+      queue_phase(q, 1'b1);
+      for (int p = 0; p < LINKS; p++) begin
+        far_ready[p] = q;
+        far_ready_valid[p] = 1'b1;
+      end
+      local_flits = loc_tx_seen;
+      sync_model();
+      start_run(q, q + 8'd1);
+      while (loc_tx_seen < local_flits + 8)
+        #(core_period);
+
+      for (int p = 0; p < LINKS; p++) begin
+        assert_resets(1'b0, 1'b0, p % 2 == 0 ? 4'(1 << p) : 4'h0, p % 2 == 0 ? 4'h0 : 4'(1 << p));
+        far_tolerant[p] = 1'b1;
+        #(RESET_NS);
+        drive_tx_rst_n[p] = 1'b1;
+        drive_rx_rst_n[p] = 1'b1;
+        -> reset_change;
+        wait_links(4'hF, 5000.0);
+        far_tolerant[p] = 1'b0;
+      end
+
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        fail($sformatf("phase %0d ended before the array sent its flits, STATUS 0x%08h", q, status));
+      loc_rx_pause = 1'b0;
+      wait_run_end(20000.0, err, failed, phase);
+      if (err != (32'h1 << ERR_DONE))
+        fail($sformatf("phase %0d, which names no link, after a reset of each link: ERR 0x%08h, FAILED 0x%08h", q,
+                       err, failed));
+      if (phase[7:0] != q + 8'd1)
+        fail($sformatf("PHASE_CUR is %0d after phase %0d, expected %0d", phase[7:0], q, q + 8'd1));
+      drain(3000.0);
+      clear_err();
+      check_last_writes(q);
+      note($sformatf("every link reset in turn during phase %0d, which names none of them", q));
     endtask
 
     // The PHY stops both receive clocks of port p within its reset, so the RX side stays in reset after the
