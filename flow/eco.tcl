@@ -117,8 +117,9 @@ set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     incr changed
   }
@@ -128,6 +129,8 @@ global_route -end_incremental -allow_congestion
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $level_dir/reports/$::env(ECO_STAGE)_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+puts "eco: routed"
 global_connect
+puts "eco: connected"
 
 write_stage $::env(ECO_STAGE)
