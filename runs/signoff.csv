@@ -4,16 +4,16 @@ xch_link,bench_idle_start_ns,256
 xch_link,bench_phase_cycles,70
 xch_link,bench_workload_end_ns,32731
 xch_link,bench_workload_start_ns,32081
-xch_link,cell_area_um2,5261.35
+xch_link,cell_area_um2,5246.99
 xch_link,core_area_um2,8226.85
 xch_link,die_area_um2,8406.48
 xch_link,excepted_endpoints,1664
 xch_link,exceptions,32
-xch_link,hold_slack_ns,0.007433
+xch_link,hold_slack_ns,0.003357
 xch_link,max_delays_ns,0.941
 xch_link,period_ns,0.941
-xch_link,power_mw,4.65483
-xch_link,setup_slack_ns,-0.07385
+xch_link,power_mw,4.656
+xch_link,setup_slack_ns,0.026519
 xch_link,synth_cells,24193
 xch_link,timed_endpoints,50905
-xch_link,wire_length_um,184848
+xch_link,wire_length_um,184748

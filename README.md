@@ -12,13 +12,13 @@ partition, `xch_link`, used four times, and 15 SRAM macros.
 ![placed top level](runs/abaya_xch_place_small.png)
 
 **Status: not signed off.** The partition is routed, streamed and signed off: SIGNOFF PASS in r1,
-r2 and shift at SS and FF (commit 6144634, runs/link_route_04.rst, runs/signoff.csv). Its rate-switch
-check on the routed netlist fails on pulse width at the rate muxes. The tree stage now removes the
-cause of the switch glitches (commit 635ffbb), but the partition has not been routed and signed off
-again with that change. The top's global route is down to 1,698 overflow on a taller die
-(runs/top_route_03.rst). Its detailed route was started but had not converged when the session
-ended, so the top has no GDS and no sign-off run. RTL is not frozen. Figures below come from commit
-e7c0910 unless a row names another.
+r2 and shift at SS and FF with setup +26.5 ps and hold +3.4 ps (commit 500a464, run link-eco-04,
+runs/link_route_05.rst, runs/signoff.csv). On its routed netlist the rate muxes no longer glitch at a
+switch, but the steady R1 high pulse is 1.2 ps under the limit, which no netlist with delays can meet
+as the limit is measured (signoff/pending, rate_switch_netlist). The top's global route is down to 112
+overflow (run top-grt-06, runs/top_route_04.rst). Its detailed route is bounded to 24 passes and was
+still running when these figures were written, so the top has no GDS and no sign-off run. RTL is not
+frozen. Figures below come from commit 500a464 unless a row names another.
 
 Targets and results
 -------------------
@@ -29,35 +29,36 @@ Targets and results
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
 | Bench at both levels | 12 runs pass | 12 of 12, about 18 s; partition also its loopback bench | `make ci`, commit 1391f7b | met |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.26% / 98.46% | `make coverage`, commit 1391f7b | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; partition 27 of 30, 18 of 20 | `make ci` | met, top at the bar |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit d835d93 | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,474 after synthesis | `place-top`, commit 1391f7b | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58% placed (64% after hold repair), 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` | met at placement |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
 | SLVT share | at most 28% of cells | partition 13.9%, top 9.2% after the clock trees | `make slvt OWN_STAGE=4_cts` | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains flushed at the top (41,844 flops) | `scripts/check_floorplan.py`, `make scan-shift` on the placed databases | met at placement |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; the routed partition's 24 chains flushed (8,249 flops); all 120 chains flushed on the placed top of the previous layout | `scripts/check_floorplan.py`, `make scan-shift-link SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` | met on the routed partition; top not routed |
 | Top channels | at most 12 um | 8 um between partitions, 11 um from partitions to bank rows | `flow/floorplan_top.tcl`, commit f8c5099 | met by construction; `check_floorplan.py` not run on the new top |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs; top global route 1,698 overflow, detailed route 1,799 violations after its ninth pass, still falling when the session ended | runs link-eco-02, top-grt-05, runs/top_route_03.rst | partition met; top open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +25.6 ps, hold +8.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 6144634, runs/signoff.csv | partition met; top open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost, but the rate muxes glitch at each switch (38.9 ps at TX) and the steady R1 high pulse is 469.2 ps | `make fourstate`, `make rate-switch`, `make rate-switch-final` | missed on the routed netlist |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04); top global route 112 overflow, detailed route 3,570 violations after its fifth of at most 24 passes, still running | runs link-eco-04, top-grt-06, runs/top_route_04.rst | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
-| IR drop | 2.5% top, 0.5% partition | not measured; bump feed points set | | open |
+| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top not analysed; bump feed points set | `signoff run signoff/xch_link.toml` | partition met; top open |
 
-Open items, with their figures and causes, are listed in `signoff/pending`. The clock tree and
-routing figures come from runs of this session on commit 1391f7b's RTL (runs `link-cts-01`,
-`link-grt-01`, `top-cts-01`, `top-grt-01` in `runs/runs.csv`); the top's placement figures come
-from `make place-top` on the same RTL. The bench, coverage and mutant figures come from `make ci`
-and `make coverage`; the own checks' figures from the commit that added them (7c4aa1c), run on the
-clock tree databases of both levels.
+Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
+run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
+`runs/`. The own checks' figures on the clock tree databases (clock tree, idle ratio, flat timing,
+SLVT) come from the commit that added them (7c4aa1c) and have not run on routed databases of both
+levels.
 
 Known weaknesses of the bench: the four cases that found the last RTL defects run only when
 their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
 with `+masked_count`), since the bench already has the twelve runs that the sign-off command
-allows; one control mutant (the index-1 arm of `mask_used_up`) survives for that reason.
+allows. The survivors of the mutant draws, and why no port shows them, are listed in
+`signoff/pending` (mutant_survivors); a full RX FIFO is checked only in the partition's loopback
+bench, which does not count at a release.
 
 Layout of the repository
 ------------------------
