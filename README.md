@@ -37,7 +37,7 @@ Targets and results
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
 | SLVT share | at most 28% of cells | partition 13.9%, top 9.2% after the clock trees | `make slvt OWN_STAGE=4_cts` | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; the routed partition's 24 chains flushed (8,249 flops); all 120 chains flushed on the placed top of the previous layout | `scripts/check_floorplan.py`, `make scan-shift-link SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` | met on the routed partition; top not routed |
-| Top channels | at most 12 um | 8 um between partitions, 11 um from partitions to bank rows | `flow/floorplan_top.tcl`, commit f8c5099 | met by construction; `check_floorplan.py` not run on the new top |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 57.9 um from each partition to the macros of the far row, in 12 places | `scripts/check_floorplan.py` on the placed top of top-grt-06 | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
 | Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04); top global route 112 overflow, detailed route 3,570 violations after its fifth of at most 24 passes, still running | runs link-eco-04, top-grt-06, runs/top_route_04.rst | partition met; top open |
