@@ -207,3 +207,16 @@ stated against those registers, so the top's flow keeps the nets from the RX lan
 the partition pins out of repair. Delaying them by the partition's RX insertion would meet
 the hold that the top sees and fail setup in the flat run. The top's sign-off therefore
 reads the RX lane inputs' hold against the port clock, and the flat run judges them.
+
+Hold repair after routing
+-------------------------
+
+Each level has two ECO stages on its routed database. The first runs in ``r1`` at SS and FF
+with a hold margin of 3 ps and may use every delay cell (``HB1xp67`` to ``HB4xp67``). The
+second runs in ``shift`` with a margin of 10 ps. That session sees only ``scan_clk`` at a
+10 ns period, so it would put any delay on a cone that an ``r1`` path shares. It therefore
+uses ``HB1xp67`` alone, and it leaves alone the gate-driven nets of every ``r1`` path with
+less than 120 ps of setup slack, which the first stage lists. A register's output net stays
+free, so that a scan load behind it can still be delayed. At the top the first stage also
+repairs the clock test select nets with ``test_mode`` released, because repair skips a net
+that case analysis holds.
