@@ -57,9 +57,13 @@ if {$mode eq "r2"} {
 }
 
 # ALWAYS-ON ROOT GATE
-# The always-on root gate has its enable tied high, and OpenSTA passes no rising edge through a clock
-# gate whose enable is held at 1. The pin is set to don't-care so that the registers behind it are timed.
-set_logic_dc [get_pins u_gate_on.u_cell/ENA]
+# The always-on root gate has its enable tied high, and the flow's OpenSTA passes no rising edge through
+# a clock gate whose enable is held at 1. The pin is set to don't-care in the flow so that the registers
+# behind it are timed. Sign-off times through the gate unaided, and there the pin would be an endpoint
+# with no constraint.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_logic_dc [get_pins u_gate_on.u_cell/ENA]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
