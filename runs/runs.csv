@@ -30,3 +30,4 @@ top-drt-01,abaya_xch,5_2_route,r1,,,,,1799,,,,top_route_03.rst
 link-eco-03,xch_link,6_final,all,-73.9,-97.7,7.4,0,0,5261,,,link_route_05.rst
 link-eco-04,xch_link,6_final,all,26.5,0.0,3.4,0,0,5247,,,link_route_05.rst
 top-grt-06,abaya_xch,5_1_grt,r1,6.3,0.0,-80.3,112,,47017,78,,top_route_04.rst
+top-drt-02,abaya_xch,5_2_route,r1,,,,,1820,,,,top_route_04.rst

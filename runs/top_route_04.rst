@@ -56,8 +56,10 @@ Detailed route
 The detailed route of top-grt-06 is bounded to 24 passes (TOP_DRT_END_ITER). Its violations after
 each pass, against the diagnostic run of top_route_03.rst on the database with 1,698 overflow::
 
-    top-grt-06   38,930  17,068  15,908
+    top-grt-06   38,930  17,068  15,908  5,551  3,570  2,664  2,397  2,269  1,955  1,820
     top-grt-05   44,775  19,366  18,476  6,664  3,980  2,874  2,250  1,924  1,799
 
-Each of the first passes took 31 to 32 minutes on 8 threads while the partition's ECO and
-sign-off ran beside it.
+The first passes took 31 to 32 minutes on 8 threads while the partition's ECO and sign-off ran
+beside it, the later ones about 10. With 112 overflow in place of 1,698 the count after the ninth
+pass is about the same, so the rest comes from local crowding rather than from the global route.
+The run was still going when this record was written; it has not produced a database yet.

@@ -40,7 +40,7 @@ Targets and results
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 57.9 um from each partition to the macros of the far row, in 12 places | `scripts/check_floorplan.py` on the placed top of top-grt-06 | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04); top global route 112 overflow, detailed route 3,570 violations after its fifth of at most 24 passes, still running | runs link-eco-04, top-grt-06, runs/top_route_04.rst | partition met; top open |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04); top global route 112 overflow, detailed route 1,820 violations after its tenth of at most 24 passes, still running | runs link-eco-04, top-grt-06, runs/top_route_04.rst | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
@@ -94,8 +94,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-18 minutes on a fresh clone with an empty HOME (commit afa7de9), and 37 on a loaded machine
-(commit 6da8949). Other targets:
+18 minutes on a fresh clone with an empty HOME (commit afa7de9), and 23.5 on commit fe98228 with
+a detailed route running beside it. Other targets:
 
 | Target | Does |
 |---|---|
