@@ -61,5 +61,6 @@ each pass, against the diagnostic run of top_route_03.rst on the database with 1
 
 The first passes took 31 to 32 minutes on 8 threads while the partition's ECO and sign-off ran
 beside it, the later ones about 10. With 112 overflow in place of 1,698 the count after the ninth
-pass is about the same, so the rest comes from local crowding rather than from the global route.
+pass is about the same, so the global overflow does not explain what is left; the cause was not
+read from the markers.
 The run was still going when this record was written; it has not produced a database yet.
