@@ -179,8 +179,8 @@ $(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) 
 $(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV) DRT_END_ITER=$(TOP_DRT_END_ITER)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.spef,extract,$(TOP)/5_2_route.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_2_route))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.spef,extract,$(TOP)/5_3_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_3_eco))
-$(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_RELEASE_TEST_MODE=1 ECO_GUARD_WRITE=$(TOP)/reports/eco_guard_nets.txt ECO_GUARD_SLACK=$(ECO_GUARD_SLACK)))
-$(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1 ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt))
+$(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_RELEASE_TEST_MODE=1 DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GUARD_WRITE=$(TOP)/reports/eco_guard_nets.txt ECO_GUARD_SLACK=$(ECO_GUARD_SLACK)))
+$(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1 ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt DRT_END_ITER=$(TOP_ECO_DRT_END_ITER)))
 $(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_4_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@

@@ -16,3 +16,6 @@ TOP_PLACE_DENSITY := 0.60
 # Detailed routing of the top took 10 to 37 minutes a pass on 8 threads; it is bounded so that a run
 # ends with its remaining violations in the report.
 TOP_DRT_END_ITER := 24
+# The ECOs route their new nets in the first pass, and the passes after it only work on what the
+# first route left.
+TOP_ECO_DRT_END_ITER := 3

@@ -128,7 +128,10 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -allow_congestion
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $level_dir/reports/$::env(ECO_STAGE)_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+# A level whose first route ended with violations left bounds these passes too (DRT_END_ITER), since
+# they would otherwise go on repairing the old violations long after the new nets are routed.
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
+detailed_route -output_drc $level_dir/reports/$::env(ECO_STAGE)_drc.rpt -droute_end_iter $end_iter -or_seed 1 -verbose 1
 puts "eco: routed"
 global_connect
 puts "eco: connected"
