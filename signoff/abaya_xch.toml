@@ -1,5 +1,7 @@
 include = "signoff/abaya_xch.limits.toml"
 design = "designs/abaya_xch.json"
+# The flat top, with its four partitions, is about four times a partition's size
+patience = 3
 
 # Another stage's database, for a check run early: -D stage=3_place, and other partition views: -D link_views=FOLDER
 [vars]
