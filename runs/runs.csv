@@ -35,5 +35,6 @@ link-rebuild-01,xch_link,6_final,all,26.5,0.0,3.4,0,0,5247,,,top_route_05.rst
 top-place-07,abaya_xch,3_place,r1,36.2,0.0,11.6,,,6381.2,76.1,38247,top_route_05.rst
 top-cts-04,abaya_xch,4_cts,r1,6.6,0.0,-80.8,,,46963,77,,top_route_05.rst
 top-grt-07,abaya_xch,5_1_grt,r1,5.8,0.0,-80.4,112,,47004,77,,top_route_05.rst
-top-drt-03,abaya_xch,5_2_route,r1,,,,,878,,,,top_route_05.rst
+top-drt-03,abaya_xch,5_2_route,r1,,,,,561,,,,top_route_05.rst
 top-drt-diag-01,abaya_xch,5_2_route,r1,,,,,2952,,,,top_route_05.rst
+top-drt-pad-01,abaya_xch,5_2_route,r1,,,,124,2318,,,,top_route_05.rst

@@ -51,20 +51,21 @@ repair.
 Detailed route
 --------------
 
-The bounded detailed route (24 passes) gave, after each pass::
+The detailed route, bounded by DRT_END_ITER = 24 (passes 0 to 24, so 25 in all), gave after each pass::
 
     38,071  17,590  16,318  6,391  3,967  2,952  2,581  2,302  2,074  1,937
-     1,493   1,253   1,138    995    878
+     1,493   1,253   1,138    995    878    856    561
 
-The first passes took 8 to 11 minutes on 10 threads. From the eleventh on, each took 17 minutes or
-more with one or two threads busy, since the violations left lie in a few clips. The run had not
+The first ten passes took 8 to 11 minutes each on 10 threads. From the eleventh on they took 13,
+17, 24, 27, 27, 35 and 37 minutes, with one or two threads busy, since the violations left lie in a
+few clips. The run had not
 ended when this record was written, so the top still has no routed database, ECO, GDS or sign-off.
 
 Where the violations are
 ------------------------
 
-A second run of the same database, bounded to five passes on 12 threads, gave the same counts pass
-by pass and wrote its markers. Of its 2,952 violations, 2,619 (89%) lie in x = 80 to 120 um, y = 130
+A second run of the same database on 12 threads, bounded by an end iteration of 5 (six passes), gave
+the same counts pass by pass and wrote its markers. Of its 2,952 violations, 2,619 (89%) lie in x = 80 to 120 um, y = 130
 to 150 um, which is the write band between bank 1 (north row) and bank 4 (south row) at the middle of
 the die::
 
@@ -83,9 +84,31 @@ Trial: padding on the crossbar's select gates
 
 On a scratch copy of the global-route database, the OA33x2 and OA222x2 cells were given one site
 of padding on each side and legalized again (323 um of displacement in all, 1.4 um at most), then
-routed globally (124 overflow, against 112) and in detail for five passes.
+routed globally (124 overflow, against 112) and in detail for six passes, as the run above.
 
-TRIAL_RESULT
+.. list-table::
+   :header-rows: 1
+
+   * - After each pass
+     - as routed
+     - padded
+   * - pass 0 to 2
+     - 38,071 / 17,590 / 16,318
+     - 37,660 / 16,723 / 16,595
+   * - pass 3 to 5
+     - 6,391 / 3,967 / 2,952
+     - 5,399 / 3,218 / 2,318
+   * - in x 80 to 120 um, y 130 to 150 um, after pass 5
+     - 2,619
+     - 2,148
+
+The padding took a fifth off the count, but 93% of what is left is still in the same window, so
+pin crowding is only part of the cause. The rest is likely the demand through the band itself at
+the die's middle, where the write crossbar sits between the facing corners of banks 1 and 4 and
+the global router, at a 0.25 margin on M2 to M4, reported overflow in the same bins
+(x = 80 to 100 um, y = 90 to 150 um). That was not yet traced net by net. The padding is not in the
+flow: it moves the result too little to decide on, and the band's width or the crossbar's place
+needs to be judged first.
 
 What did not run
 ----------------

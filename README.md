@@ -17,7 +17,7 @@ runs/link_route_05.rst), and a rebuild of every stage from an empty build folder
 gave the same figures (runs/top_route_05.rst). On its routed netlist the rate muxes no longer glitch
 at a switch, but the steady R1 high pulse is 1.2 ps under the limit, which no netlist with delays can
 meet as the limit is measured (signoff/pending, rate_switch_netlist). The top's global route ends
-with 112 overflow. Its detailed route, bounded to 24 passes, was at 878 violations after fifteen, and
+with 112 overflow. Its detailed route, bounded at 25 passes, was at 561 violations after seventeen, and
 89% of what is left lies in the write band at the middle of the die, among the write crossbar's
 select gates (runs/top_route_05.rst). The top has no GDS and no sign-off run. RTL is not frozen.
 Figures below come from commit 500a464 unless a row names another.
@@ -42,7 +42,7 @@ Targets and results
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 57.9 um from each partition to the macros of the far row, in 12 places | `scripts/check_floorplan.py` on the placed top of top-grt-06 | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 112 overflow, detailed route 878 violations after its fifteenth of at most 24 passes, still running | runs link-eco-04, top-grt-07, top-drt-03, runs/top_route_05.rst | partition met; top open |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 112 overflow, detailed route 561 violations after its seventeenth of at most 25 passes, still running | runs link-eco-04, top-grt-07, top-drt-03, runs/top_route_05.rst | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
