@@ -74,10 +74,12 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -105,6 +107,16 @@ set_dont_use $dont_use_cells
 if {[info exists guard_nets] && [info exists ::env(ECO_GUARD_READ)]} {
   unset_dont_touch $guard_nets
 }
+# A cell that the repair resized keeps its origin and may now overlap a neighbour, so it is legalized
+# with the new cells.
+set resized 0
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized resized cells to legalize"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

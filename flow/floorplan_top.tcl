@@ -27,9 +27,11 @@ proc snap {value step} {
 # OUTLINE
 # The partitions fix the die's width. Each stands 5 um inside its corner of the die, the two of an edge
 # 8 um apart. The band between the partition rows holds the bank rows, each 11 um from its partitions,
-# with a 12 um band between them for the write crossbar and arbiter. Over a bank only M6 runs east to
+# with an 18 um band between them for the write crossbar and arbiter. Over a bank only M6 runs east to
 # west, and with 6 um strips beside the partitions global routing overflowed by 16,700 over the banks
-# and in the strips, while the write band had room.
+# and in the strips. With a 12 um write band the detailed route stuck where the band passes the
+# corners of banks 1 and 4: 89% of its violations after six passes lay there, among the crossbar's
+# select gates, and global routing overflowed by 112 in the same place. The 18 um band left 4.
 lassign [master_size xch_link] link_width link_height
 lassign [master_size fakeregfile_128x64] bank_macro_width bank_macro_height
 lassign [master_size fakeram_256x64] schedule_width schedule_height
@@ -38,7 +40,7 @@ lassign [master_size fakeram_256x128] mask_width mask_height
 set inset 5.0
 set link_gap 8.0
 set row_gap 11.0
-set write_band 12.0
+set write_band 18.0
 set band [expr {2 * $row_gap + 2 * $bank_macro_height + $write_band}]
 if {$band < $mask_height + 2.0} {
   set band [expr {$mask_height + 2.0}]
