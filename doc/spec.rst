@@ -866,7 +866,7 @@ the figures below.
      - 99.792 x 84.240 um (1.18:1), 58.1% at placement
    * - die
      - about 200 x 265 um
-     - 217.728 x 280.800 um, 61,138 um2
+     - 217.728 x 287.280 um, 62,549 um2
    * - gap between the partitions of an edge
      - at most 12 um
      - 8 um
@@ -878,9 +878,11 @@ The partition's core area is sized from its netlist with every plain flop counte
 scan flop, at 58% and 1.2:1. Widths are kept to steps of 0.432 um and heights to steps of
 2.16 um, so that every copy lands its pins on the top's tracks. The die follows from the
 partition: a 5 um inset from the die edge, 8 um between the two partitions of an edge,
-11 um from each partition to its bank row, and a 12 um write band between the bank rows. Only
+11 um from each partition to its bank row, and an 18 um write band between the bank rows. Only
 M6 crosses a bank from east to west, and with 6 um strips beside the partitions global routing
-overflowed over the banks and in the strips (runs/top_route_03.rst).
+overflowed over the banks and in the strips (runs/top_route_03.rst). With a 12 um write band the
+detailed route stuck where the band passes the corners of banks 1 and 4, among the write
+crossbar's select gates (runs/top_route_05.rst and top_route_06.rst).
 
 - The north partitions (xn at NW, xp at NE) and the south ones (yn at SW, yp at SE)
   stand with their outer edges 5 um inside the die edge, which leaves a row strip for
