@@ -1,0 +1,115 @@
+A wider write band for the top's detailed route, and two ECO fixes
+=================================================================
+
+Cause
+-----
+
+The detailed route of the top at commit db650c2 (runs/top_route_05.rst) left 89% of its violations
+after six passes in one window of the write band, x = 80 to 120 um and y = 130 to 150 um, and its
+later passes took 13 to 37 minutes each. Reading that window again on the scratch database of that
+run (6 passes, markers written):
+
+- At 2 um resolution the markers form two clusters, both at the corners of bank 4 where the band
+  passes: x = 78 to 90 um (under bank 1's high macro, west of bank 4's low macro) and x = 104 to
+  112 um (over bank 4's high macro, south-west of bank 2). Both lie in the band and in the 1.5 um
+  beside it.
+- The nets in the west cluster are mostly the placement's fanout buffers on the write crossbar's
+  select terms (fanout 20 to 24, OA33x2 inputs), spanning about 10 um, and the crossbar's data
+  terms. The crossbar (rtl/top/xch_wr_xbar.sv) is an AND-OR of six sources into six banks of
+  128 bits, and the placer put 42% of its OA33x2 gates in this window, between the partitions.
+- The global route's congestion report names the same corners: horizontal gcells at x = 86 to 88
+  um and y = 131 to 150 um over capacity by 1 to 3, carrying bank write data and the read
+  crossbar's bank data. Because the rows are staggered, every horizontal wire on M2 or M4 that
+  leaves the free zone of one row must cross the band at a bank corner, and the band was 13.4 um
+  high.
+
+Fix
+---
+
+The write band between the bank rows is 18 um in place of 12 (flow/floorplan_top.tcl,
+``write_band``). The die grows from 217.728 x 280.800 um to 217.728 x 287.280 um. The band between
+the bank rows is now 19.9 um high (y = 133.78 to 153.65 um); the north bank row and partitions
+move up by 6.48 um, the mask and schedule column by 3.22 um, and the side ports spread over the
+taller band. doc/spec.rst, Floorplan, gives the new outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS, r1
+     - top-grt-07 (12 um band, commit db650c2)
+     - top-grt-08 (18 um band, commit 0ba0c77)
+   * - setup after placement (ps)
+     - +36.2
+     - +60.6
+   * - hold buffers after the tree
+     - 797
+     - 789
+   * - global route overflow
+     - 112
+     - 4
+   * - slew and hold buffers in the global-route repair
+     - 137, 200
+     - 97, 166
+   * - setup / hold after the repair (ps)
+     - +5.8 / -80.4
+     - +5.7 / -80.4
+   * - worst slew (clone_1__56726_/A1, limit 250 ps)
+     - 807.0
+     - 701.6
+
+The hold figure is still the RX lane inputs (signoff/pending, top_rx_input_hold).
+
+Detailed route, after each pass (12 threads, bounded at 25 passes)::
+
+    pass       12 um band   18 um band
+    0             38,071       29,578
+    1             17,590       15,409
+    2             16,318       15,012
+    3              6,391        5,052
+    4              3,967        2,909
+    5              2,952        2,108
+    6              2,581        1,657
+    7              2,302        1,077
+    8              2,074          899
+    9              1,937          766
+    10             1,493          484
+    11             1,253          373
+    12             1,138          321
+    13               995          258
+    14               878          239
+    15               856          216
+    16               561          207
+    17                          210
+    18                          194
+    19                          193
+
+The first fourteen passes (0 to 13) took 80 minutes in all. From pass 13 on, the passes again take
+10 to 18 minutes each with one or two threads busy, and from pass 16 the count stays near 200:
+what is left sits in clips that the router does not clear, and where they lie is read from the
+markers that the run writes when it ends. The 12 um run did not go on after pass 16.
+
+A trial that did not go in
+--------------------------
+
+Global-route adjustments of 0.6 on M2 and 0.45 on M3, on the same clock tree database, moved the
+overflow to the horizontal layers over the banks: 317 in the first global route (M4 124, M6 136),
+against 4. The band's horizontal capacity binds, not the lower layers' pin access alone. The run
+was stopped after its first global route.
+
+ECO fixes
+---------
+
+Running the top's functional ECO on the routed database of the 12 um band (six passes, as a trial
+of the stages after routing) found two faults in flow/eco.tcl:
+
+- The top's ECO releases test_mode and runs repair_design, which resized 22 cells in place while
+  every old cell was locked, and the detailed placer then stopped on 9 overlaps (DPL-0033). Resized
+  cells are now legalized with the new ones.
+- Its detailed route stopped with DRT-1231 (no access point) on the scan enable pin of
+  ``g_stream[0].u_stream.mask_next[20]``, a net that the repair had not touched. The ECO now reads the
+  pins that the router names from its own log, takes those nets' wires off and routes again, up
+  to three times. On that database the second attempt routed past the point where the first
+  stopped.
+
+The partition's functional ECO with the new script gave a database identical to the old one, byte
+for byte (0 resized cells, 4 nets routed again).

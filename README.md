@@ -9,17 +9,18 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![placed top level](runs/abaya_xch_place_small.png)
+![placed top level, commit 0ba0c77](runs/abaya_xch_place.png)
 
 **Status: not signed off.** The partition is routed, streamed and signed off: SIGNOFF PASS in r1,
 r2 and shift at SS and FF with setup +26.5 ps and hold +3.4 ps (commit 500a464, run link-eco-04,
 runs/link_route_05.rst), and a rebuild of every stage from an empty build folder at commit 05a9bf2
 gave the same figures (runs/top_route_05.rst). On its routed netlist the rate muxes no longer glitch
 at a switch, but the steady R1 high pulse is 1.2 ps under the limit, which no netlist with delays can
-meet as the limit is measured (signoff/pending, rate_switch_netlist). The top's global route ends
-with 112 overflow. Its detailed route, bounded at 25 passes, was at 561 violations after seventeen, and
-89% of what is left lies in the write band at the middle of the die, among the write crossbar's
-select gates (runs/top_route_05.rst). The top has no GDS and no sign-off run. RTL is not frozen.
+meet as the limit is measured (signoff/pending, rate_switch_netlist). The top's write band between
+the bank rows is now 18 um (commit 0ba0c77, die 217.728 x 287.280 um): with 12 um its detailed route
+stuck at the corners of bank 4, among the write crossbar's select gates. Its global route now ends
+with 4 overflow in place of 112, and its detailed route, bounded at 25 passes, was at 193 violations after its twentieth pass and still running
+(runs/top_route_06.rst). The top has no GDS and no sign-off run. RTL is not frozen.
 Figures below come from commit 500a464 unless a row names another.
 
 Targets and results
@@ -36,13 +37,13 @@ Targets and results
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,474 after synthesis | `place-top`, commit 1391f7b | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58% placed (64% after hold repair), 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` | met at placement |
-| Top setup at placement, SS | within 5% of 0.941 ns | r1 +48.8 ps, r2 +48.8 ps, shift +648.2 ps, TNS 0 | `place-top`, commit 1391f7b | met |
+| Top setup at placement, SS | within 5% of 0.941 ns | r1 +60.6 ps, TNS 0, hold +11.5 ps | `place-top`, commit 0ba0c77 (top-place-08) | met |
 | SLVT share | at most 28% of cells | partition 13.9%, top 9.2% after the clock trees | `make slvt OWN_STAGE=4_cts` | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; the routed partition's 24 chains flushed (8,249 flops); all 120 chains flushed on the placed top of the previous layout | `scripts/check_floorplan.py`, `make scan-shift-link SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` | met on the routed partition; top not routed |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 57.9 um from each partition to the macros of the far row, in 12 places | `scripts/check_floorplan.py` on the placed top of top-grt-06 | missed (signoff/pending, top_channels) |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 16 places | `scripts/check_floorplan.py` on the placed top of top-place-08 | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 112 overflow, detailed route 561 violations after its seventeenth of at most 25 passes, still running | runs link-eco-04, top-grt-07, top-drt-03, runs/top_route_05.rst | partition met; top open |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 4 overflow (top-grt-08), detailed route 193 violations after its twentieth of at most 25 passes, still running | runs link-eco-04, top-grt-08, runs/top_route_06.rst | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
@@ -60,7 +61,10 @@ their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+
 with `+masked_count`), since the bench already has the twelve runs that the sign-off command
 allows. The survivors of the mutant draws, and why no port shows them, are listed in
 `signoff/pending` (mutant_survivors); a full RX FIFO is checked only in the partition's loopback
-bench, which does not count at a release.
+bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
+(`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
+the APB crossing is then exercised at a clock ratio that the specification does not use, and only
+the `workload` and `apb` runs use the specified period.
 
 Layout of the repository
 ------------------------
@@ -97,7 +101,8 @@ It runs the bench, mutants and coverage on RTL at both levels through `signoff r
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
 18 minutes on a fresh clone with an empty HOME (commit afa7de9), 23.5 on commit fe98228 with
-a detailed route running beside it, and 12.8 on commit 9b8520a beside another detailed route. Other targets:
+a detailed route running beside it, 12.8 on commit 9b8520a and 14.1 on commit 63262cc, each beside
+another detailed route. Other targets:
 
 | Target | Does |
 |---|---|
