@@ -82,11 +82,30 @@ Detailed route, after each pass (12 threads, bounded at 25 passes)::
     17                          210
     18                          194
     19                          193
+    20                          190
+    21                          190
+    22                          190
+    23                          190
+    24                          176
 
 The first fourteen passes (0 to 13) took 80 minutes in all. From pass 13 on, the passes again take
-10 to 18 minutes each with one or two threads busy, and from pass 16 the count stays near 200:
-what is left sits in clips that the router does not clear, and where they lie is read from the
-markers that the run writes when it ends. The 12 um run did not go on after pass 16.
+10 to 30 minutes each with one or two threads busy, and from pass 16 the count stays near 200.
+The 12 um run did not go on after pass 16. The 18 um run ended after its 25th pass, in 5 hours
+3 minutes, with 176 violations and 0 antenna violations (top-drt-04).
+
+Where the 176 are, from the run's markers (build/abaya_xch/reports/route_drc.rpt)::
+
+    types   EOL keep-out 92, end-of-line spacing 28, short 27, metal spacing 25, cut spacing 4
+    layers  M2 101, M3 48, M4 19, V3 4, M5 3, M6 1
+    bins    (80,140) 75  (90,140) 45  (100,140) 22  (90,150) 13  (110,140) 11  (100,150) 6  (80,150) 3
+            (190,140) 1
+
+All but one lie in the write band between banks 1 and 4, which now spans y = 133.78 to 153.65 um,
+as before. The 108 nets in them connect 1,118 OA33x2 pins and 122 OA222x2 pins, mostly the
+fanout buffers of the write crossbar's select terms, so the band's height was one cause and the
+pin crowding of the crossbar's select gates is the other. The padding trial of top_route_05.rst
+(one site each side of those gates) took a fifth off at six passes on the 12 um band and is the
+next candidate, with a crossbar placed by bank, or a mapping without OA33x2, behind it.
 
 A trial that did not go in
 --------------------------

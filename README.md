@@ -19,8 +19,9 @@ at a switch, but the steady R1 high pulse is 1.2 ps under the limit, which no ne
 meet as the limit is measured (signoff/pending, rate_switch_netlist). The top's write band between
 the bank rows is now 18 um (commit 0ba0c77, die 217.728 x 287.280 um): with 12 um its detailed route
 stuck at the corners of bank 4, among the write crossbar's select gates. Its global route now ends
-with 4 overflow in place of 112, and its detailed route, bounded at 25 passes, was at 193 violations after its twentieth pass and still running
-(runs/top_route_06.rst). The top has no GDS and no sign-off run. RTL is not frozen.
+with 4 overflow in place of 112, and its detailed route, bounded at 25 passes, ended with 176
+violations, all but one still in the write band among the crossbar's select gates
+(runs/top_route_06.rst). Its ECOs were running when this was written. The top has no GDS and no sign-off run. RTL is not frozen.
 Figures below come from commit 500a464 unless a row names another.
 
 Targets and results
@@ -43,7 +44,7 @@ Targets and results
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 16 places | `scripts/check_floorplan.py` on the placed top of top-place-08 | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 4 overflow (top-grt-08), detailed route 193 violations after its twentieth of at most 25 passes, still running | runs link-eco-04, top-grt-08, runs/top_route_06.rst | partition met; top open |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 4 overflow (top-grt-08), detailed route 176 violations after 25 passes (top-drt-04), in the write band | runs link-eco-04, top-grt-08, runs/top_route_06.rst | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
