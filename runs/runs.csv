@@ -43,3 +43,4 @@ top-cts-05,abaya_xch,4_cts,r1,13.5,,-80.8,,,46833,75,,top_route_06.rst
 top-grt-08,abaya_xch,5_1_grt,r1,5.7,0.0,-80.4,4,,46865,76,,top_route_06.rst
 top-grt-adj-01,abaya_xch,5_1_grt,r1,,,,317,,,,,top_route_06.rst
 top-drt-04,abaya_xch,5_2_route,r1,,,,,176,,,,top_route_06.rst
+top-eco-01,abaya_xch,5_4_eco,shift,,,,,151,,,,top_route_06.rst

@@ -132,3 +132,18 @@ of the stages after routing) found two faults in flow/eco.tcl:
 
 The partition's functional ECO with the new script gave a database identical to the old one, byte
 for byte (0 resized cells, 4 nets routed again).
+
+ECOs, final database and GDS
+----------------------------
+
+``make route-top`` then ran on that database (12 threads, 33 minutes):
+
+- Functional ECO (r1, SS and FF): the extracted route read setup -19.0 ps and hold -80.7 ps at its
+  start; 1,655 nets guarded, 12 resized cells legalized, 215 nets routed again, and its bounded
+  route (4 passes) ended with 231 violations.
+- Shift ECO: 1,768 nets routed again, ending with 151 violations.
+- Final database, GDS (build/abaya_xch/6_final.gds) and the routed picture
+  (runs/abaya_xch_route.png) were written. No DRT-1231 stop occurred in either ECO.
+
+The top's layout therefore still holds 151 routing violations, and its GDS is not clean. The
+sign-off run on it had started when this was written.

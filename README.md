@@ -21,7 +21,9 @@ the bank rows is now 18 um (commit 0ba0c77, die 217.728 x 287.280 um): with 12 u
 stuck at the corners of bank 4, among the write crossbar's select gates. Its global route now ends
 with 4 overflow in place of 112, and its detailed route, bounded at 25 passes, ended with 176
 violations, all but one still in the write band among the crossbar's select gates
-(runs/top_route_06.rst). Its ECOs were running when this was written. The top has no GDS and no sign-off run. RTL is not frozen.
+(runs/top_route_06.rst). After the ECOs 151 remain; the top's final database and GDS are written
+(commit 0ba0c77 flow, picture runs/abaya_xch_route.png) but not clean, and its sign-off has not
+completed. RTL is not frozen.
 Figures below come from commit 500a464 unless a row names another.
 
 Targets and results
