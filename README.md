@@ -22,7 +22,7 @@ stuck at the corners of bank 4, among the write crossbar's select gates. Its glo
 with 4 overflow in place of 112, and its detailed route, bounded at 25 passes, ended with 176
 violations, all but one still in the write band among the crossbar's select gates
 (runs/top_route_06.rst). After the ECOs 151 remain; the top's final database and GDS are written
-(commit 0ba0c77 flow, picture runs/abaya_xch_route.png) but not clean, and its sign-off has not
+(flow of commit 63262cc, picture runs/abaya_xch_route.png) but not clean, and its sign-off has not
 completed. RTL is not frozen.
 Figures below come from commit 500a464 unless a row names another.
 
