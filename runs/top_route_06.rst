@@ -145,5 +145,31 @@ ECOs, final database and GDS
 - Final database, GDS (build/abaya_xch/6_final.gds) and the routed picture
   (runs/abaya_xch_route.png) were written. No DRT-1231 stop occurred in either ECO.
 
-The top's layout therefore still holds 151 routing violations, and its GDS is not clean. The
-sign-off run on it had started when this was written.
+The top's layout therefore still holds 151 routing violations, and its GDS is not clean.
+
+First sign-off of the routed top (no sign-off)
+----------------------------------------------
+
+``signoff run signoff/abaya_xch.toml --only placement,macros,grid,routing,antenna,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,size,structure -j 12`` on commit
+24eee8f's build. The checks that had reported when this was written:
+
+- PASS: size, placement, grid, macros, parasitics, corners. antenna: not applicable (the kit has
+  no antenna rules).
+- FAIL structure: ``clone_1__56726_.B`` is undriven. The global-route repair cloned an AO21x1 of
+  the APB clock test mux (its output is ``clonenet_1_apb_root_clk``) and left the clone's B input
+  unconnected, so the flow changed the function of a clock path. This is a defect of the flow's
+  repair step at the top, to be cured by keeping the clock mux cells out of gate cloning.
+- FAIL routing: the 151 violations of the ECO route, M2 to V6, in the write band (x = 80 to 115
+  um, y = 132 to 157 um) and a few at the south partitions' edge.
+- FAIL electrical: 168 pins over the slew limit at SS (worst 1.315 ns at ``_48119_/B1``, limit
+  0.25 ns) and 25 over the capacitance limit (worst 58.7 fF at ``wire13648/Y``, limit 23.04 fF).
+- FAIL slack: setup -669 ps at SS in r1 and r2 (``u_regs.macro_target[1]`` to
+  ``u_regs.macro_data[20]``, 226 of 20,995 endpoints), -157 ps at TT; hold -78 to -83 ps in r1 and
+  r2 at every corner on the RX lane inputs (``xn_rx_lane_data[40]`` to the partition pin, 528
+  endpoints: signoff/pending, top_rx_input_hold, whose tool row stands, since /opt/signoff/sdc.tcl
+  is unchanged), and shift hold -30.4 ps at FF on the same inputs.
+
+The setup miss lies behind the slew misses on the APB register paths and is not yet traced.
+clocks, sdc, constrained and exceptions had not reported. drc, lvs, power, ir, the function and
+project checks did not run on the top.

@@ -22,8 +22,9 @@ stuck at the corners of bank 4, among the write crossbar's select gates. Its glo
 with 4 overflow in place of 112, and its detailed route, bounded at 25 passes, ended with 176
 violations, all but one still in the write band among the crossbar's select gates
 (runs/top_route_06.rst). After the ECOs 151 remain; the top's final database and GDS are written
-(flow of commit 63262cc, picture runs/abaya_xch_route.png) but not clean, and its sign-off has not
-completed. RTL is not frozen.
+(flow of commit 63262cc, picture runs/abaya_xch_route.png) but not clean. A first partial sign-off of it
+fails routing, electrical, slack (setup -669 ps at SS) and structure: the global-route repair
+cloned a gate of the APB clock test mux and left one of its inputs open (runs/top_route_06.rst). RTL is not frozen.
 Figures below come from commit 500a464 unless a row names another.
 
 Targets and results
@@ -47,7 +48,7 @@ Targets and results
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
 | Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 4 overflow (top-grt-08), detailed route 176 violations after 25 passes (top-drt-04), in the write band | runs link-eco-04, top-grt-08, runs/top_route_06.rst | partition met; top open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: not run | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: partial run fails routing, electrical, slack (setup -669 ps, hold -83 ps) and structure | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
