@@ -170,6 +170,11 @@ parasitics,slack,clocks,electrical,sdc,constrained,exceptions,size,structure -j 
   endpoints: signoff/pending, top_rx_input_hold, whose tool row stands, since /opt/signoff/sdc.tcl
   is unchanged), and shift hold -30.4 ps at FF on the same inputs.
 
-The setup miss lies behind the slew misses on the APB register paths and is not yet traced.
-clocks, sdc, constrained and exceptions had not reported. drc, lvs, power, ir, the function and
+- FAIL clocks: one clock pin over the 60 ps clock slew limit at TT in every mode, 123.7 ps at
+  ``g_stream[4].u_stream.write_addr[6]`` (1 of 8,856 pins); the other 18 items pass.
+- PASS: sdc, constrained, exceptions.
+
+The run ended ``SIGNOFF FAIL abaya_xch (not signed off): 9 passed; failed: structure, routing,
+slack, clocks, electrical``. The setup miss lies behind the slew misses on the APB register paths
+and is not yet traced. drc, lvs, power, ir, crossings, equiv, rtl, gatesim and the function and
 project checks did not run on the top.

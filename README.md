@@ -48,7 +48,7 @@ Targets and results
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | skew 126.4 ps at FF on the new top tree with the routed partition, placement parasitics (one clock net of the top not annotated, so the run counts as failed) | `make clock-tree OWN_STAGE=4_cts` | skew missed; top not routed |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 314.2 ps, 43.6 ps at SS | `make clock-tree OWN_STAGE=4_cts`, placement parasitics | met as an estimate; not routed |
 | Routing | no overflow, no violation | partition 0 overflow, 0 violations after routing and both ECOs (link-eco-04, and again on the rebuild); top global route 4 overflow (top-grt-08), detailed route 176 violations after 25 passes (top-drt-04), in the write band | runs link-eco-04, top-grt-08, runs/top_route_06.rst | partition met; top open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: partial run fails routing, electrical, slack (setup -669 ps, hold -83 ps) and structure | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: partial run (9 checks pass) fails routing, electrical, slack (setup -669 ps, hold -83 ps), clocks and structure | `signoff run signoff/xch_link.toml`, commit 500a464, runs/signoff.csv | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | pass on RTL and on the placed partition; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch`, `make rate-switch-final` (link-eco-04) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.6% at TT | `make idle-ratio OWN_STAGE=4_cts`, placement parasitics | missed: the partitions' clock buffers and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -595.5 ps, hold -75.6 ps, 120 unconstrained scan heads; shift hold -927.8 ps | `make flat-timing OWN_STAGE=4_cts`, placement parasitics | missed |
@@ -106,7 +106,7 @@ lock,design,bench,mutants,coverage`, the partition flow through placement with t
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
 18 minutes on a fresh clone with an empty HOME (commit afa7de9), 23.5 on commit fe98228 with
 a detailed route running beside it, 12.8 on commit 9b8520a and 14.1 on commit 63262cc, each beside
-another detailed route. Other targets:
+another detailed route, and 10.3 on commit 24eee8f. Other targets:
 
 | Target | Does |
 |---|---|
