@@ -149,13 +149,14 @@ TOP_ROUTE_ENV := DESIGN=abaya_xch LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEFS) 
   FLOW_MODE=r1 TOP_LAYER=M7 PLACE_PADDING="$(TOP_PLACE_PADDING)" PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)"
 
 $(TOP)/stamps/1_synth.v.md5: $(TOP_RTL) designs/abaya_xch.json flow/synth.tcl FORCE
-	$(call sums,$(TOP_CELL_ESTIMATE) $(TOP_PERIOD_PS) $(TOP_BLACKBOXES) $(TOP_MACROS))
+	$(call sums,$(TOP_CELL_ESTIMATE) $(TOP_PERIOD_PS) $(TOP_BLACKBOXES) $(TOP_MACROS) $(TOP_KEEP_REGISTERS))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.v.md5
 	@mkdir -p $(TOP)/logs
 	@echo "synth -> $@"
 	@DESIGN=abaya_xch LEVEL_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES="$(TOP_BLACKBOXES)" \
 	  MACRO_LIBS="$(TOP_MACRO_LIBS)" CELL_ESTIMATE=$(TOP_CELL_ESTIMATE) CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
+	  KEEP_REGISTERS=$(TOP_KEEP_REGISTERS) \
 	  $(YOSYS) -c flow/synth.tcl > $(TOP)/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
 

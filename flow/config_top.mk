@@ -1,6 +1,9 @@
 # SYNTHESIS
 TOP_CELL_ESTIMATE := 18000
 TOP_PERIOD_PS := 941
+# Registers keep their RTL names and words through synthesis, for sign-off's register by register proof.
+# Joined array words, read port address copies and folded registers left 2,061 of 8,819 unproved.
+TOP_KEEP_REGISTERS := 1
 TOP_BLACKBOXES := xch_link
 
 # MACROS

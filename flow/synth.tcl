@@ -52,8 +52,28 @@ foreach module [lsort [tee -q -s result.string select -list-mod *]] {
 }
 close $channel
 
+# REGISTER NAMES
+# A level whose sign-off compares registers that synthesis would join or fold (KEEP_REGISTERS) has its
+# memories mapped to flops before synth, so that opt_mem_widen and memory_dff cannot join the words of
+# an array or copy address registers into read ports, and its flops carry keep through synth, so that
+# opt_merge cannot fold two RTL registers that load the same value into one.
+set keep_registers [expr {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS)}]
+if {$keep_registers} {
+  yosys proc
+  memory_collect
+  memory_map
+  setattr -set keep 1 t:\$*dff*
+}
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc
+
+# Enables and constant flops are found once keep is gone.
+if {$keep_registers} {
+  setattr -unset keep t:\$_*DFF*
+  opt_dff
+  opt_clean
+}
 chformal -remove
 delete t:\$print
 
