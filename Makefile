@@ -4,9 +4,13 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS ?= 6
+# The partition's global route comes out different in bytes at another thread count, so its stages
+# always run on LINK_THREADS, whatever the top takes.
+LINK_THREADS := 6
+level_threads = $(if $(filter $(LINK) $(LINK)/%,$(1)),$(LINK_THREADS),$(THREADS))
 
 YOSYS := yosys
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff
 
 LINK := build/xch_link
@@ -39,7 +43,8 @@ $(1)/stamps/$(2).md5: $(4) flow/$(3).tcl flow/platform.tcl FORCE
 $(1)/$(2): $(1)/stamps/$(2).md5
 	@mkdir -p $(1)/logs
 	@echo "$(3) -> $(1)/$(2)"
-	@$(5) $(OPENROAD) flow/$(3).tcl > $(1)/logs/$(notdir $(2)).log 2>&1 \
+	@$(5) THREADS=$(call level_threads,$(1)) $(OPENROAD) -threads $(call level_threads,$(1)) flow/$(3).tcl \
+	  > $(1)/logs/$(notdir $(2)).log 2>&1 \
 	  || { tail -n 30 $(1)/logs/$(notdir $(2)).log; exit 1; }
 endef
 
