@@ -154,3 +154,115 @@ proc balance_clocks {clock_names excluded rounds} {
     puts [format "balance latest group %.1f ps %s (%d)" {*}$group]
   }
 }
+
+# FAR SINKS
+# The H-tree hands a register that placement left apart from the rest of its gate's registers to a
+# branch buffer up to 100 um away (g_stream[4].u_stream.write_addr[6] had 155 ps of clock slew at TT
+# and arrived 53 ps after its branch, once routed). A register farther than limit um from the other
+# registers of its net moves to a branch of the same tree and depth within limit um of it, else gets a
+# copy of its branch buffer beside it, fed from the same parent net so that it keeps its depth.
+proc tree_origin {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list [$inst getName] $depth]
+    }
+    set net [[$inst findITerm A] getNet]
+    incr depth
+  }
+}
+
+proc gather_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set limit_dbu [expr {$limit * $micron}]
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set origin [tree_origin $net]
+    if {$origin ne ""} {
+      dict lappend levels $origin $net
+    }
+  }
+
+  set far {}
+  dict for {origin nets} $levels {
+    foreach net $nets {
+      set sinks {}
+      foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {[$term isInputSignal] && ![$master isBlock] && [[$term getMTerm] getName] eq "CLK"
+            && ([string match *DFF* [$master getName]] || [string match SDF* [$master getName]])} {
+          lappend sinks $term
+        }
+      }
+      if {[llength $sinks] < 3} {
+        continue
+      }
+
+      foreach term $sinks {
+        lassign [[$term getInst] getLocation] x y
+        set others_x 0.0
+        set others_y 0.0
+        foreach other $sinks {
+          if {$other ne $term} {
+            lassign [[$other getInst] getLocation] other_x other_y
+            set others_x [expr {$others_x + $other_x}]
+            set others_y [expr {$others_y + $other_y}]
+          }
+        }
+        set count [expr {[llength $sinks] - 1}]
+        set spread [expr {abs($x - $others_x / $count) + abs($y - $others_y / $count)}]
+        if {$spread > $limit_dbu} {
+          lappend far [list $term $net $nets $spread]
+        }
+      }
+    }
+  }
+
+  set count 0
+  foreach entry $far {
+    lassign $entry term net nets spread
+    lassign [[$term getInst] getLocation] x y
+    set best ""
+    set best_distance $limit_dbu
+    foreach candidate $nets {
+      lassign [[[$candidate getFirstOutput] getInst] getLocation] candidate_x candidate_y
+      set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+      if {$distance <= $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$best eq ""} {
+      set best [odb::dbNet_create $block clock_far_net_$count]
+      $best setSigType CLOCK
+      set buffer [odb::dbInst_create $block [$driver getMaster] clock_far_$count]
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $best
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set best_distance 0
+      incr count
+    }
+    if {$best ne $net} {
+      $term disconnect
+      $term connect $best
+      puts [format "far sink %s: %.1f um from the registers of %s, now on %s at %.1f um" [[$term getInst] getName] \
+        [expr {$spread / double($micron)}] [$net getName] [$best getName] [expr {$best_distance / double($micron)}]]
+    }
+  }
+  puts "far sinks: [llength $far] registers moved, $count with a branch buffer of their own"
+}

@@ -50,34 +50,43 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets
 
-# CLONED DRIVERS
+# DRIVERS WITHOUT LOAD
 # The tree builder gives a net's macro sinks a copy of its driver. With the macro clock pins taken off
 # above, such a copy can be left driving nothing: at the top, a copy of the APB clock test mux's AO21
-# came out with no load and its B input open, which sign-off's structure check fails. Copies that
-# drive nothing are removed, and the stage stops on any cell input left open.
-set removed_clones {}
-foreach inst [$block getInsts] {
-  if {![string match clone_* [$inst getName]]} {
-    continue
-  }
-  set loads 0
-  set outputs {}
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-      set net [$term getNet]
-      lappend outputs $net
-      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+# came out with no load and its B input open, which sign-off's structure check fails. A branch buffer
+# can be left so too (clkbuf_1_0_0_apb_clk at the top), and its net then has no parasitics. Copies and
+# tree buffers that drive nothing are removed, and the stage stops on any cell input left open.
+proc remove_drivers_without_load {} {
+  set block [ord::get_db_block]
+  set removed_names {}
+  for {set removed 1} {$removed > 0} {} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clone_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set loads 0
+      set outputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          set net [$term getNet]
+          lappend outputs $net
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+      }
+      if {$loads == 0} {
+        lappend removed_names [$inst getName]
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+      }
     }
   }
-  if {$loads == 0} {
-    lappend removed_clones [$inst getName]
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-      odb::dbNet_destroy $net
-    }
-  }
+  puts "tree: [llength $removed_names] drivers without load removed: $removed_names"
 }
-puts "tree: [llength $removed_clones] driver copies without load removed: $removed_clones"
+remove_drivers_without_load
 set open_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -188,6 +197,8 @@ set_propagated_clock [all_clocks]
 # of the clock. The partition's trees came out within 50 ps and are left as built.
 if {$design eq "abaya_xch"} {
   source flow/clock_balance.tcl
+  gather_far_sinks 30.0
+  remove_drivers_without_load
   balance_clocks {core_clk} {} 4
 }
 estimate_parasitics -placement

@@ -239,8 +239,20 @@ proc trim_block_clocks {rounds} {
 proc align_shift_clocks {rounds} {
   set block [ord::get_db_block]
   set removed 0
+  set kept 0
   foreach inst [$block getInsts] {
     if {![string match delaybuf_*_scan_clk [$inst getName]]} {
+      continue
+    }
+    # The builder names the core tree behind the test mux after scan_clk too. Its two delay buffers
+    # there, one ahead of each half of the clk_gated gate tree, were measured by the balance step and
+    # are kept. Only the chains that reach back to the scan_clk port through buffers alone are taken out.
+    set net [[$inst findITerm A] getNet]
+    while {[$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {[$net getFirstOutput] ne "NULL"} {
+      incr kept
       continue
     }
     set input_net [[$inst findITerm A] getNet]
@@ -255,7 +267,7 @@ proc align_shift_clocks {rounds} {
     odb::dbNet_destroy $output_net
     incr removed
   }
-  puts "shift clock: $removed delay buffers taken off scan_clk"
+  puts "shift clock: $removed delay buffers taken off scan_clk, $kept kept in the core tree"
 
   set partitions {}
   foreach inst [$block getInsts] {
