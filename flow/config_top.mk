@@ -25,11 +25,14 @@ TOP_PLACE_PADDING := OA33x2_ASAP7_75t_* OA222x2_ASAP7_75t_*
 TOP_PLACE_MAX_DISPLACEMENT := 60 60
 
 # ROUTING
+# Over the top's banks M6 is the only horizontal layer and has no pins to reach, so global routing keeps
+# less margin on it, in the ECOs too.
+TOP_GRT_ADJUST := M6 0.05
 # Detailed routing of the top took 10 to 37 minutes a pass on 8 threads; it is bounded so that a run
 # ends with its remaining violations in the report. On the 18 um band with the crossbar packed, passes
 # 0 to 12 took 70 minutes and the twelve after them 3 hours 50 minutes for 321 to 176 violations
 # (runs/top_route_06.rst); the ECOs' route takes what is left.
 TOP_DRT_END_ITER := 14
-# The ECOs route their new nets in the first pass, and the passes after it only work on what the
-# first route left.
-TOP_ECO_DRT_END_ITER := 3
+# The ECOs route their new nets in the first pass (7 minutes on 12 threads). The later passes take about a
+# minute each, and three of them left 19 and 14 violations (runs/top_route_07.rst).
+TOP_ECO_DRT_END_ITER := 8

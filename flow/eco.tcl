@@ -88,11 +88,13 @@ foreach net [$block getNets] {
 }
 set locked {}
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 
@@ -104,7 +106,10 @@ set hold_cells {}
 foreach size $::env(ECO_HOLD_CELLS) {
   lappend hold_cells */HB${size}xp67_ASAP7_75t_*
 }
-global_route -start_incremental
+set full_route [info exists ::env(ECO_GLOBAL_ROUTE_FULL)]
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # TEST SELECT NETS
 # Repair leaves a net alone while case analysis holds it, and the top's clock test select spans the
@@ -140,10 +145,30 @@ check_placement -verbose
 
 # ROUTING
 # The wires of every net whose pins the repair changed are taken off, and the router routes them again.
+# Incremental global routing also routes again the nets of every cell that was resized or moved; with a
+# full global route their wires are taken off here, or they end short of the new pins (DRT-0206).
+set moved_nets [dict create]
+if {$full_route} {
+  foreach inst $locked {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq [dict get $masters $name]
+        && [list {*}[$inst getLocation] [$inst getOrient]] eq [dict get $places $name]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set moved_nets [$net getName] 1
+      }
+    }
+  }
+  puts "eco: [dict size $moved_nets] nets of resized or moved cells"
+}
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]
+      || [dict exists $moved_nets $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -152,9 +177,57 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental -allow_congestion
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {$full_route} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  # Incremental global routing takes the first route's guides as demand. In the top's full strips
+  # below the partitions it sent 22 repaired nets of about 60 um around a partition (370 um guides,
+  # routes up to 840 um, 1.3 ns of setup). The whole design is routed globally again instead, with
+  # the global route stage's margins, and every net that keeps its wires gets its own guides back.
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set kept_guides [$net getName] $guides
+  }
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_global_routing_layer_adjustment M3 0.10
+  set_global_routing_layer_adjustment M4 0.15
+  set_global_routing_layer_adjustment M5 0.10
+  if {[info exists ::env(GRT_ADJUST)]} {
+    foreach {layer value} $::env(GRT_ADJUST) {
+      set_global_routing_layer_adjustment $layer $value
+    }
+  }
+  global_route -congestion_iterations 10 -allow_congestion
+  set restored 0
+  dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach kept $guides {
+      lassign $kept layer via_layer x0 y0 x1 y1 congested jumper to_term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    incr restored
+  }
+  puts "eco: global route of the whole design, guides of $restored routed nets kept"
+} else {
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
 # A level whose first route ended with violations left bounds these passes too (DRT_END_ITER), since
 # they would otherwise go on repairing the old violations long after the new nets are routed.
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
