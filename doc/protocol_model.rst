@@ -203,7 +203,7 @@ port, a timeout at the barrier), the replay reads overwritten words. The model r
 this as a data error on the replayed read. A failed phase is therefore not replayable
 once its die has advertised ``q+1``.
 
-We changed the rule: the ready phase becomes ``q+1`` only when phase ``q`` passes its
+The rule was changed: the ready phase becomes ``q+1`` only when phase ``q`` passes its
 barrier without error (step 5). The cost is the overlap between neighbours. A neighbour
 that is ahead waits until this die has received all of phase ``q``, about one link
 latency a phase when dies are skewed. A conflict-free phase on aligned dies loses
@@ -233,7 +233,7 @@ START after a lost word
 A READY word lost while the receiver is unaligned is repaired, because the next ALIGN
 word carries the ready phase. But a START word can follow a lost word before any ALIGN
 word does. An unaligned receiver discards it and the rest of the frame, nothing is
-reported, and the phase ends only by the timeout. We added an ALIGN word directly ahead
+reported, and the phase ends only by the timeout. The fix is an ALIGN word directly ahead
 of every START, with no other word between them. Bench: ``errors``, a corrupted control
 word just before a frame opens, and ``rate`` for the same case after a switch.
 
@@ -247,7 +247,7 @@ sender's own step 1 passes, because it checks only its own receiver, and the fra
 it sends before the hunt completes is lost without a report. The same happens when the
 RATE word itself is lost.
 
-We made two changes. ALIGN and READY words carry the sender's receiver state in lane
+Two changes follow. ALIGN and READY words carry the sender's receiver state in lane
 bits 10 (receiver aligned) and 11 (receive rate), and step 1 also waits until the peer
 reports its receiver aligned at this die's transmit rate. The framer applies a rate
 request only while no reads are in progress, because a switch between step 1 and the
@@ -480,7 +480,7 @@ and an APB write changes descriptor 0 while phase 0 still needs it. The same wri
 returns the streams to ``PHASE_CUR`` in the middle of their frames and makes the ready
 phase invalid, so the neighbours stop sending and the phase can end only by the timeout.
 
-We propose that a write of 0 is a stop request. ``RUN`` reads 1 in ``CTRL`` and
+The proposal is that a write of 0 is a stop request. ``RUN`` reads 1 in ``CTRL`` and
 ``STATUS`` until the barrier of the current phase and clears there, and the lock, the
 ready phase and the streams follow ``RUN``. This holds in step 1 too, since the streams
 and the neighbours may already have started the phase. With this rule the ``run``

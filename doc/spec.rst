@@ -792,8 +792,8 @@ by every later read.
 Size
 ----
 
-The first syntheses came out above the plan's estimates, and we correct the planned
-sizes rather than the function.
+The first syntheses came out above the plan's estimates, and the planned
+sizes are corrected rather than the function.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +812,7 @@ sizes rather than the function.
      - five write streams (10,300), registers and descriptors (4,400), write
        crossbar (4,000), read crossbar (3,300), local receive queue (2,550)
 
-We keep six banks. The excess at the top lies in the write streams, registers and local
+Six banks stay. The excess at the top lies in the write streams, registers and local
 queue, which do not scale with the bank count. Four banks would save about 3,000 cells
 and leave the top near 31,700, still far from the estimate, while a slot that feeds four
 links and the local port would then always need one more cycle, because it names five

@@ -155,7 +155,7 @@ registers at the top's edge in the same way. Figures are for SS with the 5% late
    * - budget outside the partition
      - 470
 
-We give each side half the period, which is about twice what either side needs, so that
+Each side gets half the period, which is about twice what either side needs, so that
 neither level's closure moves the other's. The ``-min`` of 0 assumes that the top's
 boundary registers are clocked no earlier than the partition's mean arrival less their
 shortest clock to output (about 20 ps at FF). The top's clock tree keeps them there, and
