@@ -180,14 +180,21 @@ $(eval $(call openroad_stage,$(TOP),reports/place.png,image,$(TOP)/3_place.odb,$
 $(eval $(call openroad_stage,$(TOP),reports/route.png,image,$(TOP)/6_final.odb,$(TOP_ROUTE_ENV) QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=6_final IMAGE_REPORT=route IMAGE=runs/abaya_xch_route.png))
 
 # Clock tree, routing and the final database. The partitions' GDS goes into the top's.
-$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(LINK)/stamps/lef_match flow/clock_balance.tcl flow/macro_clock.tcl,$(TOP_ROUTE_ENV)))
+TOP_CLOCK_SCRIPTS := flow/clock_balance.tcl flow/macro_clock.tcl flow/clock_parasitics.tcl
+$(eval $(call openroad_stage,$(TOP),4_1_tree.odb,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(LINK)/stamps/lef_match $(TOP_CLOCK_SCRIPTS),$(TOP_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(TOP),4_cts.odb,cts_repair,$(TOP)/4_1_tree.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV)))
-$(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+# With TOP_GRT_CLOCK_BALANCE, the core clock is balanced again on global route parasitics in a stage of
+# its own, and global routing starts from its database.
+ifneq ($(TOP_GRT_CLOCK_BALANCE),)
+$(eval $(call openroad_stage,$(TOP),4_2_balance.odb,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_CLOCK_SCRIPTS),$(TOP_ROUTE_ENV) GRT_ADJUST="$(TOP_GRT_ADJUST)" GRT_CLOCK_BALANCE=1))
+endif
+TOP_GRT_SOURCE := $(if $(TOP_GRT_CLOCK_BALANCE),4_2_balance,4_cts)
+$(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/$(TOP_GRT_SOURCE).odb $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) GRT_ADJUST="$(TOP_GRT_ADJUST)"$(if $(TOP_GRT_CLOCK_BALANCE), GRT_SOURCE=4_2_balance)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV) DRT_END_ITER=$(TOP_DRT_END_ITER)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.spef,extract,$(TOP)/5_2_route.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_2_route))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.spef,extract,$(TOP)/5_3_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_3_eco))
-$(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_RELEASE_TEST_MODE=1 DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)" ECO_GUARD_WRITE=$(TOP)/reports/eco_guard_nets.txt ECO_GUARD_SLACK=$(ECO_GUARD_SLACK)))
-$(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1 ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+$(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_RELEASE_TEST_MODE=1$(if $(TOP_ECO_SETUP_MARGIN), ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)" ECO_GUARD_WRITE=$(TOP)/reports/eco_guard_nets.txt ECO_GUARD_SLACK=$(ECO_GUARD_SLACK)))
+$(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1$(if $(TOP_ECO_SHIFT_ALIGN), ECO_SHIFT_ALIGN="$(TOP_ECO_SHIFT_ALIGN)") ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
 $(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_4_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@

@@ -2,6 +2,12 @@ set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step_ps 14.0
 set balance_tolerance_ps 25.0
 set balance_percentile 0.9
+# Names of the buffers that the balance adds, so that a later stage's own balance adds new names
+if {![info exists ::balance_prefix]} {
+  set ::balance_prefix clock_balance
+}
+
+source flow/clock_parasitics.tcl
 
 proc finite_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
@@ -55,7 +61,7 @@ proc balance_clocks {clock_names excluded rounds} {
   set count 0
   set targets [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    clock_estimate
     set groups [register_groups $excluded]
     set inserted 0
     foreach clock_name $clock_names {
@@ -110,8 +116,8 @@ proc balance_clocks {clock_names excluded rounds} {
           if {!$leaf && $stage == $stages - 1 && [string match BUF* [[$driver getMaster] getName]]} {
             set cell [$driver getMaster]
           }
-          set buffer [odb::dbInst_create $block $cell clock_balance_$count]
-          set next [odb::dbNet_create $block clock_balance_net_$count]
+          set buffer [odb::dbInst_create $block $cell ${::balance_prefix}_$count]
+          set next [odb::dbNet_create $block ${::balance_prefix}_net_$count]
           $next setSigType CLOCK
           [$buffer findITerm A] connect $net
           [$buffer findITerm Y] connect $next
@@ -139,7 +145,7 @@ proc balance_clocks {clock_names excluded rounds} {
       break
     }
   }
-  estimate_parasitics -placement
+  clock_estimate
   dict for {key members} [register_groups $excluded] {
     set group_arrivals {}
     foreach member $members {

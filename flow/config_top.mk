@@ -28,6 +28,13 @@ TOP_PLACE_MAX_DISPLACEMENT := 60 60
 # Over the top's banks M6 is the only horizontal layer and has no pins to reach, so global routing keeps
 # less margin on it, in the ECOs too.
 TOP_GRT_ADJUST := M6 0.05
+# The core clock's tree is balanced on placement parasitics, and routing added 80 to 90 ps to the gate
+# tree leaves that cross the west bank rows. Set to balance it again on global route parasitics
+# (flow/grt.tcl, stage 4_2_balance). Judged at global route only, on the release run's clock tree
+# database (runs/top_route_08.rst): core_clk skew over both levels 84.5 ps without it, 53.6 ps with
+# the partitions retrimmed and 78.7 ps with the SRAMs retrimmed too, at estimated global route
+# parasitics. Off, since the routed skew without it is 92.5 ps against the limit of 100 ps.
+TOP_GRT_CLOCK_BALANCE :=
 # Detailed routing of the top took 10 to 37 minutes a pass on 8 threads; it is bounded so that a run
 # ends with its remaining violations in the report. On the 18 um band with the crossbar packed, passes
 # 0 to 12 took 70 minutes and the twelve after them 3 hours 50 minutes for 321 to 176 violations
@@ -36,3 +43,10 @@ TOP_DRT_END_ITER := 14
 # The ECOs route their new nets in the first pass (7 minutes on 12 threads). The later passes take about a
 # minute each, and three of them left 19 and 14 violations (runs/top_route_07.rst).
 TOP_ECO_DRT_END_ITER := 8
+# The r1 ECO repairs setup on the extracted wires by sizing and pin swaps alone, to this margin (ps). The
+# routed top missed r1 setup by up to 29.9 ps at SS on short core paths that global routing had met.
+TOP_ECO_SETUP_MARGIN := 5
+# In shift the APB registers' clock arrives about 250 ps before the core registers', and the shift ECO's
+# hold buffers on the APB to core crossings cost r1 setup on them (-188 ps). The shift ECO delays the
+# scan_clk leg of the APB test mux (its output net first) to the core test mux's registers (second).
+TOP_ECO_SHIFT_ALIGN := apb_root_clk root_clk

@@ -121,6 +121,92 @@ if {[info exists ::env(ECO_RELEASE_TEST_MODE)]} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis [expr {$::env(FLOW_MODE) eq "shift"}] [get_ports test_mode]
 }
+# SHIFT CLOCK OF A SECOND DOMAIN
+# In shift, scan_clk reaches the top's APB registers through the APB test mux and a short tree (about
+# 200 ps at SS), and the core registers through the core test mux and the gated tree (about 450 ps).
+# The APB to core crossings then miss hold by up to 230 ps in shift, and the hold buffers that repaired
+# them sat on paths that r1 times by set_max_delay: r1 setup fell to -188 ps on 694 endpoints at SS.
+# ECO_SHIFT_ALIGN names a test mux output net and the mux output net of the reference tree. The mux's
+# scan_clk leg alone (its B input, live only with test_mode at 1) gets a chain of buffers, so that its
+# registers' mean arrival in shift meets the reference tree's.
+proc mux_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach term [$current getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$term getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no clock arrival at [llength $pins] register pins"
+  }
+  return [expr {$sum / $count}]
+}
+if {[info exists ::env(ECO_SHIFT_ALIGN)]} {
+  lassign $::env(ECO_SHIFT_ALIGN) mux_net_name reference_net_name
+  set mux_net [$block findNet $mux_net_name]
+  set reference_net [$block findNet $reference_net_name]
+  if {$mux_net eq "NULL" || $reference_net eq "NULL"} {
+    error "eco: no net $mux_net_name or $reference_net_name to align in shift"
+  }
+  set mux [[$mux_net getFirstOutput] getInst]
+  set leg [$mux findITerm B]
+  if {$leg eq "NULL" || [$leg getNet] eq "NULL"} {
+    error "eco: [$mux getName] has no B input to delay"
+  }
+  set mux_pins [mux_registers $mux_net]
+  set reference_pins [mux_registers $reference_net]
+  source flow/macro_clock.tcl
+  set ::trim_prefix clock_shift_eco
+  set chain {}
+  for {set round 0} {$round <= 3} {incr round} {
+    set need [expr {[mean_arrival $reference_pins] - [mean_arrival $mux_pins]}]
+    puts [format "eco: shift clock round %d: %d registers behind %s, %.1f ps before the %d behind %s" $round \
+      [llength $mux_pins] [$mux getName] $need [llength $reference_pins] [[[$reference_net getFirstOutput] getInst] getName]]
+    if {$round == 3} {
+      break
+    }
+    set chain [retime_load $leg $chain $need [$mux getLocation]]
+  }
+  puts "eco: [llength $chain] buffers on the scan_clk leg of [$mux getName]"
+}
+
+# SETUP
+# The routed top's r1 setup missed by up to 30 ps at SS on short register paths that the global route
+# estimate had met (g_bank[5].u_bank.write_data_q[29], u_mask.issue_addr). A level that sets
+# ECO_SETUP_MARGIN repairs them on the extracted wires by sizing and pin swaps alone, ahead of the hold
+# repair, so that no new wire is needed; the resized cells are legalized and routed again below.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+  report_worst_slack -max -digits 1
+}
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $dont_use_cells

@@ -1,6 +1,8 @@
 source flow/platform.tcl
 
-read_db $level_dir/4_cts.odb
+# The clock tree database, or the one that the clock balance on global route wrote (GRT_SOURCE)
+set grt_source [expr {[info exists ::env(GRT_SOURCE)] ? $::env(GRT_SOURCE) : "4_cts"}]
+read_db $level_dir/$grt_source.odb
 read_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints
@@ -57,6 +59,73 @@ global_route -congestion_report_file $level_dir/reports/congestion.rpt -congesti
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# CLOCK BALANCE ON GLOBAL ROUTE
+# The tree stage balances the top's core clock on placement parasitics, and routing then adds 80 to
+# 90 ps to the groups behind the gate tree leaves that cross the west bank rows, against 27 to 36 ps
+# elsewhere (their routed capacitance is 1.5 to 2.2 times the estimate). With GRT_CLOCK_BALANCE this
+# script is a stage of its own (4_2_balance) that balances again on global route parasitics, before
+# any repair: the early groups are delayed to the clock's late end, each partition's core_clk pin is
+# moved to the new register mean less the partition's own insertion, and its scan_clk pin follows its
+# core_clk pin in shift. The global route stage then starts from its database in a session of its own,
+# since the incremental routes of the balance leave the parasitics estimator in a state that the
+# repair commands refuse (EST-0104).
+if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) ne ""} {
+  set ::clock_parasitics global_routing
+  set ::balance_prefix clock_balance_grt
+  set ::trim_prefix clock_trim_grt
+  source flow/clock_balance.tcl
+  source flow/macro_clock.tcl
+  set block [ord::get_db_block]
+  balance_clocks {core_clk} {} 4
+  # The registers' mean after the balance, as the tree stage measured it for the partitions' taps
+  clock_estimate
+  set arrivals {}
+  dict for {key members} [register_groups {}] {
+    if {[lindex $key 0] eq "core_clk"} {
+      foreach member $members {
+        lappend arrivals [lindex $member 1]
+      }
+    }
+  }
+  set register_mean [mean $arrivals]
+  set ::macro_clock_targets {}
+  # The SRAMs' clock pins stay the same lead ahead of the registers (sram_lead_ps).
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set pin_name [[$term getMTerm] getName]
+      if {$pin_name ni {clk rclk wclk core_clk}} {
+        continue
+      }
+      if {[$term getNet] eq "NULL"} {
+        error "grt: [$inst getName]/$pin_name has no clock net"
+      }
+      set driver [[[$term getNet] getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        error "grt: [$inst getName]/$pin_name is driven by [$driver getName], not a tap buffer"
+      }
+      if {[string match fake* [$master getName]]} {
+        set target [expr {$register_mean - $::sram_lead_ps}]
+      } else {
+        set target [expr {$register_mean - [block_insertion [$master getName] $pin_name]}]
+      }
+      lappend ::macro_clock_targets [list [$inst getName] $pin_name $register_mean $target 0.0 [$driver getName]]
+      puts [format "grt clock: %s %s target %.1f ps (registers %.1f ps), tap %s" [$inst getName] $pin_name $target \
+        $register_mean [$driver getName]]
+    }
+  }
+  trim_block_clocks 3 1
+  clock_route_close
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_stage 4_2_balance
+  exit
+}
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10

@@ -1,3 +1,4 @@
+source flow/clock_parasitics.tcl
 set sram_lead_ps 50.0
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set tap_delay_ps 42.0
@@ -143,6 +144,9 @@ proc connect_macro_clocks {macro_pins} {
 set trim_buffer BUFx4_ASAP7_75t_SL
 set trim_step_ps 20.0
 set trim_count 0
+if {![info exists ::trim_prefix]} {
+  set ::trim_prefix clock_trim
+}
 
 # Moves the arrival at a clock load by about need ps, over the chain of stages already ahead of it, and
 # returns the chain.
@@ -156,8 +160,8 @@ proc retime_load {load chain need location} {
   if {$need > 0} {
     set master [[ord::get_db] findMaster $::trim_buffer]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $master clock_trim_$::trim_count]
-      set next [odb::dbNet_create $block clock_trim_net_$::trim_count]
+      set buffer [odb::dbInst_create $block $master ${::trim_prefix}_$::trim_count]
+      set next [odb::dbNet_create $block ${::trim_prefix}_net_$::trim_count]
       $next setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $next
@@ -205,15 +209,17 @@ proc net_arrival {net} {
   return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
 }
 
-proc trim_block_clocks {rounds} {
+# SRAMs are left out unless include_srams is set: the tree stage puts their taps within a window of
+# their targets, and only the balance on global route trims them.
+proc trim_block_clocks {rounds {include_srams 0}} {
   set block [ord::get_db_block]
   set chains [dict create]
   for {set round 0} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    clock_estimate
     foreach entry $::macro_clock_targets {
       lassign $entry inst_name pin_name register_mean target tap buffer_name
       set inst [$block findInst $inst_name]
-      if {[string match fake* [[$inst getMaster] getName]]} {
+      if {!$include_srams && [string match fake* [[$inst getMaster] getName]]} {
         continue
       }
       set need [expr {$target - [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]}]
@@ -221,9 +227,11 @@ proc trim_block_clocks {rounds} {
       if {$round == $rounds} {
         continue
       }
+      # Each pin keeps its own chain: an SRAM's two clock pins have a tap each.
       set buffer [$block findInst $buffer_name]
-      set chain [expr {[dict exists $chains $inst_name] ? [dict get $chains $inst_name] : {}}]
-      dict set chains $inst_name [retime_load [$buffer findITerm A] $chain $need [$buffer getLocation]]
+      set key $inst_name/$pin_name
+      set chain [expr {[dict exists $chains $key] ? [dict get $chains $key] : {}}]
+      dict set chains $key [retime_load [$buffer findITerm A] $chain $need [$buffer getLocation]]
     }
   }
   puts "trim: $::trim_count stages ahead of partition taps"
@@ -279,7 +287,7 @@ proc align_shift_clocks {rounds} {
   set chains [dict create]
   set_case_analysis 1 [get_ports test_mode]
   for {set round 0} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    clock_estimate
     foreach inst $partitions {
       set name [$inst getName]
       set core_arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
