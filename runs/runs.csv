@@ -51,3 +51,15 @@ top-cts-06,abaya_xch,4_cts,r1,17.0,,-80.8,,,46811,75,,top_route_07.rst
 top-grt-10,abaya_xch,5_1_grt,r1,6.3,0.0,-80.4,160,,46924,76,,top_route_07.rst
 top-drt-05,abaya_xch,5_2_route,r1,,,,,1,,,,top_route_07.rst
 top-grt-11t,abaya_xch,5_1_grt,r1,12.6,0.0,-80.4,6,,,,,top_route_07.rst
+top-place-11,abaya_xch,3_place,r1,25.3,0.0,11.5,,,6312.0,74.3,38495,top_route_08.rst
+top-cts-07,abaya_xch,4_cts,r1,9.5,,-80.8,,,46790,75,,top_route_08.rst
+top-grt-12,abaya_xch,5_1_grt,r1,-6.4,,-80.4,0,,46824,75,,top_route_08.rst
+rel-d3c84f0-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,top_route_08.rst
+rel-d3c84f0-top-place,abaya_xch,3_place,r1,25.3,0.0,11.5,,,6312.0,74.3,38495,top_route_08.rst
+rel-d3c84f0-top-cts,abaya_xch,4_cts,r1,9.5,0.0,-80.8,,,46790,75,,top_route_08.rst
+rel-d3c84f0-top-grt,abaya_xch,5_1_grt,r1,6.8,0.0,-80.4,6,,46811,75,,top_route_08.rst
+rel-d3c84f0-top-drt,abaya_xch,5_2_route,r1,-29.9,-139.4,-80.7,,1,,,,top_route_08.rst
+rel-d3c84f0-top,abaya_xch,6_final,r1,-187.6,-84268.4,-83.1,,1,6916.6,,,top_route_08.rst
+top-ecofix-01,abaya_xch,6_final,r1,-50.8,-83.8,-83.1,,1,6894.5,,,top_route_08.rst
+top-grtbal-01t,abaya_xch,5_1_grt,r1,6.7,,-80.4,,,,,,top_route_08.rst
+top-grtbal-03t,abaya_xch,5_1_grt,r1,6.4,,-80.4,,,,,,top_route_08.rst
