@@ -114,8 +114,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-15.2 minutes on a fresh clone of commit 67842ae with an empty HOME and 4 threads, beside a
-detailed route and a global route, and 16.4 minutes on commit d3c84f0. Other targets:
+11.5 minutes on a fresh clone of commit 4b5a36a with an empty HOME and 4 threads, 15.2 on
+commit 67842ae beside a detailed route and a global route, and 16.4 on commit d3c84f0. Other targets:
 
 | Target | Does |
 |---|---|
