@@ -193,9 +193,14 @@ $(eval $(call openroad_stage,$(TOP),5_1_grt.odb,grt,$(TOP)/$(TOP_GRT_SOURCE).odb
 $(eval $(call openroad_stage,$(TOP),5_2_route.odb,drt,$(TOP)/5_1_grt.odb,$(TOP_ROUTE_ENV) DRT_END_ITER=$(TOP_DRT_END_ITER)))
 $(eval $(call openroad_stage,$(TOP),5_2_route.spef,extract,$(TOP)/5_2_route.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_2_route))
 $(eval $(call openroad_stage,$(TOP),5_3_eco.spef,extract,$(TOP)/5_3_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_3_eco))
-$(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_RELEASE_TEST_MODE=1$(if $(TOP_ECO_SETUP_MARGIN), ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)" ECO_GUARD_WRITE=$(TOP)/reports/eco_guard_nets.txt ECO_GUARD_SLACK=$(ECO_GUARD_SLACK)))
+$(eval $(call openroad_stage,$(TOP),5_3_eco.odb,eco,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_test_select.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD=flow/eco_test_select.tcl$(if $(TOP_ECO_SETUP_MARGIN), ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)" ECO_GUARD_WRITE=$(TOP)/reports/eco_guard_nets.txt ECO_GUARD_SLACK=$(ECO_GUARD_SLACK)))
 $(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS),$(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1$(if $(TOP_ECO_SHIFT_ALIGN), ECO_SHIFT_ALIGN="$(TOP_ECO_SHIFT_ALIGN)") ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
-$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_4_eco))
+# The last ECO: r1 at both corners again, on the extracted wires of both earlier ECOs. Slew and
+# capacitance repair without margins, setup repair by sizing, hold repair, and the clock leaves whose
+# registers lie far from their buffer.
+$(eval $(call openroad_stage,$(TOP),5_4_eco.spef,extract,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_4_eco))
+$(eval $(call openroad_stage,$(TOP),5_5_eco.odb,eco,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_clock_leaves.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD=flow/eco_design.tcl ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_AFTER_HOLD=flow/eco_clock_leaves.tcl ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_5_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_5_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 

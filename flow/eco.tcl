@@ -111,16 +111,20 @@ if {!$full_route} {
   global_route -start_incremental
 }
 
-# TEST SELECT NETS
-# Repair leaves a net alone while case analysis holds it, and the top's clock test select spans the
-# die from one inverter. Its nets are repaired here with test_mode free, before the delay cells are
-# released: with them free, repair_design had buffered a 58.7 fF wire with an HB1xp67 and left
-# 1.1 ns of slew on a register path of the top.
-if {[info exists ::env(ECO_RELEASE_TEST_MODE)]} {
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis [expr {$::env(FLOW_MODE) eq "shift"}] [get_ports test_mode]
+# LEVEL STEPS
+# A level may add repairs of its own before the hold repair (ECO_BEFORE_HOLD) and after it, ahead of
+# the legalization (ECO_AFTER_HOLD): each lists scripts, sourced here in this script's scope. The top's
+# r1 ECO repairs its test select nets (flow/eco_test_select.tcl), and its last ECO repairs slew and
+# capacitance on the extracted wires of every net (flow/eco_design.tcl).
+proc level_steps {name} {
+  if {[info exists ::env($name)]} {
+    foreach script $::env($name) {
+      puts "eco: $name: $script"
+      uplevel #0 [list source $script]
+    }
+  }
 }
+level_steps ECO_BEFORE_HOLD
 # SHIFT CLOCK OF A SECOND DOMAIN
 # In shift, scan_clk reaches the top's APB registers through the APB test mux and a short tree (about
 # 200 ps at SS), and the core registers through the core test mux and the gated tree (about 450 ps).
@@ -210,6 +214,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $dont_use_cells
+level_steps ECO_AFTER_HOLD
 if {[info exists guard_nets] && [info exists ::env(ECO_GUARD_READ)]} {
   unset_dont_touch $guard_nets
 }

@@ -1,0 +1,109 @@
+# CLOCK LEAVES FAR FROM THEIR REGISTERS (sourced by flow/eco.tcl after the hold repair, as
+# ECO_AFTER_HOLD, in the top's last ECO)
+# The tree builder put some leaf buffers tens of um from the registers that they drive: all four leaf
+# buffers of the APB clock gate's net _31110_ sit beside the gate at x 188.8 um, and
+# clkbuf_2_3_0__31110_ drives 15 registers over 38 x 96 um from 87 um away from their centre. Sign-off
+# read 35 register clock pins over the 60 ps slew limit at TT on three such leaves (top-ecofix-01).
+# A leaf whose slowest clock pin is over ECO_CLOCK_SLEW (ps, at the slowest corner of this session,
+# where slew is never lower than at TT) gets a buffer at the centre of its registers; where they span
+# more than ECO_CLOCK_SPAN um (half perimeter), its registers are split in two halves along the longer
+# side, and the second half gets a copy of the buffer at its own centre, on the same parent net.
+# This runs after the hold repair, on a tree whose arrivals then move by a few ps: sign-off judges them.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set clock_span_limit [expr {round($::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron])}]
+proc group_centre {terms} {
+  set sx 0
+  set sy 0
+  foreach term $terms {
+    set box [[$term getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sx / [llength $terms]}] [expr {$sy / [llength $terms]}]]
+}
+proc group_span {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc place_at {inst centre} {
+  set master [$inst getMaster]
+  lassign $centre x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    if {[[$term getMTerm] getName] ne "CLK"} {
+      set sinks {}
+      break
+    }
+    lappend sinks $term
+    set slew [get_property [get_pins [[$term getInst] getName]/CLK] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {[llength $sinks] > 0 && $worst > $clock_slew_limit} {
+    lappend leaves [list $net $driver $sinks $worst]
+  }
+}
+puts "eco: [llength $leaves] clock leaves over $clock_slew_limit ps"
+set split 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks worst
+  lassign [group_span $sinks] span_x span_y
+  set message [format "eco: clock leaf %s (%s, %d registers over %.1f x %.1f um, %.1f ps)" [$net getName] \
+    [$driver getName] [llength $sinks] [expr {$span_x / 1000.0}] [expr {$span_y / 1000.0}] $worst]
+  if {[llength $sinks] >= 2 && $span_x + $span_y > $clock_span_limit} {
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed {}
+    foreach term $sinks {
+      lappend keyed [list [lindex [[$term getInst] getLocation] $axis] $term]
+    }
+    set ordered {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+      lappend ordered [lindex $pair 1]
+    }
+    set half [expr {[llength $ordered] / 2}]
+    set first [lrange $ordered 0 [expr {$half - 1}]]
+    set second [lrange $ordered $half end]
+    set input_net [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_eco_$split]
+    set copy_net [odb::dbNet_create $block clock_leaf_eco_net_$split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach term $second {
+      $term disconnect
+      $term connect $copy_net
+    }
+    place_at $driver [group_centre $first]
+    place_at $copy [group_centre $second]
+    incr split
+    puts "$message: split [llength $first] + [llength $second], copy [$copy getName]"
+  } else {
+    place_at $driver [group_centre $sinks]
+    puts "$message: buffer moved to their centre"
+  }
+}
