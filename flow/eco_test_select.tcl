@@ -47,15 +47,22 @@ proc test_select_nets {block port_name} {
 }
 set select_nets [test_select_nets $block test_mode]
 puts "eco: [dict size $select_nets] test select nets: [lsort [dict keys $select_nets]]"
+# The other nets are held by the database's do-not-touch flag, which the repair reads, and released
+# after it. Nets that carry the flag already (the PHY inputs, flow/macro_clock.tcl) keep it.
 set held {}
 foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
   if {![$net isSpecial] && ![dict exists $select_nets [$net getName]] && [$net getSigType] ne "CLOCK"} {
-    lappend held [$net getName]
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-set held [get_nets $held]
+puts "eco: [llength $held] other nets held"
 unset_case_analysis [get_ports test_mode]
-set_dont_touch $held
 repair_design -slew_margin 10 -cap_margin 10
-unset_dont_touch $held
+foreach net $held {
+  $net setDoNotTouch 0
+}
 set_case_analysis [expr {$::env(FLOW_MODE) eq "shift"}] [get_ports test_mode]
