@@ -78,6 +78,9 @@ $(OWN_DIR)/flat_timing/%.txt: $(OWN_INPUTS) scripts/flat_timing.tcl $(FLAT_SCRIP
 $(OWN_DIR)/flat_timing_case/%.txt: $(OWN_INPUTS) scripts/flat_timing.tcl $(FLAT_SCRIPTS) FORCE
 	$(call flat_session,scripts/flat_timing.tcl,TIMING_REPORT,tests/cases/flat_timing_slow_cell/case.tcl)
 
+$(OWN_DIR)/flat_timing_case_scan/%.txt: $(OWN_INPUTS) scripts/flat_timing.tcl $(FLAT_SCRIPTS) FORCE
+	$(call flat_session,scripts/flat_timing.tcl,TIMING_REPORT,tests/cases/flat_timing_unclocked_scan_input/case.tcl)
+
 # expect_failure REPORT, CASE: the case's report must fail, with every line of its expect file in it.
 define expect_failure
 	@grep -q "FAIL" $(1) || { echo "the case $(2) passed, see $(1)"; exit 1; }
@@ -99,8 +102,9 @@ flat-timing: $(FLAT_TIMING_REPORTS)
 	@grep -h "^FAIL\|^FLAT TIMING" $^
 	@! grep -q "^FLAT TIMING FAIL" $^
 
-flat-timing-case: $(OWN_DIR)/flat_timing_case/r1_SS.txt
-	$(call expect_failure,$<,tests/cases/flat_timing_slow_cell)
+flat-timing-case: $(OWN_DIR)/flat_timing_case/r1_SS.txt $(OWN_DIR)/flat_timing_case_scan/r1_SS.txt
+	$(call expect_failure,$(word 1,$^),tests/cases/flat_timing_slow_cell)
+	$(call expect_failure,$(word 2,$^),tests/cases/flat_timing_unclocked_scan_input)
 
 # IDLE RATIO
 # The activity comes from the bench's idle and workload runs on the netlists, and power at TT in r1.

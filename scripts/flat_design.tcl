@@ -33,6 +33,11 @@ foreach link $links {
 # CONSTRAINTS
 set ::env(XCH_MODE) $mode
 set ::clock_tree_built 1
+# Read as sign-off reads them: the flow's own don't-care on the clock gates' held inputs is left out,
+# and the gates are found below by their logic value, so that their pins are counted as held and not
+# as unconstrained endpoints (in shift the flow's don't-care on the top's 78 test enables had left
+# them without a launching clock).
+set ::env(SIGNOFF_MODE) 1
 read_sdc constraints/abaya_xch.sdc
 set_propagated_clock [all_clocks]
 

@@ -16,11 +16,40 @@ if {$partial > 0} {
 check_setup -verbose > $report.setup
 set setup_check [exec cat $report.setup]
 file delete $report.setup
+# SCAN CHAIN HEADS
+# In r1 and r2 scan_en is held at 0 and the scan_in ports carry no data, so they have no input delay.
+# The first flop of each chain, whose scan input starts only at those ports, then has no constraint:
+# such a pin is counted apart as a chain head, and every other unconstrained endpoint fails.
+proc chain_head {name} {
+  global mode
+  if {$mode eq "shift" || ![string match */SI $name]} {
+    return 0
+  }
+  # The unconstrained paths to the pin, one for each startpoint
+  set paths [find_timing_paths -unconstrained -path_delay max -to [get_pins $name] -group_path_count 1000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint]
+  if {[llength $paths] == 0} {
+    return 0
+  }
+  foreach path $paths {
+    set start_name [get_full_name [get_property $path startpoint]]
+    if {![string match {scan_in\[*\]} $start_name] || [llength [get_ports -quiet $start_name]] != 1} {
+      return 0
+    }
+  }
+  return 1
+}
 set unconstrained {}
+set chain_heads {}
 if {[regexp {There are \d+ unconstrained endpoints\.\n((?:  [^\n]*\n?)*)} $setup_check -> listed]} {
   foreach name [split [string trim $listed] "\n"] {
     set name [string trim $name]
-    if {$name ni $held_gate_pins} {
+    if {$name in $held_gate_pins} {
+      continue
+    }
+    if {[chain_head $name]} {
+      lappend chain_heads $name
+    } else {
       lappend unconstrained $name
     }
   }
@@ -66,6 +95,7 @@ puts $channel [format "%-24s %.1f" hold_wns_ps $hold_wns]
 puts $channel [format "%-24s %.1f" hold_tns_ps $hold_tns]
 puts $channel [format "%-24s %d" unconstrained_endpoints [llength $unconstrained]]
 puts $channel [format "%-24s %d" held_gate_inputs [llength $held_gate_pins]]
+puts $channel [format "%-24s %d" scan_chain_heads [llength $chain_heads]]
 puts $channel [format "%-24s %d" unannotated_nets [llength $unannotated]]
 foreach failure $failures {
   puts $channel "FAIL $failure"
