@@ -63,3 +63,10 @@ rel-d3c84f0-top,abaya_xch,6_final,r1,-187.6,-84268.4,-83.1,,1,6916.6,,,top_route
 top-ecofix-01,abaya_xch,6_final,r1,-50.8,-83.8,-83.1,,1,6894.5,,,top_route_08.rst
 top-grtbal-01t,abaya_xch,5_1_grt,r1,6.7,,-80.4,,,,,,top_route_08.rst
 top-grtbal-03t,abaya_xch,5_1_grt,r1,6.4,,-80.4,,,,,,top_route_08.rst
+top-ecotest-09,abaya_xch,6_final,r1,,,-83.1,,1,,,,top_route_09.rst
+rel-cfc6b12-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,top_route_09.rst
+rel-cfc6b12-top-place,abaya_xch,3_place,r1,25.3,0.0,11.5,,,6312.0,74.3,38495,top_route_09.rst
+rel-cfc6b12-top-grt,abaya_xch,5_1_grt,r1,6.8,0.0,-80.4,6,,,,,top_route_09.rst
+rel-cfc6b12-top-drt,abaya_xch,5_2_route,r1,-29.9,,-80.7,,1,,,,top_route_09.rst
+rel-a8f5071-top-eco5,abaya_xch,5_5_eco,r1,,,,,367,,,,top_route_09.rst
+rel-cfc6b12-top,abaya_xch,6_final,r1,7.0,,-83.1,,1,6890,,,top_route_09.rst

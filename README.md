@@ -9,32 +9,27 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, ECO-fix run top-ecofix-01](runs/abaya_xch_route.png)
+![routed top level, clean rebuild rel-cfc6b12](runs/abaya_xch_route.png)
 
-**Status: not signed off.** `make signoff`'s stages ran from a clean checkout of commit d3c84f0 on
-an empty build folder (runs/top_route_08.rst, run ids `rel-d3c84f0-*`). The partition signs off:
-SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold +3.4 ps, the figures of
-commit 500a464 to the last digit. The top was routed and streamed in that run (1 detailed route
-violation after 12 passes in 44 minutes), and its full sign-off missed setup by 187.6 ps: the shift
-ECO's hold buffers on the APB to core crossings. The flow of commit eed6a84 changes the top's two ECOs
-(the r1 ECO repairs setup by sizing on the extracted wires, `TOP_ECO_SETUP_MARGIN`; the shift ECO
-first delays the APB test mux's scan_clk leg to the core tree, `TOP_ECO_SHIFT_ALIGN`). Both ECOs
-were run again with it on the release run's routed top (run top-ecofix-01, figures below unless a
-row names another run); the stages before them were not run again at commit eed6a84, and their
-scripts changed only behind switches that the top leaves off (`TOP_GRT_CLOCK_BALANCE`), so the next
-clean rebuild is the check that they come out the same.
-
-On top-ecofix-01 the top's sign-off passes 22 checks, drc, structure, equiv, gatesim, mutants,
-power, ir and levels among them. rtl (every register, output, clock, reset and macro input proved)
-and lvs (no short) pass in substance and failed only on their pending rows, now removed.
-Open: slack (setup -50.8 ps at SS on 2 endpoints, through a buffer that the r1 ECO added and
-timed on estimated wires; RX lane input hold, a tool row), electrical (29 slew pins over 250 ps at SS),
-clocks (35 clock pins over the 60 ps slew limit at TT, worst 86.1 ps on a gated APB leaf net) and routing (one M4 spacing marker at an SRAM pin). The own checks pass the
-clock tree (core_clk skew 93.2 ps, insertion 515.9 ps) and fail flat timing, the idle ratio (E2,
-71.33%, a design miss), the partition's final utilization, the top's channel widths and the
-rate-switch netlist check (E3, the steady duty distortion of 1.2 ps). Every miss is listed in
-`signoff/pending`. RTL is frozen at commit 1391f7b, the RTL of every figure here: from now on an
-RTL change needs a reason from a report, a review or a failing test.
+**Status: not signed off.** Both levels were rebuilt from a clean checkout on an empty build folder
+(runs/top_route_09.rst, run ids `rel-cfc6b12-*`): a fresh clone of commit 78f7ac5, pulled to
+a8f5071 before the top's ECOs and to cfc6b12 before the top's last ECO, whose first version did not
+route. Stages run again only when their inputs' content changes, and every stage's inputs in that
+build folder are those of commit cfc6b12, the commit of every figure below unless a row names
+another run. The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup
++26.5 ps and hold +3.4 ps, the figures of commit 500a464 to the last digit. The top's sign-off
+passes 24 checks, drc, lvs, rtl, equiv, gatesim, structure, mutants, power, ir and levels among them,
+and meets setup in every mode and corner (+7.0 ps at SS). The clocks check passes in substance (no
+clock pin over 60 ps at TT, after the last ECO's clock leaf step) and failed only on its pending row,
+now removed. Open: slack (hold only: the RX lane inputs, -83.1 ps, a tool row, and 38 endpoints at
+FF inside `g_stream[1]`, -9.7 ps, which the last ECO's clock leaf step made after its hold repair),
+electrical (16 slew pins over 250 ps at SS, worst 320.6 ps) and routing (one M4 marker: two SRAMs
+abut, and one's pin lies 48 nm from the other's obstruction). The own checks pass the clock tree
+(core_clk skew 98.7 ps against 100, insertion 521.5 ps), the scan shift and the four-state check, and
+fail flat timing, the idle ratio (E2, a design miss), the partition's final utilization, the top's
+channel widths and the rate-switch netlist check (E3, the steady duty distortion of 1.2 ps). Every
+miss is listed in `signoff/pending`. RTL is frozen at commit 1391f7b, the RTL of every figure here:
+from now on an RTL change needs a reason from a report, a review or a failing test.
 
 Targets and results
 -------------------
@@ -48,27 +43,25 @@ Targets and results
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit d835d93 | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-d3c84f0 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-cfc6b12 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-d3c84f0) | met at placement, missed on the final database (signoff/pending) |
-| Top setup at placement, SS | within 5% of 0.941 ns | r1 +25.3 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-d3c84f0 | met |
+| Top setup at placement, SS | within 5% of 0.941 ns | r1 +25.3 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-d3c84f0; the placed top of rel-cfc6b12 is the same file, byte for byte | met |
 | SLVT share | at most 28% of cells | partition 14.7%, top 10.5% on the final databases | `scripts/check_floorplan.py` (rel-d3c84f0, top-ecofix-01) | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-d3c84f0, and by hand on top-ecofix-01) | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-cfc6b12) | met |
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 16 places | `scripts/check_floorplan.py` on the routed top (rel-d3c84f0, top-ecofix-01) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 515.9 ps, skew 93.2 ps at SS (62.0 at FF); the top's own registers span 70.8 ps, each partition under 28 ps; SRAM clock pins 55.5 ps ahead of the registers | `make clock-tree` on top-ecofix-01 (rel-d3c84f0: 515.5 ps, 92.5 ps) | met |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 305.2 ps, 47.4 ps at SS | `make clock-tree` (rel-d3c84f0, top-ecofix-01) | met |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 6 overflow before repair and none reported after, detailed route 1 violation after 12 passes in 44 minutes, the same one after both ECOs (M4 spacing at `u_sched.u_wr_sched.u_macro`), no short | rel-d3c84f0, top-ecofix-01, runs/top_route_08.rst | partition met; top open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: 22 checks pass, rtl and lvs pass but for their pending rows; slack (setup -50.8 ps, RX input hold -83.1 ps as a tool row), electrical, clocks and routing open | `signoff run signoff/xch_link.toml` (rel-d3c84f0-link), `signoff run signoff/abaya_xch.toml` (top-ecofix-01; rel-d3c84f0-top: setup -187.6 ps) | partition met; top open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch-final` (rel-d3c84f0) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 521.5 ps, skew 98.7 ps at SS (67.1 at FF); the top's own registers span 76.5 ps, each partition under 28 ps; SRAM clock pins 56.3 ps ahead of the registers | `make clock-tree` (rel-cfc6b12; top-ecofix-01: 515.9 ps, 93.2 ps) | met, with 1.3 ps to spare |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 309.2 ps, 47.4 ps at SS | `make clock-tree` (rel-cfc6b12) | met |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 6 overflow before repair and none reported after, detailed route 1 violation after 12 passes, the same one after the three ECOs (M4 spacing at `u_sched.u_wr_sched.u_macro`, where two SRAMs abut), no short | rel-cfc6b12, runs/top_route_09.rst | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: 24 checks pass, setup +7.0 ps in every mode and corner, clocks passes but for its pending row; slack (hold: RX inputs -83.1 ps as a tool row, 38 endpoints at FF -9.7 ps), electrical (16 slew pins) and routing (1 marker) open | `signoff run signoff/xch_link.toml` (rel-cfc6b12-link), `signoff run signoff/abaya_xch.toml` (rel-cfc6b12-top; top-ecofix-01: setup -50.8 ps) | partition met; top open |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch-final` (rel-cfc6b12) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.33% at TT | `make idle-ratio` on the routed databases of rel-d3c84f0 | missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | r1 SS setup -50.8 ps, hold +10.7 ps; shift hold -2.5 ps at SS, -27.8 ps at FF (inside u_link_xp); 121 unconstrained scan inputs in r1 and r2, 78 clock gate test enables in shift | `make flat-timing` on top-ecofix-01 (rel-d3c84f0: setup -187.6 ps, shift hold -81.6 ps) | missed |
-| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: VDD 2.18%, VSS 1.74% | `signoff run` (rel-d3c84f0-link, top-ecofix-01) | met |
+| Flat timing across both levels | no negative slack, nothing unconstrained | r1 and r2: setup -5.8 ps at SS at the port `loc_tx_valid` (the flat mean clock arrival takes the partitions' registers), hold +12.6 ps at SS, -9.7 ps at FF (`g_stream[1]`); shift hold -2.6 ps at SS, -27.9 ps at FF (inside `u_link_xp`, the top's two scan_clk branches); nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (rel-cfc6b12; top-ecofix-01: setup -50.8 ps) | missed |
+| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% | `signoff run` (rel-cfc6b12-link, rel-cfc6b12-top) | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
-`runs/`. The own checks of top-ecofix-01 ran with the Makefile's commands by hand on its databases,
-since its stages before the ECOs come from the release run's build folder. `runs/signoff.csv` holds the figures that
-top-ecofix-01's sign-off recorded with `--record` (without the synthesized size, which its
-first run could not read) and the partition's, which rel-d3c84f0-link gave unchanged.
+`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs of rel-cfc6b12 recorded with
+`--record`. The own checks of rel-cfc6b12 ran with the Makefile's targets in its build folder.
 
 Known weaknesses of the bench: the four cases that found the last RTL defects run only when
 their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
@@ -126,6 +119,6 @@ commit 67842ae beside a detailed route and a global route, and 16.4 on commit d3
 | `make scan-shift`, `make scan-shift-case` | the scan shift simulation through every chain of both levels, and its bad case |
 | `make coverage` | the coverage check at both levels |
 | `make fourstate`, `make rate-switch`, `make rate-switch-final` | the project's own simulation checks (the last on the routed partition with SDF) |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout of commit d3c84f0 both levels reached GDS in 2 hours 43 minutes, the partition in the first 60 (`make -j2 THREADS=9`, the partition pinned at 6 threads; the top's clock tree waits for the routed partition's views), and the sign-offs 14 and 25 minutes (rel-d3c84f0). The recipe stops at the first failing step; the release run ran each step in turn |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 2 hours 55 minutes, the partition in the first 58 (`make -j2 THREADS=9`, the partition pinned at 6 threads; the top's clock tree waits for the routed partition's views), and the sign-offs took 12 and 26 minutes (rel-cfc6b12). The recipe stops at the first failing step; the release run ran each step in turn |
 
 `build/` is made by the flow; a fresh checkout builds every result from committed files.
