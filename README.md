@@ -44,17 +44,17 @@ Targets and results
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-cfc6b12 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
-| Partition utilization and outline | 58%, about 1:1.2 | 58% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-d3c84f0) | met at placement, missed on the final database (signoff/pending) |
+| Partition utilization and outline | 58%, about 1:1.2 | 58% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-cfc6b12) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +25.3 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-d3c84f0; the placed top of rel-cfc6b12 is the same file, byte for byte | met |
-| SLVT share | at most 28% of cells | partition 14.7%, top 10.5% on the final databases | `scripts/check_floorplan.py` (rel-d3c84f0, top-ecofix-01) | met |
+| SLVT share | at most 28% of cells | partition 14.7%, top 10.5% on the final databases | `scripts/check_floorplan.py` (rel-cfc6b12) | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-cfc6b12) | met |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 16 places | `scripts/check_floorplan.py` on the routed top (rel-d3c84f0, top-ecofix-01) | missed (signoff/pending, top_channels) |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 16 places | `scripts/check_floorplan.py` on the routed top (rel-cfc6b12) | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 521.5 ps, skew 98.7 ps at SS (67.1 at FF); the top's own registers span 76.5 ps, each partition under 28 ps; SRAM clock pins 56.3 ps ahead of the registers | `make clock-tree` (rel-cfc6b12; top-ecofix-01: 515.9 ps, 93.2 ps) | met, with 1.3 ps to spare |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 309.2 ps, 47.4 ps at SS | `make clock-tree` (rel-cfc6b12) | met |
 | Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 6 overflow before repair and none reported after, detailed route 1 violation after 12 passes, the same one after the three ECOs (M4 spacing at `u_sched.u_wr_sched.u_macro`, where two SRAMs abut), no short | rel-cfc6b12, runs/top_route_09.rst | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: 24 checks pass, setup +7.0 ps in every mode and corner, clocks passes but for its pending row; slack (hold: RX inputs -83.1 ps as a tool row, 38 endpoints at FF -9.7 ps), electrical (16 slew pins) and routing (1 marker) open | `signoff run signoff/xch_link.toml` (rel-cfc6b12-link), `signoff run signoff/abaya_xch.toml` (rel-cfc6b12-top; top-ecofix-01: setup -50.8 ps) | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch-final` (rel-cfc6b12) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 71.33% at TT | `make idle-ratio` on the routed databases of rel-d3c84f0 | missed: the partitions' clock trees and always-running link registers |
+| Idle power ratio (E2) | at most 15% | 71.35% at TT | `make idle-ratio` on the routed databases of rel-cfc6b12 (rel-d3c84f0: 71.33%) | missed: the partitions' clock trees and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | r1 and r2: setup -5.8 ps at SS at the port `loc_tx_valid` (the flat mean clock arrival takes the partitions' registers), hold +12.6 ps at SS, -9.7 ps at FF (`g_stream[1]`); shift hold -2.6 ps at SS, -27.9 ps at FF (inside `u_link_xp`, the top's two scan_clk branches); nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (rel-cfc6b12; top-ecofix-01: setup -50.8 ps) | missed |
 | IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% | `signoff run` (rel-cfc6b12-link, rel-cfc6b12-top) | met |
 
@@ -107,8 +107,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-11.5 minutes on a fresh clone of commit 4b5a36a with an empty HOME and 4 threads, 15.2 on
-commit 67842ae beside a detailed route and a global route, and 16.4 on commit d3c84f0. Other targets:
+16.1 minutes on a fresh clone of commit 02478cc with an empty HOME and 4 threads, beside an ECO
+run and the own checks (11.5 on commit 4b5a36a on an idle machine). Other targets:
 
 | Target | Does |
 |---|---|
