@@ -70,3 +70,4 @@ rel-cfc6b12-top-grt,abaya_xch,5_1_grt,r1,6.8,0.0,-80.4,6,,,,,top_route_09.rst
 rel-cfc6b12-top-drt,abaya_xch,5_2_route,r1,-29.9,,-80.7,,1,,,,top_route_09.rst
 rel-a8f5071-top-eco5,abaya_xch,5_5_eco,r1,,,,,367,,,,top_route_09.rst
 rel-cfc6b12-top,abaya_xch,6_final,r1,7.0,,-83.1,,1,6890,,,top_route_09.rst
+top-ecotest-09b,abaya_xch,6_final,r1,,,-83.1,,130,,,,top_route_09.rst

@@ -214,3 +214,17 @@ most 309.2 ps and 47.4 ps); flat timing fails (r1 and r2: setup -5.8 ps at SS at
 hold -9.7 ps at FF at ``g_stream[1].u_stream.mask_word[104]``; shift: hold -2.6 ps at SS and
 -27.9 ps at FF inside the partitions; nothing unconstrained), and the flat timing cases fail as they
 should.
+
+Trial: the clock leaf step ahead of the hold repair (top-ecotest-09b)
+---------------------------------------------------------------------
+
+The last ECO ran again on rel-cfc6b12's ``5_4_eco`` database by hand, with the clock leaf step moved
+ahead of the hold repair (``ECO_BEFORE_HOLD="flow/eco_clock_leaves.tcl flow/eco_design.tcl"``, no
+``ECO_AFTER_HOLD``; not committed). The hold repair then found 625 endpoints under its margin (528
+before, all of them RX lane inputs, which stay out of repair) and put in 97 hold buffers; 308 nets
+were routed again. ``signoff run --only slack,electrical,clocks,routing,parasitics,corners`` on its
+final database: the 38 misses at FF inside ``g_stream[1]`` are gone (r1 and r2 hold at FF fail only
+on the 528 RX lane inputs, and shift at FF on 218 against 297), setup is met, and the 16 slew pins
+are the same. But its detailed route went 1,428, 129, 1,558 and 258 down to 130 violations, 40 of
+them shorts, and stayed there for the last five of its 11 passes, so the variant is not taken as it
+is. Next step: find where the new hold buffers crowd the route, and give the ECO's route room there.
