@@ -114,7 +114,8 @@ if {!$full_route} {
 # LEVEL STEPS
 # A level may add repairs of its own before the hold repair (ECO_BEFORE_HOLD) and after it, ahead of
 # the legalization (ECO_AFTER_HOLD): each lists scripts, sourced here in this script's scope. The top's
-# r1 ECO repairs its test select nets (flow/eco_test_select.tcl), and its last ECO repairs slew and
+# r1 ECO repairs its test select nets (flow/eco_test_select.tcl), and its last ECO moves or splits the
+# clock leaves far from their registers (flow/eco_clock_leaves.tcl) and then repairs slew and
 # capacitance on the extracted wires of every net (flow/eco_design.tcl).
 proc level_steps {name} {
   if {[info exists ::env($name)]} {
@@ -319,48 +320,5 @@ if {$full_route} {
   global_route -end_incremental -allow_congestion
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
-# A level whose first route ended with violations left bounds these passes too (DRT_END_ITER), since
-# they would otherwise go on repairing the old violations long after the new nets are routed.
-set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
-# The router can stop with DRT-1231 on a pin of a net that the repair did not touch, whose access
-# the new neighbours changed. The wires of each net so named are taken off too and the route runs
-# again, up to three times. The pins are read from this stage's log, where the router writes them.
-set log [file join $level_dir logs $::env(ECO_STAGE).odb.log]
-if {![file exists $log]} {
-  error "eco: no log at $log to read the router's messages from"
-}
-for {set attempt 1} {1} {incr attempt} {
-  set start [file size $log]
-  if {![catch {detailed_route -output_drc $level_dir/reports/$::env(ECO_STAGE)_drc.rpt \
-      -droute_end_iter $end_iter -or_seed 1 -verbose 1} message]} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt == 4} {
-    error "eco: detailed route stopped on attempt $attempt: $message"
-  }
-  set channel [open $log]
-  seek $channel $start
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
-  if {![llength $pins]} {
-    error "eco: DRT-1231 without a pin named in $log"
-  }
-  foreach {line inst_name pin_name} $pins {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name, which is not in the design"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: attempt $attempt: no access point at $inst_name/$pin_name, net [$net getName] taken off"
-  }
-}
-puts "eco: routed"
-global_connect
-puts "eco: connected"
-
-write_stage $::env(ECO_STAGE)
+# Detailed routing, with its resumed attempts in fresh sessions, and the stage's database
+source flow/eco_route.tcl

@@ -1,5 +1,5 @@
-# CLOCK LEAVES FAR FROM THEIR REGISTERS (sourced by flow/eco.tcl after the hold repair, as
-# ECO_AFTER_HOLD, in the top's last ECO)
+# CLOCK LEAVES FAR FROM THEIR REGISTERS (sourced by flow/eco.tcl before the slew and hold repairs,
+# first in ECO_BEFORE_HOLD, in the top's last ECO)
 # The tree builder put some leaf buffers tens of um from the registers that they drive: all four leaf
 # buffers of the APB clock gate's net _31110_ sit beside the gate at x 188.8 um, and
 # clkbuf_2_3_0__31110_ drives 15 registers over 38 x 96 um from 87 um away from their centre. Sign-off
@@ -8,7 +8,10 @@
 # where slew is never lower than at TT) gets a buffer at the centre of its registers; where they span
 # more than ECO_CLOCK_SPAN um (half perimeter), its registers are split in two halves along the longer
 # side, and the second half gets a copy of the buffer at its own centre, on the same parent net.
-# This runs after the hold repair, on a tree whose arrivals then move by a few ps: sign-off judges them.
+# The arrivals then move by a few ps, so this runs ahead of the hold repair. Run after it, the split of
+# clknet_leaf_10_clk_gated gave the launching gate _56685_ an earlier clock, and 38 paths from
+# g_stream[1].u_stream.mask_next to mask_word missed hold at FF by up to 9.7 ps (runs/top_route_09.rst).
+# Moved cells are placed here and legalized with the repairs' new cells.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set clock_span_limit [expr {round($::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron])}]
 proc group_centre {terms} {

@@ -177,10 +177,14 @@ foreach inst [$block getInsts] {
 set schedules [lsort $schedules]
 set column_low [snap [expr {$band_middle - $mask_height / 2}] 0.27]
 place_macro -macro_name $mask -orientation R0 -location [list $column_x $column_low]
+# The two schedules keep a gap of four rows between them, inside their halos. Abutted, the upper one's
+# lowest pin (rd_out[0], an M4 shape 48 nm above its bottom edge) stood 48 nm from the lower one's
+# obstruction, a spacing marker that no route could clear (runs/top_route_09.rst).
+set schedule_gap 1.08
 foreach schedule $schedules offset {1 0} {
   place_macro -macro_name $schedule -orientation R0 \
     -location [list [snap [expr {$column_x + $mask_width + $column_channel}] 0.432] \
-      [expr {$column_low + $offset * $schedule_height}]]
+      [expr {$column_low + $offset * ($schedule_height + $schedule_gap) - $schedule_gap / 2}]]
 }
 
 foreach inst [$block getInsts] {
