@@ -36,6 +36,8 @@ define sums
 endef
 
 # openroad_stage LEVEL_DIR, OUTPUT, SCRIPT, INPUTS, ENVIRONMENT
+# An ECO whose route is to be resumed leaves STAGE.resume.odb and no output (flow/eco_route.tcl): the
+# route then runs again in a fresh session, up to attempt 4.
 define openroad_stage
 $(1)/stamps/$(2).md5: $(4) flow/$(3).tcl flow/platform.tcl FORCE
 	$$(call sums,$(5))
@@ -46,6 +48,16 @@ $(1)/$(2): $(1)/stamps/$(2).md5
 	@$(5) THREADS=$(call level_threads,$(1)) $(OPENROAD) -threads $(call level_threads,$(1)) flow/$(3).tcl \
 	  > $(1)/logs/$(notdir $(2)).log 2>&1 \
 	  || { tail -n 30 $(1)/logs/$(notdir $(2)).log; exit 1; }
+	@$(if $(filter eco,$(3)),,true || ){ attempt=2; while [ -f $(1)/$(basename $(2)).resume.odb ]; do \
+	  [ $$$$attempt -le 4 ] || { echo "$(1)/$(2): not routed after 4 attempts"; exit 1; }; \
+	  echo "eco_route -> $(1)/$(2), attempt $$$$attempt in a fresh session"; \
+	  log=$(1)/logs/$(basename $(notdir $(2))).route$$$$attempt.log; \
+	  $(5) ECO_RESUME=$(1)/$(basename $(2)).resume.odb ECO_ATTEMPT=$$$$attempt ECO_LOG=$$$$log \
+	    THREADS=$(call level_threads,$(1)) $(OPENROAD) -threads $(call level_threads,$(1)) flow/eco_route.tcl \
+	    > $$$$log 2>&1 || { tail -n 30 $$$$log; exit 1; }; \
+	  attempt=$$$$((attempt + 1)); \
+	done; }
+	@test -f $(1)/$(2) || { echo "$(1)/$(2) was not written, see $(1)/logs/$(notdir $(2)).log"; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -200,7 +212,7 @@ $(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_
 # hold repair last, on the clock arrivals that the leaf step gives. Run after the hold repair, the leaf
 # step had left 38 hold misses at FF (runs/top_route_09.rst).
 $(eval $(call openroad_stage,$(TOP),5_4_eco.spef,extract,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_4_eco))
-$(eval $(call openroad_stage,$(TOP),5_5_eco.odb,eco,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_clock_leaves.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD="flow/eco_clock_leaves.tcl flow/eco_design.tcl" ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+$(eval $(call openroad_stage,$(TOP),5_5_eco.odb,eco,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_clock_leaves.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD="flow/eco_clock_leaves.tcl flow/eco_design.tcl" ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
 $(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_5_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_5_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@

@@ -81,6 +81,9 @@ $(OWN_DIR)/flat_timing_case/%.txt: $(OWN_INPUTS) scripts/flat_timing.tcl $(FLAT_
 $(OWN_DIR)/flat_timing_case_scan/%.txt: $(OWN_INPUTS) scripts/flat_timing.tcl $(FLAT_SCRIPTS) FORCE
 	$(call flat_session,scripts/flat_timing.tcl,TIMING_REPORT,tests/cases/flat_timing_unclocked_scan_input/case.tcl)
 
+$(OWN_DIR)/flat_timing_case_shift/%.txt: $(OWN_INPUTS) scripts/flat_timing.tcl $(FLAT_SCRIPTS) FORCE
+	$(call flat_session,scripts/flat_timing.tcl,TIMING_REPORT,tests/cases/flat_timing_shift_scan_select/case.tcl)
+
 # expect_failure REPORT, CASE: the case's report must fail, with every line of its expect file in it.
 define expect_failure
 	@grep -q "FAIL" $(1) || { echo "the case $(2) passed, see $(1)"; exit 1; }
@@ -102,9 +105,11 @@ flat-timing: $(FLAT_TIMING_REPORTS)
 	@grep -h "^FAIL\|^FLAT TIMING" $^
 	@! grep -q "^FLAT TIMING FAIL" $^
 
-flat-timing-case: $(OWN_DIR)/flat_timing_case/r1_SS.txt $(OWN_DIR)/flat_timing_case_scan/r1_SS.txt
+flat-timing-case: $(OWN_DIR)/flat_timing_case/r1_SS.txt $(OWN_DIR)/flat_timing_case_scan/r1_SS.txt \
+  $(OWN_DIR)/flat_timing_case_shift/shift_SS.txt
 	$(call expect_failure,$(word 1,$^),tests/cases/flat_timing_slow_cell)
 	$(call expect_failure,$(word 2,$^),tests/cases/flat_timing_unclocked_scan_input)
+	$(call expect_failure,$(word 3,$^),tests/cases/flat_timing_shift_scan_select)
 
 # IDLE RATIO
 # The activity comes from the bench's idle and workload runs on the netlists, and power at TT in r1.

@@ -56,3 +56,9 @@ TOP_ECO_SHIFT_ALIGN := apb_root_clk root_clk
 # were over it on the ECO-fix run (top-ecofix-01): 98.7, 87.3 and 73.7 ps at SS, the next 59.6 ps.
 TOP_ECO_CLOCK_SLEW := 60
 TOP_ECO_CLOCK_SPAN := 30
+# The last ECO sizes the drivers of nets over the constraints' slew limit until their loads are this
+# much under it (ps), for the wires that legalization and the route then change (flow/eco_design.tcl).
+TOP_ECO_SLEW_MARGIN := 15
+# The last ECO's setup repair holds the local port's outputs this much (ps) inside their budget, for the
+# flat reference, whose mean clock arrival takes the partitions' registers too (flow/eco_design.tcl).
+TOP_ECO_OUTPUT_MARGIN := 15

@@ -11,4 +11,166 @@
 # crowded middle band, and its route stopped at 367 violations, 108 of them shorts (runs/top_route_09.rst).
 report_check_types -max_slew -max_capacitance -violators -digits 1
 repair_design -slew_margin 0 -cap_margin 0
+
+# DRIVERS SIZED FOR THE CONSTRAINTS' LIMIT
+# The pins that repair_design leaves between the two limits were, on rel-cfc6b12, 16 pins of four
+# nets (runs/top_route_09.rst): place8717's BUFx2 on 131 um to six OA222 inputs (296 ps), place9824's
+# BUFx3 to six AO inputs (257 ps), the scan flop g_stream[1].u_stream.mask_word[89] on two loads
+# (262 ps), all met by a larger cell of the same kind and threshold voltage on the same wires (BUFx4,
+# BUFx4 and SDFHx2 gave 234, 240 and 157 ps), and place6073's BUFx5 on 185 um to two loads (321 ps),
+# which no BUF cell brings under 274 ps. So each driver of a net with a pin over the limit, as this
+# session reads it, takes the smallest cell of its kind and threshold voltage that brings its loads
+# under the limit less ECO_SLEW_MARGIN (ps, for the new wires after legalization), or the largest; a
+# net still over the limit then gets a buffer halfway between its driver and its far loads (those
+# farther than half the farthest), which drives them. The resized and new cells are legalized and
+# their nets routed again with the ECO's other changes.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
+      lappend found [list $pin_name $limit $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: slew report line not read: $line"
+    }
+  }
+  return $found
+}
+# The net of each pin over the limit, with its one driver, and the lowest limit among its pins
+proc slew_nets {} {
+  set nets [dict create]
+  foreach entry [slew_violations] {
+    lassign $entry pin_name limit slew
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      puts "eco: slew at $pin_name left: its net is special, kept out of repair or a clock"
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      puts "eco: slew at $pin_name left: its net has no single cell driver"
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || $limit < [lindex [dict get $nets $name] 1]} {
+      dict set nets $name [list [lindex $drivers 0] $limit]
+    }
+  }
+  return $nets
+}
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set sized 0
+dict for {name entry} [slew_nets] {
+  lassign $entry driver limit
+  set net [get_nets $name]
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  set slew_before [worst_load_slew $net]
+  if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    puts "eco: net $name: driver [get_full_name $inst] is kept out of repair"
+    continue
+  }
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
+    puts "eco: net $name: driver [get_full_name $inst] ($master) has no larger cell of its kind"
+    continue
+  }
+  # Cells of the same kind and threshold voltage, of more area, smallest first; the kit's x1p and xp
+  # cells stay out, as everywhere in the flow
+  set candidates {}
+  set area [get_property [lindex [get_lib_cells $master] 0] area]
+  foreach cell [get_lib_cells ${kind}x*_ASAP7_75t_$vt] {
+    set cell_name [get_name $cell]
+    if {[string match *xp* $cell_name] || [string match *x1p* $cell_name]
+        || ![regexp "^${kind}x\\d+f?_ASAP7_75t_$vt\$" $cell_name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && [lsearch -index 1 $candidates $cell_name] < 0} {
+      lappend candidates [list $cell_area $cell_name]
+    }
+  }
+  set chosen $master
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set chosen [lindex $candidate 1]
+    replace_cell $inst [lindex [get_lib_cells $chosen] 0]
+    if {[worst_load_slew $net] <= $limit - $slew_margin} {
+      break
+    }
+  }
+  if {$chosen ne $master} {
+    incr sized
+  }
+  puts [format "eco: net %s: driver %s %s -> %s, worst load %.1f -> %.1f ps" $name [get_full_name $inst] \
+    $master $chosen $slew_before [worst_load_slew $net]]
+}
+puts "eco: $sized drivers sized for the slew limit"
+proc pin_centre {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set unit [$block getDbUnitsPerMicron]
+set slew_buffers 0
+dict for {name entry} [slew_nets] {
+  lassign $entry driver limit
+  set net [get_nets $name]
+  lassign [pin_centre $driver] dx dy
+  set placed {}
+  set far 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [pin_centre $pin] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend placed [list $pin $x $y $distance]
+    set far [expr {max($far, $distance)}]
+  }
+  set far_loads {}
+  set sx 0
+  set sy 0
+  foreach entry $placed {
+    lassign $entry pin x y distance
+    if {$distance >= $far / 2} {
+      lappend far_loads $pin
+      incr sx $x
+      incr sy $y
+    }
+  }
+  set mx [expr {($dx + $sx / [llength $far_loads]) / 2.0 / $unit}]
+  set my [expr {($dy + $sy / [llength $far_loads]) / 2.0 / $unit}]
+  set vt [expr {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property [get_cells -of_objects $driver] ref_name] -> vt] ? $vt : "L"}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -net $name -load_pins $far_loads -location [list $mx $my] \
+    -buffer_name slew_eco_$slew_buffers -net_name slew_eco_net_$slew_buffers
+  puts [format "eco: net %s: a buffer at %.1f %.1f um for %d loads, the farthest %.1f um from the driver, worst load now %.1f ps" \
+    $name $mx $my [llength $far_loads] [expr {$far / double($unit)}] [worst_load_slew $net]]
+  incr slew_buffers
+}
+puts "eco: $slew_buffers buffers on nets still over the slew limit"
 report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# LOCAL OUTPUTS AGAINST THE MEAN CLOCK OF BOTH LEVELS
+# The local port's output budget counts from the core clock's mean arrival at the registers. The top's
+# sign-off reads the partitions as views, so its mean takes the top's registers alone; flat timing
+# takes the partitions' registers too, whose earlier arrival moved the reference by 12.8 ps on
+# rel-cfc6b12, and read loc_tx_valid at -5.8 ps at SS where sign-off read it met. The setup repair of
+# this session, which follows, sees the local outputs' budget ECO_OUTPUT_MARGIN ps tighter; the
+# constraints' own budget is unchanged, and sign-off and flat timing judge it.
+if {[info exists ::env(ECO_OUTPUT_MARGIN)]} {
+  foreach name {core_clock local_budget local_outputs} {
+    if {![info exists ::$name]} {
+      error "eco: the constraints leave no $name to tighten the local outputs by"
+    }
+  }
+  set_output_delay {*}$::core_clock -max [expr {$::local_budget + $::env(ECO_OUTPUT_MARGIN)}] $::local_outputs
+  puts "eco: [llength $::local_outputs] local outputs $::env(ECO_OUTPUT_MARGIN) ps inside their budget of $::local_budget ps for the setup repair"
+}

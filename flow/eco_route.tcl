@@ -1,15 +1,18 @@
 # DETAILED ROUTE OF AN ECO
 # Sourced by flow/eco.tcl once its nets are taken off and routed globally, and run alone, in a session
-# of its own, to resume a route (ECO_RESUME names the database, ECO_ATTEMPT the attempt).
+# of its own, to resume a route (ECO_RESUME names the database, ECO_ATTEMPT the attempt, ECO_LOG the
+# session's log).
 #
 # The router can stop with DRT-1231 on a pin of a net that the repair did not touch, whose access the
 # new neighbours changed. The wires of each net so named are taken off too and the route runs again.
 # Run again in the same session, after a stop in its third pass, the top's last ECO ended at 130
 # violations, 40 of them shorts, and stayed there for five passes (ECO test top-ecotest-09b); the same
 # database routed in a fresh session ended at the one marker that the first route also left
-# (runs/top_route_10.rst). So every resumed route runs in a fresh session, on the database with its
-# guides, as does a route that ends with any violation left: a fresh route that ends with violations
-# is the stage's result, and the sign-off judges it.
+# (runs/top_route_10.rst). So a route to resume, after DRT-1231 or when the ECO's own route ends with
+# any violation, is written as STAGE.resume.odb and the session ends without the stage's database;
+# the stage's recipe (the Makefile's openroad_stage) then runs this script in a fresh session, which
+# holds only the database and not the ECO's timing data. A fresh route that ends with violations is
+# the stage's result, and the sign-off judges it.
 if {[info exists ::env(ECO_RESUME)]} {
   source flow/platform.tcl
   read_db $::env(ECO_RESUME)
@@ -76,19 +79,15 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -o
   }
 }
 
+set resume_db $level_dir/$::env(ECO_STAGE).resume.odb
 if {$resume} {
   set next [expr {$attempt + 1}]
-  set resume_db $level_dir/$::env(ECO_STAGE).resume.odb
-  set resume_log [file join $level_dir logs $::env(ECO_STAGE).route$next.log]
-  write_db $resume_db
-  close [open $resume_log w]
-  puts "eco: attempt $next in a fresh session, log $resume_log"
-  exec env ECO_RESUME=$resume_db ECO_ATTEMPT=$next ECO_LOG=$resume_log \
-    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_route.tcl >> $resume_log 2>@1
-  file delete $resume_db
-  puts "eco: attempt $next wrote the stage"
+  write_db $resume_db.tmp
+  file rename -force $resume_db.tmp $resume_db
+  puts "eco: attempt $next to run in a fresh session from $resume_db"
   exit
 }
+file delete $resume_db
 
 puts "eco: routed"
 global_connect

@@ -106,6 +106,112 @@ foreach link $links {
   }
 }
 
+# CASE
+# A failure case adds its own commands here, after everything it might change has been read, and
+# before the proofs below, which must see it. No case changes a clock gate.
+if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
+  source $::env(FLAT_CASE)
+}
+
+# DATA INPUTS THAT SHIFT DOES NOT CAPTURE
+# Shift holds scan_en at 1, so every scan flop (SDFH) takes its scan input. The kit's Liberty states
+# the setup and hold checks of its data input only for SE at 0 (their when conditions), and OpenSTA
+# times a check whatever its condition: flat, shift then held the functional data of every scan flop
+# to hold, across the two clock branches of each partition (-2.6 ps at SS at
+# u_link_yp/u_framer.flit_data[70]/D on rel-cfc6b12). A synchronizer's first stage is no scan flop;
+# in shift its value is read only by data inputs of scan flops, which shift does not capture, so its
+# own data input is not timed either (-27.9 ps at FF at
+# u_link_xp/u_rx_fifo.u_sync_read_ptr.sync_stage1[1]/D on rel-cfc6b12, a core to link crossing that
+# the functional modes also leave without a hold check). The checks from CLK to D of those cells are
+# disabled, each only once its own condition is proved here on this netlist: the scan flop's SE pin
+# is at logic 1 under shift's case analysis, and every register or macro input that the first stage
+# reaches through combinational cells is the data input of such a scan flop. A cell that fails the
+# proof keeps its checks and fails the check. The partitions and the top keep these checks in their
+# own flows and sign-off, where they are met. The proof reads logic values before the clock gates'
+# held inputs are set to don't-care below, since with those in place each value read takes OpenSTA a
+# new propagation of the constants.
+set shift_proof_failures {}
+set shift_scan_inputs 0
+set shift_first_stages 0
+proc scan_input_unselected {cell} {
+  if {![string match SDFH* [get_property $cell ref_name]]} {
+    return 0
+  }
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+  return [expr {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"}]
+}
+# 1 when every register or macro input that the output pins of cell reach through combinational cells
+# is the data input of a scan flop whose scan input shift selects
+proc read_only_by_unselected_inputs {cell} {
+  set queue [get_pins -of_objects $cell -filter "direction == output"]
+  set seen [dict create]
+  set loads 0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue pin]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set load_cell [get_cells -of_objects $load]
+        set ref [get_property $load_cell ref_name]
+        if {![regexp {^(DFF|SDF|DHL|DLL|ICG|fake)} $ref]} {
+          # A gate of the logic between the stages (the second stage's reset term): its outputs
+          # are followed, up to a bound
+          if {[dict size $seen] > 1000} {
+            return 0
+          }
+          lappend queue {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+        } elseif {[get_property $load lib_pin_name] eq "D" && [scan_input_unselected $load_cell]} {
+          incr loads
+        } else {
+          return 0
+        }
+      }
+      if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+if {$mode eq "shift"} {
+  set held {}
+  set unheld {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
+    if {[scan_input_unselected $cell]} {
+      lappend held $cell
+    } else {
+      lappend unheld [get_full_name $cell]
+    }
+  }
+  if {[llength $unheld] > 0} {
+    lappend shift_proof_failures "shift: [llength $unheld] scan flops whose SE is not at 1, [lrange $unheld 0 4]"
+  }
+  set first_stages {}
+  set read {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ DFFHQN*" *sync_stage1*] {
+    if {[read_only_by_unselected_inputs $cell]} {
+      lappend first_stages $cell
+    } else {
+      lappend read [get_full_name $cell]
+    }
+  }
+  if {[llength $read] > 0} {
+    lappend shift_proof_failures "shift: [llength $read] synchronizer first stages read by other than unselected data inputs, [lrange $read 0 4]"
+  }
+  if {[llength $held] > 0} {
+    set_disable_timing -from CLK -to D $held
+  }
+  if {[llength $first_stages] > 0} {
+    set_disable_timing -from CLK -to D $first_stages
+  }
+  set shift_scan_inputs [llength $held]
+  set shift_first_stages [llength $first_stages]
+}
+
 # CLOCK GATES HELD OPEN
 # OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, by a
 # tie cell or by case analysis, and would leave the registers behind it untimed: the always-on
@@ -120,12 +226,6 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
       lappend held_gate_pins [get_full_name $pin]
     }
   }
-}
-
-# CASE
-# A failure case adds its own commands here, after everything it might change has been read.
-if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
-  source $::env(FLAT_CASE)
 }
 
 # Pin properties such as arrivals are read only after a full timing update, which this forces.

@@ -1,7 +1,7 @@
 source scripts/flat_design.tcl
 
 set report $::env(TIMING_REPORT)
-set failures {}
+set failures $shift_proof_failures
 
 # PARASITICS
 lassign [unannotated_nets $report.parasitics] unannotated partial annotation
@@ -97,6 +97,8 @@ puts $channel [format "%-24s %d" unconstrained_endpoints [llength $unconstrained
 puts $channel [format "%-24s %d" held_gate_inputs [llength $held_gate_pins]]
 puts $channel [format "%-24s %d" scan_chain_heads [llength $chain_heads]]
 puts $channel [format "%-24s %d" unannotated_nets [llength $unannotated]]
+puts $channel [format "%-24s %d" shift_scan_data_inputs $shift_scan_inputs]
+puts $channel [format "%-24s %d" shift_first_stages $shift_first_stages]
 foreach failure $failures {
   puts $channel "FAIL $failure"
 }
