@@ -50,7 +50,7 @@ TOP_ECO_SETUP_MARGIN := 5
 # hold buffers on the APB to core crossings cost r1 setup on them (-188 ps). The shift ECO delays the
 # scan_clk leg of the APB test mux (its output net first) to the core test mux's registers (second).
 TOP_ECO_SHIFT_ALIGN := apb_root_clk root_clk
-# The last ECO (5_5_eco) gives a clock leaf buffer whose slowest register clock pin is over this slew
+# The first ECO (5_3_eco) gives a clock leaf buffer whose slowest register clock pin is over this slew
 # (ps, at SS, which is never below TT, where the 60 ps limit applies) a place at its registers' centre,
 # and splits the registers in two where they span more than this half perimeter (um). Three leaves
 # were over it on the ECO-fix run (top-ecofix-01): 98.7, 87.3 and 73.7 ps at SS, the next 59.6 ps.

@@ -1,5 +1,5 @@
-# CLOCK LEAVES FAR FROM THEIR REGISTERS (sourced by flow/eco.tcl before the slew and hold repairs,
-# first in ECO_BEFORE_HOLD, in the top's last ECO)
+# CLOCK LEAVES FAR FROM THEIR REGISTERS (sourced by flow/eco.tcl before the hold repair, first in
+# ECO_BEFORE_HOLD, in the top's first ECO)
 # The tree builder put some leaf buffers tens of um from the registers that they drive: all four leaf
 # buffers of the APB clock gate's net _31110_ sit beside the gate at x 188.8 um, and
 # clkbuf_2_3_0__31110_ drives 15 registers over 38 x 96 um from 87 um away from their centre. Sign-off
@@ -8,9 +8,12 @@
 # where slew is never lower than at TT) gets a buffer at the centre of its registers; where they span
 # more than ECO_CLOCK_SPAN um (half perimeter), its registers are split in two halves along the longer
 # side, and the second half gets a copy of the buffer at its own centre, on the same parent net.
-# The arrivals then move by a few ps, so this runs ahead of the hold repair. Run after it, the split of
-# clknet_leaf_10_clk_gated gave the launching gate _56685_ an earlier clock, and 38 paths from
-# g_stream[1].u_stream.mask_next to mask_word missed hold at FF by up to 9.7 ps (runs/top_route_09.rst).
+# The arrivals then move, and this session holds the old extracted wires of the parent nets, which the
+# moves and copies lengthen: run in the last ECO, the copy of clkbuf_leaf_10_clk_gated added 55 ps at FF
+# to the parent net's wire to clkbuf_leaf_1_clk_gated, and 62 hold paths missed at SS after that ECO's
+# hold repair (runs/top_route_10.rst); run after that repair, 38 paths from
+# g_stream[1].u_stream.mask_next to mask_word missed at FF (runs/top_route_09.rst). So it runs in the
+# first ECO, and the shift ECO and the last ECO repair hold on the extracted wires that it gives.
 # Moved cells are placed here and legalized with the repairs' new cells.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set clock_span_limit [expr {round($::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron])}]

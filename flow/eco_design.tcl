@@ -3,17 +3,17 @@
 # After the r1 and shift ECOs, sign-off read 29 data pins over the 250 ps slew limit at SS on the top
 # (top-ecofix-01): the AND3x2 _36105_ on 31 fF of a 46 um wire, HB1 delay cells of the shift ECO on
 # long scan nets, and nets of the bank read multiplexers, which the earlier ECOs had timed on
-# estimated wires or routed again. Here every net has its extracted wires, and repair_design without
-# margins changes only the nets over a limit. Its limit is the cells' own 320 ps (the kit's Liberty),
+# estimated wires or routed again. Here every net has its extracted wires: drivers are first sized for
+# the constraints' limit (below), and repair_design without margins then changes only the nets still
+# over a limit. Its limit is the cells' own 320 ps (the kit's Liberty),
 # not the constraints' 250 ps, so pins between the two stay (16 at SS on the ECO test of
 # runs/top_route_09.rst). A version that also put a buffer halfway along each long net over 250 ps and
 # ran this repair with a 22% margin (to 249.6 ps) added about 300 buffers, most of them in the die's
 # crowded middle band, and its route stopped at 367 violations, 108 of them shorts (runs/top_route_09.rst).
 report_check_types -max_slew -max_capacitance -violators -digits 1
-repair_design -slew_margin 0 -cap_margin 0
 
 # DRIVERS SIZED FOR THE CONSTRAINTS' LIMIT
-# The pins that repair_design leaves between the two limits were, on rel-cfc6b12, 16 pins of four
+# The pins that repair_design left between the two limits were, on rel-cfc6b12, 16 pins of four
 # nets (runs/top_route_09.rst): place8717's BUFx2 on 131 um to six OA222 inputs (296 ps), place9824's
 # BUFx3 to six AO inputs (257 ps), the scan flop g_stream[1].u_stream.mask_word[89] on two loads
 # (262 ps), all met by a larger cell of the same kind and threshold voltage on the same wires (BUFx4,
@@ -156,6 +156,12 @@ dict for {name entry} [slew_nets] {
   incr slew_buffers
 }
 puts "eco: $slew_buffers buffers on nets still over the slew limit"
+
+# The rest, capacitance and fanout included, by repair_design without margins. It runs after the sizing,
+# since a net that it buffers is timed here on an estimated wire: on the ECO test of
+# runs/top_route_10.rst, where it ran first, the net of _49117_/A2 read 294.5 ps before it and none
+# after it in this session, and 303.4 ps at sign-off.
+repair_design -slew_margin 0 -cap_margin 0
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # LOCAL OUTPUTS AGAINST THE MEAN CLOCK OF BOTH LEVELS
