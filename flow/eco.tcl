@@ -114,8 +114,8 @@ if {!$full_route} {
 # LEVEL STEPS
 # A level may add repairs of its own before the hold repair (ECO_BEFORE_HOLD) and after it, ahead of
 # the legalization (ECO_AFTER_HOLD): each lists scripts, sourced here in this script's scope. The top's
-# r1 ECO repairs its test select nets (flow/eco_test_select.tcl), and its last ECO moves or splits the
-# clock leaves far from their registers (flow/eco_clock_leaves.tcl) and then repairs slew and
+# r1 ECO moves or splits the clock leaves far from their registers (flow/eco_clock_leaves.tcl) and
+# repairs its test select nets (flow/eco_test_select.tcl), and its last ECO repairs slew and
 # capacitance on the extracted wires of every net (flow/eco_design.tcl).
 proc level_steps {name} {
   if {[info exists ::env($name)]} {

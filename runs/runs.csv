@@ -71,3 +71,9 @@ rel-cfc6b12-top-drt,abaya_xch,5_2_route,r1,-29.9,,-80.7,,1,,,,top_route_09.rst
 rel-a8f5071-top-eco5,abaya_xch,5_5_eco,r1,,,,,367,,,,top_route_09.rst
 rel-cfc6b12-top,abaya_xch,6_final,r1,7.0,,-83.1,,1,6890,,,top_route_09.rst
 top-ecotest-09b,abaya_xch,6_final,r1,,,-83.1,,130,,,,top_route_09.rst
+top-ecotest-10,abaya_xch,6_final,r1,4.2,,-83.1,,1,,,,top_route_10.rst
+top-ecotest-09b-drt,abaya_xch,5_5_eco,r1,,,,,1,,,,top_route_10.rst
+rel-397700c-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,top_route_10.rst
+rel-397700c-top-grt,abaya_xch,5_1_grt,r1,10.5,,-80.4,5,,,,,top_route_10.rst
+rel-397700c-top-drt,abaya_xch,5_2_route,r1,-12.5,,-80.7,,0,,,,top_route_10.rst
+rel-397700c-top,abaya_xch,6_final,r1,10.5,,-83.1,,0,6912,,,top_route_10.rst
