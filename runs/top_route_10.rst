@@ -201,6 +201,9 @@ Own checks on rel-397700c's final databases, with the Makefile's targets in that
   output delay counts from scan_clk's mean arrival, and the register that flat timing finds nearest
   that mean is a partition register on the link TX branch (``u_link_yn/u_framer.ready_sent[5]``,
   381.0 ps), later than the top's registers that sign-off at the top takes.
+- ``make flat-timing-case``: each of the three bad cases fails as it should, the new one
+  (``tests/cases/flat_timing_shift_scan_select``, one scan flop's SE held at 0 in shift) with "FAIL
+  shift: 1 scan flops whose SE is not at 1".
 - ``make idle-ratio``: 71.24% (22.2 of 31.1 mW), fail.
 - ``scripts/check_floorplan.py``: the partition fails utilization (64.2%), the top fails channels (15
   gaps of 64.4 um); SLVT 14.7% and 10.8%, chains and keep-outs pass.
