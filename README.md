@@ -110,8 +110,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-12.9 minutes on a fresh clone of commit 397700c with an empty HOME and 4 threads, beside the
-release run's detailed route of the top (11.5 on commit 4b5a36a on an idle machine). Other targets:
+10.6 minutes on a fresh clone of commit da66a20 with an empty HOME and 4 threads on an idle
+machine (12.9 on commit 397700c beside the release run's detailed route of the top). Other targets:
 
 | Target | Does |
 |---|---|
