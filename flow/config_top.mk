@@ -56,9 +56,21 @@ TOP_ECO_SHIFT_ALIGN := apb_root_clk root_clk
 # were over it on the ECO-fix run (top-ecofix-01): 98.7, 87.3 and 73.7 ps at SS, the next 59.6 ps.
 TOP_ECO_CLOCK_SLEW := 60
 TOP_ECO_CLOCK_SPAN := 30
-# The last ECO sizes the drivers of nets over the constraints' slew limit until their loads are this
-# much under it (ps), for the wires that legalization and the route then change (flow/eco_design.tcl).
+# The last ECO sizes the drivers of nets within this much (ps) of the constraints' slew limit, or
+# buffers them where the wire sets the slew, for the wires that legalization and the route then
+# change (flow/eco_design.tcl). The limit is read from the constraints' set_max_transition.
 TOP_ECO_SLEW_MARGIN := 15
+TOP_SLEW_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\]$$/\1/p' $(TOP_SDC))
+ifneq ($(words $(TOP_SLEW_LIMIT)),1)
+$(error $(TOP_SDC) gives no single set_max_transition for the design: '$(TOP_SLEW_LIMIT)')
+endif
+# In shift, the APB outputs' -min 0 counts from scan_clk's mean arrival. The top's sessions take the
+# top's registers alone; flat timing takes the partitions' registers too, which scan_clk reaches later
+# (on the link TX branch), and on rel-397700c it read apb_pslverr at -8.1 ps at FF where sign-off at
+# the top read +48.3 ps: 56.4 ps apart. The shift ECO's hold repair sees these outputs this much (ps)
+# inside their hold budget (flow/eco_output_hold.tcl); the constraints are unchanged, and the
+# outputs' setup budget in shift and r1 is 5 ns.
+TOP_ECO_SHIFT_OUTPUT_HOLD := 60
 # The last ECO's setup repair holds the local port's outputs this much (ps) inside their budget, for the
 # flat reference, whose mean clock arrival takes the partitions' registers too (flow/eco_design.tcl).
 TOP_ECO_OUTPUT_MARGIN := 15

@@ -4,10 +4,18 @@
 # buffers of the APB clock gate's net _31110_ sit beside the gate at x 188.8 um, and
 # clkbuf_2_3_0__31110_ drives 15 registers over 38 x 96 um from 87 um away from their centre. Sign-off
 # read 35 register clock pins over the 60 ps slew limit at TT on three such leaves (top-ecofix-01).
-# A leaf whose slowest clock pin is over ECO_CLOCK_SLEW (ps, at the slowest corner of this session,
-# where slew is never lower than at TT) gets a buffer at the centre of its registers; where they span
-# more than ECO_CLOCK_SPAN um (half perimeter), its registers are split in two halves along the longer
-# side, and the second half gets a copy of the buffer at its own centre, on the same parent net.
+# A leaf whose slowest load pin is over ECO_CLOCK_SLEW (ps, at the slowest corner of this session,
+# where slew is never lower than at TT) gets a buffer at the centre of its loads; where they span
+# more than ECO_CLOCK_SPAN um (half perimeter), its loads are split in two along the longer side, at
+# the widest gap between neighbours on that side, and the second group gets a copy of the buffer at
+# its own centre, on the same parent net. The loads are all the leaf's input pins: register clock
+# pins, lockup latches and the tree builder's dummy load inverters (clkload*). The leaf
+# clknet_2_3_0__31110_ on rel-397700c drove nine APB registers at y 174 to 189 um, the scan lockup latch
+# scan_lockup_0 at y 91 um and clkload788 beside its buffer at y 114 um, and was passed over while the
+# step took only leaves whose loads were all pins named CLK: sign-off read 20 clock pins over 60 ps
+# at TT there (101.0 ps). Halves would have put the latch, the dummy load and three registers on one
+# buffer across 83 um; the widest gap (60 um) separates the first two from the registers. A leaf
+# that drives a macro is left to the macro tree (flow/macro_clock.tcl).
 # The arrivals then move, and this session holds the old extracted wires of the parent nets, which the
 # moves and copies lengthen: run in the last ECO, the copy of clkbuf_leaf_10_clk_gated added 55 ps at FF
 # to the parent net's wire to clkbuf_leaf_1_clk_gated, and 62 hold paths missed at SS after that ECO's
@@ -60,12 +68,12 @@ foreach net [$block getNets] {
     if {[$term isOutputSignal]} {
       continue
     }
-    if {[[$term getMTerm] getName] ne "CLK"} {
+    if {[[[$term getInst] getMaster] isBlock]} {
       set sinks {}
       break
     }
     lappend sinks $term
-    set slew [get_property [get_pins [[$term getInst] getName]/CLK] slew_max]
+    set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
     if {$slew > $worst} {
       set worst $slew
     }
@@ -79,7 +87,7 @@ set split 0
 foreach leaf $leaves {
   lassign $leaf net driver sinks worst
   lassign [group_span $sinks] span_x span_y
-  set message [format "eco: clock leaf %s (%s, %d registers over %.1f x %.1f um, %.1f ps)" [$net getName] \
+  set message [format "eco: clock leaf %s (%s, %d loads over %.1f x %.1f um, %.1f ps)" [$net getName] \
     [$driver getName] [llength $sinks] [expr {$span_x / 1000.0}] [expr {$span_y / 1000.0}] $worst]
   if {[llength $sinks] >= 2 && $span_x + $span_y > $clock_span_limit} {
     set axis [expr {$span_x >= $span_y ? 0 : 1}]
@@ -88,12 +96,23 @@ foreach leaf $leaves {
       lappend keyed [list [lindex [[$term getInst] getLocation] $axis] $term]
     }
     set ordered {}
+    set positions {}
     foreach pair [lsort -integer -index 0 $keyed] {
       lappend ordered [lindex $pair 1]
+      lappend positions [lindex $pair 0]
     }
-    set half [expr {[llength $ordered] / 2}]
-    set first [lrange $ordered 0 [expr {$half - 1}]]
-    set second [lrange $ordered $half end]
+    # The split falls after the load with the widest gap to the next one
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $positions]} {incr index} {
+      set gap [expr {[lindex $positions $index] - [lindex $positions [expr {$index - 1}]]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set first [lrange $ordered 0 [expr {$cut - 1}]]
+    set second [lrange $ordered $cut end]
     set input_net [[$driver findITerm A] getNet]
     set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_eco_$split]
     set copy_net [odb::dbNet_create $block clock_leaf_eco_net_$split]

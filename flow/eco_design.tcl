@@ -12,18 +12,27 @@
 # crowded middle band, and its route stopped at 367 violations, 108 of them shorts (runs/top_route_09.rst).
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# DRIVERS SIZED FOR THE CONSTRAINTS' LIMIT
+# DRIVERS SIZED FOR THE CONSTRAINTS' LIMIT, OR BUFFERS ON LONG NETS
 # The pins that repair_design left between the two limits were, on rel-cfc6b12, 16 pins of four
 # nets (runs/top_route_09.rst): place8717's BUFx2 on 131 um to six OA222 inputs (296 ps), place9824's
 # BUFx3 to six AO inputs (257 ps), the scan flop g_stream[1].u_stream.mask_word[89] on two loads
 # (262 ps), all met by a larger cell of the same kind and threshold voltage on the same wires (BUFx4,
 # BUFx4 and SDFHx2 gave 234, 240 and 157 ps), and place6073's BUFx5 on 185 um to two loads (321 ps),
-# which no BUF cell brings under 274 ps. So each driver of a net with a pin over the limit, as this
-# session reads it, takes the smallest cell of its kind and threshold voltage that brings its loads
-# under the limit less ECO_SLEW_MARGIN (ps, for the new wires after legalization), or the largest; a
-# net still over the limit then gets a buffer halfway between its driver and its far loads (those
-# farther than half the farthest), which drives them. The resized and new cells are legalized and
-# their nets routed again with the ECO's other changes.
+# which no BUF cell brings under 274 ps.
+# A net whose driver is resized is routed again, and on rel-397700c the new routes came out 13 to 17%
+# longer than the extracted wires that this session reads: place9872's net (20 loads, 130 to 155 um)
+# read 236.7 ps here with its driver sized from BUFx6f to BUFx24, and 295.8 ps at sign-off;
+# place6913's (12 loads, 149 to 168 um) 230.7 ps with BUFx10, and 274.7 ps. On such nets the wire,
+# not the driver, sets the slew: the larger cell took 8% off it, where a gate sized from x1 to x2
+# took 40 to 47% off. The ten nets that this step buffered on that run all met the limit at sign-off.
+# So every net with a load pin over the limit less ECO_SLEW_MARGIN (ps), as this session reads it,
+# first tries the smallest cell of its driver's kind and threshold voltage that brings its loads
+# under that; the cell stays only if it does and takes at least a quarter off the worst slew.
+# Otherwise the driver keeps its cell, and the net gets a buffer halfway between its driver and its
+# far loads (those farther than half the farthest), which drives them. The resized and new cells
+# are legalized and their nets routed again with the ECO's other changes. The limit is the
+# constraints' set_max_transition (ECO_SLEW_LIMIT, read from them by the Makefile); the pins are
+# read one by one, so that the constraints' limit itself is never changed here.
 proc worst_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -34,47 +43,53 @@ proc worst_load_slew {net} {
   }
   return $worst
 }
-proc slew_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 1
-  set text [sta::redirect_string_end]
-  set found {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
-      lappend found [list $pin_name $limit $slew]
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "eco: slew report line not read: $line"
-    }
-  }
-  return $found
-}
-# The net of each pin over the limit, with its one driver, and the lowest limit among its pins
-proc slew_nets {} {
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set slew_target [expr {$slew_limit - $slew_margin}]
+# The net of each load pin over the target, with its one driver
+proc slew_nets {target} {
   set nets [dict create]
-  foreach entry [slew_violations] {
-    lassign $entry pin_name limit slew
-    set net [get_nets -of_objects [get_pins $pin_name]]
+  set read 0
+  foreach pin [get_pins -hierarchical -quiet * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      continue
+    }
+    incr read
+    if {$slew <= $target} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {[dict exists $nets $name]} {
+      continue
+    }
     set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
-      puts "eco: slew at $pin_name left: its net is special, kept out of repair or a clock"
+      puts "eco: slew at [get_full_name $pin] left: its net is special, kept out of repair or a clock"
+      dict set nets $name {}
       continue
     }
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
-      puts "eco: slew at $pin_name left: its net has no single cell driver"
+      puts "eco: slew at [get_full_name $pin] left: its net has no single cell driver"
+      dict set nets $name {}
       continue
     }
-    set name [get_full_name $net]
-    if {![dict exists $nets $name] || $limit < [lindex [dict get $nets $name] 1]} {
-      dict set nets $name [list [lindex $drivers 0] $limit]
-    }
+    dict set nets $name [lindex $drivers 0]
   }
-  return $nets
+  if {$read == 0} {
+    error "eco: no input pin has a slew to read"
+  }
+  puts "eco: [dict size $nets] nets with a load over $target ps among $read input pins"
+  return [dict filter $nets value ?*]
 }
-set slew_margin $::env(ECO_SLEW_MARGIN)
 set sized 0
-dict for {name entry} [slew_nets] {
-  lassign $entry driver limit
+set to_buffer {}
+dict for {name driver} [slew_nets $slew_target] {
   set net [get_nets $name]
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]
@@ -84,7 +99,9 @@ dict for {name entry} [slew_nets] {
     continue
   }
   if {![regexp {^([A-Za-z0-9]+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
-    puts "eco: net $name: driver [get_full_name $inst] ($master) has no larger cell of its kind"
+    puts [format "eco: net %s: driver %s (%s) has no larger cell of its kind, %.1f ps" $name [get_full_name $inst] \
+      $master $slew_before]
+    lappend to_buffer $name
     continue
   }
   # Cells of the same kind and threshold voltage, of more area, smallest first; the kit's x1p and xp
@@ -103,18 +120,28 @@ dict for {name entry} [slew_nets] {
     }
   }
   set chosen $master
+  set met 0
   foreach candidate [lsort -real -index 0 $candidates] {
     set chosen [lindex $candidate 1]
     replace_cell $inst [lindex [get_lib_cells $chosen] 0]
-    if {[worst_load_slew $net] <= $limit - $slew_margin} {
+    if {[worst_load_slew $net] <= $slew_target} {
+      set met 1
       break
     }
   }
-  if {$chosen ne $master} {
+  set slew_after [worst_load_slew $net]
+  if {$met && $slew_after <= 0.75 * $slew_before} {
     incr sized
+    puts [format "eco: net %s: driver %s %s -> %s, worst load %.1f -> %.1f ps" $name [get_full_name $inst] \
+      $master $chosen $slew_before $slew_after]
+    continue
   }
-  puts [format "eco: net %s: driver %s %s -> %s, worst load %.1f -> %.1f ps" $name [get_full_name $inst] \
-    $master $chosen $slew_before [worst_load_slew $net]]
+  if {$chosen ne $master} {
+    replace_cell $inst [lindex [get_lib_cells $master] 0]
+  }
+  puts [format "eco: net %s: driver %s %s kept (%s gave %.1f of %.1f ps: the wire sets the slew), to be buffered" \
+    $name [get_full_name $inst] $master $chosen $slew_after $slew_before]
+  lappend to_buffer $name
 }
 puts "eco: $sized drivers sized for the slew limit"
 proc pin_centre {pin} {
@@ -123,9 +150,9 @@ proc pin_centre {pin} {
 }
 set unit [$block getDbUnitsPerMicron]
 set slew_buffers 0
-dict for {name entry} [slew_nets] {
-  lassign $entry driver limit
+foreach name $to_buffer {
   set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
   lassign [pin_centre $driver] dx dy
   set placed {}
   set far 0
@@ -146,16 +173,17 @@ dict for {name entry} [slew_nets] {
       incr sy $y
     }
   }
+  set slew_before [worst_load_slew $net]
   set mx [expr {($dx + $sx / [llength $far_loads]) / 2.0 / $unit}]
   set my [expr {($dy + $sy / [llength $far_loads]) / 2.0 / $unit}]
   set vt [expr {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property [get_cells -of_objects $driver] ref_name] -> vt] ? $vt : "L"}]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -net $name -load_pins $far_loads -location [list $mx $my] \
     -buffer_name slew_eco_$slew_buffers -net_name slew_eco_net_$slew_buffers
-  puts [format "eco: net %s: a buffer at %.1f %.1f um for %d loads, the farthest %.1f um from the driver, worst load now %.1f ps" \
-    $name $mx $my [llength $far_loads] [expr {$far / double($unit)}] [worst_load_slew $net]]
+  puts [format "eco: net %s: a buffer at %.1f %.1f um for %d of %d loads, the farthest %.1f um from the driver, worst load %.1f ps before" \
+    $name $mx $my [llength $far_loads] [llength $placed] [expr {$far / double($unit)}] $slew_before]
   incr slew_buffers
 }
-puts "eco: $slew_buffers buffers on nets still over the slew limit"
+puts "eco: $slew_buffers buffers on nets over $slew_target ps"
 
 # The rest, capacitance and fanout included, by repair_design without margins. It runs after the sizing,
 # since a net that it buffers is timed here on an estimated wire: on the ECO test of
