@@ -8,8 +8,9 @@
 # where slew is never lower than at TT) gets a buffer at the centre of its loads; where they span
 # more than ECO_CLOCK_SPAN um (half perimeter), its loads are split in two along the longer side, at
 # the widest gap between neighbours on that side, and the second group gets a copy of the buffer at
-# its own centre, on the same parent net. The loads are all the leaf's input pins: register clock
-# pins, lockup latches and the tree builder's dummy load inverters (clkload*). The leaf
+# its own centre, on the same parent net. A leaf's loads are pins named CLK (registers, lockup
+# latches) and the tree builder's dummy loads (clkload*, whose output drives no net); a net that also
+# drives a buffer, a gate or a macro is a branch of the tree, not a leaf, and is left alone. The leaf
 # clknet_2_3_0__31110_ on rel-397700c drove nine APB registers at y 174 to 189 um, the scan lockup latch
 # scan_lockup_0 at y 91 um and clkload788 beside its buffer at y 114 um, and was passed over while the
 # step took only leaves whose loads were all pins named CLK: sign-off read 20 clock pins over 60 ps
@@ -53,6 +54,15 @@ proc place_at {inst centre} {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
 }
+# Whether a cell drives a net: a dummy load of the tree builder drives none
+proc driven_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -68,7 +78,8 @@ foreach net [$block getNets] {
     if {[$term isOutputSignal]} {
       continue
     }
-    if {[[[$term getInst] getMaster] isBlock]} {
+    if {[[[$term getInst] getMaster] isBlock]
+        || ([[$term getMTerm] getName] ne "CLK" && [driven_net [$term getInst]])} {
       set sinks {}
       break
     }
