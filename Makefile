@@ -215,7 +215,14 @@ $(eval $(call openroad_stage,$(TOP),5_4_eco.odb,eco,$(TOP)/5_3_eco.odb $(TOP)/5_
 # leaves by 55 ps, which the session, holding the old extracted wire, did not see (runs/top_route_10.rst).
 $(eval $(call openroad_stage,$(TOP),5_4_eco.spef,extract,$(TOP)/5_4_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_4_eco))
 $(eval $(call openroad_stage,$(TOP),5_5_eco.odb,eco,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD=flow/eco_design.tcl ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_LIMIT=$(TOP_SLEW_LIMIT) ECO_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
-$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_5_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_5_eco))
+# The slew round: the last ECO's repairs again, on the extracted wires of its own route, for the nets
+# that its route lengthened. On the ECO test top-ecotest-11 three nets whose drivers the last ECO had
+# sized for the slew limit came out of its route twice as long (73 to 150 um) and 281 to 287 ps at
+# sign-off (runs/top_route_11.rst). This round takes only the pins over the limit itself
+# (TOP_ECO_ROUND_SLEW_MARGIN), so that it changes few nets.
+$(eval $(call openroad_stage,$(TOP),5_5_eco.spef,extract,$(TOP)/5_5_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_5_eco))
+$(eval $(call openroad_stage,$(TOP),5_6_eco.odb,eco,$(TOP)/5_5_eco.odb $(TOP)/5_5_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD=flow/eco_design.tcl ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_ROUND_SLEW_MARGIN) ECO_SLEW_LIMIT=$(TOP_SLEW_LIMIT) ECO_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_6_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_6_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 

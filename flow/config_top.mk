@@ -60,6 +60,8 @@ TOP_ECO_CLOCK_SPAN := 30
 # buffers them where the wire sets the slew, for the wires that legalization and the route then
 # change (flow/eco_design.tcl). The limit is read from the constraints' set_max_transition.
 TOP_ECO_SLEW_MARGIN := 15
+# The slew round after the last ECO takes only the pins over the limit (Makefile, 5_6_eco).
+TOP_ECO_ROUND_SLEW_MARGIN := 0
 TOP_SLEW_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\]$$/\1/p' $(TOP_SDC))
 ifneq ($(words $(TOP_SLEW_LIMIT)),1)
 $(error $(TOP_SDC) gives no single set_max_transition for the design: '$(TOP_SLEW_LIMIT)')
