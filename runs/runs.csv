@@ -77,3 +77,8 @@ rel-397700c-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,top_route_10.rst
 rel-397700c-top-grt,abaya_xch,5_1_grt,r1,10.5,,-80.4,5,,,,,top_route_10.rst
 rel-397700c-top-drt,abaya_xch,5_2_route,r1,-12.5,,-80.7,,0,,,,top_route_10.rst
 rel-397700c-top,abaya_xch,6_final,r1,10.5,,-83.1,,0,6912,,,top_route_10.rst
+top-ecotest-11,abaya_xch,6_final,r1,10.4,,-83.1,,,,,,top_route_11.rst
+rel-bbce908-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,top_route_11.rst
+rel-bbce908-top-grt,abaya_xch,5_1_grt,r1,10.5,,-80.4,5,,,,,top_route_11.rst
+rel-bbce908-top-drt,abaya_xch,5_2_route,r1,-12.5,,-80.7,,0,,,,top_route_11.rst
+rel-bbce908-top,abaya_xch,6_final,r1,10.4,,-83.1,,0,6922,,,top_route_11.rst

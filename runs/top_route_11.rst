@@ -118,3 +118,46 @@ same figures as sign-off (287.4, 281.2 and 279.4 ps), sized the two AND3x2 drive
 and 197.5 ps) and buffered ``_01494_`` (SDFHx3 gave 248.5 of 287.4 ps). Its route was killed by the
 kernel's out-of-memory handler beside the release run's detailed route of the top (22 GB each on a
 47 GB machine), so the test has no routed result for it; the release run is its first full run.
+
+Clean rebuild (rel-bbce908)
+---------------------------
+
+A fresh clone of commit c72a520 on an empty build folder (``make -j2 THREADS=8``, the partition
+pinned at 6 threads), pulled to bbce908 before the top's ECOs and to 5775082 (pending rows and
+records) before sign-off. The commits between c72a520 and bbce908 change only the top's ECO stages,
+so every stage's inputs are those of commit bbce908. The top's make was stopped (SIGSTOP) for about
+30 minutes before its detailed route while the ECO test held the memory. Both levels reached GDS in
+3 hours 26 minutes.
+
+- Partition: the same figures as rel-397700c (its stages have the same inputs); SIGNOFF PASS, setup
+  +26.5 ps, hold +3.4 ps.
+- Top before the ECOs: the same as rel-397700c (global route 5 overflow before repair, setup
+  +10.5 ps; detailed route 0 violations after 7 passes, setup -12.5 ps on the extracted wires).
+- Top ECOs: the same steps and counts as on the ECO test (5 clock leaves, 58 and 913 hold
+  buffers, 60 drivers sized and 27 nets buffered), each route clean at its first attempt. The slew
+  round read the test's three nets at the test's figures, sized the two AND3x2 drivers to AND3x4,
+  buffered ``_01494_``, and its route was clean.
+- ``signoff run signoff/abaya_xch.toml --only electrical`` on its final database (before the
+  sign-off, to settle the pending rows): no pin over a limit; the check failed only on its pending
+  row, which was removed (commit 5775082) together with the clocks row, since the ECO test had
+  passed clocks.
+
+Sign-off (runs/signoff_rel-bbce908.txt): the partition SIGNOFF PASS (25 checks); the top SIGNOFF
+OPEN, 27 checks passed, electrical and clocks among them, setup +10.4 ps in every mode and corner,
+and slack open on hold at the RX lane inputs alone (528 endpoints in r1 and r2 at SS, TT and FF,
+worst -83.1 ps; in shift 25 at TT, -5.8 ps, and 528 at FF, -28.4 ps): the tool row
+top_rx_input_hold.
+
+Own checks in the same build folder:
+
+- scan shift: 120 chains, 41,837 flops read back;
+- four-state: pass;
+- clock tree: core_clk insertion 495.9 ps, skew 77.4 ps at SS (47.6 ps at FF); link domains at most
+  309.2 ps (RX in r2) with 47.4 ps of skew at SS;
+- flat timing: passes r1, r2 and shift at SS and FF; setup +10.4 ps at SS; hold +6.8 ps at SS and
+  +7.5 ps at FF in r1 and r2, +27.6 ps at SS and +2.6 ps at FF in shift (``loc_tx_data[105]``);
+- idle ratio 71.25% (fails, E2); rate switch on the routed partition: 469.4 ps at TX, 470.2 ps at
+  RX against 470.6 ps (fails, E3);
+- floorplan: partition utilization 64.2% on the final database (fails), top channels 15 gaps of
+  64.4 um (fails); SLVT 14.7% and 10.8%;
+- top at placement (flow/report_place.tcl): r1 +6.5 ps, hold +11.5 ps.

@@ -9,26 +9,23 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, clean rebuild rel-397700c](runs/abaya_xch_route.png)
+![routed top level, clean rebuild rel-bbce908](runs/abaya_xch_route.png)
 
 **Status: not signed off.** Both levels were rebuilt from a clean checkout on an empty build folder
-(runs/top_route_10.rst, run ids `rel-397700c-*`): a fresh clone of commit 0d63a83, pulled to 609bb0e
-before the partition's ECOs and to 397700c before the top's ECOs. Stages run again only when their
-inputs' content changes, and every stage's inputs in that build folder are those of commit 397700c,
-the commit of every figure below unless a row names another run; the later commits change only the
-records, this README, the pending rows and a comment in `flow/eco.tcl`. The partition signs off:
-SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold +3.4 ps. The top's sign-off
-passes 24 checks, drc, lvs, rtl, equiv, gatesim, structure, mutants, power, ir and levels among
-them, meets setup in every mode and corner (+10.5 ps at SS), and its routing has no violation (the
-check failed only on its pending row, now removed): the schedule SRAMs now stand apart. Open: slack
-(hold at the RX lane inputs only, a tool row: sign-off at the top reads them against the port clock,
-since the mean clock arrival leaves out the partitions' registers; flat timing, which takes them,
-passes hold there), electrical (32 slew pins over 250 ps at SS on three nets, worst 295.8 ps; 16 on
-rel-cfc6b12) and clocks (20 clock pins over 60 ps at TT on one APB leaf that the clock leaf step
-passes over; the check passed on rel-cfc6b12). The own checks pass the clock tree (core_clk skew
-77.2 ps against 100, insertion 496.2 ps), the scan shift, the four-state check and flat timing in
-r1 and r2 at SS and FF and in shift at SS, and fail flat timing in shift at FF (hold -8.1 ps at the
-APB outputs against the flat mean clock), the idle ratio (E2, a design miss), the partition's final
+(runs/top_route_11.rst, run ids `rel-bbce908-*`): a fresh clone of commit c72a520, pulled to bbce908
+before the top's ECOs (the commits between change only the top's ECO stages) and to 5775082 (pending
+rows and records) before sign-off. Stages run again only when their inputs' content changes, and
+every stage's inputs in that build folder are those of commit bbce908, the commit of every figure
+below unless a row names another run; the later commits change only the records, this README and
+the pending rows. The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup
++26.5 ps and hold +3.4 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv,
+gatesim, structure, mutants, power, ir, routing, electrical, clocks and levels among them, and setup
+is met in every mode and corner (+10.4 ps at SS). Open is slack alone, and every miss in it is the
+hold of an RX lane input, a tool row: sign-off at the top reads those inputs against the port clock,
+since its mean clock arrival leaves out the partitions' registers, while flat timing across both
+levels, which takes them, passes hold there. The own checks pass the clock tree (core_clk skew
+77.4 ps against 100, insertion 495.9 ps), the scan shift, the four-state check and flat timing in
+r1, r2 and shift at SS and FF, and fail the idle ratio (E2, a design miss), the partition's final
 utilization, the top's channel widths and the rate-switch netlist check (E3, the steady duty
 distortion of 1.2 ps). Every miss is listed in `signoff/pending`. RTL is frozen at commit 1391f7b,
 the RTL of every figure here: from now on an RTL change needs a reason from a report, a review or a
@@ -46,25 +43,26 @@ Targets and results
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit d835d93 | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-397700c | over the plan, under the ceiling; see `doc/spec.rst`, Size |
-| Partition utilization and outline | 58%, about 1:1.2 | 58% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-397700c) | met at placement, missed on the final database (signoff/pending) |
-| Top setup at placement, SS | within 5% of 0.941 ns | r1 +6.5 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-397700c (rel-d3c84f0 and rel-cfc6b12, before the schedule SRAMs' gap: +25.3 ps) | met |
-| SLVT share | at most 28% of cells | partition 14.7%, top 10.8% on the final databases | `scripts/check_floorplan.py` (rel-397700c) | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-397700c) | met |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-397700c) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 496.2 ps, skew 77.2 ps at SS (47.4 at FF); the top's own registers span 60.4 ps, each partition under 28 ps; SRAM clock pins 60.9 ps ahead of the registers | `make clock-tree` (rel-397700c; rel-cfc6b12: 521.5 ps, 98.7 ps) | met |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 305.3 ps, 47.4 ps at SS | `make clock-tree` (rel-397700c) | met |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 5 overflow before repair and none reported after, detailed route 0 violations after 14 passes and after each of the three ECOs; sign-off's routing check finds no violation | rel-397700c, runs/top_route_10.rst | met |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: 24 checks pass, setup +10.5 ps in every mode and corner, routing passes but for its pending row; slack (hold at the RX lane inputs only, -83.1 ps, a tool row), electrical (32 slew pins on three nets) and clocks (20 clock pins over 60 ps at TT) open | `signoff run signoff/xch_link.toml` (rel-397700c-link), `signoff run signoff/abaya_xch.toml` (rel-397700c-top; rel-cfc6b12-top: setup +7.0 ps, 16 slew pins, 1 routing marker, 38 other hold misses at FF) | partition met; top open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch-final` (rel-397700c) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 71.24% at TT | `make idle-ratio` on the routed databases of rel-397700c (rel-cfc6b12: 71.35%) | missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | r1 and r2 pass at SS and FF: setup +10.5 ps at SS, hold +7.3 ps at SS and +7.5 ps at FF; shift passes at SS (hold +27.6 ps) and misses at FF: hold -8.1 ps at the output `apb_pslverr`, against a mean clock that flat timing finds inside a partition; the data inputs of 41,837 scan flops and 183 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (rel-397700c; rel-cfc6b12: setup -5.8 ps, shift hold -27.9 ps) | missed in shift at FF |
-| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% on VDD, 1.67% on VSS | `signoff run` (rel-397700c-link, rel-397700c-top) | met |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-bbce908 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Partition utilization and outline | 58%, about 1:1.2 | 58% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-bbce908) | met at placement, missed on the final database (signoff/pending) |
+| Top setup at placement, SS | within 5% of 0.941 ns | r1 +6.5 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-bbce908 (rel-d3c84f0 and rel-cfc6b12, before the schedule SRAMs' gap: +25.3 ps) | met |
+| SLVT share | at most 28% of cells | partition 14.7%, top 10.8% on the final databases | `scripts/check_floorplan.py` (rel-bbce908) | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-bbce908) | met |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-bbce908) | missed (signoff/pending, top_channels) |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 495.9 ps, skew 77.4 ps at SS (47.6 at FF); the top's own registers span 60.6 ps, each partition under 28 ps; SRAM clock pins 60.9 ps ahead of the registers | `make clock-tree` (rel-bbce908; rel-cfc6b12: 521.5 ps, 98.7 ps) | met |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 309.2 ps (RX in r2), 47.4 ps at SS; earlier versions of this table gave r1's 305.3 ps | `make clock-tree` (rel-bbce908) | met |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 5 overflow before repair and none reported after, detailed route 0 violations after 7 passes and after each of the four ECOs; sign-off's routing check passes | rel-bbce908, runs/top_route_11.rst | met |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +10.4 ps in every mode and corner; slack open on hold at the RX lane inputs only (-83.1 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbce908-link), `signoff run signoff/abaya_xch.toml` (rel-bbce908-top; rel-397700c-top: 32 slew pins, 20 clock pins over 60 ps) | partition met; top open |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch-final` (rel-bbce908) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
+| Idle power ratio (E2) | at most 15% | 71.25% at TT | `make idle-ratio` on the routed databases of rel-bbce908 (rel-397700c: 71.24%) | missed: the partitions' clock trees and always-running link registers |
+| Flat timing across both levels | no negative slack, nothing unconstrained | passes r1, r2 and shift at SS and FF: setup +10.4 ps at SS; hold +6.8 ps at SS and +7.5 ps at FF in r1 and r2, +27.6 ps at SS and +2.6 ps at FF in shift (at the local output `loc_tx_data[105]`, a thin margin); the data inputs of 41,837 scan flops and 183 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (rel-bbce908; rel-397700c: shift at FF -8.1 ps at `apb_pslverr`) | met |
+| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% on VDD, 1.67% on VSS | `signoff run` (rel-bbce908-link, rel-bbce908-top) | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
-`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs of rel-397700c recorded with
-`--record`. The own checks of rel-397700c ran with the Makefile's targets in its build folder.
+`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs of rel-bbce908 recorded with
+`--record`, and `runs/signoff_rel-bbce908.txt` their verdict lines. The own checks of rel-bbce908 ran
+with the Makefile's targets in its build folder.
 
 Known weaknesses of the bench: the four cases that found the last RTL defects run only when
 their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
@@ -75,6 +73,11 @@ bench, which does not count at a release. Ten of the top's twelve bench runs dri
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
 the `workload` and `apb` runs use the specified period.
+
+Known weaknesses of the layout: flat timing in shift at FF passes by only 2.6 ps, at the local
+output `loc_tx_data[105]`: the shift ECO holds the APB outputs 60 ps inside their hold budget for the
+flat reference (`TOP_ECO_SHIFT_OUTPUT_HOLD`), but not the local outputs, whose r1 setup budget is
+tight. The top's hold at the RX lane inputs is judged by flat timing only (the tool row).
 
 Layout of the repository
 ------------------------
@@ -110,8 +113,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-10.6 minutes on a fresh clone of commit da66a20 with an empty HOME and 4 threads on an idle
-machine (12.9 on commit 397700c beside the release run's detailed route of the top). Other targets:
+12.9 minutes on a fresh clone of commit bbce908 with an empty HOME and 4 threads, beside the release
+run's detailed route of the top (10.6 on commit da66a20 on an idle machine). Other targets:
 
 | Target | Does |
 |---|---|
@@ -124,6 +127,6 @@ machine (12.9 on commit 397700c beside the release run's detailed route of the t
 | `make fourstate`, `make rate-switch`, `make rate-switch-final` | the project's own simulation checks (the last on the routed partition with SDF) |
 | `make flat-timing`, `make flat-timing-case` | timing across both levels, flat, in r1, r2 and shift at SS and FF, and its three bad cases |
 | `make clock-tree`, `make idle-ratio`, `make slvt` | the clock tree's insertion and skew over both levels, the idle power ratio (E2) and the SLVT share |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 2 hours 57 minutes, the partition's views in the first 58 (`make -j2 THREADS=9`, the partition pinned at 6 threads; the top's clock tree waits for the routed partition's views), and the sign-offs took 21 and 25 minutes beside other runs (rel-397700c; 12 and 26 on rel-cfc6b12). The recipe stops at the first failing step; the release run ran each step in turn |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 3 hours 26 minutes, of which the top's make stood stopped for about 30 minutes while a test run held the memory, and the partition's views came in the first 56 (`make -j2 THREADS=8`, the partition pinned at 6 threads; the top's clock tree waits for the routed partition's views); the sign-offs took 18 and 23 minutes beside other runs (rel-bbce908; 21 and 25 on rel-397700c). The recipe stops at the first failing step; the release run ran each step in turn |
 
 `build/` is made by the flow; a fresh checkout builds every result from committed files.
