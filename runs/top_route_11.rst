@@ -161,3 +161,4 @@ Own checks in the same build folder:
 - floorplan: partition utilization 64.2% on the final database (fails), top channels 15 gaps of
   64.4 um (fails); SLVT 14.7% and 10.8%;
 - top at placement (flow/report_place.tcl): r1 +6.5 ps, hold +11.5 ps.
+- flat timing's three bad cases (``make flat-timing-case``) fail as they should.

@@ -113,8 +113,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-12.9 minutes on a fresh clone of commit bbce908 with an empty HOME and 4 threads, beside the release
-run's detailed route of the top (10.6 on commit da66a20 on an idle machine). Other targets:
+10.1 minutes on a fresh clone of commit 01d04e1 with an empty HOME and 4 threads on an idle machine
+(12.9 on commit bbce908 beside the release run's detailed route of the top). Other targets:
 
 | Target | Does |
 |---|---|
