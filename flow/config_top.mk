@@ -73,6 +73,12 @@ endif
 # inside their hold budget (flow/eco_output_hold.tcl); the constraints are unchanged, and the
 # outputs' setup budget in shift and r1 is 5 ns.
 TOP_ECO_SHIFT_OUTPUT_HOLD := 60
+# The local port's outputs count from the same mean arrival. On rel-bbce908, flat timing read
+# loc_tx_data[105] at +2.6 ps at FF in shift where this session's view read +53.9 ps (51.4 ps apart),
+# and 49 of the 130 local outputs under 20 ps flat. The shift ECO holds them this much (ps) inside
+# their hold budget too. Their r1 setup slack was at least 114 ps at SS by flat timing, and the shift
+# ECO leaves the nets of r1 paths under ECO_GUARD_SLACK alone.
+TOP_ECO_SHIFT_LOCAL_HOLD := 60
 # The last ECO's setup repair holds the local port's outputs this much (ps) inside their budget, for the
 # flat reference, whose mean clock arrival takes the partitions' registers too (flow/eco_design.tcl).
 TOP_ECO_OUTPUT_MARGIN := 15
