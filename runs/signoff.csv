@@ -4,7 +4,7 @@ abaya_xch,bench_idle_start_ns,256
 abaya_xch,bench_phase_cycles,70
 abaya_xch,bench_workload_end_ns,32731
 abaya_xch,bench_workload_start_ns,32081
-abaya_xch,cell_area_um2,6922.19
+abaya_xch,cell_area_um2,6924.16
 abaya_xch,core_area_um2,62066.5
 abaya_xch,die_area_um2,62548.9
 abaya_xch,excepted_endpoints,4768
@@ -12,11 +12,11 @@ abaya_xch,exceptions,18
 abaya_xch,hold_slack_ns,-0.08314
 abaya_xch,max_delays_ns,0.941
 abaya_xch,period_ns,0.941
-abaya_xch,power_mw,48.3743
-abaya_xch,setup_slack_ns,0.0104
+abaya_xch,power_mw,48.3741
+abaya_xch,setup_slack_ns,0.010399
 abaya_xch,synth_cells,34427
 abaya_xch,timed_endpoints,65389
-abaya_xch,wire_length_um,658160
+abaya_xch,wire_length_um,658140
 xch_link,bench_idle_end_ns,4256
 xch_link,bench_idle_start_ns,256
 xch_link,bench_phase_cycles,70

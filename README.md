@@ -9,27 +9,31 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, clean rebuild rel-bbce908](runs/abaya_xch_route.png)
+![routed top level, run top-route-12](runs/abaya_xch_route.png)
 
 **Status: not signed off.** Both levels were rebuilt from a clean checkout on an empty build folder
 (runs/top_route_11.rst, run ids `rel-bbce908-*`): a fresh clone of commit c72a520, pulled to bbce908
 before the top's ECOs (the commits between change only the top's ECO stages) and to 5775082 (pending
-rows and records) before sign-off. Stages run again only when their inputs' content changes, and
-every stage's inputs in that build folder are those of commit bbce908, the commit of every figure
-below unless a row names another run; the later commits change only the records, this README and
-the pending rows. The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup
-+26.5 ps and hold +3.4 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv,
-gatesim, structure, mutants, power, ir, routing, electrical, clocks and levels among them, and setup
-is met in every mode and corner (+10.4 ps at SS). Open is slack alone, and every miss in it is the
-hold of an RX lane input, a tool row: sign-off at the top reads those inputs against the port clock,
-since its mean clock arrival leaves out the partitions' registers, while flat timing across both
-levels, which takes them, passes hold there. The own checks pass the clock tree (core_clk skew
-77.4 ps against 100, insertion 495.9 ps), the scan shift, the four-state check and flat timing in
-r1, r2 and shift at SS and FF, and fail the idle ratio (E2, a design miss), the partition's final
-utilization, the top's channel widths and the rate-switch netlist check (E3, the steady duty
-distortion of 1.2 ps). Every miss is listed in `signoff/pending`. RTL is frozen at commit 1391f7b,
-the RTL of every figure here: from now on an RTL change needs a reason from a report, a review or a
-failing test.
+rows and records) before sign-off. That build folder was then made again at commit 251963c
+(runs/top_route_12.rst, run id `top-route-12`): make ran only the stages whose inputs' content had
+changed, the top's shift ECO and the stages after it. The top's figures below come from top-route-12
+and the partition's from rel-bbce908, whose partition stages have the inputs of 251963c, unless a row
+names another run; the later commits change only the records, this README and the pending rows. The
+partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold
++3.4 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv, gatesim,
+structure, mutants, power, ir, routing, electrical, clocks and levels among them, and setup is met
+in every mode and corner (+10.4 ps at SS). Open is slack alone, and every miss in it is the hold of
+an RX lane input, a tool row: sign-off at the top reads those inputs against the port clock, since
+its mean clock arrival leaves out the partitions' registers, while flat timing across both levels,
+which takes them, passes hold there. Delaying those inputs until they also meet hold at the pin was
+tried and reverted: the kit's delay cells take about three times as long at SS as at FF, and flat
+timing then read their setup at -137.8 ps (runs/top_route_12.rst). The own checks pass the clock
+tree (core_clk skew 77.5 ps against 100, insertion 496.0 ps), the scan shift, the four-state check
+and flat timing in r1, r2 and shift at SS and FF, and fail the idle ratio (E2, a design miss), the
+partition's final utilization, the top's channel widths and the rate-switch netlist check (E3, the
+steady duty distortion of 1.2 ps). Every miss is listed in `signoff/pending`. RTL is frozen at
+commit 1391f7b, the RTL of every figure here: from now on an RTL change needs a reason from a
+report, a review or a failing test.
 
 Targets and results
 -------------------
@@ -46,23 +50,24 @@ Targets and results
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-bbce908 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-bbce908) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +6.5 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-bbce908 (rel-d3c84f0 and rel-cfc6b12, before the schedule SRAMs' gap: +25.3 ps) | met |
-| SLVT share | at most 28% of cells | partition 14.7%, top 10.8% on the final databases | `scripts/check_floorplan.py` (rel-bbce908) | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-bbce908) | met |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-bbce908) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 495.9 ps, skew 77.4 ps at SS (47.6 at FF); the top's own registers span 60.6 ps, each partition under 28 ps; SRAM clock pins 60.9 ps ahead of the registers | `make clock-tree` (rel-bbce908; rel-cfc6b12: 521.5 ps, 98.7 ps) | met |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 309.2 ps (RX in r2), 47.4 ps at SS; earlier versions of this table gave r1's 305.3 ps | `make clock-tree` (rel-bbce908) | met |
-| Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 5 overflow before repair and none reported after, detailed route 0 violations after 7 passes and after each of the four ECOs; sign-off's routing check passes | rel-bbce908, runs/top_route_11.rst | met |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +10.4 ps in every mode and corner; slack open on hold at the RX lane inputs only (-83.1 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbce908-link), `signoff run signoff/abaya_xch.toml` (rel-bbce908-top; rel-397700c-top: 32 slew pins, 20 clock pins over 60 ps) | partition met; top open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate`, `make rate-switch-final` (rel-bbce908) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 71.25% at TT | `make idle-ratio` on the routed databases of rel-bbce908 (rel-397700c: 71.24%) | missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | passes r1, r2 and shift at SS and FF: setup +10.4 ps at SS; hold +6.8 ps at SS and +7.5 ps at FF in r1 and r2, +27.6 ps at SS and +2.6 ps at FF in shift (at the local output `loc_tx_data[105]`, a thin margin); the data inputs of 41,837 scan flops and 183 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (rel-bbce908; rel-397700c: shift at FF -8.1 ps at `apb_pslverr`) | met |
-| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% on VDD, 1.67% on VSS | `signoff run` (rel-bbce908-link, rel-bbce908-top) | met |
+| SLVT share | at most 28% of cells | partition 14.7%, top 10.8% on the final databases | `scripts/check_floorplan.py` (partition rel-bbce908, top top-route-12) | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 344, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,837 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (top-route-12; rel-bbce908 the same) | met |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (top-route-12, rel-bbce908) | missed (signoff/pending, top_channels) |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 496.0 ps, skew 77.5 ps at SS (47.6 at FF); the top's own registers span 60.7 ps, each partition under 28 ps; SRAM clock pins 60.8 ps ahead of the registers | `make clock-tree` (top-route-12; rel-bbce908: 495.9 ps, 77.4 ps; rel-cfc6b12: 521.5 ps, 98.7 ps) | met |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 309.2 ps (RX in r2), 47.4 ps at SS; r1's worst is 305.3 ps | `make clock-tree` (top-route-12, rel-bbce908) | met |
+| Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 5 overflow before repair and none reported after, detailed route 0 violations after 7 passes and after each of the four ECOs (rel-bbce908), and after each of the three ECOs run again in top-route-12; sign-off's routing check passes | runs/top_route_11.rst, runs/top_route_12.rst | met |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +10.4 ps in every mode and corner; slack open on hold at the RX lane inputs only (-83.1 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbce908-link), `signoff run signoff/abaya_xch.toml` (top-route-12, the same as rel-bbce908-top; rel-397700c-top: 32 slew pins, 20 clock pins over 60 ps) | partition met; top open |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate` (top-route-12, rel-bbce908), `make rate-switch-final` (rel-bbce908) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
+| Idle power ratio (E2) | at most 15% | 71.25% at TT | `make idle-ratio` on the routed databases of top-route-12 (rel-bbce908: 71.25%; rel-397700c: 71.24%) | missed: the partitions' clock trees and always-running link registers |
+| Flat timing across both levels | no negative slack, nothing unconstrained | passes r1, r2 and shift at SS and FF: setup +10.4 ps at SS; hold +7.2 ps at SS and +7.5 ps at FF in r1 and r2, +27.6 ps at SS and +7.5 ps at FF in shift (a scan input; the local outputs +11.0 ps); the data inputs of 41,837 scan flops and 183 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (top-route-12; rel-bbce908: shift at FF +2.6 ps at `loc_tx_data[105]`; rel-397700c: -8.1 ps at `apb_pslverr`) | met |
+| IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% on VDD, 1.67% on VSS | `signoff run` (rel-bbce908-link, top-route-12; rel-bbce908-top the same) | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
-`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs of rel-bbce908 recorded with
-`--record`, and `runs/signoff_rel-bbce908.txt` their verdict lines. The own checks of rel-bbce908 ran
-with the Makefile's targets in its build folder.
+`runs/`. `runs/signoff.csv` holds the figures that the partition's sign-off run of rel-bbce908 and the
+top's of top-route-12 recorded with `--record`; `runs/signoff_rel-bbce908.txt` and
+`runs/signoff_top-route-12.txt` hold their verdict lines. The own checks of both runs ran with the
+Makefile's targets in their build folders.
 
 Known weaknesses of the bench: the four cases that found the last RTL defects run only when
 their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
@@ -74,10 +79,13 @@ bench, which does not count at a release. Ten of the top's twelve bench runs dri
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
 the `workload` and `apb` runs use the specified period.
 
-Known weaknesses of the layout: flat timing in shift at FF passes by only 2.6 ps, at the local
-output `loc_tx_data[105]`: the shift ECO holds the APB outputs 60 ps inside their hold budget for the
-flat reference (`TOP_ECO_SHIFT_OUTPUT_HOLD`), but not the local outputs, whose r1 setup budget is
-tight. The top's hold at the RX lane inputs is judged by flat timing only (the tool row).
+Known weaknesses of the layout: flat timing holds by 7.2 to 7.5 ps in r1 and r2 and by 7.5 ps in
+shift at FF. The shift ECO holds the APB and local outputs 60 ps inside their hold budget for the flat reference
+(`TOP_ECO_SHIFT_OUTPUT_HOLD`, `TOP_ECO_SHIFT_LOCAL_HOLD`), and the local outputs gained 8.4 ps of the
+18 ps aimed at (+11.0 ps). The top's hold at the RX lane inputs is judged by flat timing only (the
+tool row), and the comment in flow/macro_clock.tcl that keeps those nets out of repair gives an older
+estimate of what delaying them would cost (about 290 ps at SS); the measured cost is in
+runs/top_route_12.rst.
 
 Layout of the repository
 ------------------------
