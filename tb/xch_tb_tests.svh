@@ -448,8 +448,7 @@
       plan_phase(8'd0, knobs);
       run_phases(8'd0, 8'd1, 20000.0);
       check_last_writes(8'd0);
-      if ($test$plusargs("rewind"))
-        rewind_case();
+      rewind_case();
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -663,6 +662,8 @@
 
     localparam logic [7:0] TYPE_UNKNOWN = 8'h55;
 
+    static bit          stall_to_links;       // the stalled phase also sends to every link
+
     static task error_case(input inject_t kind, input logic [7:0] q, input int p, input logic [31:0] required,
                               input logic [31:0] allowed, input logic [31:0] irq_enable);
       phase_knobs knobs;
@@ -677,8 +678,8 @@
       int local_flits;
       bit stall_links;
 
-      // With +read_stall_links the stalled slots also send to every link
-      stall_links = kind == INJECT_READ_STALL && $test$plusargs("read_stall_links");
+      // With stall_to_links or +read_stall_links the stalled slots also send to every link
+      stall_links = kind == INJECT_READ_STALL && (stall_to_links || $test$plusargs("read_stall_links"));
       knobs = new;
       knobs.slots = kind == INJECT_READ_STALL ? 24 : 8;
       for (int i = 0; i < LINKS; i++) begin
@@ -942,6 +943,12 @@
       // loss of alignment alone must break the frame.
       error_case(INJECT_ALIGN_MIXED, 8'd16, 1, 32'h1 << (ERR_BROKEN + 1),
                  (32'h1 << (ERR_CRC + 1)) | (32'h1 << (ERR_COUNT + 1)) | (32'h1 << (ERR_SEQ + 1)), ERR_ALL);
+
+      // A timeout in the reads of a phase that also sends to every link. The remaining link slots must still
+      // issue, so that each open frame ends with its last flit and END before the replay sends it again.
+      stall_to_links = 1'b1;
+      error_case(INJECT_READ_STALL, 8'd17, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
+      stall_to_links = 1'b0;
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -1501,6 +1508,7 @@
       bit rx_side;
       int iterations;
       bit send_only;
+      int send_only_count;
 
       start_up(1'b0);
       reg_write(REG_IRQ_EN, ERR_ALL);
@@ -1508,12 +1516,14 @@
       run_phases(8'd0, 8'd1, 20000.0);
       q = 8'd1;
       if (!$value$plusargs("iterations=%d", iterations))
-        iterations = 2;
-      // With +reset_send_only the phase sends to the port and receives nothing from it
-      send_only = $test$plusargs("reset_send_only");
+        iterations = 4;
+      // In the first half of the iterations, or in all of them with +reset_send_only, the phase sends to the
+      // port and receives nothing from it, so the reset cuts only the frame that the phase sends
+      send_only_count = $test$plusargs("reset_send_only") ? iterations : iterations / 2;
       for (int it = 0; it < iterations; it++) begin
         p = (seed + it) % LINKS;
         rx_side = it % 2 == 1;
+        send_only = it < send_only_count;
 
         // One phase at a time, so that the ready phase never passes the phase that the reset cuts
         start_traffic(q, 1, send_only ? 5'(1 << p) : 5'h0);

@@ -69,10 +69,11 @@ top's of top-route-12 recorded with `--record`; `runs/signoff_rel-bbce908.txt` a
 `runs/signoff_top-route-12.txt` hold their verdict lines. The own checks of both runs ran with the
 Makefile's targets in their build folders.
 
-Known weaknesses of the bench: the four cases that found the last RTL defects run only when
-their plusargs are given (`+rewind`, `+reset_send_only`, `+read_stall_links`, `+masked_ports`
-with `+masked_count`), since the bench already has the twelve runs that the sign-off command
-allows. The survivors of the mutant draws, and why no port shows them, are listed in
+The four bench cases that found the last RTL defects (commit 1391f7b) run inside the twelve
+sign-off runs: on the RTL before that commit, `merge`, `wake`, `errors` and `reset_port` fail
+(runs/bench_mutants_02.rst).
+
+Known weaknesses of the bench: the survivors of the mutant draws, and why no port shows them, are listed in
 `signoff/pending` (mutant_survivors); a full RX FIFO is checked only in the partition's loopback
 bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
