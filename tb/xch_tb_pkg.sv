@@ -80,6 +80,7 @@ package xch_tb_pkg;
   link_frame  far_tx_queue [LINKS][$];
   link_frame  exp_tx_queue [LINKS][$];
   bit         far_tolerant [LINKS] = '{default: 0};
+  bit         far_cut [LINKS] = '{default: 0};           // reset in the phase: its later frame may bring only the rest
   logic [7:0] far_ready [LINKS] = '{default: 0};
   bit         far_ready_valid [LINKS] = '{default: 0};
   int         far_skew [LINKS][4] = '{default: '{default: 0}};
@@ -151,6 +152,19 @@ package xch_tb_pkg;
       return;
     end
     expect_frame = exp_tx_queue[p].pop_front();
+
+    // After a reset of the port in the frame's phase, the remaining read slots send the flits that were not yet
+    // lost as a frame of their own, so it must end like the planned one
+    if (far_cut[p] && data.size() < expect_frame.data.size()) begin
+      int offset = expect_frame.data.size() - data.size();
+      foreach (data[i])
+        if (((data[i] ^ expect_frame.data[offset + i]) & expect_frame.care[offset + i]) != '0)
+          fail($sformatf("port %0d phase %0d: flit %0d of a frame after the reset is not flit %0d of the planned one",
+                         p, phase, i, offset + i));
+      note($sformatf("port %0d: frame of phase %0d after the reset with the last %0d of %0d flits", p, phase,
+                     data.size(), expect_frame.data.size()));
+      return;
+    end
     if (expect_frame.data.size() != data.size()) begin
       fail($sformatf("port %0d phase %0d: %0d flits, expected %0d", p, phase, data.size(),
                      expect_frame.data.size()));

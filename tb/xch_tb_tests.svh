@@ -1525,11 +1525,15 @@
         rx_side = it % 2 == 1;
         send_only = it < send_only_count;
 
-        // One phase at a time, so that the ready phase never passes the phase that the reset cuts
+        // One phase at a time, so that the ready phase never passes the phase that the reset cuts. The array
+        // holds its flits until the reset is over, so that the reset lands before the barrier at any APB
+        // period. At 10 ns the write of RUN can complete after a short phase has passed its barrier.
+        loc_rx_pause = 1'b1;
         start_traffic(q, 1, send_only ? 5'(1 << p) : 5'h0);
         wait_mid_traffic(p, $urandom_range(30, 0));
         assert_resets(1'b0, 1'b0, rx_side ? 4'h0 : 4'(1 << p), rx_side ? 4'(1 << p) : 4'h0);
         far_tolerant[p] = 1'b1;
+        far_cut[p] = 1'b1;
         note($sformatf("%s_rst_n of port %0d asserted", rx_side ? "rx" : "tx", p));
         #(RESET_NS);
         drive_tx_rst_n[p] = 1'b1;
@@ -1547,6 +1551,10 @@
           dut_ready_valid[p] = 1'b1;
           dut_ready[p] = q;
         end
+        // With +reset_local_held the array keeps its flits back until the replay, and the failed phase must
+        // end at its barrier without them
+        if (!$test$plusargs("reset_local_held"))
+          loc_rx_pause = 1'b0;
         reg_read(REG_STATUS, err);
 
         wait_run_end(20000.0, err, failed, phase);
@@ -1563,10 +1571,12 @@
 
         // Replay
         clear_traffic();
+        loc_rx_pause = 1'b0;
         while (far_tx_busy[0] || far_tx_busy[1] || far_tx_busy[2] || far_tx_busy[3])
           #(core_period);
         #(200.0);
         far_tolerant[p] = 1'b0;
+        far_cut[p] = 1'b0;
         queue_phase(q, 1'b1);
         start_run(q, q + 8'd1);
         wait_run_end(20000.0, err, failed, phase);

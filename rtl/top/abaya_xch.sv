@@ -818,6 +818,8 @@ module abaya_xch (
 
   // ASSERTIONS
   // Every pop brings its entry exactly 3 cycles later, on each link while it stays ready and on the local queue.
+  // A port reset clears the partition's output register at the edge that clears sts_port_ready, one edge before
+  // port_ready_q falls, so the partition's own ready bit is checked too.
   logic [2:0] pop_history   [NPORT];
   logic [3:0] ready_history [NLINK];
 
@@ -862,7 +864,7 @@ module abaya_xch (
   always_ff @(posedge clk_on) begin
     if (!core_rst) begin
       for (int p = 0; p < NLINK; p++) begin
-        if (&{ready_history[p], port_ready_q[p]}) begin
+        if (&{ready_history[p], port_ready_q[p], link_port_ready[p]}) begin
           assert (link_rx_valid[p] == pop_history[p][2]);
         end
       end
