@@ -1,14 +1,16 @@
-Four defect cases in the sign-off runs
-======================================
+Four defect cases in the sign-off runs, seeds and the APB period
+================================================================
 
 Commit 1391f7b fixed four top defects that bench cases had found. Those cases ran only when their
 plusargs were given (``+rewind``, ``+reset_send_only``, ``+read_stall_links``, and ``+masked_ports=01
 +masked_count=24``). The sign-off command allows twelve runs, and the twelve in designs/abaya_xch.json
 give none of those plusargs. A later case of the ``merge`` run contains the fourth, but a regression
 of any of the other three fixes would have passed the bench, the gate-level runs and a release.
+Folding them in led to two probes, other seeds and the specified APB period, which found a false
+assertion in the RTL and a timing assumption in ``reset_port``.
 
-Change
-------
+Defect cases (commit 9882c6c)
+-----------------------------
 
 The cases now run inside the existing twelve runs, whose names and plusargs stay as they were
 (tb/xch_tb_tests.svh):
@@ -21,12 +23,9 @@ The cases now run inside the existing twelve runs, whose names and plusargs stay
 - ``merge`` needed no change. Its last four phases (``single_masked_links``, added in commit d835d93)
   each take 48 masked flits from one link at line rate, which contains the 24 of the listed case.
 
-Check on the RTL before the fixes
----------------------------------
-
-The bench of this commit was run on the RTL of 1391f7b's parent (``rtl/`` checked out from it in a
-scratch work tree, ``signoff run signoff/abaya_xch.toml --only design,bench``), and so was the bench
-before this change:
+The bench was run on the RTL of 1391f7b's parent (``rtl/`` checked out from it in a scratch work tree,
+``signoff run signoff/abaya_xch.toml --only design,bench``), before and after the change, and again
+with the bench of commit 0897d65:
 
 .. list-table::
    :header-rows: 1
@@ -52,35 +51,95 @@ before this change:
      - fails
      - ``port 3 reset in phase 1: ERR 0x01008000, expected a broken frame on the port``
 
-The other eight runs pass on that RTL with either bench. On the frozen RTL every run passes.
+The other eight runs pass on that RTL with either bench.
+
+Other seeds (commit 0897d65)
+----------------------------
+
+Each of the twelve runs was repeated from the bench binary that sign-off builds, at seeds 1 to 12
+(144 runs, outside sign-off). With the bench of 9882c6c, 139 passed. The five others were
+``reset_port`` at seeds 1, 3, 5, 8 and 9, each stopped by the RTL's own assertion about two
+nanoseconds after a port reset::
+
+    [12223000] %Error: abaya_xch.sv:866: Assertion failed in abaya_xch_tb.dut.unnamedblk5: 'assert' failed.
+
+The assertion holds each link to an entry three cycles after every pop while ``port_ready_q`` has
+been high for five cycles. A port reset clears the partition's RX output register at the same
+core-clock edge as ``sts_port_ready``, and the top registers that one edge later, so an entry popped
+just before the reset is lost while ``port_ready_q`` still reads high. With the assertion removed,
+``reset_port`` passed at all twelve seeds. The assertion now also needs the partition's own
+``sts_port_ready`` (``link_port_ready``), which falls at that edge. Synthesis ignores assertions, and
+the top's synthesized netlist of this commit is byte-identical to that of commit 1391f7b, so no
+layout stage runs again. With a wrong latency (``pop_history[p][1]`` for ``[2]``) the assertion
+stops all twelve runs.
+
+The specified APB period
+------------------------
+
+Ten runs drive APB at 2.5 ns. With ``+apb_ns`` removed, so that every run uses the specified 10 ns,
+``reset_port`` failed in all four iterations, for example::
+
+    BENCH FAIL 16740.500 ns: port 3 reset in phase 1: ERR 0x01000000, expected a broken frame on the port
+
+At 10 ns the write of ``RUN`` completes after the phase's frames have gone and the phase has passed
+its barrier, so the reset lands after the phase it should cut. The run now holds the array's flits
+until each reset is over, so the phase cannot pass its barrier before the reset at any APB period.
+After a reset the remaining read slots can send the flits that were not lost as a frame of their
+own; the far end now takes such a frame when it carries exactly the planned frame's last flits. At
+seeds 1 to 12 the twelve runs pass, and ``reset_port`` passes at 10 ns too. With every run at 10 ns
+all twelve pass, in about 40 s of Verilator time against 14 s, which is the most that sign-off
+allows for all runs together, so the runs stay at 2.5 ns.
+
+A failed phase with the array's flits held
+------------------------------------------
+
+Holding the array's flits until the replay, instead of until the reset is over, showed a
+difference between the RTL and the specification (``+reset_local_held``)::
+
+    BENCH FAIL 23428.000 ns: phase run still busy after 20000 ns, STATUS 0x10100ff3
+
+``ERR`` has the broken-frame bit at once, but the sequencer leaves ``SEQ_WRITES`` only when every
+write stream has passed the phase, so a failed phase waits for the local stream. The specification
+says that the barrier of a failed phase waits for the reads and for every granted write but not for
+the write streams, and the protocol model's notes assume that the local receive queue is emptied
+when ``RUN`` is set after ``FAILED``. The RTL has no such flush, and its wait is what keeps the
+local flits in order across a replay. The case stays in the bench behind its plusarg and is listed
+in signoff/pending (failed_barrier_streams). With ``TIMEOUT`` set, as operation requires, the wait
+ends in a timeout.
 
 Figures
 -------
 
-Both levels, ``signoff run --only lock,design,bench,mutants,coverage`` on this commit. The partition is
-tested through the top's bench, so its figures move with it.
+``signoff run --only lock,design,bench,mutants,coverage`` at both levels. The partition is tested
+through the top's bench, so its figures move with it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before
-     - after
+     - e2ba435
+     - 9882c6c
+     - 0897d65
    * - twelve runs under Verilator, sum of wall times
      - 10.0 s
      - 12.3 s
+     - 14.2 s
    * - top mutants, all and control
+     - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
    * - partition mutants, all and control
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
    * - top lines and branches
      - 99.26%, 98.46%
+     - 99.27%, 98.47%
      - 99.27%, 98.47%
    * - partition lines and branches
      - 100%, 100%
      - 100%, 100%
+     - 100%, 100%
 
-The survivors are the same five (signoff/pending, mutant_survivors). The gate-level runs of both
-levels are in the full sign-off runs named in the README.
+The gate-level runs of both levels are in the full sign-off runs named in the README. The seed
+sweep is not part of any make target or of CI.

@@ -32,19 +32,21 @@ tree (core_clk skew 77.5 ps against 100, insertion 496.0 ps), the scan shift, th
 and flat timing in r1, r2 and shift at SS and FF, and fail the idle ratio (E2, a design miss), the
 partition's final utilization, the top's channel widths and the rate-switch netlist check (E3, the
 steady duty distortion of 1.2 ps). Every miss is listed in `signoff/pending`. RTL is frozen at
-commit 1391f7b, the RTL of every figure here: from now on an RTL change needs a reason from a
-report, a review or a failing test.
+commit 1391f7b: from then on an RTL change needs a reason from a report, a review or a failing
+test. One has been made since, in commit 0897d65, where `reset_port` at other seeds failed an
+assertion that did not allow for a port reset. Synthesis ignores assertions, and the top's netlist
+is byte-identical, so the layout figures stand for the RTL of that commit.
 
 Targets and results
 -------------------
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit 1391f7b | met |
+| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit 0897d65 | met |
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
-| Bench at both levels | 12 runs pass | 12 of 12, about 18 s; partition also its loopback bench | `make ci`, commit 1391f7b | met |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.26% / 98.46% | `make coverage`, commit 1391f7b | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit d835d93 | met |
+| Bench at both levels | 12 runs pass | 12 of 12, about 18 s; partition also its loopback bench; each run also passes at seeds 1 to 12 | `make ci`, commit 0897d65; seeds in runs/bench_mutants_02.rst | met |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.27% / 98.47% | `make coverage`, commit 0897d65 | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit 0897d65 | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-bbce908 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
@@ -78,7 +80,11 @@ Known weaknesses of the bench: the survivors of the mutant draws, and why no por
 bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
-the `workload` and `apb` runs use the specified period.
+the `workload` and `apb` runs use the specified period. All twelve pass at 10 ns, but together take
+about 40 s of Verilator time, the most that sign-off allows. Other seeds were run once, outside
+sign-off and CI (1 to 12 for each run). The case `+reset_local_held` of `reset_port` fails: the
+RTL holds a failed phase at its barrier until the local write stream completes, which the
+specification does not (signoff/pending, failed_barrier_streams).
 
 Known weaknesses of the layout: flat timing holds by 7.2 to 7.5 ps in r1 and r2 and by 7.5 ps in
 shift at FF. The shift ECO holds the APB and local outputs 60 ps inside their hold budget for the flat reference
