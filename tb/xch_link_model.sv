@@ -33,6 +33,7 @@ module xch_link_model #(
   int           wait_words;
   int           since_align;
   int           rate_flush;
+  bit           last_align;                 // the word before was ALIGN
   logic [31:0]  send_crc;
 
   initial begin
@@ -45,6 +46,7 @@ module xch_link_model #(
     sending = null;
     since_align = ALIGN_EVERY;
     rate_flush = 0;
+    last_align = 1'b0;
     wait_words = 0;
     gap_left = 0;
     send_index = 0;
@@ -144,6 +146,12 @@ module xch_link_model #(
         wait_words++;
         control_word(TYPE_IDLE, 24'h0, data, ctl);
         since_align++;
+      end else if (!last_align) begin
+        // Every START follows an ALIGN word directly, as the framer sends it
+        control_word(TYPE_ALIGN, {14'h0, far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]}, data, ctl);
+        far_ready_sent[PORT] = far_ready[PORT];
+        far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+        since_align = 0;
       end else begin
         void'(far_tx_queue[PORT].pop_front());
         sending = head;
@@ -166,6 +174,7 @@ module xch_link_model #(
 
     if (switch_rate)
       far_tx_rate[PORT] = far_rate_target[PORT];
+    last_align = ctl == 4'hF && data[31:24] == TYPE_ALIGN;
   endfunction
 
   function automatic void send_step();
