@@ -42,11 +42,11 @@ Targets and results
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit 0897d65 | met |
+| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit a8d0e37 | met |
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
-| Bench at both levels | 12 runs pass | 12 of 12, about 18 s; partition also its loopback bench; each run also passes at seeds 1 to 12 | `make ci`, commit 0897d65; seeds in runs/bench_mutants_02.rst | met |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.27% / 98.47% | `make coverage`, commit 0897d65 | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit 0897d65 | met |
+| Bench at both levels | 12 runs pass | 12 of 12, about 18 s; partition also its loopback bench; at seeds 1 to 40, 474 of 480 pass (six `reset_port` seeds fail, signoff/pending) | `make ci`, commit a8d0e37; seeds in runs/bench_mutants_02.rst | met |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.40% / 98.64% | `make coverage`, commit a8d0e37 | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only design,bench,mutants`, commit a8d0e37 | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,193 after synthesis | `place-link` | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-bbce908 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
@@ -82,7 +82,11 @@ bench, which does not count at a release. Ten of the top's twelve bench runs dri
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
 the `workload` and `apb` runs use the specified period. All twelve pass at 10 ns, but together take
 about 40 s of Verilator time, the most that sign-off allows. Other seeds were run once, outside
-sign-off and CI (1 to 12 for each run). The case `+reset_local_held` of `reset_port` fails: the
+sign-off and CI (1 to 40 for each run, and 1 to 12 with random link clock periods), and 8 of 600
+runs fail on two design misses (runs/bench_mutants_02.rst): `reset_port` at six seeds, where the
+partition takes a frame that arrives a few cycles before the port reports ready (signoff/pending,
+rx_accepts_before_ready), and `rate` with `+async` at two, where a frame sent directly after the
+far end's rate switch is lost (peer_receiver_state). The case `+reset_local_held` of `reset_port` fails: the
 RTL holds a failed phase at its barrier until the local write stream completes, which the
 specification does not (signoff/pending, failed_barrier_streams).
 
