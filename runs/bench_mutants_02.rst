@@ -193,5 +193,21 @@ through the top's bench, so its figures move with it.
      - 100%, 100%
      - 100%, 100%
 
-The gate-level runs of both levels are in the full sign-off runs named in the README. The seed
-sweep is not part of any make target or of CI.
+The seed repetitions are not part of any make target or of CI.
+
+Sign-off
+--------
+
+Both levels were signed off again at commit cd438e2 on the databases of top-route-12 (the partition's
+are those of rel-bbce908), in top-route-12's build folder: ``make`` ran only the top's synthesis,
+whose netlist came out byte-identical. The partition (run bench-13-link) gave SIGNOFF PASS with the
+figures of rel-bbce908. The top's first run, made beside the partition's, failed the check levels
+(``xch_link: no run of its own has judged this GDS``) and read 29.752 mW of power, 18.6 mW (four
+partitions of 4.656 mW) under its usual figure: a run empties its folder first, so the top read no
+partition report. Run again after the partition's (bench-13-top), the top gave SIGNOFF OPEN as
+before: 27 checks pass, setup +10.4 ps, and slack is open only on the RX lane inputs' hold (the tool
+row), with power 48.377 mW (48.374 before). The verdict lines are in runs/signoff_bench-13.txt.
+
+The own checks that use the bench or the RTL were run again there: ``make fourstate`` passes, and
+``make idle-ratio`` reads 71.20% (71.25% before; the workload's standard-cell power is 31.145 mW
+against 31.125). The other own checks read only the layout, which did not change.

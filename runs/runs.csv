@@ -85,3 +85,5 @@ rel-bbce908-top,abaya_xch,6_final,r1,10.4,,-83.1,,0,6922,,,top_route_11.rst
 top-rxhold-12,abaya_xch,5_3_eco,r1,-137.8,,140.3,,0,,,,top_route_12.rst
 link-cts-try-12,xch_link,4_cts,r1,22.9,0.0,8.1,,,,63.3,,top_route_12.rst
 top-route-12,abaya_xch,6_final,r1,10.4,,-83.1,,0,6924,,,top_route_12.rst
+bench-13-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,bench_mutants_02.rst
+bench-13-top,abaya_xch,6_final,r1,10.4,,-83.1,,0,6924,,,bench_mutants_02.rst

@@ -12,7 +12,7 @@ abaya_xch,exceptions,18
 abaya_xch,hold_slack_ns,-0.08314
 abaya_xch,max_delays_ns,0.941
 abaya_xch,period_ns,0.941
-abaya_xch,power_mw,48.3741
+abaya_xch,power_mw,48.3766
 abaya_xch,setup_slack_ns,0.010399
 abaya_xch,synth_cells,34427
 abaya_xch,timed_endpoints,65389
@@ -30,7 +30,7 @@ xch_link,exceptions,32
 xch_link,hold_slack_ns,0.003357
 xch_link,max_delays_ns,0.941
 xch_link,period_ns,0.941
-xch_link,power_mw,4.656
+xch_link,power_mw,4.65602
 xch_link,setup_slack_ns,0.026519
 xch_link,synth_cells,24193
 xch_link,timed_endpoints,50905

@@ -18,8 +18,10 @@ rows and records) before sign-off. That build folder was then made again at comm
 (runs/top_route_12.rst, run id `top-route-12`): make ran only the stages whose inputs' content had
 changed, the top's shift ECO and the stages after it. The top's figures below come from top-route-12
 and the partition's from rel-bbce908, whose partition stages have the inputs of 251963c, unless a row
-names another run; the later commits change only the records, this README and the pending rows. The
-partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold
+names another run. The later commits change the bench, one assertion in the RTL whose synthesized
+netlist stays byte-identical, the records, this README and the pending rows, and both levels were
+signed off again at commit cd438e2 on the same databases (runs `bench-13-link` and `bench-13-top`,
+runs/bench_mutants_02.rst) with the same verdicts and figures. The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold
 +3.4 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv, gatesim,
 structure, mutants, power, ir, routing, electrical, clocks and levels among them, and setup is met
 in every mode and corner (+10.4 ps at SS). Open is slack alone, and every miss in it is the hold of
@@ -58,16 +60,18 @@ Targets and results
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 496.0 ps, skew 77.5 ps at SS (47.6 at FF); the top's own registers span 60.7 ps, each partition under 28 ps; SRAM clock pins 60.8 ps ahead of the registers | `make clock-tree` (top-route-12; rel-bbce908: 495.9 ps, 77.4 ps; rel-cfc6b12: 521.5 ps, 98.7 ps) | met |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 309.2 ps (RX in r2), 47.4 ps at SS; r1's worst is 305.3 ps | `make clock-tree` (top-route-12, rel-bbce908) | met |
 | Routing | no overflow, no violation | partition 0 overflow, 0 violations; top global route 5 overflow before repair and none reported after, detailed route 0 violations after 7 passes and after each of the four ECOs (rel-bbce908), and after each of the three ECOs run again in top-route-12; sign-off's routing check passes | runs/top_route_11.rst, runs/top_route_12.rst | met |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +10.4 ps in every mode and corner; slack open on hold at the RX lane inputs only (-83.1 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbce908-link), `signoff run signoff/abaya_xch.toml` (top-route-12, the same as rel-bbce908-top; rel-397700c-top: 32 slew pins, 20 clock pins over 60 ps) | partition met; top open |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +26.5 ps, hold +3.4 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +10.4 ps in every mode and corner; slack open on hold at the RX lane inputs only (-83.1 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbce908-link; bench-13-link the same), `signoff run signoff/abaya_xch.toml` (top-route-12 and bench-13-top, the same as rel-bbce908-top; rel-397700c-top: 32 slew pins, 20 clock pins over 60 ps) | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.4 ps at TX and 470.2 ps at RX | `make fourstate` (top-route-12, rel-bbce908), `make rate-switch-final` (rel-bbce908) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 71.25% at TT | `make idle-ratio` on the routed databases of top-route-12 (rel-bbce908: 71.25%; rel-397700c: 71.24%) | missed: the partitions' clock trees and always-running link registers |
+| Idle power ratio (E2) | at most 15% | 71.20% at TT | `make idle-ratio` on the routed databases of top-route-12 with the bench of commit a8d0e37 (with the earlier bench 71.25%, also on rel-bbce908; rel-397700c: 71.24%) | missed: the partitions' clock trees and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | passes r1, r2 and shift at SS and FF: setup +10.4 ps at SS; hold +7.2 ps at SS and +7.5 ps at FF in r1 and r2, +27.6 ps at SS and +7.5 ps at FF in shift (a scan input; the local outputs +11.0 ps); the data inputs of 41,837 scan flops and 183 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained (120 scan chain heads counted apart) | `make flat-timing` (top-route-12; rel-bbce908: shift at FF +2.6 ps at `loc_tx_data[105]`; rel-397700c: -8.1 ps at `apb_pslverr`) | met |
 | IR drop | 2.5% top, 0.5% partition | partition passes in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.18% on VDD, 1.67% on VSS | `signoff run` (rel-bbce908-link, top-route-12; rel-bbce908-top the same) | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
-`runs/`. `runs/signoff.csv` holds the figures that the partition's sign-off run of rel-bbce908 and the
-top's of top-route-12 recorded with `--record`; `runs/signoff_rel-bbce908.txt` and
+`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs bench-13-link and bench-13-top
+recorded with `--record`: both levels signed off again at commit cd438e2 on the same databases, after
+the bench changes of runs/bench_mutants_02.rst, with the verdicts and figures of rel-bbce908 and
+top-route-12. `runs/signoff_bench-13.txt`, `runs/signoff_rel-bbce908.txt` and
 `runs/signoff_top-route-12.txt` hold their verdict lines. The own checks of both runs ran with the
 Makefile's targets in their build folders.
 
