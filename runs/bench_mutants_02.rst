@@ -147,7 +147,7 @@ now aligns on the ALIGN in front of it. At seeds 1 to 40 the twelve runs pass 47
    * - ``reset_port``, seed 2
      - ``replay after the reset of port 1: ERR 0x00000020``, a count error
      - rx_accepts_before_ready
-   * - ``reset_port`` at 10 ns APB, seed 11 (of 1 to 12)
+   * - ``reset_port`` at 10 ns APB, seed 11 (every run at 10 ns, seeds 1 to 40: 479 of 480 pass)
      - sequence error on port 3
      - rx_accepts_before_ready
    * - ``rate +async``, seeds 2 and 12 (of 1 to 12)

@@ -136,7 +136,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-10.3 minutes on a fresh clone of commit 266346e with an empty HOME, beside bench runs of our own
+10.3 minutes on a fresh clone of commit 266346e with an empty HOME, with other runs on the machine
 (10.2 on commit d163d43, before the bench gained its cases). Other targets:
 
 | Target | Does |
