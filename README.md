@@ -21,8 +21,8 @@ and the partition's from rel-bbce908, whose partition stages have the inputs of 
 names another run. The later commits change the bench, one assertion in the RTL whose synthesized
 netlist stays byte-identical, the records, this README and the pending rows, and both levels were
 signed off again at commit cd438e2 on the same databases (runs `bench-13-link` and `bench-13-top`,
-runs/bench_mutants_02.rst) with the same verdicts and figures. The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold
-+3.4 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv, gatesim,
+runs/bench_mutants_02.rst) with the same verdicts and figures. The partition signs off: SIGNOFF
+PASS in r1, r2 and shift at SS and FF with setup +26.5 ps and hold +3.4 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv, gatesim,
 structure, mutants, power, ir, routing, electrical, clocks and levels among them, and setup is met
 in every mode and corner (+10.4 ps at SS). Open is slack alone, and every miss in it is the hold of
 an RX lane input, a tool row: sign-off at the top reads those inputs against the port clock, since
@@ -33,7 +33,11 @@ timing then read their setup at -137.8 ps (runs/top_route_12.rst). The own check
 tree (core_clk skew 77.5 ps against 100, insertion 496.0 ps), the scan shift, the four-state check
 and flat timing in r1, r2 and shift at SS and FF, and fail the idle ratio (E2, a design miss), the
 partition's final utilization, the top's channel widths and the rate-switch netlist check (E3, the
-steady duty distortion of 1.2 ps). Every miss is listed in `signoff/pending`. RTL is frozen at
+steady duty distortion of 1.2 ps). The bench repeated at other seeds and at the specified APB
+period found a design miss in the link's receiver, which takes a frame that arrives a few cycles
+before the port reports ready, and a failed phase whose barrier waits for the local stream, against
+the specification, and showed in simulation the listed loss of a frame sent directly after the far
+end's rate switch. Each needs an RTL change and a new layout of the levels concerned. Every miss is listed in `signoff/pending`. RTL is frozen at
 commit 1391f7b: from then on an RTL change needs a reason from a report, a review or a failing
 test. One has been made since, in commit 0897d65, where `reset_port` at other seeds failed an
 assertion that did not allow for a port reset. Synthesis ignores assertions, and the top's netlist
@@ -79,20 +83,20 @@ The four bench cases that found the last RTL defects (commit 1391f7b) run inside
 sign-off runs: on the RTL before that commit, `merge`, `wake`, `errors` and `reset_port` fail
 (runs/bench_mutants_02.rst).
 
-Known weaknesses of the bench: the survivors of the mutant draws, and why no port shows them, are listed in
-`signoff/pending` (mutant_survivors); a full RX FIFO is checked only in the partition's loopback
+Known weaknesses of the bench: the survivors of the mutant draws, and why no port shows them, are
+listed in `signoff/pending` (mutant_survivors); a full RX FIFO is checked only in the partition's loopback
 bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
-the `workload` and `apb` runs use the specified period. All twelve pass at 10 ns, but together take
-about 40 s of Verilator time, the most that sign-off allows. Other seeds were run once, outside
+the `workload` and `apb` runs use the specified period. All twelve pass at 10 ns at their own seeds, but
+together take about 40 s of Verilator time, the most that sign-off allows. Other seeds were run once, outside
 sign-off and CI (1 to 40 for each run, and 1 to 12 with random link clock periods), and 8 of 600
 runs fail on two design misses (runs/bench_mutants_02.rst): `reset_port` at six seeds, where the
 partition takes a frame that arrives a few cycles before the port reports ready (signoff/pending,
 rx_accepts_before_ready), and `rate` with `+async` at two, where a frame sent directly after the
-far end's rate switch is lost (peer_receiver_state). The case `+reset_local_held` of `reset_port` fails: the
-RTL holds a failed phase at its barrier until the local write stream completes, which the
-specification does not (signoff/pending, failed_barrier_streams).
+far end's rate switch is lost (peer_receiver_state). The case `+reset_local_held` of
+`reset_port` fails: the RTL holds a failed phase at its barrier until the local write stream
+completes, which the specification does not (signoff/pending, failed_barrier_streams).
 
 Known weaknesses of the layout: flat timing holds by 7.2 to 7.5 ps in r1 and r2 and by 7.5 ps in
 shift at FF. The shift ECO holds the APB and local outputs 60 ps inside their hold budget for the flat reference
