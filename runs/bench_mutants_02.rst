@@ -107,6 +107,15 @@ not simulated, its wait is what keeps the local flits in order across a replay. 
 in signoff/pending (failed_barrier_streams). With ``TIMEOUT`` set, as operation requires, the wait
 ends in a timeout.
 
+A scratch copy of the RTL, not the repository's, tried the specification's way: the barrier of a
+failed phase waits only until no pop, fetch or write is on its way (a new ``inflight`` output of each
+stream), and the local queue is emptied, with its credits returned, when ``RUN`` is set after a
+failure. The failed phase then ended at once, but the replay in ``reset_port`` waited for ever: the
+bench's array sends the replay's first flits as soon as it has credits, before ``RUN`` is set, and
+the flush dropped them. The interface does not say from when the array may send a failed phase's
+flits again, so that point has to be defined before the RTL can follow the specification, or the
+specification has to state the wait.
+
 Seeds 13 to 40, and a conforming far end
 ----------------------------------------
 
