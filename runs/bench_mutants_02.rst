@@ -168,7 +168,9 @@ scratch copy of the RTL, not the repository's, gave the RX side ``rx_open`` and 
 synchronized into the RX clock (one more ``xch_sync`` and an AND in xch_link.sv) in place of
 ``rx_open`` alone. With it all 480 runs at seeds 1 to 40 passed, and ``reset_port`` at 10 ns APB
 passed at seeds 1 to 12; the ``+async`` runs still failed ``rate`` at seeds 2 and 12, the second
-cause. Only the bench was run on that copy: no crossing check, synthesis or layout. The sign-off
+cause. That copy was also placed and checked there: structure and equivalence pass, and the
+crossing check asks for a ``[[crossing]]`` entry for the new synchronizer, as the others have. It
+was not routed. The sign-off
 runs pass, and the failing seeds stay out of them, since the sign-off command allows twelve runs
 and each run must pass; they are listed here and in signoff/pending with the plusargs that show
 them.
