@@ -209,7 +209,9 @@ through the top's bench, so its figures move with it.
      - 100%, 100%
      - 100%, 100%
 
-The seed repetitions are not part of any make target or of CI.
+The partition's loopback bench, built from the same files with Verilator outside sign-off, passed
+at Verilator seeds 1 to 24 with and without ``+skew`` (48 runs, 862 to 974 flits each at the two
+seeds read). The seed repetitions are not part of any make target or of CI.
 
 Sign-off
 --------
