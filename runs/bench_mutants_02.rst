@@ -210,8 +210,8 @@ through the top's bench, so its figures move with it.
      - 100%, 100%
 
 The partition's loopback bench, built from the same files with Verilator outside sign-off, passed
-at Verilator seeds 1 to 24 with and without ``+skew`` (48 runs, 862 to 974 flits each at the two
-seeds read). The seed repetitions are not part of any make target or of CI.
+at Verilator seeds 1 to 24 with and without ``+skew`` (48 runs; the two logs read carry 862 and 974
+flits). The seed repetitions are not part of any make target or of CI.
 
 Sign-off
 --------
