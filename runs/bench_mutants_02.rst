@@ -211,7 +211,9 @@ through the top's bench, so its figures move with it.
 
 The partition's loopback bench, built from the same files with Verilator outside sign-off, passed
 at Verilator seeds 1 to 24 with and without ``+skew`` (48 runs; the two logs read carry 862 and 974
-flits). The seed repetitions are not part of any make target or of CI.
+flits). On the top's final netlist (the gate-level build of run bench-13-top, random start values), the
+twelve runs passed at seeds 13 to 16 (48 runs), and ``reset_port`` failed at seeds 33 and 2 with the
+RTL's messages at the same times. The seed repetitions are not part of any make target or of CI.
 
 Sign-off
 --------
