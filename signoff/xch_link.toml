@@ -116,8 +116,8 @@ reason = "ready phase in Gray code, which changes by at most one a cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_alive", "tx_alive", "rx_alive", "tx_open", "rx_open"]
-reason = "port reset release handshake between the core, TX and RX domains"
+from = ["core_alive", "tx_alive", "rx_alive", "tx_open", "rx_open", "sts_port_ready"]
+reason = "port reset release handshake between the core, TX and RX domains, and the ready status that opens the RX side"
 
 [[crossing]]
 scheme = "synchroniser"

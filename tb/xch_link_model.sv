@@ -52,6 +52,20 @@ module xch_link_model #(
     send_index = 0;
   end
 
+  function automatic logic [1:0] far_state();
+    return {far_rx_rate[PORT], far_aligned[PORT]};
+  endfunction
+
+  function automatic logic [23:0] marker_payload();
+    return {12'h0, far_state(), far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]};
+  endfunction
+
+  function automatic void marker_sent();
+    far_ready_sent[PORT] = far_ready[PORT];
+    far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+    far_state_sent[PORT] = far_state();
+  endfunction
+
   function automatic void next_word(output logic [127:0] data, output logic [3:0] ctl);
     flit_t flit;
     link_frame head;
@@ -127,20 +141,21 @@ module xch_link_model #(
       end
       since_align++;
 
-    end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]) begin
-      control_word(TYPE_READY, {14'h0, far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]}, data, ctl);
-      far_ready_sent[PORT] = far_ready[PORT];
-      far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+    end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]
+                 || far_state() != far_state_sent[PORT]) begin
+      control_word(TYPE_READY, marker_payload(), data, ctl);
+      marker_sent();
       since_align++;
 
     end else if (since_align >= ALIGN_EVERY - 1) begin
-      control_word(TYPE_ALIGN, {14'h0, far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]}, data, ctl);
-      far_ready_sent[PORT] = far_ready[PORT];
-      far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+      control_word(TYPE_ALIGN, marker_payload(), data, ctl);
+      marker_sent();
       since_align = 0;
 
+    // A frame waits until the DUT reports its receiver aligned at the far end's transmit rate
     end else if (far_tx_queue[PORT].size() > 0 && dut_ready_valid[PORT] &&
-                 phase_le(far_tx_queue[PORT][0].phase, dut_ready[PORT])) begin
+                 phase_le(far_tx_queue[PORT][0].phase, dut_ready[PORT]) &&
+                 dut_rx_aligned[PORT] && dut_rx_rate[PORT] == far_tx_rate[PORT]) begin
       head = far_tx_queue[PORT][0];
       if (wait_words < head.start_delay) begin
         wait_words++;
@@ -148,9 +163,8 @@ module xch_link_model #(
         since_align++;
       end else if (!last_align) begin
         // Every START follows an ALIGN word directly, as the framer sends it
-        control_word(TYPE_ALIGN, {14'h0, far_tx_rate[PORT], far_ready_valid[PORT], far_ready[PORT]}, data, ctl);
-        far_ready_sent[PORT] = far_ready[PORT];
-        far_ready_valid_sent[PORT] = far_ready_valid[PORT];
+        control_word(TYPE_ALIGN, marker_payload(), data, ctl);
+        marker_sent();
         since_align = 0;
       end else begin
         void'(far_tx_queue[PORT].pop_front());
@@ -252,6 +266,7 @@ module xch_link_model #(
     if (ctl == 4'hF && data[31:24] == TYPE_ABORT && data[63:56] == TYPE_ABORT &&
         data[95:88] == TYPE_ABORT && data[127:120] == TYPE_ABORT) begin
       abort_seen[PORT] = 1'b1;
+      dut_rx_aligned[PORT] = 1'b0;
       idle_since_align = 0;
       if (in_frame && checks_on)
         frame_aborted(PORT, frame_phase, frame_data.size());
@@ -270,7 +285,7 @@ module xch_link_model #(
           note($sformatf("port %0d: far end aligned at R%0d", PORT, far_rx_rate[PORT] + 1));
         dut_ready[PORT] = payload[7:0];
         dut_ready_valid[PORT] = payload[8];
-        ready_announced(PORT, payload[8:0], 1'b0);
+        ready_announced(PORT, payload[8:0], payload[11:10], 1'b0);
         if (payload[9] != far_rx_rate[PORT])
           fail($sformatf("port %0d: ALIGN carries rate %0d while the far end decodes at rate %0d",
                          PORT, payload[9], far_rx_rate[PORT]));
@@ -320,7 +335,7 @@ module xch_link_model #(
           idle_since_align++;
         dut_ready[PORT] = payload[7:0];
         dut_ready_valid[PORT] = payload[8];
-        ready_announced(PORT, payload[8:0], kind == TYPE_READY);
+        ready_announced(PORT, payload[8:0], payload[11:10], kind == TYPE_READY);
         if (payload[9] != far_rx_rate[PORT])
           fail($sformatf("port %0d: rate bit %0d in a %s word, far end decodes at rate %0d", PORT,
                          payload[9], kind == TYPE_ALIGN ? "ALIGN" : "READY", far_rx_rate[PORT]));

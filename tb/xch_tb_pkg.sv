@@ -100,6 +100,9 @@ package xch_tb_pkg;
   bit         far_aligned [LINKS] = '{default: 0};
   logic [7:0] dut_ready [LINKS] = '{default: 0};
   bit         dut_ready_valid [LINKS] = '{default: 0};
+  bit         dut_rx_aligned [LINKS] = '{default: 0};   // the DUT's receiver state from its last marker
+  bit         dut_rx_rate [LINKS] = '{default: 0};
+  bit [1:0]   far_state_sent [LINKS] = '{default: 0};  // receiver state in the far end's last marker
   logic [7:0] far_ready_sent [LINKS] = '{default: 0};
   bit         far_ready_valid_sent [LINKS] = '{default: 0};
   bit         far_tx_busy [LINKS] = '{default: 0};
@@ -117,6 +120,7 @@ package xch_tb_pkg;
   // DUT READY PHASE AS EACH LINK ANNOUNCED IT
   // Valid bit and phase of the last ALIGN or READY word, and when it came
   logic [8:0] announced [LINKS] = '{default: 0};
+  logic [1:0] announced_state [LINKS] = '{default: 0};  // receiver aligned and rate bits of that word
   realtime    announced_at [LINKS] = '{default: 0};
   bit         announced_known [LINKS] = '{default: 0};
   int         ready_words [LINKS] = '{default: 0};
@@ -198,13 +202,16 @@ package xch_tb_pkg;
     return far_aligned[p] && announced_known[p] && !far_tolerant[p] && !(abort_expected[p] && !abort_seen[p]);
   endfunction
 
-  function automatic void ready_announced(int p, logic [8:0] value, bit ready_word);
+  function automatic void ready_announced(int p, logic [8:0] value, logic [1:0] state, bit ready_word);
     if (ready_word) begin
       ready_words[p]++;
-      if (announced_known[p] && value == announced[p])
-        fail($sformatf("port %0d: READY word repeats the announced ready phase %0d (valid %0d)", p, value[7:0],
-                       value[8]));
+      if (announced_known[p] && value == announced[p] && state == announced_state[p])
+        fail($sformatf("port %0d: READY word repeats the announced ready phase %0d (valid %0d) and receiver state %b",
+                       p, value[7:0], value[8], state));
     end
+    announced_state[p] = state;
+    dut_rx_aligned[p] = state[0];
+    dut_rx_rate[p] = state[1];
     if (announced_known[p] && announced[p][8] && !value[8])
       ready_fall_at[p] = $realtime;
     announced[p] = value;

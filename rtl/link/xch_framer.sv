@@ -19,6 +19,10 @@ module xch_framer
   input  logic         ready_valid,
   input  logic [7:0]   peer_phase,
   input  logic         peer_valid,
+  input  logic         peer_rx_aligned,
+  input  logic         peer_rx_rate,
+  input  logic         rx_aligned,       // this port's receiver state, sent in every marker
+  input  logic         rx_rate,
 
   output logic         tx_rate,
   output logic         gate_enable,
@@ -43,7 +47,8 @@ module xch_framer
   logic [3:0]   since_align;
   logic         last_align;                // the word on the lanes is ALIGN
   logic         abort_due;
-  logic [8:0]   ready_sent;
+  logic [10:0]  marker_state;
+  logic [10:0]  marker_sent;
 
   logic [7:0]   peer_lead;
   logic         peer_allows;
@@ -59,9 +64,11 @@ module xch_framer
   // WORD CHOICE
   // A START goes out only directly after an ALIGN, so a receiver that lost a word just before
   // the frame is aligned again in time for it. A waiting START therefore calls for an ALIGN
-  // first, unless the word on the lanes is one.
+  // first, unless the word on the lanes is one. The peer must also report its receiver aligned
+  // at this transmitter's rate, since a receiver still hunting for the rate would lose the frame.
+  assign marker_state = {rx_rate, rx_aligned, ready_valid, ready_phase};
   assign peer_lead    = peer_phase - flit_phase;
-  assign peer_allows  = peer_valid && peer_lead < 8'd128;
+  assign peer_allows  = peer_valid && peer_lead < 8'd128 && peer_rx_aligned && peer_rx_rate == tx_rate;
   assign start_wanted = !in_frame && !abort_due && tx_open && flit_valid && peer_allows;
 
   assign send_end   = in_frame && end_due;
@@ -72,7 +79,7 @@ module xch_framer
   assign send_rate  = !in_frame && !abort_due && !send_align && tx_open && rate_request != tx_rate
                       && !flit_valid && !fifo_not_empty;
   assign send_ready = !in_frame && !abort_due && !send_align && !send_start && !send_rate
-                      && {ready_valid, ready_phase} != ready_sent;
+                      && marker_state != marker_sent;
 
   assign fifo_read = fifo_not_empty && (!flit_valid || send_data);
 
@@ -141,7 +148,7 @@ module xch_framer
       since_align <= '0;
       last_align  <= 1'b0;
       abort_due   <= 1'b1;
-      ready_sent  <= '0;
+      marker_sent <= '0;
       tx_rate     <= 1'b0;
     end else begin
       last_align <= send_align;
@@ -159,7 +166,7 @@ module xch_framer
       end
 
       if (send_align || send_ready) begin
-        ready_sent <= {ready_valid, ready_phase};
+        marker_sent <= marker_state;
       end
 
       if (send_rate) begin
@@ -186,11 +193,11 @@ module xch_framer
       end else if (send_abort) begin
         lane_data <= {4{TYPE_ABORT, 24'h0}};
       end else if (send_align) begin
-        lane_data <= {4{TYPE_ALIGN, 14'h0, tx_rate, ready_valid, ready_phase}};
+        lane_data <= {4{TYPE_ALIGN, 12'h0, rx_rate, rx_aligned, tx_rate, ready_valid, ready_phase}};
       end else if (send_rate) begin
         lane_data <= {4{TYPE_RATE, 23'h0, ~tx_rate}};
       end else if (send_ready) begin
-        lane_data <= {4{TYPE_READY, 14'h0, tx_rate, ready_valid, ready_phase}};
+        lane_data <= {4{TYPE_READY, 12'h0, rx_rate, rx_aligned, tx_rate, ready_valid, ready_phase}};
       end else if (send_start) begin
         lane_data <= {4{TYPE_START, 16'h0, flit_phase}};
       end else begin

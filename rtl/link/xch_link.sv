@@ -68,6 +68,8 @@ module xch_link (
   logic         rx_open;
   logic         tx_open_core;
   logic         rx_open_core;
+  logic         port_ready_rx;
+  logic         rx_accept;
 
   logic         tx_in_valid;
   logic         tx_in_last;
@@ -91,6 +93,10 @@ module xch_link (
   logic         ready_valid_tx;
   logic [7:0]   peer_phase_tx;
   logic         peer_valid_tx;
+  logic         peer_rx_aligned_tx;
+  logic         peer_rx_rate_tx;
+  logic         rx_aligned_tx;
+  logic         rx_rate_tx;
 
   logic [2:0]   word_kind;
   logic [127:0] word_data;
@@ -100,6 +106,11 @@ module xch_link (
   logic         rx_rate;
   logic [7:0]   peer_phase;
   logic         peer_valid;
+  logic         peer_rx_aligned;
+  logic         peer_rx_rate;
+  logic         peer_valid_core;
+  logic         peer_rx_aligned_core;
+  logic         peer_rx_rate_core;
   logic [7:0]   drop_count;
   logic         rx_write;
   logic [128:0] rx_write_data;
@@ -190,6 +201,11 @@ module xch_link (
   xch_sync u_sync_tx_alive_rx   (.clk(rx_clk),   .rst(rx_rst),   .d(tx_alive),   .q(tx_alive_rx));
   xch_sync u_sync_tx_open_core  (.clk(core_clk), .rst(core_rst), .d(tx_open),    .q(tx_open_core));
   xch_sync u_sync_rx_open_core  (.clk(core_clk), .rst(core_rst), .d(rx_open),    .q(rx_open_core));
+  xch_sync u_sync_ready_rx      (.clk(rx_clk),   .rst(rx_rst),   .d(sts_port_ready), .q(port_ready_rx));
+
+  // Words are taken only once the core side reports the port ready, so a frame sent just after a
+  // port reset cannot reach the RX FIFO ahead of the top's view of the port.
+  assign rx_accept = rx_open && port_ready_rx;
 
   // CORE INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -267,13 +283,13 @@ module xch_link (
     end
   end
 
-  xch_cdc_bundle #(.WIDTH(9)) u_peer_tx (
+  xch_cdc_bundle #(.WIDTH(13)) u_peer_tx (
     .src_clk  (rx_clk),
     .src_rst  (rx_rst),
-    .src_data ({peer_valid, peer_phase}),
+    .src_data ({rx_aligned, rx_rate, peer_rx_aligned, peer_rx_rate, peer_valid, peer_phase}),
     .dst_clk  (tx_clk),
     .dst_rst  (tx_rst),
-    .dst_data ({peer_valid_tx, peer_phase_tx})
+    .dst_data ({rx_aligned_tx, rx_rate_tx, peer_rx_aligned_tx, peer_rx_rate_tx, peer_valid_tx, peer_phase_tx})
   );
 
   // The TX datapath gate closes when no frame is open and the FIFO is empty.
@@ -298,6 +314,10 @@ module xch_link (
     .ready_valid    (ready_valid_tx),
     .peer_phase     (peer_phase_tx),
     .peer_valid     (peer_valid_tx),
+    .peer_rx_aligned (peer_rx_aligned_tx),
+    .peer_rx_rate   (peer_rx_rate_tx),
+    .rx_aligned     (rx_aligned_tx),
+    .rx_rate        (rx_rate_tx),
     .tx_rate        (tx_rate),
     .gate_enable    (tx_gate_enable),
     .lane_data      (tx_lane_data),
@@ -308,7 +328,7 @@ module xch_link (
   xch_rx_align u_rx_align (
     .rx_clk       (rx_clk),
     .rx_rst       (rx_rst),
-    .rx_open      (rx_open),
+    .rx_open      (rx_accept),
     .rx_lane_data (rx_lane_data),
     .rx_lane_ctl  (rx_lane_ctl),
     .word_kind    (word_kind),
@@ -319,6 +339,8 @@ module xch_link (
     .rx_rate      (rx_rate),
     .peer_phase   (peer_phase),
     .peer_valid   (peer_valid),
+    .peer_rx_aligned (peer_rx_aligned),
+    .peer_rx_rate (peer_rx_rate),
     .drop_count   (drop_count)
   );
 
@@ -374,14 +396,23 @@ module xch_link (
     .q   (sts_tx_rate)
   );
 
-  xch_cdc_bundle #(.WIDTH(17)) u_status_core (
+  xch_cdc_bundle #(.WIDTH(19)) u_status_core (
     .src_clk  (rx_clk),
     .src_rst  (rx_rst),
-    .src_data ({drop_count, peer_valid, peer_phase}),
+    .src_data ({drop_count, peer_rx_aligned, peer_rx_rate, peer_valid, peer_phase}),
     .dst_clk  (core_clk),
     .dst_rst  (core_rst),
-    .dst_data ({sts_drop_count, sts_peer_valid, sts_peer_phase})
+    .dst_data ({sts_drop_count, peer_rx_aligned_core, peer_rx_rate_core, peer_valid_core, sts_peer_phase})
   );
+
+  // The peer's ready phase counts only while its receiver reports alignment at this port's transmit rate.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      sts_peer_valid <= 1'b0;
+    end else begin
+      sts_peer_valid <= peer_valid_core && peer_rx_aligned_core && peer_rx_rate_core == sts_tx_rate;
+    end
+  end
 
   // SCAN
   // Chains are stitched by the flow.

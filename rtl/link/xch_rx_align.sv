@@ -17,6 +17,8 @@ module xch_rx_align
   output logic         rx_rate,
   output logic [7:0]   peer_phase,
   output logic         peer_valid,
+  output logic         peer_rx_aligned,  // the peer's receiver state, from its markers
+  output logic         peer_rx_rate,
   output logic [7:0]   drop_count
 );
 
@@ -199,16 +201,23 @@ module xch_rx_align
 
   // PEER READY PHASE
   // A RATE word clears the peer's ready phase until a marker comes at the new rate, so no phase
-  // starts toward a link that is still switching.
+  // starts toward a link that is still switching. An ABORT follows the peer's reset, so its
+  // receiver is taken as unaligned until its next marker.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      peer_phase <= '0;
-      peer_valid <= 1'b0;
+      peer_phase      <= '0;
+      peer_valid      <= 1'b0;
+      peer_rx_aligned <= 1'b0;
+      peer_rx_rate    <= 1'b0;
     end else if (word_rate) begin
       peer_valid <= 1'b0;
+    end else if (word_kind == KIND_ABORT) begin
+      peer_rx_aligned <= 1'b0;
     end else if (word_marker) begin
-      peer_phase <= word_payload[7:0];
-      peer_valid <= word_payload[8];
+      peer_phase      <= word_payload[7:0];
+      peer_valid      <= word_payload[8];
+      peer_rx_aligned <= word_payload[10];
+      peer_rx_rate    <= word_payload[11];
     end
   end
 
