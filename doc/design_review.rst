@@ -222,10 +222,12 @@ counterexamples changed the specification as below.
      - serious
      - A frame sent while the far receiver is still hunting for the rate is lost, since
        step 1 checks only this die's own receiver.
-     - Partly fixed: the receiver aligns only on ALIGN words of its own rate and a RATE
-       word clears the peer's ready phase. Open: ALIGN should carry the sender's
-       receiver state, and step 1 should wait for it.
-     - Model ``recover``; bench ``rate``. Open item in ``signoff/pending``.
+     - The receiver aligns only on ALIGN words of its own rate, a RATE word clears the
+       peer's ready phase, and ALIGN and READY carry the sender's receiver state (bits 10
+       and 11). The framer opens a frame, and ``sts_peer_valid`` lets step 1 pass, only
+       while the peer reports its receiver aligned at this die's transmit rate.
+     - Model ``recover``; bench ``rate`` (with ``+async`` it failed at seeds 2 and 12
+       before the receiver state was carried).
    * - M-4
      - minor
      - ``RUN`` written as 0 during a phase released the descriptor lock while the phase

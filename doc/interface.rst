@@ -250,8 +250,9 @@ edge has these, all in core_clk:
    * - ``sts_peer_phase``, ``sts_peer_valid``
      - out
      - 8, 1
-     - the peer's ready phase, from its last ALIGN or READY word; the valid bit clears
-       when a RATE word is taken
+     - the peer's ready phase, from its last ALIGN or READY word; the valid bit is low
+       after a RATE word until the next marker, and while the peer reports its receiver
+       unaligned or at a rate other than ``sts_tx_rate``
    * - ``sts_drop_count``
      - out
      - 8

@@ -527,8 +527,8 @@ A control word has all four set, and each lane's bits 31:24 give its type.
      - zero, on every lane
    * - ALIGN
      - 0x1E
-     - bits 7:0 ready phase, bit 8 ready valid, bit 9 transmit rate (1 for R2), on every
-       lane
+     - bits 7:0 ready phase, bit 8 ready valid, bit 9 transmit rate (1 for R2), bit 10
+       receiver aligned, bit 11 receive rate, on every lane
    * - READY
      - 0x4B
      - as ALIGN
@@ -558,7 +558,8 @@ Framer
 ~~~~~~
 
 When no frame is open the framer sends IDLE words, with an ALIGN word at least once in
-every 16 words, and a READY word as soon as the ready phase changes. Two ALIGN words are
+every 16 words, and a READY word as soon as the ready phase or its own receiver's state
+(aligned, receive rate) changes. Two ALIGN words are
 never sent back to back, because the receiver matches the latest ALIGN of each lane.
 Every START follows an ALIGN word directly, so a receiver that lost a word just before
 the frame is aligned again in time for it. A frame is START, its data words in FIFO order, and END after the flit that carries
@@ -570,7 +571,9 @@ Outside a frame the framer chooses, in this order: ABORT after reset, ALIGN when
 when a START waits and the word before was not ALIGN, START directly after that ALIGN,
 RATE when a change is pending, READY when the ready phase changed, and IDLE otherwise. A
 START waits when a flit is held and the peer allows its phase. A frame is opened only
-when the peer's ready phase is valid and is the frame's phase or later. The ALIGN ahead
+when the peer's ready phase is valid and is the frame's phase or later, and the peer
+reports its receiver aligned at this transmitter's rate. A frame sent to a receiver that
+is still hunting for the rate would be lost without a report. The ALIGN ahead
 of a START carries the current ready phase, so a READY that it displaces is not needed.
 
 The frame's phase number is ``cfg_ready_phase`` as registered with the frame's first
@@ -586,7 +589,7 @@ with a rate bit equal to the receiver's own rate and every lane has seen one wit
 last three words, so a skew of up to 3 words
 between lanes is absorbed. The first word passed on is the one after the ALIGN. An
 aligned receiver pops all lanes together. It removes IDLE, ALIGN and READY words, keeps
-the peer's ready phase from ALIGN and READY, opens a frame on START, pushes a start
+the peer's ready phase and receiver state from ALIGN and READY, opens a frame on START, pushes a start
 entry, pushes each data word, and closes the frame on END with an end entry.
 
 Alignment is lost on any mix of control bits or types across the lanes, on ALIGN, READY,
@@ -594,13 +597,16 @@ START or RATE words whose lane payloads differ, and on an unknown type code. Ins
 frame, START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
 end entry that has bit 3 set and carries the START's phase and the number of flits
 received, and input up to the next START is discarded (a breaking START is consumed).
-IDLE, ALIGN and READY inside a frame are removed and do not break it.
+IDLE, ALIGN and READY inside a frame are removed and do not break it. An ABORT marks the
+peer's receiver as unaligned until its next ALIGN or READY, because the peer sends ABORT
+after its reset.
 
 An RX FIFO entry is 129 bits (last and data). When the FIFO is full, the word that
 cannot be written breaks the frame, and the broken end entry is written as soon as
 there is room, ahead of any new START. While the RX side is out of reset but the port is
-not yet ready, every word at the lane registers that is not IDLE on all lanes is dropped
-and counted in ``sts_drop_count``, and TX FIFO writes from the top are dropped.
+not yet ready (``sts_port_ready``, synchronized into the RX clock), every word at the
+lane registers that is not IDLE on all lanes is dropped and counted in
+``sts_drop_count``, and TX FIFO writes from the top are dropped.
 
 Rate change
 ~~~~~~~~~~~
@@ -610,8 +616,10 @@ by ``core_rst_n``. The framer changes rate when no frame is open and its FIFO is
 it sends a RATE word at the old rate, switches its rate mux and sends ALIGN words at the
 new rate. The peer's receiver switches its own mux when it takes the RATE word, clears
 the peer's ready phase valid (``sts_peer_valid``), discards input until it is aligned
-again, and reports aligned. The ready phase is valid again with the first ALIGN or READY
-at the new rate, so no phase starts toward a link that is still switching. A phase that
+again, and reports its new state in a READY word. The ready phase is valid again with
+the first ALIGN or READY at the new rate, and the sender opens no frame until the peer
+reports its receiver aligned at the new rate, so no frame is sent toward a link that is
+still switching, even when the RATE word was lost. A phase that
 names the port waits for the new rate and alignment. If a receiver stays unaligned for
 4096 of its clock cycles it switches to the other rate and tries again, so that the two
 ends of a link find each other after a reset of one die or a lost RATE word.
