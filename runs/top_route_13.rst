@@ -142,9 +142,13 @@ from the flat sessions of both builds:
   67.2 ps where ``clock_far_3`` took 43.3 ps.
 
 The spread is set by the partitions' early gated FIFO entries and the top's late branch of the
-write streams. Meeting 100 ps by an ECO at the top alone would need those 87 registers about 25 ps
-earlier, and the early spread (342.0 to 448.8 ps) would still stand at the limit. Not tried in this
-run. It stays in signoff/pending (clock_tree_skew).
+write streams. All 87 late registers sit among the 1,696 that ``delaybuf_2_scan_clk`` drives
+(traced through buffers and clock gates in the flat session). Moving those 1,696 arrivals 25 ps
+earlier in the dumped arrivals gives a late spread of 98.8 ps and an early spread of 84.4 ps, so
+bypassing that buffer would meet the limit by about 1 to 3 ps, but it also moves their launch and
+capture by that much against +6.7 ps of setup and +6.6 ps of flat hold at SS. That ECO was not
+tried in this run, and the partition's own spread (44 ps) would stay. It stays in signoff/pending
+(clock_tree_skew).
 
 Not run or unchanged
 --------------------
@@ -152,5 +156,7 @@ Not run or unchanged
 - The top's sign-off stays open on the tool row alone, as on every earlier build.
 - The idle ratio, the partition's final utilization, the top's channels and the rate-switch
   pulse width stay missed, with the figures above.
-- The final netlists were not simulated at other seeds outside sign-off. Sign-off's gatesim ran its
-  24 items at each level and passed.
+- Outside sign-off, the top's final netlist (sign-off's gate-level bench build of rel-bbe47a8-top)
+  passed the twelve runs at seeds 13 to 16 (48 runs), and the runs that failed on the RTL before
+  bbe47a8 (``reset_port`` at seeds 2, 21 and 33, at 11 with 10 ns APB, and ``rate`` with ``+async``
+  at 2 and 12).
