@@ -146,9 +146,12 @@ write streams. All 87 late registers sit among the 1,696 that ``delaybuf_2_scan_
 (traced through buffers and clock gates in the flat session). Moving those 1,696 arrivals 25 ps
 earlier in the dumped arrivals gives a late spread of 98.8 ps and an early spread of 84.4 ps, so
 bypassing that buffer would meet the limit by about 1 to 3 ps, but it also moves their launch and
-capture by that much against +6.7 ps of setup and +6.6 ps of flat hold at SS. That ECO was not
-tried in this run, and the partition's own spread (44 ps) would stay. It stays in signoff/pending
-(clock_tree_skew).
+capture by that much against +6.7 ps of setup and +6.6 ps of flat hold at SS. A first estimate in the
+flat session, with that buffer's cell arc set to 0 ps (``set_assigned_delay``, the load of its
+driver unchanged), read 96.8 ps of skew at SS and 61.4 ps at FF in r1, and flat timing in r1 still
+passed: setup +6.7 ps at SS, hold +12.1 ps at SS and +7.5 ps at FF. The ECO itself (the buffer
+removed on the routed top and its loads routed to its driver) was not run, so no sign-off or routed
+figure stands behind that estimate. It stays in signoff/pending (clock_tree_skew).
 
 Not run or unchanged
 --------------------
