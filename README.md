@@ -135,8 +135,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-12.0 minutes on a fresh clone of commit 162144c with an empty HOME, beside a rebuild of both levels
-at eight threads (10.3 on commit 266346e). Other targets:
+11.0 minutes on a fresh clone of commit 00ffed3 with an empty HOME (12.0 on commit 162144c,
+beside a rebuild of both levels at eight threads). Other targets:
 
 | Target | Does |
 |---|---|
