@@ -149,9 +149,42 @@ bypassing that buffer would meet the limit by about 1 to 3 ps, but it also moves
 capture by that much against +6.7 ps of setup and +6.6 ps of flat hold at SS. A first estimate in the
 flat session, with that buffer's cell arc set to 0 ps (``set_assigned_delay``, the load of its
 driver unchanged), read 96.8 ps of skew at SS and 61.4 ps at FF in r1, and flat timing in r1 still
-passed: setup +6.7 ps at SS, hold +12.1 ps at SS and +7.5 ps at FF. The ECO itself (the buffer
-removed on the routed top and its loads routed to its driver) was not run, so no sign-off or routed
-figure stands behind that estimate. It stays in signoff/pending (clock_tree_skew).
+passed: setup +6.7 ps at SS, hold +12.1 ps at SS and +7.5 ps at FF. 
+ECO test (top-ecotest-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO was then tried on a copy of this build folder: a stage after the last ECO (``5_7_eco``,
+from the extracted ``5_6_eco``) removed ``delaybuf_2_scan_clk``, moved its seven loads to its input
+net ``clknet_1_0__leaf_clk_gated``, and ran the ECO's usual slew, setup and hold repairs (two hold
+buffers) and routing (0 violations after three passes), then the final stage and GDS. The script
+and the Makefile lines are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - r1, SS
+     - rel-bbe47a8
+     - estimate (arc at 0 ps)
+     - ECO test
+   * - core_clk skew over both levels
+     - 123.9 ps
+     - 96.8 ps
+     - 107.9 ps, fails
+   * - top's own registers
+     - 96.0 ps
+     - 69.4 ps
+     - 80.1 ps
+   * - latest register (``g_stream[4].u_stream.write_addr[6]``)
+     - 518.1 ps
+     - 491.0 ps
+     - 502.2 ps
+
+The buffer took 29.6 ps, but only 13.9 ps came off at that register: its driver
+``clkbuf_1_0__f_clk_gated`` now drives ten loads (40.4 fF, slew 46.0 ps where it was 32.7), and
+``clkbuf_leaf_0_clk_gated`` below it now takes 45.4 ps where it took 32.8. The estimate had left the
+driver's load unchanged. With the partitions' early gated entries at 394.3 ps the spread stays over
+100 ps, so the change was not taken into the flow, and the top's sign-off was not run on it. It stays
+in signoff/pending (clock_tree_skew).
 
 Not run or unchanged
 --------------------
