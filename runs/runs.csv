@@ -89,3 +89,4 @@ bench-13-link,xch_link,6_final,r1,26.5,,3.4,0,0,5247,,24193,bench_mutants_02.rst
 bench-13-top,abaya_xch,6_final,r1,10.4,,-83.1,,0,6924,,,bench_mutants_02.rst
 rel-bbe47a8-link,xch_link,6_final,r1,28.9,,5.7,0,0,5248,64.2,24258,top_route_13.rst
 rel-bbe47a8-top,abaya_xch,6_final,r1,6.7,,-81.8,0,0,6859,,,top_route_13.rst
+top-ecotest-13,abaya_xch,5_7_eco,r1,,,,,0,,,,top_route_13.rst

@@ -56,7 +56,7 @@ Targets and results
 | SLVT share | at most 28% of cells | partition 12.0%, top 9.9% on the final databases | `scripts/check_floorplan.py` (rel-bbe47a8) | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 345, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,909 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-bbe47a8) | met |
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-bbe47a8, as on top-route-12 and rel-bbce908) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 518.1 ps; skew 123.9 ps at SS (74.9 at FF); the top's own registers span 96.0 ps, each partition about 44 ps; SRAM clock pins 55.8 ps ahead of the registers | `make clock-tree` (rel-bbe47a8; top-route-12 and rel-bbce908: 496.0 ps, 77.5 ps) | insertion met; skew missed at SS (signoff/pending, clock_tree_skew) |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 518.1 ps; skew 123.9 ps at SS (74.9 at FF); the top's own registers span 96.0 ps, each partition about 44 ps; SRAM clock pins 55.8 ps ahead of the registers | `make clock-tree` (rel-bbe47a8; top-route-12 and rel-bbce908: 496.0 ps, 77.5 ps; the ECO test top-ecotest-13, which removed the top's balancing buffer on the late branch: 107.9 ps) | insertion met; skew missed at SS (signoff/pending, clock_tree_skew) |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 305.0 ps (RX in r2), 39.0 ps at SS | `make clock-tree` (rel-bbe47a8) | met |
 | Routing | no overflow, no violation | global route 0 overflow at both levels; detailed route 0 violations at the partition and, after 10 passes, at the top, and after each ECO of both levels; sign-off's routing check passes | runs/top_route_13.rst (rel-bbe47a8) | met |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +28.9 ps, hold +5.7 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +6.7 ps in every mode and corner; slack open on hold at the RX lane inputs only (-81.8 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbe47a8-link), `signoff run signoff/abaya_xch.toml` (rel-bbe47a8-top); runs/signoff_rel-bbe47a8.txt | partition met; top open |
