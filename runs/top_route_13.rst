@@ -59,7 +59,7 @@ A fresh clone of bbe47a8 on an empty build folder ran the recipe of ``make signo
 threads: partition and top synthesis side by side, the partition to its views in 47 minutes and
 its sign-off while the top was built, the top to GDS in 2 h 53 min, then the top's sign-off and the
 own checks. The clone was pulled to 0fdf345, which changes only signoff/pending, before the top's
-sign-off. Global route reported no overflow at either level, and detailed route ended with 0
+sign-off. Global route ended with no overflow at either level (the top after its extra iterations), and detailed route ended with 0
 violations at both, after 10 passes at the top, and after each ECO.
 
 .. list-table::
