@@ -109,7 +109,7 @@ $(eval $(call openroad_stage,$(LINK),3_place.odb,place,$(LINK)/3_2_stitch.odb $(
 
 # Clock tree, routing and the final database
 LINK_ROUTE_ENV := $(LINK_ENV) TOP_LAYER=M6
-$(eval $(call openroad_stage,$(LINK),4_1_tree.odb,cts,$(LINK)/3_place.odb $(LINK_SDC),$(LINK_ROUTE_ENV)))
+$(eval $(call openroad_stage,$(LINK),4_1_tree.odb,cts,$(LINK)/3_place.odb $(LINK_SDC) flow/clock_balance.tcl flow/clock_parasitics.tcl,$(LINK_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(LINK),4_cts.odb,cts_repair,$(LINK)/4_1_tree.odb $(LINK_SDC),$(LINK_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(LINK),5_1_grt.odb,grt,$(LINK)/4_cts.odb $(LINK_SDC),$(LINK_ROUTE_ENV)))
 $(eval $(call openroad_stage,$(LINK),5_2_route.odb,drt,$(LINK)/5_1_grt.odb,$(LINK_ROUTE_ENV)))

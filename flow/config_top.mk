@@ -30,11 +30,13 @@ TOP_PLACE_MAX_DISPLACEMENT := 60 60
 TOP_GRT_ADJUST := M6 0.05
 # The core clock's tree is balanced on placement parasitics, and routing added 80 to 90 ps to the gate
 # tree leaves that cross the west bank rows. Set to balance it again on global route parasitics
-# (flow/grt.tcl, stage 4_2_balance). Judged at global route only, on the release run's clock tree
-# database (runs/top_route_08.rst): core_clk skew over both levels 84.5 ps without it, 53.6 ps with
-# the partitions retrimmed and 78.7 ps with the SRAMs retrimmed too, at estimated global route
-# parasitics. Off, since the routed skew without it is 92.5 ps against the limit of 100 ps.
-TOP_GRT_CLOCK_BALANCE :=
+# (flow/grt.tcl, stage 4_2_balance). Judged at global route on the release run's clock tree database
+# of runs/top_route_08.rst: core_clk skew over both levels 84.5 ps without it, 53.6 ps with the
+# partitions retrimmed and 78.7 ps with the SRAMs retrimmed too, at estimated global route parasitics.
+# It stayed off while the routed skew met the limit (92.5 ps there); on the clean rebuild rel-bbe47a8
+# the routed skew was 123.9 ps, with the top's own registers spread over 96 ps, and it is on, with the
+# partitions alone retrimmed (runs/top_route_14.rst).
+TOP_GRT_CLOCK_BALANCE := 1
 # Detailed routing of the top took 10 to 37 minutes a pass on 8 threads; it is bounded so that a run
 # ends with its remaining violations in the report. On the 18 um band with the crossbar packed, passes
 # 0 to 12 took 70 minutes and the twelve after them 3 hours 50 minutes for 321 to 176 violations

@@ -65,15 +65,16 @@ report_worst_slack -min -digits 1
 # 90 ps to the groups behind the gate tree leaves that cross the west bank rows, against 27 to 36 ps
 # elsewhere (their routed capacitance is 1.5 to 2.2 times the estimate). With GRT_CLOCK_BALANCE this
 # script is a stage of its own (4_2_balance) that balances again on global route parasitics, before
-# any repair: the early groups are delayed to the clock's late end, each partition's core_clk pin is
-# moved to the new register mean less the partition's own insertion, and its scan_clk pin follows its
-# core_clk pin in shift. The global route stage then starts from its database in a session of its own,
+# any repair: the early groups are delayed to the clock's late end, late leaf groups are advanced,
+# each partition's core_clk pin is moved to the new register mean less the partition's own insertion,
+# and its scan_clk pin follows its core_clk pin in shift. The global route stage then starts from its database in a session of its own,
 # since the incremental routes of the balance leave the parasitics estimator in a state that the
 # repair commands refuse (EST-0104).
 if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) ne ""} {
   set ::clock_parasitics global_routing
   set ::balance_prefix clock_balance_grt
   set ::trim_prefix clock_trim_grt
+  set ::balance_advance 1
   source flow/clock_balance.tcl
   source flow/macro_clock.tcl
   set block [ord::get_db_block]
@@ -90,7 +91,8 @@ if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) ne ""} {
   }
   set register_mean [mean $arrivals]
   set ::macro_clock_targets {}
-  # The SRAMs' clock pins stay the same lead ahead of the registers (sram_lead_ps).
+  # Each macro clock pin's target: an SRAM's the same lead ahead of the registers (sram_lead_ps), which
+  # the trim below leaves to the tree stage's tap, and a partition's its own insertion.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -118,7 +120,9 @@ if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) ne ""} {
         $register_mean [$driver getName]]
     }
   }
-  trim_block_clocks 3 1
+  # The SRAMs keep their taps from the tree stage: retrimming them too moved one group 47 ps past the
+  # target in the trial of runs/top_route_08.rst (78.7 ps of skew, against 53.6 with the partitions alone).
+  trim_block_clocks 3 0
   clock_route_close
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1

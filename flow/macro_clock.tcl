@@ -4,8 +4,12 @@ set tap_buffer BUFx12f_ASAP7_75t_SL
 set tap_delay_ps 42.0
 set tap_window_ps 40.0
 
-# Insertion delay of a hardened block's clock pin, the mean of the rises of its view's
-# max_clock_tree_path at the slow corner.
+# Insertion delay of a hardened block's clock pin at the slow corner: the midpoint of its view's
+# min_clock_tree_path (earliest register) and max_clock_tree_path (latest register), each the mean of
+# its rises. The view gives no mean, and the midpoint stands for the registers' mean. Taking the max
+# alone, as the flow did up to the clean rebuild rel-bbe47a8, aligned each partition's latest register
+# with the top's register mean, and left the partitions' registers 26 to 38 ps ahead of the top's at
+# SS (runs/top_route_14.rst).
 proc block_insertion {master pin_name} {
   foreach lib [split $::env(MACRO_LIBS)] {
     set path [string map {CORNER SS} $lib]
@@ -18,16 +22,24 @@ proc block_insertion {master pin_name} {
     if {$start < 0} {
       set start [string first "pin($pin_name)" $text]
     }
+    if {$start < 0} {
+      error "no pin $pin_name of $master in $path"
+    }
     set end [string first "pin(" $text [expr {$start + 5}]]
     set section [string range $text $start $end]
-    set values {}
-    foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\("([-0-9.]+)"\)} $section] {
-      lappend values $value
+    set ends {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set values {}
+      set pattern [string map [list KIND $kind] {KIND;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\("([-0-9.]+)"\)}]
+      foreach {match value} [regexp -all -inline $pattern $section] {
+        lappend values $value
+      }
+      if {[llength $values] == 0} {
+        error "no $kind for $master/$pin_name in $path"
+      }
+      lappend ends [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     }
-    if {[llength $values] == 0} {
-      error "no max_clock_tree_path for $master/$pin_name in $path"
-    }
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
   }
   error "no view of $master in MACRO_LIBS"
 }
