@@ -2,10 +2,6 @@ set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step_ps 14.0
 set balance_tolerance_ps 25.0
 set balance_percentile 0.9
-# With balance_advance set, a group that ends more than the tolerance after the target is advanced too
-if {![info exists ::balance_advance]} {
-  set ::balance_advance 0
-}
 # Names of the buffers that the balance adds, so that a later stage's own balance adds new names
 if {![info exists ::balance_prefix]} {
   set ::balance_prefix clock_balance
@@ -57,64 +53,12 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc net_arrival_max {net} {
-  set driver [$net getFirstOutput]
-  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-}
-
-# ADVANCE
-# A leaf buffer that feeds only a late group takes its input from higher up the tree, over buffers
-# alone, at the first net that arrives at least need ps earlier, else at the highest buffered net
-# below a clock gate, test mux or root. A gate is never passed, so every register keeps its gating.
-# Returns 1 when the buffer moved.
-proc advance_leaf {driver need} {
-  set input [$driver findITerm A]
-  set start [$input getNet]
-  set goal [expr {[net_arrival_max $start] - $need}]
-  set net $start
-  while {1} {
-    set up [$net getFirstOutput]
-    if {$up eq "NULL"} {
-      break
-    }
-    set inst [$up getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-    if {[net_arrival_max $net] <= $goal} {
-      break
-    }
-  }
-  if {$net eq $start} {
-    return 0
-  }
-  $input disconnect
-  $input connect $net
-  # Buffers left driving nothing (a balance chain of an earlier round, or a branch buffer whose only
-  # load was this one) are removed up to the first net that still has a load.
-  set net $start
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set out [$net getFirstOutput]
-    if {$out eq "NULL" || ![string match BUF* [[[$out getInst] getMaster] getName]]} {
-      break
-    }
-    set inst [$out getInst]
-    set up [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $up
-  }
-  return 1
-}
-
 # Registers that arrive early are moved behind a chain of buffers from their own net, so that every
 # group of a clock reaches the given percentile of that clock's arrivals.
 proc balance_clocks {clock_names excluded rounds} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_buffer]
   set count 0
-  set advanced 0
   set targets [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     clock_estimate
@@ -149,20 +93,11 @@ proc balance_clocks {clock_names excluded rounds} {
           lappend group_arrivals [lindex $member 1]
         }
         set need [expr {$target - [mean $group_arrivals]}]
-        set source_net [$block findNet [lindex $key 1]]
-        set driver [[$source_net getFirstOutput] getInst]
-        if {$::balance_advance && -$need > $::balance_tolerance_ps && [string match BUF* [[$driver getMaster] getName]]
-            && [llength [$source_net getITerms]] == [llength $members] + 1} {
-          if {[advance_leaf $driver [expr {-$need}]]} {
-            puts [format "balance advance %s: %.1f ps late, %s moved up the tree" [lindex $key 1] [expr {-$need}] [$driver getName]]
-            incr advanced
-            incr inserted
-          }
-          continue
-        }
         if {$need < $::balance_tolerance_ps} {
           continue
         }
+        set source_net [$block findNet [lindex $key 1]]
+        set driver [[$source_net getFirstOutput] getInst]
         set location [$driver getLocation]
         # Each round takes about two thirds of the need, since a stage's delay varies with its place.
         set stages [expr {max(1, int(0.67 * $need / $::balance_step_ps))}]
@@ -205,7 +140,7 @@ proc balance_clocks {clock_names excluded rounds} {
         incr inserted
       }
     }
-    puts "balance round $round: $inserted groups delayed or advanced, $count buffers in all, $advanced advances in all"
+    puts "balance round $round: $inserted groups delayed, $count buffers in all"
     if {$inserted == 0} {
       break
     }

@@ -196,15 +196,11 @@ set_propagated_clock [all_clocks]
 # clock gates leaves groups of registers well ahead of the rest, and in the partition the gated TX FIFO
 # entries came out up to 44 ps ahead of its latest registers at SS on the clean rebuild rel-bbe47a8
 # (27 ps before it). At both levels the early groups of core_clk are delayed to its late end; the top
-# first gathers registers that placement left apart from their branch, and advances late groups.
+# first gathers registers that placement left apart from their branch.
 source flow/clock_balance.tcl
 if {$design eq "abaya_xch"} {
   gather_far_sinks 30.0
   remove_drivers_without_load
-  # Leaf groups that end more than the tolerance after the target take their leaf buffer's input from
-  # higher up the tree (the local write stream's group came 27 ps late here on rel-bbe47a8, and 64 ps
-  # after the bulk once routed).
-  set ::balance_advance 1
 } else {
   # The partition's tree spans about 50 ps on placement parasitics, so a group is delayed from 8 ps
   # ahead of the target on, one stage of about 14 ps at a time.

@@ -65,16 +65,15 @@ report_worst_slack -min -digits 1
 # 90 ps to the groups behind the gate tree leaves that cross the west bank rows, against 27 to 36 ps
 # elsewhere (their routed capacitance is 1.5 to 2.2 times the estimate). With GRT_CLOCK_BALANCE this
 # script is a stage of its own (4_2_balance) that balances again on global route parasitics, before
-# any repair: the early groups are delayed to the clock's late end, late leaf groups are advanced,
-# each partition's core_clk pin is moved to the new register mean less the partition's own insertion,
-# and its scan_clk pin follows its core_clk pin in shift. The global route stage then starts from its database in a session of its own,
+# any repair: the early groups are delayed to the clock's late end, each partition's core_clk pin is
+# moved to the new register mean less the partition's own insertion, and its scan_clk pin follows its
+# core_clk pin in shift. The global route stage then starts from its database in a session of its own,
 # since the incremental routes of the balance leave the parasitics estimator in a state that the
 # repair commands refuse (EST-0104).
 if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) ne ""} {
   set ::clock_parasitics global_routing
   set ::balance_prefix clock_balance_grt
   set ::trim_prefix clock_trim_grt
-  set ::balance_advance 1
   source flow/clock_balance.tcl
   source flow/macro_clock.tcl
   set block [ord::get_db_block]
