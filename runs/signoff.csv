@@ -4,34 +4,34 @@ abaya_xch,bench_idle_start_ns,256
 abaya_xch,bench_phase_cycles,70
 abaya_xch,bench_workload_end_ns,32731
 abaya_xch,bench_workload_start_ns,32081
-abaya_xch,cell_area_um2,6859.32
+abaya_xch,cell_area_um2,6968.35
 abaya_xch,core_area_um2,62066.5
 abaya_xch,die_area_um2,62548.9
 abaya_xch,excepted_endpoints,4768
 abaya_xch,exceptions,18
-abaya_xch,hold_slack_ns,-0.0818
+abaya_xch,hold_slack_ns,-0.082979
 abaya_xch,max_delays_ns,0.941
 abaya_xch,period_ns,0.941
-abaya_xch,power_mw,48.0217
-abaya_xch,setup_slack_ns,0.006724
+abaya_xch,power_mw,48.4179
+abaya_xch,setup_slack_ns,0.011876
 abaya_xch,synth_cells,34427
 abaya_xch,timed_endpoints,65389
-abaya_xch,wire_length_um,660058
+abaya_xch,wire_length_um,663011
 xch_link,bench_idle_end_ns,4256
 xch_link,bench_idle_start_ns,256
 xch_link,bench_phase_cycles,70
 xch_link,bench_workload_end_ns,32731
 xch_link,bench_workload_start_ns,32081
-xch_link,cell_area_um2,5247.84
+xch_link,cell_area_um2,5305.31
 xch_link,core_area_um2,8226.85
 xch_link,die_area_um2,8406.48
 xch_link,excepted_endpoints,1692
 xch_link,exceptions,32
-xch_link,hold_slack_ns,0.005735
+xch_link,hold_slack_ns,0.006008
 xch_link,max_delays_ns,0.941
 xch_link,period_ns,0.941
-xch_link,power_mw,4.59718
-xch_link,setup_slack_ns,0.028894
+xch_link,power_mw,4.61595
+xch_link,setup_slack_ns,0.028028
 xch_link,synth_cells,24258
 xch_link,timed_endpoints,51016
-xch_link,wire_length_um,188268
+xch_link,wire_length_um,188919

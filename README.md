@@ -9,28 +9,35 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, run rel-bbe47a8](runs/abaya_xch_route.png)
+![routed top level, run rel-3251d67](runs/abaya_xch_route.png)
 
 **Status: not signed off.** Both levels were rebuilt from a clean checkout on an empty build folder
-(runs/top_route_13.rst, run ids `rel-bbe47a8-*`): a fresh clone of commit bbe47a8, pulled to
-0fdf345 (a pending row) before the top's sign-off. The figures below come from that rebuild unless a
-row names another run. The later commits change only records, this README and the pending rows.
-The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF with setup +28.9 ps and hold
-+5.7 ps. The top's sign-off is SIGNOFF OPEN: 27 checks pass, drc, lvs, rtl, equiv, gatesim,
-structure, mutants, power, ir, routing, electrical, clocks and levels among them, and setup is met
-in every mode and corner (+6.7 ps at SS). Open is slack alone, and every miss in it is the hold of
-an RX lane input, a tool row: sign-off at the top reads those inputs against the port clock, since
-its mean clock arrival leaves out the partitions' registers, while flat timing across both levels,
-which takes them, passes hold there. Delaying those inputs until they also meet hold at the pin was
-tried and reverted: the kit's delay cells take about three times as long at SS as at FF, and flat
-timing then read their setup at -137.8 ps (runs/top_route_12.rst). The own checks pass the scan
-shift, the four-state check and flat timing in r1, r2 and shift at SS and FF. They fail the idle
-ratio (E2, a design miss), the partition's final utilization, the top's channel widths, the
-rate-switch netlist check (E3, a steady duty distortion of 0.6 ps) and, new in this rebuild, the
-core_clk skew over both levels at SS (123.9 ps against 100): both levels' clock trees came out
-wider after the partition's netlist changed. Every miss is listed in `signoff/pending`.
+(runs/top_route_14.rst, run ids `rel-3251d67-*`): a fresh clone of commit 3251d67. The figures below
+come from that rebuild unless a row names another run. The later commits change only records, this
+README and the pending rows. The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF
+with setup +28.0 ps and hold +6.0 ps. The top's sign-off is SIGNOFF FAIL: 25 checks pass, drc, lvs,
+rtl, equiv, gatesim, structure, mutants, power, ir, routing and levels among them, and setup is met
+in every mode and corner (+11.9 ps at SS), but clocks and electrical fail on two clock leaves that the
+ECOs changed, and slack stays open on the hold of the RX lane inputs, a tool row: sign-off at the top
+reads those inputs against the port clock, since its mean clock arrival leaves out the partitions'
+registers, while flat timing across both levels, which takes them, passes hold there. The rebuild
+before it, rel-bbe47a8 (commit bbe47a8's flow, runs/top_route_13.rst), remains the best top: SIGNOFF
+OPEN on that tool row alone.
 
-This rebuild carries two fixes in the partition's receiver (commit bbe47a8), found by repeating the
+This rebuild carries the flow changes for the core_clk skew over both levels, which rel-bbe47a8 had
+missed at SS (123.9 ps against 100): the partition's tree stage balances its own core_clk, each
+partition's tap counts from the midpoint of its view's clock tree paths, and the top balances its tree
+again on global route parasitics. Before the ECOs the skew read 80.2 ps at SS and 80.3 ps at FF. The
+top's first ECO then moved a clock leaf of the local write stream 35 um to its registers, to meet the
+clock pin slew limit, and its new input wire put those 20 registers about 45 ps late (132.7 ps at SS).
+The same move broke the slew limit at the far-sink buffer on that leaf's parent net (electrical), and a
+later ECO left another leaf with 163.4 ps of clock pin slew (clocks). The own checks pass the scan
+shift, the four-state check and flat timing at SS, and flat timing in shift at FF. They fail flat
+hold in r1 and r2 at FF by 2.0 ps, the core_clk skew, the idle ratio (E2, a design miss), the
+partition's final utilization, the top's channel widths and the rate-switch netlist check (E3, a
+steady duty distortion of 0.9 ps). Every miss is listed in `signoff/pending`.
+
+The RTL is that of commit bbe47a8, which carries two fixes in the partition's receiver, found by repeating the
 bench at other seeds: the RX side now drops words until the port reports ready, and ALIGN and READY
 carry the sender's receiver state, so that no frame is sent to a receiver that is still taking up a
 new rate. RTL is frozen at commit 1391f7b: from then on an RTL change needs a reason from a report,
@@ -46,31 +53,31 @@ Targets and results
 | Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit bbe47a8 (sign-off of rel-bbe47a8) | met |
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
 | Bench at both levels | 12 runs pass | 12 of 12; partition also its loopback bench; at seeds 1 to 40, 480 of 480 pass, with `+async` at seeds 1 to 12 120 of 120, and at the specified 10 ns APB period 144 of 144 | `make ci`, commit 162144c; seeds in runs/top_route_13.rst | met |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.40% / 98.64% | sign-off of rel-bbe47a8; `make ci`, commit 162144c | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | sign-off of rel-bbe47a8; `make ci`, commit 162144c | met |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.40% / 98.64% | sign-off of rel-3251d67 (and rel-bbe47a8); `make ci`, commit 162144c | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | sign-off of rel-3251d67 (and rel-bbe47a8); `make ci`, commit 162144c | met |
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
-| Partition size | planned 20,000 cells, ceiling 40,000 | 24,258 after synthesis | `place-link`, rel-bbe47a8 | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-bbe47a8 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Partition size | planned 20,000 cells, ceiling 40,000 | 24,258 after synthesis | `place-link`, rel-3251d67 | over the plan, under the ceiling |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-3251d67 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.3% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-bbe47a8) | met at placement, missed on the final database (signoff/pending) |
-| Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.0 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-bbe47a8 (rel-bbce908: +6.5 ps) | met |
+| Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.0 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-3251d67, the same as rel-bbe47a8 | met |
 | SLVT share | at most 28% of cells | partition 12.0%, top 9.9% on the final databases | `scripts/check_floorplan.py` (rel-bbe47a8) | met |
-| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 345, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,909 flops) | `scripts/check_floorplan.py`, `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-bbe47a8) | met |
+| Scan chains | 24 a level, at most 400 flops | partition 24 of at most 345, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,909 flops) | `scripts/check_floorplan.py` (rel-bbe47a8), `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-3251d67) | met |
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-bbe47a8, as on top-route-12 and rel-bbce908) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 518.1 ps; skew 123.9 ps at SS (74.9 at FF); the top's own registers span 96.0 ps, each partition about 44 ps; SRAM clock pins 55.8 ps ahead of the registers | `make clock-tree` (rel-bbe47a8; top-route-12 and rel-bbce908: 496.0 ps, 77.5 ps; the ECO test top-ecotest-13, which removed the top's balancing buffer on the late branch: 107.9 ps) | insertion met; skew missed at SS (signoff/pending, clock_tree_skew) |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 305.0 ps (RX in r2), 39.0 ps at SS | `make clock-tree` (rel-bbe47a8) | met |
-| Routing | no overflow, no violation | global route 0 overflow at both levels; detailed route 0 violations at the partition and, after 10 passes, at the top, and after each ECO of both levels; sign-off's routing check passes | runs/top_route_13.rst (rel-bbe47a8) | met |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +28.9 ps, hold +5.7 ps; top: SIGNOFF OPEN, 27 checks pass (electrical and clocks among them), setup +6.7 ps in every mode and corner; slack open on hold at the RX lane inputs only (-81.8 ps, a tool row) | `signoff run signoff/xch_link.toml` (rel-bbe47a8-link), `signoff run signoff/abaya_xch.toml` (rel-bbe47a8-top); runs/signoff_rel-bbe47a8.txt | partition met; top open |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 470.5 ps at TX and 470.0 ps at RX | `make fourstate`, `make rate-switch-final` (rel-bbe47a8) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 571.5 ps; skew 132.7 ps at SS and 121.1 ps at FF (80.2 and 80.3 ps on the same rebuild before the ECOs); the top's own registers span 132.7 ps, set by the 20 registers behind the clock leaf that the first ECO moved; each partition 35.6 ps; SRAM clock pins 83.7 ps ahead of the registers | `make clock-tree` (rel-3251d67; rel-bbe47a8: 518.1 ps, 123.9 ps at SS) | insertion met; skew missed (signoff/pending, clock_tree_skew) |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 305.2 ps (RX in r2), 38.7 ps at SS | `make clock-tree` (rel-3251d67) | met |
+| Routing | no overflow, no violation | global route: partition 0 overflow, top 10 overflows (at most one on an edge) after the balance on global route; detailed route 0 violations at both levels, at the top after 13 passes, and after each ECO (the top's shift ECO in a second session); sign-off's routing check passes | runs/top_route_14.rst (rel-3251d67) | global route missed at the top; detailed route met |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +28.0 ps, hold +6.0 ps; top: SIGNOFF FAIL, 25 checks pass, setup +11.9 ps in every mode and corner; clocks fail (163.4 ps of clock pin slew at TT on one leaf), electrical fail (281.3 ps of slew at one clock buffer input); slack open on hold at the RX lane inputs (-83.0 ps, a tool row). rel-bbe47a8: top SIGNOFF OPEN on the tool row alone | `signoff run signoff/xch_link.toml` (rel-3251d67-link), `signoff run signoff/abaya_xch.toml` (rel-3251d67-top); runs/signoff_rel-3251d67.txt | partition met; top missed |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.7 ps at TX and 470.0 ps at RX | `make fourstate`, `make rate-switch-final` (rel-3251d67) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 71.25% at TT | `make idle-ratio` on the routed databases of rel-bbe47a8 (top-route-12: 71.20%) | missed: the partitions' clock trees and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | passes r1, r2 and shift at SS and FF: setup +6.7 ps at SS; hold +6.6 ps at SS and +7.5 ps at FF in r1 and r2, +31.0 ps at SS and +8.1 ps at FF in shift (`scan_out[1]`); the data inputs of 41,909 scan flops and 187 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` (rel-bbe47a8; top-route-12: hold +7.2 ps at SS) | met |
-| IR drop | 2.5% top, 0.5% partition | partition 0.30% in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.17% on VDD, 1.66% on VSS | `signoff run` (rel-bbe47a8-link, rel-bbe47a8-top) | met |
+| IR drop | 2.5% top, 0.5% partition | partition 0.30% in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.19% on VDD, 1.71% on VSS | `signoff run` (rel-3251d67-link, rel-3251d67-top) | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
-`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs rel-bbe47a8-link and
-rel-bbe47a8-top recorded with `--record`, and `runs/signoff_rel-bbe47a8.txt` their verdict lines
-(`runs/signoff_bench-13.txt`, `runs/signoff_rel-bbce908.txt` and `runs/signoff_top-route-12.txt`
-those of the earlier layout). The own checks ran with the Makefile's targets in the rebuild's
+`runs/`. `runs/signoff.csv` holds the figures that the sign-off runs rel-3251d67-link and
+rel-3251d67-top recorded with `--record`, and `runs/signoff_rel-3251d67.txt` their verdict lines
+(`runs/signoff_rel-bbe47a8.txt` those of the previous rebuild, and `runs/signoff_bench-13.txt`,
+`runs/signoff_rel-bbce908.txt` and `runs/signoff_top-route-12.txt` those of the earlier layout). The own checks ran with the Makefile's targets in the rebuild's
 build folder.
 
 The four bench cases that found the last RTL defects (commit 1391f7b) run inside the twelve
@@ -91,15 +98,20 @@ the commit before, 8 of 600 had failed on the two receiver misses that bbe47a8 f
 local write stream completes, which the specification does not (signoff/pending,
 failed_barrier_streams).
 
-Known weaknesses of the layout: flat timing holds by 6.6 to 7.5 ps in r1 and r2 and by 8.1 ps in
-shift at FF, and the top's setup at SS is +6.7 ps. The core_clk skew over both levels misses at SS
-since this rebuild (signoff/pending, clock_tree_skew). The shift ECO holds the APB and local outputs
-60 ps inside their hold budget for the flat reference (`TOP_ECO_SHIFT_OUTPUT_HOLD`,
-`TOP_ECO_SHIFT_LOCAL_HOLD`); on top-route-12 the local outputs gained 8.4 ps of the 18 ps aimed at
-(+11.0 ps), which was not read again on rel-bbe47a8. The top's hold at the RX lane inputs is judged by flat timing only (the
-tool row), and the comment in flow/macro_clock.tcl that keeps those nets out of repair gives an older
-estimate of what delaying them would cost (about 290 ps at SS); the measured cost is in
-runs/top_route_12.rst.
+Known weaknesses of the layout: on rel-3251d67 flat timing misses hold in r1 and r2 at FF by 2.0 ps
+at a partition input register that the top's registers feed, since the partitions' core_clk taps are
+aligned to the top's registers at SS and arrive later than them at FF (signoff/pending,
+flat_timing_hold). The top's setup at SS is +11.9 ps. Two clock leaves break sign-off's slew limits
+after the ECOs, and the core_clk skew over both levels misses (signoff/pending, abaya_xch:clocks,
+abaya_xch:electrical, clock_tree_skew). The top's tree builder leaves 21 leaf buffers more than 20 um
+from the centre of the registers that they drive, on the subtrees of the second-level clock gates; the
+first ECO moves the slow ones, and on this rebuild one such move made the skew miss. The SRAM clock
+pins now lead the registers by 83.7 ps at SS, where the plan has about 50 ps. The shift ECO holds the
+APB and local outputs 60 ps inside their hold budget for the flat reference
+(`TOP_ECO_SHIFT_OUTPUT_HOLD`, `TOP_ECO_SHIFT_LOCAL_HOLD`). The top's hold at the RX lane inputs is
+judged by flat timing only (the tool row), and the comment in flow/macro_clock.tcl that keeps those
+nets out of repair gives an older estimate of what delaying them would cost (about 290 ps at SS); the
+measured cost is in runs/top_route_12.rst.
 
 Layout of the repository
 ------------------------
