@@ -124,6 +124,10 @@ not find why.
 Results
 -------
 
+The flat hold miss at FF in r1 and r2 is a path from the top's core_clk registers into a partition:
+the partitions' taps are aligned to the top's registers at SS, and at FF their registers arrive later
+than the top's (late mean 288.0 to 312.9 ps against 274.9 ps).
+
 .. list-table::
    :header-rows: 1
 
@@ -169,6 +173,27 @@ Results
    * - scan shift, four-state
      - pass
      - pass (120 chains, 41,909 flops)
+   * - flat timing, r1 and r2
+     - setup +6.7 ps; hold +6.6 ps SS, +7.5 ps FF
+     - setup +11.9 ps; hold +11.3 ps SS, -2.0 ps FF (``u_link_xn/tx_in_data[101]``)
+   * - flat timing, shift
+     - hold +31.0 ps SS, +8.1 ps FF
+     - hold +31.3 ps SS, -3.2 ps FF (``scan_out[1]``)
+   * - link clock insertion and skew, SS
+     - 305.0 ps, 39.0 ps
+     - 305.2 ps, 38.7 ps
+   * - idle ratio (E2)
+     - 71.25%
+     - 71.17%
+   * - partition utilization, final
+     - 64.2%
+     - 64.9%
+   * - SLVT share, partition and top
+     - 12.0%, 9.9%
+     - 12.6%, 11.0%
+   * - top channels over 12 um
+     - 15
+     - 15
 
 Where the far leaves come from
 ------------------------------

@@ -32,8 +32,8 @@ top's first ECO then moved a clock leaf of the local write stream 35 um to its r
 clock pin slew limit, and its new input wire put those 20 registers about 45 ps late (132.7 ps at SS).
 The same move broke the slew limit at the far-sink buffer on that leaf's parent net (electrical), and a
 later ECO left another leaf with 163.4 ps of clock pin slew (clocks). The own checks pass the scan
-shift, the four-state check and flat timing at SS, and flat timing in shift at FF. They fail flat
-hold in r1 and r2 at FF by 2.0 ps, the core_clk skew, the idle ratio (E2, a design miss), the
+shift, the four-state check and flat timing at SS. They fail flat hold at FF, by 2.0 ps in r1 and
+r2 and by 3.2 ps in shift, the core_clk skew, the idle ratio (E2, a design miss), the
 partition's final utilization, the top's channel widths and the rate-switch netlist check (E3, a
 steady duty distortion of 0.9 ps). Every miss is listed in `signoff/pending`.
 
@@ -50,7 +50,7 @@ Targets and results
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit bbe47a8 (sign-off of rel-bbe47a8) | met |
+| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit bbe47a8 (sign-off of rel-3251d67) | met |
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
 | Bench at both levels | 12 runs pass | 12 of 12; partition also its loopback bench; at seeds 1 to 40, 480 of 480 pass, with `+async` at seeds 1 to 12 120 of 120, and at the specified 10 ns APB period 144 of 144 | `make ci`, commit 162144c; seeds in runs/top_route_13.rst | met |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.40% / 98.64% | sign-off of rel-3251d67 (and rel-bbe47a8); `make ci`, commit 162144c | met |
@@ -58,18 +58,18 @@ Targets and results
 | Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,258 after synthesis | `place-link`, rel-3251d67 | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-3251d67 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
-| Partition utilization and outline | 58%, about 1:1.2 | 58.3% placed, 64.2% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-bbe47a8) | met at placement, missed on the final database (signoff/pending) |
+| Partition utilization and outline | 58%, about 1:1.2 | 58.3% placed, 64.9% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-3251d67; rel-bbe47a8: 64.2%) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.0 ps, TNS 0, hold +11.5 ps | flow/report_place.tcl on the placed top of rel-3251d67, the same as rel-bbe47a8 | met |
-| SLVT share | at most 28% of cells | partition 12.0%, top 9.9% on the final databases | `scripts/check_floorplan.py` (rel-bbe47a8) | met |
+| SLVT share | at most 28% of cells | partition 12.6%, top 11.0% on the final databases | `scripts/check_floorplan.py` (rel-3251d67) | met |
 | Scan chains | 24 a level, at most 400 flops | partition 24 of at most 345, top 24 of at most 369; all 120 chains of the routed top and partitions flushed (41,909 flops) | `scripts/check_floorplan.py` (rel-bbe47a8), `make scan-shift SCAN_SHIFT_TOP_DB=build/abaya_xch/6_final.odb SCAN_SHIFT_LINK_DB=build/xch_link/6_final.odb` (rel-3251d67) | met |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-bbe47a8, as on top-route-12 and rel-bbce908) | missed (signoff/pending, top_channels) |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the routed top (rel-3251d67, as on rel-bbe47a8, top-route-12 and rel-bbce908) | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 571.5 ps; skew 132.7 ps at SS and 121.1 ps at FF (80.2 and 80.3 ps on the same rebuild before the ECOs); the top's own registers span 132.7 ps, set by the 20 registers behind the clock leaf that the first ECO moved; each partition 35.6 ps; SRAM clock pins 83.7 ps ahead of the registers | `make clock-tree` (rel-3251d67; rel-bbe47a8: 518.1 ps, 123.9 ps at SS) | insertion met; skew missed (signoff/pending, clock_tree_skew) |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 305.2 ps (RX in r2), 38.7 ps at SS | `make clock-tree` (rel-3251d67) | met |
 | Routing | no overflow, no violation | global route: partition 0 overflow, top 10 overflows (at most one on an edge) after the balance on global route; detailed route 0 violations at both levels, at the top after 13 passes, and after each ECO (the top's shift ECO in a second session); sign-off's routing check passes | runs/top_route_14.rst (rel-3251d67) | global route missed at the top; detailed route met |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +28.0 ps, hold +6.0 ps; top: SIGNOFF FAIL, 25 checks pass, setup +11.9 ps in every mode and corner; clocks fail (163.4 ps of clock pin slew at TT on one leaf), electrical fail (281.3 ps of slew at one clock buffer input); slack open on hold at the RX lane inputs (-83.0 ps, a tool row). rel-bbe47a8: top SIGNOFF OPEN on the tool row alone | `signoff run signoff/xch_link.toml` (rel-3251d67-link), `signoff run signoff/abaya_xch.toml` (rel-3251d67-top); runs/signoff_rel-3251d67.txt | partition met; top missed |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes; on the routed partition with SDF no flit is lost and no mux glitches at a switch, but the steady R1 high pulse is 469.7 ps at TX and 470.0 ps at RX | `make fourstate`, `make rate-switch-final` (rel-3251d67) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 71.25% at TT | `make idle-ratio` on the routed databases of rel-bbe47a8 (top-route-12: 71.20%) | missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | passes r1, r2 and shift at SS and FF: setup +6.7 ps at SS; hold +6.6 ps at SS and +7.5 ps at FF in r1 and r2, +31.0 ps at SS and +8.1 ps at FF in shift (`scan_out[1]`); the data inputs of 41,909 scan flops and 187 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` (rel-bbe47a8; top-route-12: hold +7.2 ps at SS) | met |
+| Idle power ratio (E2) | at most 15% | 71.17% at TT | `make idle-ratio` on the routed databases of rel-3251d67 (rel-bbe47a8: 71.25%) | missed: the partitions' clock trees and always-running link registers |
+| Flat timing across both levels | no negative slack, nothing unconstrained | setup +11.9 ps at SS; hold +11.3 ps at SS in r1 and r2 and +31.3 ps in shift; at FF hold misses by 2.0 ps in r1 and r2 (`u_link_xn/tx_in_data[101]`) and by 3.2 ps in shift (`scan_out[1]`); the data inputs of 41,909 scan flops and 187 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` (rel-3251d67; rel-bbe47a8: hold +6.6 ps at SS, +7.5 ps at FF, shift +8.1 ps at FF) | missed at FF (signoff/pending, flat_timing_hold) |
 | IR drop | 2.5% top, 0.5% partition | partition 0.30% in its sign-off run (static, fed over its M6 pins); top passes from the bump feed points: 2.19% on VDD, 1.71% on VSS | `signoff run` (rel-3251d67-link, rel-3251d67-top) | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
@@ -98,10 +98,10 @@ the commit before, 8 of 600 had failed on the two receiver misses that bbe47a8 f
 local write stream completes, which the specification does not (signoff/pending,
 failed_barrier_streams).
 
-Known weaknesses of the layout: on rel-3251d67 flat timing misses hold in r1 and r2 at FF by 2.0 ps
+Known weaknesses of the layout: on rel-3251d67 flat timing misses hold at FF, in r1 and r2 by 2.0 ps
 at a partition input register that the top's registers feed, since the partitions' core_clk taps are
-aligned to the top's registers at SS and arrive later than them at FF (signoff/pending,
-flat_timing_hold). The top's setup at SS is +11.9 ps. Two clock leaves break sign-off's slew limits
+aligned to the top's registers at SS and arrive later than them at FF, and in shift by 3.2 ps at
+`scan_out[1]` (signoff/pending, flat_timing_hold). The top's setup at SS is +11.9 ps. Two clock leaves break sign-off's slew limits
 after the ECOs, and the core_clk skew over both levels misses (signoff/pending, abaya_xch:clocks,
 abaya_xch:electrical, clock_tree_skew). The top's tree builder leaves 21 leaf buffers more than 20 um
 from the centre of the registers that they drive, on the subtrees of the second-level clock gates; the
@@ -147,8 +147,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, mutants and coverage on RTL at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the partition flow through placement with the early
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
-11.0 minutes on a fresh clone of commit 00ffed3 with an empty HOME (12.0 on commit 162144c,
-beside a rebuild of both levels at eight threads). Other targets:
+13.4 minutes on a fresh clone of commit b36b140 with an empty HOME, beside the own checks of a
+rebuild (11.0 minutes on commit 00ffed3 alone). Other targets:
 
 | Target | Does |
 |---|---|
