@@ -161,6 +161,6 @@ rebuild (11.0 minutes on commit 00ffed3 alone). Other targets:
 | `make fourstate`, `make rate-switch`, `make rate-switch-final` | the project's own simulation checks (the last on the routed partition with SDF) |
 | `make flat-timing`, `make flat-timing-case` | timing across both levels, flat, in r1, r2 and shift at SS and FF, and its three bad cases |
 | `make clock-tree`, `make idle-ratio`, `make slvt` | the clock tree's insertion and skew over both levels, the idle power ratio (E2) and the SLVT share |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 2 hours 53 minutes and the partition's views came in the first 47 (`make -j2 THREADS=8`; the top's clock tree waits for the routed partition's views); the sign-offs took 16 and 23 minutes beside other runs (rel-bbe47a8; rel-bbce908: 3 hours 26 minutes with a stop of about 30). The recipe stops at the first failing step; the release run ran each step in turn |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 3 hours 35 minutes and the partition's views came in the first 51 (`make -j2 THREADS=8`; the top's clock tree waits for the routed partition's views); the sign-offs took 17 and 27 minutes beside other runs (rel-3251d67; rel-bbe47a8: 2 hours 53 minutes without the balance on global route). The recipe stops at the first failing step; the release run ran each step in turn |
 
 `build/` is made by the flow; a fresh checkout builds every result from committed files.
