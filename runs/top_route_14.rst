@@ -118,8 +118,9 @@ the leaf cannot simply be left where it was.
 A later ECO broke one more leaf. The functional ECO's slew step (5_5_eco) swapped
 ``g_stream[1].u_stream.write_mask[7]`` and other registers from SDFHx1 to SDFHx2 for their data
 outputs, and the clock leaf ``clknet_4_4__leaf__31120_`` that drives that register, whose buffer
-stands 42 um from it, went from 31.8 ps of slew at TT on 5_4_eco to 163.2 ps on 5_5_eco. This run did
-not find why.
+stands 42 um from it, went from 31.8 ps of slew at TT on 5_4_eco to 163.2 ps on 5_5_eco. Between the two databases
+that net keeps its driver, its loads and their places; only the register's master changed. Its
+routed wires were not compared, and this run did not find why.
 
 Results
 -------
