@@ -123,7 +123,7 @@ $(eval $(call openroad_stage,$(LINK),6_final.odb,final,$(LINK)/5_4_eco.odb,$(LIN
 $(LINK)/6_final.spef $(LINK)/6_final.v $(LINK)/6_final.def: $(LINK)/6_final.odb
 	@test -f $@
 
-$(eval $(call openroad_stage,$(LINK),6_final_SS.sdf,sdf,$(LINK)/6_final.odb $(LINK)/6_final.spef $(LINK_SDC),$(LINK_ROUTE_ENV)))
+$(foreach corner,SS FF,$(eval $(call openroad_stage,$(LINK),6_final_$(corner).sdf,sdf,$(LINK)/6_final.odb $(LINK)/6_final.spef $(LINK_SDC),$(LINK_ROUTE_ENV) SDF_CORNER=$(corner))))
 
 $(LINK)/6_final.gds: $(LINK)/6_final.odb
 	$(call stream,$(LINK),xch_link,,)
@@ -272,10 +272,12 @@ rate-switch:
 rate-switch-case:
 	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --seeds "1 2" --case tests/cases/rate_switch_plain_mux
 
-rate-switch-final: $(LINK)/6_final.odb $(LINK)/6_final.spef $(LINK)/6_final_SS.sdf
-	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --spef $(LINK)/6_final.spef --sdf $(LINK)/6_final_SS.sdf \
-	  --out build/ownsims/rate_switch_final \
-	  --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y'
+rate-switch-final: $(LINK)/6_final.odb $(LINK)/6_final.spef $(LINK)/6_final_SS.sdf $(LINK)/6_final_FF.sdf
+	for corner in SS FF; do \
+	  FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --spef $(LINK)/6_final.spef --sdf $(LINK)/6_final_$$corner.sdf \
+	    --corner $$corner --out build/ownsims/rate_switch_final_$$corner \
+	    --tx-net 'dut.\u_tx_mux.u_nand_out .Y' --rx-net 'dut.\u_rx_mux.u_nand_out .Y' || status=1; \
+	done; exit $${status:-0}
 
 rate-switch-place: $(LINK)/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/run_rate_switch.sh --odb $< --out build/ownsims/rate_switch_place \

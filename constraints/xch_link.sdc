@@ -43,17 +43,17 @@ if {$mode eq "shift"} {
   # Functional modes capture the data input of every scan flop
   set_case_analysis 0 [get_ports scan_en]
 }
+# The enable of the mode's own rate input stays free, so that the clock gating check at its NAND times
+# the select flop's falling-edge launch against the input clock (setup to the next rising edge, hold
+# after the falling edge). That relation keeps the mux free of glitches at a switch, and the clock tree
+# sets it.
 if {$mode eq "r1"} {
-  # The rate muxes pass their R1 inputs in r1
-  set_case_analysis 1 [get_pins {u_tx_mux?u_nand_r1/B u_rx_mux?u_nand_r1/B}]
   # The R2 input of each rate mux is stopped in r1
   set_case_analysis 0 [get_pins {u_tx_mux?u_nand_r2/B u_rx_mux?u_nand_r2/B}]
 }
 if {$mode eq "r2"} {
   # The R1 input of each rate mux is stopped in r2
   set_case_analysis 0 [get_pins {u_tx_mux?u_nand_r1/B u_rx_mux?u_nand_r1/B}]
-  # The rate muxes pass their R2 inputs in r2
-  set_case_analysis 1 [get_pins {u_tx_mux?u_nand_r2/B u_rx_mux?u_nand_r2/B}]
 }
 
 # DRIVERS AND LOADS

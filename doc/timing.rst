@@ -42,9 +42,14 @@ Clocks and modes
 
 Hold uncertainty is 8 ps on every clock. All clocks are asynchronous to each other.
 
-In ``r1`` and ``r2``, ``test_mode`` and ``scan_en`` are held at 0 and the output stage of
-each rate mux is held on one input by case analysis on the enable pins of its two input
-NANDs (``u_tx_mux/u_nand_r1``, ``u_nand_r2`` and the same in ``u_rx_mux``). In ``shift``,
+In ``r1`` and ``r2``, ``test_mode`` and ``scan_en`` are held at 0 and the other rate's
+input NAND of each rate mux is stopped by case analysis on its enable pin (``u_nand_r2/B``
+in ``r1``, ``u_nand_r1/B`` in ``r2``, in ``u_tx_mux`` and ``u_rx_mux``). The enable of the
+mode's own NAND stays free, so the timer infers a clock gating check there at every corner.
+The enable is launched on the falling edge of the input clock and must reach the NAND after
+that clock's falling edge and before its next rising edge, or the mux passes a short pulse
+at a switch. The check times this relation for all four input NANDs over the two modes, and
+the rate-switch netlist simulation runs with SS and FF delays. In ``shift``,
 ``test_mode`` and ``scan_en`` are held at 1, so every scan flop runs on ``scan_clk``. At the
 partition the ``core_clk`` pin then carries ``scan_clk`` from the top's test mux, so the
 clock is created on both pins. The PHY clocks are still defined in ``shift``, because they

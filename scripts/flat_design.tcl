@@ -56,10 +56,8 @@ foreach link $links {
 unset_disable_timing [get_pins $phy_clock_pins]
 foreach rate {r1 r2} {
   set mux_inputs [get_pins [list u_link_*/u_tx_mux?u_nand_$rate/B u_link_*/u_rx_mux?u_nand_$rate/B]]
-  if {$mode eq $rate} {
-    # The rate muxes pass the input of the mode
-    set_case_analysis 1 $mux_inputs
-  } elseif {$mode ne "shift"} {
+  # The input of the mode keeps its enable free, for the clock gating check at its NAND
+  if {$mode ne $rate && $mode ne "shift"} {
     # The rate muxes stop the other input
     set_case_analysis 0 $mux_inputs
   }

@@ -19,8 +19,8 @@ if {$::env(SPEF) eq ""} {
   exit
 }
 
-# TIMING AT SS
-read_libraries SS
+# TIMING AT THE SDF'S CORNER
+read_libraries $::env(CORNER)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

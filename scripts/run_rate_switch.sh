@@ -9,6 +9,7 @@ netlists=()
 odb=""
 spef=""
 sdf=""
+corner="SS"
 tx_net="dut.u_tx_mux.clk_out"
 rx_net="dut.u_rx_mux.clk_out"
 rtl_root="."
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --odb)            odb="$2"; shift 2 ;;
     --spef)           spef="$2"; shift 2 ;;
     --sdf)            sdf="$2"; shift 2 ;;
+    --corner)         corner="$2"; shift 2 ;;
     --tx-net)         tx_net="$2"; shift 2 ;;
     --rx-net)         rx_net="$2"; shift 2 ;;
     --rtl-root)       rtl_root="$2"; shift 2 ;;
@@ -31,7 +33,7 @@ while [ $# -gt 0 ]; do
     --timeout)        timeout_seconds="$2"; shift 2 ;;
     *)
       echo "run_rate_switch: unknown option $1" >&2
-      echo "options: --seeds LIST --netlist FILE --odb FILE --spef FILE --sdf FILE --tx-net NAME --rx-net NAME" >&2
+      echo "options: --seeds LIST --netlist FILE --odb FILE --spef FILE --sdf FILE --corner SS|FF --tx-net NAME --rx-net NAME" >&2
       echo "         --rtl-root DIR --case DIR --out DIR --timeout SECONDS" >&2
       exit 2
       ;;
@@ -48,6 +50,7 @@ need() {
 }
 
 [ -n "$seeds" ] || fail "no seeds given"
+case "$corner" in SS|FF) ;; *) fail "corner $corner is neither SS nor FF" ;; esac
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 [ -d "$kit" ] || fail "no cell models in $kit"
@@ -69,7 +72,7 @@ if [ -n "$odb" ]; then
   report="$out/insertion.txt"
   rm -f "$netlist" "$report"
   PLATFORM_DIR="$FLOW_HOME/platforms/asap7" LEVEL_DIR="$out" DESIGN=xch_link THREADS=1 MACRO_LEFS= MACRO_LIBS= \
-    SDC_FILE=constraints/xch_link.sdc FLOW_MODE=r1 DATABASE="$odb" NETLIST="$netlist" SPEF="$spef" INSERTION_REPORT="$report" \
+    SDC_FILE=constraints/xch_link.sdc FLOW_MODE=r1 CORNER="$corner" DATABASE="$odb" NETLIST="$netlist" SPEF="$spef" INSERTION_REPORT="$report" \
     openroad -no_init -no_splash -exit -threads 1 scripts/rate_switch_layout.tcl > "$out/layout.log" 2>&1 \
     || fail "openroad could not read the layout, see $out/layout.log"
   [ -f "$netlist" ] || fail "openroad wrote no netlist, see $out/layout.log"
@@ -78,7 +81,7 @@ if [ -n "$odb" ]; then
     core_insertion=$(sed -n 's/^core_insertion_ns //p' "$report")
     link_insertion=$(sed -n 's/^link_insertion_ns //p' "$report")
     [ -n "$core_insertion" ] && [ -n "$link_insertion" ] || fail "no insertion delays measured, see $out/layout.log"
-    echo "run_rate_switch: clock insertion at SS, core_clk $core_insertion ns, TX link clock behind the mux $link_insertion ns"
+    echo "run_rate_switch: clock insertion at $corner, core_clk $core_insertion ns, TX link clock behind the mux $link_insertion ns"
   fi
 fi
 
