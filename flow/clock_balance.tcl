@@ -272,3 +272,106 @@ proc gather_far_sinks {limit} {
   }
   puts "far sinks: [llength $far] registers moved, $count with a branch buffer of their own"
 }
+
+# Leaf buffers that the tree builder left far from their registers are moved to the registers'
+# centre, with their dummy loads. Below the top's second-level clock gates it left 21 of 776 leaves
+# more than 20 um away (clkbuf_2_3_0__31110_ 95 um), and the first ECO then had to move the slow ones
+# on the routed tree, where the new wire was no longer balanced. A leaf drives only register clock
+# pins and dummy loads. A parent driver whose leaf input then slews over the limit is upsized.
+proc place_leaves_at_loads {limit slew_limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set limit_dbu [expr {$limit * $micron}]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isFixed]} {
+      continue
+    }
+    set registers {}
+    set dummies {}
+    set leaf 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set driven 0
+      foreach inst_term [$inst getITerms] {
+        if {[$inst_term isOutputSignal] && [$inst_term getNet] ne "NULL"} {
+          set driven 1
+        }
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set leaf 0
+      } elseif {[[$term getMTerm] getName] eq "CLK" && [$inst getName] ne [$driver getName]
+                && ![string match clkload* [$inst getName]]} {
+        lappend registers $inst
+      } elseif {!$driven} {
+        lappend dummies $inst
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || [llength $registers] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach inst $registers {
+      set box [$inst getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set cx [expr {$sx / [llength $registers]}]
+    set cy [expr {$sy / [llength $registers]}]
+    set box [$driver getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$distance <= $limit_dbu} {
+      continue
+    }
+    set dx [expr {$cx - $bx}]
+    set dy [expr {$cy - $by}]
+    foreach inst [concat [list $driver] $dummies] {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+      $inst setPlacementStatus PLACED
+    }
+    lappend moved $driver
+    puts [format "tree: leaf %s (%d registers) moved %.1f um to their centre" [$driver getName] \
+      [llength $registers] [expr {$distance / double($micron)}]]
+  }
+  puts "tree: [llength $moved] leaf buffers moved to their registers"
+  if {[llength $moved] == 0} {
+    return
+  }
+
+  estimate_parasitics -placement
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  foreach driver $moved {
+    set pin [get_pins [$driver getName]/A]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set parent [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    set parent_inst [$parent getInst]
+    set parent_master [[$parent_inst getMaster] getName]
+    if {[string match BUF* $parent_master] && $parent_master ne [$strong getName]} {
+      $parent_inst swapMaster $strong
+      puts [format "tree: %s upsized from %s for the slew of %.1f ps at %s/A" [$parent_inst getName] \
+        $parent_master $slew [$driver getName]]
+    } else {
+      puts [format "tree: slew %.1f ps at %s/A left, its driver %s is %s" $slew [$driver getName] \
+        [$parent_inst getName] $parent_master]
+    }
+  }
+}

@@ -201,6 +201,7 @@ source flow/clock_balance.tcl
 if {$design eq "abaya_xch"} {
   gather_far_sinks 30.0
   remove_drivers_without_load
+  place_leaves_at_loads 20.0 60.0
 } else {
   # The partition's tree spans about 50 ps on placement parasitics, so a group is delayed from 8 ps
   # ahead of the target on, one stage of about 14 ps at a time.
