@@ -50,7 +50,7 @@ check sees, and a corrupted control word stands for any word that loses alignmen
      - 32
    * - RX FIFO
      - 2
-     - 16
+     - 32
    * - Words in flight on a link
      - 2
      - several
@@ -362,7 +362,7 @@ outside its mask too, so a merge that leaks unmasked bits changes the result.
      - up to 256
    * - RX FIFO
      - 2
-     - 16
+     - 32
    * - Local receive queue and credits
      - 2
      - 8

@@ -39,8 +39,8 @@ Parameters
      - 32 entries
      - 128 data bits, a last flag and the frame's phase number. The credit loop is 14 to 18 core cycles.
    * - RX FIFO
-     - 16 entries
-     - 128 data bits and a last flag.
+     - 32 entries
+     - 128 data bits and a last flag. Sized for the conflict bound.
    * - Local receive queue
      - 8 entries
      - The top gives the processor array 8 credits once it is out of reset.
@@ -381,20 +381,33 @@ Conflict bound
 ~~~~~~~~~~~~~~
 
 A PHY link has no flow control, so a write stream that cannot drain loses flits once the
-RX FIFO is full. The compiler keeps this bound, for every offset of arrival between
-ports: the ports that write into one bank in a phase together deliver at most one flit
-per cycle, apart from bursts of at most 12 flits. Combining two full-rate ports into the
-same words does not meet the bound unless both arrive in the same cycles, and the
-compiler cannot rely on that, so such merges are spread over empty read slots. An
-overflow is reported as a broken frame.
+RX FIFO is full. The compiler keeps this bound in every phase, for every offset of
+arrival between ports:
 
-Masked writes have a bound of their own. A link at line rate in R1 keeps 13 of its 16
-RX FIFO entries in flight: about 9 in the loop from an entry's write through its token
-and pop until the RX side sees it freed, and 4 that arrive while the stream checks the
-start entry. That leaves 3, so the link's write stream may fall at most 2 flits behind
-its arrivals. While ``n`` streams take masks in the same cycles, the compiler therefore
-has each link among them deliver its masked flits at no more than ``4/(n+3)`` a cycle,
-with at most 2 flits ahead of that rate, and one flit less for each APB access to the
+- In any interval of cycles, the ports that write into one bank together deliver at
+  most as many flits into it as the interval has cycles, plus 12. A burst of 12 flits is
+  this excess over one flit a cycle.
+- At no point of the phase does a link's write stream, served by the arbitration above,
+  fall more than 12 flits behind the link's arrivals.
+
+The second rule is needed because the first one allows any number of small losses on
+one link. A link at line rate is popped at most once a cycle and never wins back a cycle
+that it lost, so single cycles lost in several banks add up. Combining two full-rate
+ports into the same words does not meet the bound unless both arrive in the same cycles,
+and the compiler cannot rely on that, so such merges are spread over empty read slots.
+An overflow is reported as a broken frame.
+
+The RX FIFO depth follows from the bound. A link at line rate in R1 keeps about 13
+entries in flight: about 9 in the loop from an entry's write through its token and pop
+until the RX side sees it freed, and 4 that arrive while the stream checks the start
+entry. The 12 flits by which its stream may fall behind make about 25, and the FIFO has
+32 entries, the next power of two for its Gray-coded pointers. The top's token counters
+are 6 bits wide to match.
+
+Masked writes have a bound of their own. While ``n`` streams take masks in the same
+cycles, the compiler has each link among them deliver its masked flits at no more than
+``4/(n+3)`` a cycle. The flits that a link delivers ahead of that rate count toward the
+12 by which its stream may fall behind, with one flit more for each APB access to the
 mask memory that the host makes during the phase. A single masked stream, a link in R2
 (one flit every two cycles) and the local port, whose credits hold the array back, need
 no such limit.
@@ -813,7 +826,7 @@ sizes are corrected rather than the function.
    * - ``xch_link``
      - 20,000 cells
      - 24,193 cells (8,308 flops, 8,248 of them scanned)
-     - TX FIFO (32 x 137 bits), RX FIFO (16 x 129 bits), two CRC-32 trees
+     - TX FIFO (32 x 137 bits), RX FIFO (32 x 129 bits), two CRC-32 trees
    * - ``abaya_xch``, own cells
      - 18,000 cells
      - 34,717 cells with scan flops (8,846 flops)

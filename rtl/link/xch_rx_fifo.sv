@@ -1,4 +1,4 @@
-// RX FIFO of 16 flop entries from the RX clock to core_clk, with tokens and a fixed-latency pop.
+// RX FIFO of 32 flop entries from the RX clock to core_clk, with tokens and a fixed-latency pop.
 module xch_rx_fifo #(
   parameter int WIDTH = 129
 ) (
@@ -20,8 +20,8 @@ module xch_rx_fifo #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int DEPTH = 16;
-  localparam int PTR_WIDTH = 5;
+  localparam int DEPTH = 32;
+  localparam int PTR_WIDTH = 6;
 
   logic [WIDTH-1:0]     storage [DEPTH];
   logic [DEPTH-1:0]     entry_clk;

@@ -20,7 +20,7 @@ module xch_credit
 );
 
   logic [NPORT-1:0][5:0] credits;
-  logic [NLINK-1:0][4:0] tokens;
+  logic [NLINK-1:0][5:0] tokens;
   logic [NLINK-1:0]      ready_before;
 
   // CREDITS
@@ -66,7 +66,7 @@ module xch_credit
         if (!port_ready[p]) begin
           tokens[p] <= '0;
         end else begin
-          tokens[p] <= tokens[p] + 5'(token_add[p]) - 5'(token_take[p]);
+          tokens[p] <= tokens[p] + 6'(token_add[p]) - 6'(token_take[p]);
         end
       end
     end
@@ -75,7 +75,7 @@ module xch_credit
   always_comb begin
     token_held = 1'b0;
     for (int p = 0; p < NLINK; p++) begin
-      token[p]   = (tokens[p] != 5'd0);
+      token[p]   = (tokens[p] != 6'd0);
       token_held = token_held | token[p];
     end
   end
@@ -87,7 +87,7 @@ module xch_credit
         assert (!credit_take[p] || credits[p] != 6'd0);
       end
       for (int p = 0; p < NLINK; p++) begin
-        assert (!token_take[p] || tokens[p] != 5'd0);
+        assert (!token_take[p] || tokens[p] != 6'd0);
       end
     end
   end
