@@ -606,7 +606,9 @@ the peer's ready phase and receiver state from ALIGN and READY, opens a frame on
 entry, pushes each data word, and closes the frame on END with an end entry.
 
 Alignment is lost on any mix of control bits or types across the lanes, on ALIGN, READY,
-START or RATE words whose lane payloads differ, and on an unknown type code. Inside a
+START or RATE words whose lane payloads differ, and on an unknown type code. It is also
+lost on an ALIGN or READY whose transmit rate bit differs from the receiver's own rate,
+because the peer then sends at the other rate, and the hunt below starts. Inside a
 frame, START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
 end entry that has bit 3 set and carries the START's phase and the number of flits
 received, and input up to the next START is discarded (a breaking START is consumed).

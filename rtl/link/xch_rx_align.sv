@@ -46,6 +46,7 @@ module xch_rx_align
   logic         word_control;
   logic         word_bad;
   logic         word_rate;
+  logic         word_rate_same;
   logic         word_marker;
 
   logic [2:0]   wake_timer;
@@ -128,7 +129,9 @@ module xch_rx_align
 
   assign word_data_kind = word_valid && word_ctl == 4'h0;
   assign word_control   = word_valid && word_ctl == 4'hF && types_same;
-  assign word_marker    = word_control && payloads_same && (word_type == TYPE_ALIGN || word_type == TYPE_READY);
+  assign word_rate_same = word_payload[9] == rx_rate;
+  assign word_marker    = word_control && payloads_same && word_rate_same
+                          && (word_type == TYPE_ALIGN || word_type == TYPE_READY);
   assign word_rate      = word_control && payloads_same && word_type == TYPE_RATE;
 
   always_comb begin
@@ -141,8 +144,10 @@ module xch_rx_align
         TYPE_IDLE: begin
           word_bad = 1'b0;
         end
+        // A marker sent at the other rate means that the peer has switched without a RATE word
+        // reaching this receiver, which may still see well-formed words at the wrong rate.
         TYPE_ALIGN, TYPE_READY: begin
-          word_bad = !payloads_same;
+          word_bad = !payloads_same || !word_rate_same;
         end
         TYPE_START: begin
           word_bad  = !payloads_same;
