@@ -608,8 +608,11 @@ entry, pushes each data word, and closes the frame on END with an end entry.
 Alignment is lost on any mix of control bits or types across the lanes, on ALIGN, READY,
 START or RATE words whose lane payloads differ, and on an unknown type code. It is also
 lost on an ALIGN or READY whose transmit rate bit differs from the receiver's own rate,
-because the peer then sends at the other rate, and the hunt below starts. Inside a
-frame, START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
+because the peer then sends at the other rate, and the hunt below starts. When a bad
+word is decoded in the cycle in which an ALIGN completes at the lane registers,
+alignment and the lane skews are taken again from that ALIGN, so the START that follows
+it is kept, and the bad word still counts as a loss of alignment. Inside a frame,
+START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
 end entry that has bit 3 set and carries the START's phase and the number of flits
 received, and input up to the next START is discarded (a breaking START is consumed).
 IDLE, ALIGN and READY inside a frame are removed and do not break it. An ABORT marks the

@@ -35,6 +35,7 @@ module xch_rx_align
   logic [3:0]   lane_wake;
   logic [3:0]   lane_idle;
   logic         align_found;
+  logic         align_take;
 
   logic         word_valid;
   logic [3:0]   word_ctl;
@@ -84,6 +85,10 @@ module xch_rx_align
     end
   end
 
+  // An ALIGN found in the cycle that a bad word is decoded is taken as well. Alignment would
+  // otherwise fall after that ALIGN had passed, and the START behind it would be discarded.
+  assign align_take = align_found && (!aligned || word_bad);
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       for (int l = 0; l < 4; l++) begin
@@ -93,7 +98,7 @@ module xch_rx_align
     end else begin
       for (int l = 0; l < 4; l++) begin
         align_age[l] <= age_now[l];
-        if (!aligned && align_found) begin
+        if (align_take) begin
           skew[l] <= age_now[l][1:0];
         end
       end
@@ -184,10 +189,12 @@ module xch_rx_align
     end else begin
       lost <= aligned && word_bad;
 
-      if (!rx_open || word_bad || word_rate) begin
+      if (!rx_open || word_rate) begin
         aligned <= 1'b0;
-      end else if (!aligned && align_found) begin
+      end else if (align_take) begin
         aligned <= 1'b1;
+      end else if (word_bad) begin
+        aligned <= 1'b0;
       end
 
       if (aligned || !rx_open) begin
