@@ -632,7 +632,10 @@ Rate change
 The rate bit of each link (``CTRL.RATE``) is a request in the core domain, cleared only
 by ``core_rst_n``. The framer changes rate when no frame is open and its FIFO is empty:
 it sends a RATE word at the old rate, switches its rate mux and sends ALIGN words at the
-new rate. The peer's receiver switches its own mux when it takes the RATE word, clears
+new rate. The word after the RATE word is launched on the old clock and stays on the
+lanes while the mux switches, so the PHY may send it more than once. It is an IDLE or a
+READY word, never an ALIGN, and the first ALIGN is the first word launched at the new
+rate. The peer's receiver switches its own mux when it takes the RATE word, clears
 the peer's ready phase valid (``sts_peer_valid``), discards input until it is aligned
 again, and reports its new state in a READY word. The ready phase is valid again with
 the first ALIGN or READY at the new rate, and the sender opens no frame until the peer

@@ -153,10 +153,13 @@ module xch_framer
     end else begin
       last_align <= send_align;
 
+      // The word after a RATE word is launched on the old clock and stays in the lane registers
+      // while the rate mux switches, so the PHY sends it more than once. An ALIGN there would go
+      // out back to back, so the ALIGN is made due one word later, on the new clock.
       if (send_align) begin
         since_align <= '0;
       end else if (send_rate) begin
-        since_align <= 4'd15;
+        since_align <= 4'd14;
       end else if (since_align != 4'd15) begin
         since_align <= since_align + 1'b1;
       end
