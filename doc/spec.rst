@@ -39,8 +39,8 @@ Parameters
      - 32 entries
      - 128 data bits, a last flag and the frame's phase number. The credit loop is 14 to 18 core cycles.
    * - RX FIFO
-     - 16 entries
-     - 128 data bits and a last flag.
+     - 32 entries
+     - 128 data bits and a last flag. Sized for the conflict bound.
    * - Local receive queue
      - 8 entries
      - The top gives the processor array 8 credits once it is out of reset.
@@ -381,20 +381,33 @@ Conflict bound
 ~~~~~~~~~~~~~~
 
 A PHY link has no flow control, so a write stream that cannot drain loses flits once the
-RX FIFO is full. The compiler keeps this bound, for every offset of arrival between
-ports: the ports that write into one bank in a phase together deliver at most one flit
-per cycle, apart from bursts of at most 12 flits. Combining two full-rate ports into the
-same words does not meet the bound unless both arrive in the same cycles, and the
-compiler cannot rely on that, so such merges are spread over empty read slots. An
-overflow is reported as a broken frame.
+RX FIFO is full. The compiler keeps this bound in every phase, for every offset of
+arrival between ports:
 
-Masked writes have a bound of their own. A link at line rate in R1 keeps 13 of its 16
-RX FIFO entries in flight: about 9 in the loop from an entry's write through its token
-and pop until the RX side sees it freed, and 4 that arrive while the stream checks the
-start entry. That leaves 3, so the link's write stream may fall at most 2 flits behind
-its arrivals. While ``n`` streams take masks in the same cycles, the compiler therefore
-has each link among them deliver its masked flits at no more than ``4/(n+3)`` a cycle,
-with at most 2 flits ahead of that rate, and one flit less for each APB access to the
+- In any interval of cycles, the ports that write into one bank together deliver at
+  most as many flits into it as the interval has cycles, plus 12. A burst of 12 flits is
+  this excess over one flit a cycle.
+- At no point of the phase does a link's write stream, served by the arbitration above,
+  fall more than 12 flits behind the link's arrivals.
+
+The second rule is needed because the first one allows any number of small losses on
+one link. A link at line rate is popped at most once a cycle and never wins back a cycle
+that it lost, so single cycles lost in several banks add up. Combining two full-rate
+ports into the same words does not meet the bound unless both arrive in the same cycles,
+and the compiler cannot rely on that, so such merges are spread over empty read slots.
+An overflow is reported as a broken frame.
+
+The RX FIFO depth follows from the bound. A link at line rate in R1 keeps about 13
+entries in flight: about 9 in the loop from an entry's write through its token and pop
+until the RX side sees it freed, and 4 that arrive while the stream checks the start
+entry. The 12 flits by which its stream may fall behind make about 25, and the FIFO has
+32 entries, the next power of two for its Gray-coded pointers. The top's token counters
+are 6 bits wide to match.
+
+Masked writes have a bound of their own. While ``n`` streams take masks in the same
+cycles, the compiler has each link among them deliver its masked flits at no more than
+``4/(n+3)`` a cycle. The flits that a link delivers ahead of that rate count toward the
+12 by which its stream may fall behind, with one flit more for each APB access to the
 mask memory that the host makes during the phase. A single masked stream, a link in R2
 (one flit every two cycles) and the local port, whose credits hold the array back, need
 no such limit.
@@ -593,8 +606,13 @@ the peer's ready phase and receiver state from ALIGN and READY, opens a frame on
 entry, pushes each data word, and closes the frame on END with an end entry.
 
 Alignment is lost on any mix of control bits or types across the lanes, on ALIGN, READY,
-START or RATE words whose lane payloads differ, and on an unknown type code. Inside a
-frame, START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
+START or RATE words whose lane payloads differ, and on an unknown type code. It is also
+lost on an ALIGN or READY whose transmit rate bit differs from the receiver's own rate,
+because the peer then sends at the other rate, and the hunt below starts. When a bad
+word is decoded in the cycle in which an ALIGN completes at the lane registers,
+alignment and the lane skews are taken again from that ALIGN, so the START that follows
+it is kept, and the bad word still counts as a loss of alignment. Inside a frame,
+START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
 end entry that has bit 3 set and carries the START's phase and the number of flits
 received, and input up to the next START is discarded (a breaking START is consumed).
 IDLE, ALIGN and READY inside a frame are removed and do not break it. An ABORT marks the
@@ -614,7 +632,10 @@ Rate change
 The rate bit of each link (``CTRL.RATE``) is a request in the core domain, cleared only
 by ``core_rst_n``. The framer changes rate when no frame is open and its FIFO is empty:
 it sends a RATE word at the old rate, switches its rate mux and sends ALIGN words at the
-new rate. The peer's receiver switches its own mux when it takes the RATE word, clears
+new rate. The word after the RATE word is launched on the old clock and stays on the
+lanes while the mux switches, so the PHY may send it more than once. It is an IDLE or a
+READY word, never an ALIGN, and the first ALIGN is the first word launched at the new
+rate. The peer's receiver switches its own mux when it takes the RATE word, clears
 the peer's ready phase valid (``sts_peer_valid``), discards input until it is aligned
 again, and reports its new state in a READY word. The ready phase is valid again with
 the first ALIGN or READY at the new rate, and the sender opens no frame until the peer
@@ -813,7 +834,7 @@ sizes are corrected rather than the function.
    * - ``xch_link``
      - 20,000 cells
      - 24,193 cells (8,308 flops, 8,248 of them scanned)
-     - TX FIFO (32 x 137 bits), RX FIFO (16 x 129 bits), two CRC-32 trees
+     - TX FIFO (32 x 137 bits), RX FIFO (32 x 129 bits), two CRC-32 trees
    * - ``abaya_xch``, own cells
      - 18,000 cells
      - 34,717 cells with scan flops (8,846 flops)

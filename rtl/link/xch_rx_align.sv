@@ -35,6 +35,7 @@ module xch_rx_align
   logic [3:0]   lane_wake;
   logic [3:0]   lane_idle;
   logic         align_found;
+  logic         align_take;
 
   logic         word_valid;
   logic [3:0]   word_ctl;
@@ -46,6 +47,7 @@ module xch_rx_align
   logic         word_control;
   logic         word_bad;
   logic         word_rate;
+  logic         word_rate_same;
   logic         word_marker;
 
   logic [2:0]   wake_timer;
@@ -83,6 +85,10 @@ module xch_rx_align
     end
   end
 
+  // An ALIGN found in the cycle that a bad word is decoded is taken as well. Alignment would
+  // otherwise fall after that ALIGN had passed, and the START behind it would be discarded.
+  assign align_take = align_found && (!aligned || word_bad);
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       for (int l = 0; l < 4; l++) begin
@@ -92,7 +98,7 @@ module xch_rx_align
     end else begin
       for (int l = 0; l < 4; l++) begin
         align_age[l] <= age_now[l];
-        if (!aligned && align_found) begin
+        if (align_take) begin
           skew[l] <= age_now[l][1:0];
         end
       end
@@ -128,7 +134,9 @@ module xch_rx_align
 
   assign word_data_kind = word_valid && word_ctl == 4'h0;
   assign word_control   = word_valid && word_ctl == 4'hF && types_same;
-  assign word_marker    = word_control && payloads_same && (word_type == TYPE_ALIGN || word_type == TYPE_READY);
+  assign word_rate_same = word_payload[9] == rx_rate;
+  assign word_marker    = word_control && payloads_same && word_rate_same
+                          && (word_type == TYPE_ALIGN || word_type == TYPE_READY);
   assign word_rate      = word_control && payloads_same && word_type == TYPE_RATE;
 
   always_comb begin
@@ -141,8 +149,10 @@ module xch_rx_align
         TYPE_IDLE: begin
           word_bad = 1'b0;
         end
+        // A marker sent at the other rate means that the peer has switched without a RATE word
+        // reaching this receiver, which may still see well-formed words at the wrong rate.
         TYPE_ALIGN, TYPE_READY: begin
-          word_bad = !payloads_same;
+          word_bad = !payloads_same || !word_rate_same;
         end
         TYPE_START: begin
           word_bad  = !payloads_same;
@@ -179,10 +189,12 @@ module xch_rx_align
     end else begin
       lost <= aligned && word_bad;
 
-      if (!rx_open || word_bad || word_rate) begin
+      if (!rx_open || word_rate) begin
         aligned <= 1'b0;
-      end else if (!aligned && align_found) begin
+      end else if (align_take) begin
         aligned <= 1'b1;
+      end else if (word_bad) begin
+        aligned <= 1'b0;
       end
 
       if (aligned || !rx_open) begin
