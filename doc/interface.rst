@@ -328,7 +328,8 @@ domain and completes with ``PREADY`` after the core has done it.
      - ``FAILED``
      - RO
      - 0
-     - bits 7:0 the phase that failed, bit 8 valid
+     - bits 7:0 the phase that failed, bit 8 valid, held until the next failure or
+       ``core_rst_n``
    * - 0x020
      - ``PEER_PHASE``
      - RO
@@ -359,12 +360,13 @@ domain and completes with ``PREADY`` after the core has done it.
      - ``MACRO_CMD``
      - WO
      - 
-     - 1 reads the word into ``MACRO_DATA``, 2 writes ``MACRO_DATA`` to it
+     - 1 reads the word into ``MACRO_DATA``, 2 writes ``MACRO_DATA`` to it, reads 0
    * - 0x040 to 0x04C
      - ``MACRO_DATA0`` to ``MACRO_DATA3``
      - RW
      - 0
-     - the word, bits 31:0 in ``MACRO_DATA0``; a 64-bit macro uses the first two
+     - the word, bits 31:0 in ``MACRO_DATA0``; a 64-bit macro uses the first two, and a
+       read of one leaves ``MACRO_DATA2`` and ``MACRO_DATA3`` unchanged
    * - 0x100 + 0x20 k
      - ``DESC_READ`` k
      - RW
@@ -392,7 +394,9 @@ Writes that fail with ``PSLVERR``, and change nothing:
 Writing ``RUN`` as 1 when ``PHASE_CUR`` equals ``PHASE_END`` sets ``DONE`` at once and
 leaves ``RUN`` clear. Writing ``RUN`` as 0 while it is set is a stop request: the sequencer stops before its
 next phase, after the current phase has completed its barrier, and ``RUN`` reads 1 until
-then, so the descriptor lock and the ready phase hold while the phase runs.
+then, so the descriptor lock and the ready phase hold while the phase runs. ``RUN`` then
+clears without ``DONE``, unless ``PHASE_CUR`` has reached ``PHASE_END``. A write of
+``RUN`` as 1 before the barrier withdraws the request.
 
 Meeting requests
 ----------------

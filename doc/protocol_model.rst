@@ -259,10 +259,11 @@ Decisions taken where the specification is silent
 -------------------------------------------------
 
 - The framer needs the phase number of each frame, and the partition ports do not carry
-  it. The top writes a start entry into the TX FIFO ahead of the first flit of a
-  phase, with ``core_tx_last`` set, bit 4 clear and the phase number in bits 15:8, like
-  the RX start entry. It takes one credit and one TX FIFO entry a frame and one core
-  cycle at the start of a phase, so ``phase_cycles`` becomes 71 against the limit of 73.
+  it. The partition writes ``cfg_ready_phase`` into every TX FIFO entry beside the flit
+  and its last flag (137 bits), and the framer takes the frame's phase from its first
+  flit. No entry, credit or core cycle is spent on it, so ``phase_cycles`` of a 256-flit
+  conflict-free phase is 70 against the limit of 73. The model keeps a start entry
+  in its TX FIFO for the phase number, which costs it one credit and one entry a frame.
 - The framer does not check the peer's ready phase again when it opens a frame, since
   step 1 did so before the first read. A framer that waited there would block the TX
   FIFO when the peer stops, so the die's reads could not finish.

@@ -158,7 +158,8 @@ Read pipeline
 A read slot is one read schedule word. For each port it names at most one bank word. All
 ports that name the same word of a bank in one slot are served by one read, which is how
 duplicated nets leave the die. Two different words of one bank in one slot are served in
-turn, one more cycle for each extra word, and the read pointer waits.
+turn, and the read pointer waits. Banks are read side by side, so a slot takes one cycle
+more for each extra word of the bank in which it names the most words.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +252,7 @@ Write schedule word
 
 Six entries a word, entry ``j`` in bits ``10j+9`` to ``10j``, bits 63 to 60 zero. A
 port's stream starts at entry 0 of word ``WR_BASE`` and runs on through following words.
+The word address counts modulo 256, as the read slots do.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +278,8 @@ Mask word
 
 Four masks a 128-bit word, mask ``j`` in bits ``32j+31`` to ``32j``. Mask bit ``i``
 enables data bits ``4i+3`` to ``4i``. A port's mask stream starts at mask 0 of word
-``MASK_BASE`` and advances by one for each masked entry.
+``MASK_BASE`` and advances by one for each masked entry. The word address counts modulo
+256, as the read slots do.
 
 Tokens, pops and arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +378,8 @@ cycle asks once every 4 cycles and must be granted in the cycle that it asks. Ea
 that it waits is a cycle in which it writes nothing. While ``n`` streams take masks in
 the same cycles, a fetch waits at most ``n-1`` cycles, so each stream keeps at least
 ``4/(n+3)`` masked writes a cycle: 0.8 for two streams, 0.67 for three, 0.57 for four and
-0.5 for five. The sum never exceeds four masks a cycle.
+0.5 for five. Here ``n`` counts every port of the phase whose stream takes masked entries,
+the local port and R2 links included. The sum never exceeds four masks a cycle.
 
 Conflict bound
 ~~~~~~~~~~~~~~
@@ -426,7 +430,8 @@ The host loads the banks, schedules, masks and descriptors, writes ``PHASE_CUR``
 4. It waits until every port in ``RX_MASK`` has completed phase ``q`` on its write
    stream and every granted write has reached its bank.
 5. If phase ``q`` collected no error, ``PHASE_CUR`` becomes ``q+1``. ``RUN`` clears
-   with ``DONE`` when that equals ``PHASE_END``, or on a stop request. If ``RUN`` stays
+   with ``DONE`` when that equals ``PHASE_END``, and otherwise without ``DONE`` on a stop
+   request. If ``RUN`` stays
    set, the ready phase becomes ``q+1`` in the same cycle. Otherwise it follows once its
    valid bit has been low for 8 cycles, as the ready phase section states. If phase
    ``q`` collected an error, ``FAILED`` records ``q``, ``RUN`` clears, and ``PHASE_CUR``
@@ -458,7 +463,8 @@ cycles:
 
 - The valid bit rises only when ``RUN`` is set and the ready phase has equalled
   ``PHASE_CUR`` for 8 cycles.
-- While ``RUN`` is clear the ready phase steps toward ``PHASE_CUR``, one step a cycle,
+- While ``RUN`` is clear the ready phase steps toward ``PHASE_CUR`` the shorter way round
+  (downward when ``PHASE_CUR`` is 128 away), one step a cycle,
   but only once the valid bit has been low for 8 cycles. It does so after a write of
   ``PHASE`` and after a run that ends at a barrier.
 - While ``RUN`` stays set the ready phase moves only at a barrier, one step together with
@@ -484,8 +490,10 @@ Each error of a phase sets its sticky bit in ``ERR`` and raises ``apb_irq`` if e
 
 An error that a write stream reports belongs to that stream's phase, which is the next
 phase when the stream has already completed the current one. A reset of a port that the
-current phase sends to (``TX_MASK``) fails the current phase, even when the port's write
-stream has moved on, because the reset cuts the frame that the phase sends.
+current phase sends to (``TX_MASK``) fails the current phase when it begins after the
+phase has entered step 1, even when the port's write stream has moved on, because the
+reset cuts the frame that the phase sends. A reset of a port that the phase only receives
+from fails it only until the port's write stream has taken the phase's end entry.
 
 A port that reported an error discards input up to its next start entry. The barrier of
 a failed phase waits for the reads and for every granted write to land, but not for the
@@ -730,8 +738,9 @@ A reset of one domain alone does this:
   issuing to the port, and sets its credits to zero. The port reports ready only when
   all three domains are out of reset and have seen each other's release. Words that
   arrive before that are dropped and counted. The framer then sends an ABORT word, and
-  the top reloads 32 credits. A phase that names the port while it is in reset fails
-  with a broken frame.
+  the top reloads 32 credits. A phase that receives from the port while it is in reset
+  fails with a broken frame. A phase that sends to a port that is already in reset when
+  the phase enters step 1 waits there until the port is back.
 
 While any domain behind a port is in reset, that port accepts no transfer: the link
 port gives no credit and no token, the local port gives no credit, and an APB access
