@@ -264,9 +264,11 @@ Decisions taken where the specification is silent
   flit. No entry, credit or core cycle is spent on it, so ``phase_cycles`` of a 256-flit
   conflict-free phase is 70 against the limit of 73. The model keeps a start entry
   in its TX FIFO for the phase number, which costs it one credit and one entry a frame.
-- The framer does not check the peer's ready phase again when it opens a frame, since
-  step 1 did so before the first read. A framer that waited there would block the TX
-  FIFO when the peer stops, so the die's reads could not finish.
+- The framer checks the peer's ready phase again when it opens a frame: a START goes out
+  only while the peer's ready phase has reached the frame's phase and the peer reports its
+  receiver aligned at this transmitter's rate. A framer that waits there holds its TX
+  FIFO, so the link's credits stop and the phase waits at its reads, or fails by its
+  timeout.
 - A timeout during the reads lets them finish and then fails the phase, because a frame
   that is open can only be closed by its last flit.
 - When a phase fails, its write streams are abandoned. ``RUN`` set again restarts every
