@@ -166,10 +166,10 @@ Top ports
      - test
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 120
+     - 136
      - scan_clk
      - east
-     - bits 23:0 the top's chains, then 24 for each partition in the order xp, xn,
+     - bits 23:0 the top's chains, then 28 for each partition in the order xp, xn,
        yp, yn
 
 Local port
@@ -264,7 +264,7 @@ edge has these, all in core_clk:
      - test
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 28
      - the partition's chains
 
 The top drives ``cfg_*`` from registers and reads ``sts_*`` into registers. Status

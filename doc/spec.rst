@@ -771,8 +771,9 @@ Test
 ----
 
 The design has full scan. Chains stay inside their level, 24 chains at the top
-(``scan_in[23:0]``) and 24 in each partition, at most 400 flops each. Top scan bits 24
-to 119 are the partitions' chains, 24 each, in the order xp, xn, yp, yn. In shift mode
+(``scan_in[23:0]``) and 28 in each partition, at most 400 flops each. Top scan bits 24
+to 135 are the partitions' chains, 28 each, in the order xp, xn, yp, yn. The partition
+has 10,338 scan flops with its 32-entry RX FIFO, so 24 chains would hold 431 each. In shift mode
 every domain runs on scan_clk, and a lockup latch sits where a chain passes from one
 clock tree to another. The flops that stay off the chains are the first stages of
 synchronizers, the reset synchronizers and the rate mux flops. Scan ports stand in the
@@ -929,7 +930,7 @@ crossbar's select gates (runs/top_route_05.rst and top_route_06.rst).
 - The partition's PHY pins are on its outer edge in M5: TX lanes over the west half and
   RX lanes over the east half, each lane's control bit first. Its core pins are on the
   inner edge: TX inputs under the TX half, RX outputs under the RX half, and clock,
-  configuration, status and scan pins in a 24 um span in the middle.
+  configuration, status and scan pins in a 26 um span in the middle.
 - The center band holds the banks in two rows of three, banks 0 to 2 in the north row
   and 3 to 5 in the south row. Each bank is a pair of macros, the low one in MY and the
   high one in R0, whose pins face a shared 6 um channel that holds that bank's
@@ -947,7 +948,7 @@ crossbar's select gates (runs/top_route_05.rst and top_route_06.rst).
   because its M4 supply pins must cross the M5 straps.
 - The local port and ``core_clk`` pins are on the west edge within the band, APB and
   test pins on the east edge, except the scan pins of the west partitions (xn, scan
-  bits 48 to 71, and yn, bits 96 to 119), which are on the west edge. Each PHY port of
+  bits 52 to 79, and yn, bits 108 to 135), which are on the west edge. Each PHY port of
   the top sits straight out from its partition pin.
 - Partitions route signals on M2 to M6 and the top on M2 to M7, with only M7 over a
   partition. M1 carries the cells' pins and rails. M8 and M9 carry power.

@@ -90,11 +90,11 @@ place_edge_pins [lane_pins rx] north [expr {$middle + 1.0}] [expr {$die_width - 
 # configuration, status and scan between them.
 set tx_core [concat core_tx_valid core_tx_last [bus core_tx_data 128] core_tx_credit]
 set rx_core [concat core_rx_avail core_rx_credit core_rx_valid core_rx_last [bus core_rx_data 128]]
-set control [concat [bus scan_in 24] scan_clk scan_en test_mode \
+set control [concat [bus scan_in 28] scan_clk scan_en test_mode \
   cfg_rate [bus cfg_ready_phase 8] cfg_ready_valid core_rst_n core_clk \
   sts_port_ready sts_aligned sts_tx_rate sts_rx_rate [bus sts_peer_phase 8] sts_peer_valid \
-  [bus sts_drop_count 8] [bus scan_out 24]]
-set control_width 24.0
+  [bus sts_drop_count 8] [bus scan_out 28]]
+set control_width 26.0
 place_edge_pins $tx_core south 1.0 [expr {$middle - $control_width / 2}]
 place_edge_pins $control south [expr {$middle - $control_width / 2}] [expr {$middle + $control_width / 2}]
 place_edge_pins $rx_core south [expr {$middle + $control_width / 2}] [expr {$die_width - 1.0}]

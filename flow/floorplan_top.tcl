@@ -243,7 +243,7 @@ proc bus {name width} {
   return $bits
 }
 
-# The scan pins of the west partitions (xn, bits 48 to 71, and yn, bits 96 to 119) are on the west edge,
+# The scan pins of the west partitions (xn, bits 52 to 79, and yn, bits 108 to 135) are on the west edge,
 # so that their chains do not cross the band.
 proc scan_bits {name from to} {
   set bits {}
@@ -252,12 +252,12 @@ proc scan_bits {name from to} {
   }
   return $bits
 }
-set west_scan [concat [scan_bits scan_in 48 71] [scan_bits scan_out 48 71] [scan_bits scan_in 96 119] \
-  [scan_bits scan_out 96 119]]
-set east_scan [concat [scan_bits scan_in 0 47] [scan_bits scan_out 0 47] [scan_bits scan_in 72 95] \
-  [scan_bits scan_out 72 95]]
-set west_pins [concat [lrange $west_scan 0 47] loc_tx_valid [bus loc_tx_data 128] loc_tx_credit core_clk \
-  core_rst_n loc_rx_credit loc_rx_valid [bus loc_rx_data 128] [lrange $west_scan 48 end]]
+set west_scan [concat [scan_bits scan_in 52 79] [scan_bits scan_out 52 79] [scan_bits scan_in 108 135] \
+  [scan_bits scan_out 108 135]]
+set east_scan [concat [scan_bits scan_in 0 51] [scan_bits scan_out 0 51] [scan_bits scan_in 80 107] \
+  [scan_bits scan_out 80 107]]
+set west_pins [concat [lrange $west_scan 0 55] loc_tx_valid [bus loc_tx_data 128] loc_tx_credit core_clk \
+  core_rst_n loc_rx_credit loc_rx_valid [bus loc_rx_data 128] [lrange $west_scan 56 end]]
 set east_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
   [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr apb_irq \
   scan_clk scan_en test_mode $east_scan]

@@ -5,7 +5,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set chain_count 24
+# One chain for each scan_in bit of the level: 24 at the top, 28 in the partition
+set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*\]}]]
 set chain_limit 400
 
 # CLOCK TREES

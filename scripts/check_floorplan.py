@@ -18,7 +18,7 @@ CHANNEL_MAX_UM = 12.0
 EDGE_INSET_UM = 5.0
 # The inset is met to a placement site, which on ASAP7 is 0.054 um by 0.27 um.
 EDGE_INSET_TOLERANCE_UM = 0.3
-CHAIN_COUNT = 24
+CHAIN_COUNT = {"xch_link": 28, "abaya_xch": 24}
 CHAIN_MAX_FLOPS = 400
 TOP_LAYER = {"xch_link": "M6", "abaya_xch": "M7"}
 SLVT_MAX_PCT = 28.0
@@ -165,7 +165,7 @@ def expected_side(level, name):
         return "W"
     if name.startswith(("scan_in[", "scan_out[")):
         bit = int(name[name.index("[") + 1:-1])
-        return "W" if 48 <= bit <= 71 or 96 <= bit <= 119 else "E"
+        return "W" if 52 <= bit <= 79 or 108 <= bit <= 135 else "E"
     return "E"
 
 
@@ -318,7 +318,7 @@ def output_net(inst):
 
 
 def check_chains(block, level):
-    chain_ports = range(CHAIN_COUNT)
+    chain_ports = range(CHAIN_COUNT[level])
     on_chain = {}
     lengths = []
     broken = []
@@ -360,7 +360,7 @@ def check_chains(block, level):
         if ended != "ok":
             broken.append("chain %d %s" % (index, ended))
         lengths.append(flops)
-    report(not broken, "chains", "%d of %d chains not stitched from scan_in to scan_out %s" % (len(broken), CHAIN_COUNT, broken[:4]))
+    report(not broken, "chains", "%d of %d chains not stitched from scan_in to scan_out %s" % (len(broken), CHAIN_COUNT[level], broken[:4]))
     longest = max(lengths) if lengths else 0
     report(longest <= CHAIN_MAX_FLOPS, "chain_length", "longest chain %d flops, at most %d" % (longest, CHAIN_MAX_FLOPS))
 
@@ -377,12 +377,12 @@ def check_chains(block, level):
            % (len(unscanned), unscanned[:5]))
 
     if level == "abaya_xch":
-        # Scan bits 24 to 119 pass straight to the partitions, 24 each in the order xp, xn, yp, yn.
+        # Scan bits 24 to 135 pass straight to the partitions, 28 each in the order xp, xn, yp, yn.
         wrong = []
         for number, link in enumerate(LINKS):
             inst = block.findInst("u_link_" + link)
-            for bit in range(CHAIN_COUNT):
-                top_bit = CHAIN_COUNT * (number + 1) + bit
+            for bit in range(CHAIN_COUNT["xch_link"]):
+                top_bit = CHAIN_COUNT["abaya_xch"] + CHAIN_COUNT["xch_link"] * number + bit
                 for port, pin, direction in (("scan_in", "scan_in", "in"), ("scan_out", "scan_out", "out")):
                     bterm = block.findBTerm("%s[%d]" % (port, top_bit))
                     iterm = inst.findITerm("%s[%d]" % (pin, bit)) if inst else None

@@ -68,7 +68,7 @@ module abaya_xch_tb;
   logic         apb_pslverr;
   logic         apb_irq;
 
-  logic [119:0] scan_out;
+  logic [135:0] scan_out;
 
   // DESIGN
   abaya_xch dut (

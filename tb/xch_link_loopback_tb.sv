@@ -58,7 +58,7 @@ module xch_link_loopback_tb;
   logic [7:0]   sts_peer_phase;
   logic         sts_peer_valid;
   logic [7:0]   sts_drop_count;
-  logic [23:0]  scan_out;
+  logic [27:0]  scan_out;
 
   xch_link dut (
     .tx_clk_r1       (clk_r1),

@@ -43,8 +43,8 @@ module xch_link (
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out
+  input  logic [27:0]  scan_in,
+  output logic [27:0]  scan_out
 );
 
   logic         rst_any_n;

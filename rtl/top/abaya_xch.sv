@@ -74,8 +74,8 @@ module abaya_xch (
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [119:0] scan_in,
-  output logic [119:0] scan_out
+  input  logic [135:0] scan_in,
+  output logic [135:0] scan_out
 );
 
   import xch_pkg::*;
@@ -315,8 +315,8 @@ module abaya_xch (
     .scan_clk        (scan_clk),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[47:24]),
-    .scan_out        (scan_out[47:24])
+    .scan_in         (scan_in[51:24]),
+    .scan_out        (scan_out[51:24])
   );
 
   // PARTITION XN
@@ -355,8 +355,8 @@ module abaya_xch (
     .scan_clk        (scan_clk),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[71:48]),
-    .scan_out        (scan_out[71:48])
+    .scan_in         (scan_in[79:52]),
+    .scan_out        (scan_out[79:52])
   );
 
   // PARTITION YP
@@ -395,8 +395,8 @@ module abaya_xch (
     .scan_clk        (scan_clk),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[95:72]),
-    .scan_out        (scan_out[95:72])
+    .scan_in         (scan_in[107:80]),
+    .scan_out        (scan_out[107:80])
   );
 
   // PARTITION YN
@@ -435,8 +435,8 @@ module abaya_xch (
     .scan_clk        (scan_clk),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[119:96]),
-    .scan_out        (scan_out[119:96])
+    .scan_in         (scan_in[135:108]),
+    .scan_out        (scan_out[135:108])
   );
 
   // LINK STATUS REGISTERS

@@ -145,7 +145,7 @@ module fourstate_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         apb_irq;
-  logic [119:0] scan_out;
+  logic [135:0] scan_out;
 
   abaya_xch dut (
     .core_clk        (core_clk),
@@ -210,7 +210,7 @@ module fourstate_tb;
     .scan_clk        (scan_clk),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (120'h0),
+    .scan_in         (136'h0),
     .scan_out        (scan_out)
   );
 

@@ -93,7 +93,7 @@ module rate_switch_tb;
   logic [7:0]   sts_peer_phase;
   logic         sts_peer_valid;
   logic [7:0]   sts_drop_count;
-  logic [23:0]  scan_out;
+  logic [27:0]  scan_out;
 
   xch_link dut (
     .tx_clk_r1       (tx_clk_r1),
@@ -130,7 +130,7 @@ module rate_switch_tb;
     .scan_clk        (scan_clk),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (24'h0),
+    .scan_in         (28'h0),
     .scan_out        (scan_out)
   );
 

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 CHAIN_LIMIT = 400
-CHAINS_PER_LEVEL = 24
+CHAINS_PER_LEVEL = {"abaya_xch": 24, "xch_link": 28}
 PARTITIONS = ["u_link_xp", "u_link_xn", "u_link_yp", "u_link_yn"]
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
@@ -125,8 +125,8 @@ def check_structure(level, cells, chains, types, problems):
             if name not in latches:
                 problems.append(f"{level} chain {chain}: lockup latch {name} is not in the netlist")
             listed_latches.add(name)
-    if len(chains) != CHAINS_PER_LEVEL:
-        problems.append(f"{level}: the chain list has {len(chains)} chains, not {CHAINS_PER_LEVEL}")
+    if len(chains) != CHAINS_PER_LEVEL[level]:
+        problems.append(f"{level}: the chain list has {len(chains)} chains, not {CHAINS_PER_LEVEL[level]}")
 
     for name in sorted(scan_flops - chained):
         problems.append(f"{level}: scan flop {name} is on no chain of the list")
@@ -186,7 +186,7 @@ def prepare(args):
 
     # Scan bit -> the chain behind it and the hierarchical path of its flops
     bits = []
-    for chain in range(CHAINS_PER_LEVEL):
+    for chain in range(CHAINS_PER_LEVEL[args.level]):
         bits.append({"level": args.level, "chain": chain, "scope": "dut", **chains.get(chain, {"flops": []})})
     if args.level == "abaya_xch":
         if "xch_link" not in modules:
@@ -200,7 +200,7 @@ def prepare(args):
         for partition in PARTITIONS:
             if cells.get(partition) != "xch_link":
                 problems.append(f"abaya_xch: no partition instance {partition}")
-            for chain in range(CHAINS_PER_LEVEL):
+            for chain in range(CHAINS_PER_LEVEL["xch_link"]):
                 bits.append({"level": f"xch_link {partition}", "chain": chain, "scope": f"dut.{partition}",
                              **link_chains.get(chain, {"flops": []})})
 
