@@ -183,6 +183,10 @@ the array must empty its own receive queue on ``core_rst_n``. A flit with
 ``loc_rx_valid`` is taken in the cycle it is sampled. ``loc_rx_credit`` pulses once for
 each entry that the write stream takes from the receive queue. Local flits belong to the
 local write stream's current phase, in order, so flits sent early wait in the queue.
+From ``FAILED`` until ``RUN`` is set again the queue is emptied and every flit that
+arrives is discarded, each with its credit pulse, and no error is reported for them.
+After a failure the array sends every local flit from the failed phase on again, once
+the write that sets ``RUN`` has completed.
 
 Partition ports
 ---------------
@@ -393,6 +397,13 @@ Writing ``RUN`` as 1 when ``PHASE_CUR`` equals ``PHASE_END`` sets ``DONE`` at on
 leaves ``RUN`` clear. Writing ``RUN`` as 0 while it is set is a stop request: the sequencer stops before its
 next phase, after the current phase has completed its barrier, and ``RUN`` reads 1 until
 then, so the descriptor lock and the ready phase hold while the phase runs.
+
+A failed phase sets ``FAILED`` and clears ``RUN`` once its reads and its granted writes
+are done. From then until ``RUN`` is written as 1, every write stream empties what its
+port has queued and discards what the port delivers, and errors in that input are not
+reported. The host sets ``RUN`` again once no frame of the failed phase is on its way.
+Once that write has completed, every neighbour sends all of its frames of the phase
+again and the array sends every local flit from the failed phase on.
 
 Meeting requests
 ----------------

@@ -517,9 +517,10 @@ Decisions taken where the specification is silent
   discarded when it arrives.
 - A timeout in step 1 fails the phase without reads. A timeout during the reads lets them
   finish first.
-- The local port has no start entries to resynchronize on. When ``RUN`` is set after
-  ``FAILED``, the local receive queue is emptied, its entries are returned as credits,
-  and the array sends the failed phase's flits again. The model assumes this and does
+- The local port has no start entries to resynchronize on. From ``FAILED`` until ``RUN``
+  is set again, the local receive queue is emptied and every flit that arrives is
+  dropped, each returned as a credit. The array sends the failed phase's flits again
+  once the write of ``RUN`` has completed. The model assumes this and does
   not check the alternative, because its local port is named in one phase only.
 
 What the model leaves out

@@ -501,8 +501,13 @@ reads, because its peer no longer allows the phase, holds the barrier until the 
 allows it again or the port is reset. The timeout bit is set in ``ERR`` when the timeout
 occurs, so the host learns of it at once. The sequencer completes the barrier of the
 failed phase and stops there with ``RUN`` clear, so that the phase is not followed by
-another that would pass the damage on. The host replays it by setting ``RUN`` again. A
-phase number in every START and END word keeps a late frame from being taken for the
+another that would pass the damage on. From ``FAILED`` until ``RUN`` is set again, every
+write stream empties what its port has queued and discards what the port delivers, and
+reports no error in that input. A local flit discarded this way returns its credit to
+the array. The host replays the phase by setting ``RUN`` again once no frame of the
+failed phase is on its way. Once that write has completed, every neighbour sends all of
+its frames of the phase again, and the array sends every local flit from the failed
+phase on. A phase number in every START and END word keeps a late frame from being taken for the
 next phase.
 
 Link protocol

@@ -209,6 +209,7 @@ module abaya_xch (
   logic [127:0]                mask_fetch_data;
   logic [NPORT-1:0][7:0]       stream_phase;
   logic [NPORT-1:0]            stream_busy;
+  logic [NPORT-1:0]            stream_pending;
   logic [NPORT-1:0]            error_crc;
   logic [NPORT-1:0]            error_count;
   logic [NPORT-1:0]            error_sequence;
@@ -258,6 +259,7 @@ module abaya_xch (
   logic                              read_idle;
   logic                              read_first;
   logic                              stream_run;
+  logic                              stream_discard;
   logic [7:0]                        ready_phase;
   logic                              ready_valid;
 
@@ -617,16 +619,18 @@ module abaya_xch (
     .read_idle      (read_idle),
     .read_first     (read_first),
     .stream_run     (stream_run),
+    .stream_discard (stream_discard),
     .ready_phase    (ready_phase),
     .ready_valid    (ready_valid),
     .stream_phase   (stream_phase),
     .stream_busy    (stream_busy),
+    .stream_pending (stream_pending),
     .error_crc      (error_crc[NLINK-1:0]),
     .error_count    (error_count[NLINK-1:0]),
     .error_sequence (error_sequence[NLINK-1:0]),
     .error_broken   (error_broken[NLINK-1:0]),
-    .error_local    (local_overflow | error_count[NPORT-1] | error_crc[NPORT-1] | error_sequence[NPORT-1]
-                     | error_broken[NPORT-1]),
+    .error_local    ((local_overflow & ~stream_discard) | error_count[NPORT-1] | error_crc[NPORT-1]
+                     | error_sequence[NPORT-1] | error_broken[NPORT-1]),
     .token_held     (link_token_held | local_token),
     .datapath_busy  (arb_busy | xbar_busy | (|out_valid) | (|bank_write_enable)),
     .macro_pending  (macro_pending),
@@ -776,10 +780,12 @@ module abaya_xch (
       .clk                 (clk_gated),
       .rst                 (core_rst),
       .run                 (stream_run),
+      .discard             (stream_discard),
       .phase_cur           (phase_cur),
       .ready_phase         (ready_phase),
       .phase               (stream_phase[p]),
       .busy                (stream_busy[p]),
+      .pending             (stream_pending[p]),
       .desc_named          (named),
       .desc_wr_base        (wr_base),
       .desc_wr_count       (wr_count),

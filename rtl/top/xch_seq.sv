@@ -50,10 +50,12 @@ module xch_seq
 
   // Write streams
   output logic                        stream_run,
+  output logic                        stream_discard,
   output logic [7:0]                  ready_phase,
   output logic                        ready_valid,
   input  logic [NPORT-1:0][7:0]       stream_phase,
   input  logic [NPORT-1:0]            stream_busy,
+  input  logic [NPORT-1:0]            stream_pending,  // pops, fetches or writes on their way
   input  logic [NLINK-1:0]            error_crc,
   input  logic [NLINK-1:0]            error_count,
   input  logic [NLINK-1:0]            error_sequence,
@@ -72,7 +74,8 @@ module xch_seq
     SEQ_WAIT_READY,
     SEQ_READS,
     SEQ_WRITES,
-    SEQ_ABORT
+    SEQ_ABORT,
+    SEQ_FAIL
   } seq_state_t;
 
   // The gated branch stays open this many cycles after its last use.
@@ -100,6 +103,7 @@ module xch_seq
   logic [7:0]           ready_gap;
   logic                 links_ready;
   logic                 writes_done;
+  logic                 writes_quiet;
   logic                 timed_out;
   logic [24:0]          err_new;
   logic [NLINK-1:0]     ready_before;
@@ -146,6 +150,8 @@ module xch_seq
     end
   end
 
+  assign writes_quiet = ~(|stream_pending);
+
   // ERRORS
   // A reset of a link that the current phase sends to breaks its frame, as the stream reports for one it receives.
   always_comb begin
@@ -191,9 +197,11 @@ module xch_seq
       wait_count    <= '0;
       read_active   <= 1'b0;
       read_drain    <= 1'b0;
-      stream_run    <= 1'b0;
+      stream_run     <= 1'b0;
+      stream_discard <= 1'b0;
     end else begin
-      stream_run <= run & (state != SEQ_IDLE);
+      stream_run     <= run & (state != SEQ_IDLE);
+      stream_discard <= (state == SEQ_FAIL);
 
       // Sticky errors; a clear in the cycle that an error is raised leaves the new error set.
       err[24:0] <= (err_write ? (err & ~write_data[24:0]) : err) | err_new;
@@ -228,21 +236,24 @@ module xch_seq
       end
 
       case (state)
-        SEQ_IDLE: begin
+        SEQ_IDLE, SEQ_FAIL: begin
           // The ready phase walks to PHASE_CUR one step a cycle, as the partitions cross it in Gray code, once it
           // has been announced invalid long enough.
           if (ready_phase != phase_cur && ready_quiet == 4'(READY_SETTLE)) begin
             ready_phase <= ready_gap[7] ? ready_phase - 8'd1 : ready_phase + 8'd1;
           end
+
+          // After a failure the write streams discard their input until RUN is set again.
           if (run_start) begin
             if (phase_cur == phase_end) begin
               err[24] <= 1'b1;
             end else begin
               run          <= 1'b1;
               stop_request <= 1'b0;
+              state        <= SEQ_IDLE;
             end
           end
-          if (run && gate_live && ready_phase == phase_cur) begin
+          if (state == SEQ_IDLE && run && gate_live && ready_phase == phase_cur) begin
             state         <= SEQ_WAIT_READY;
             wait_count    <= '0;
             error_current <= 1'b0;
@@ -272,28 +283,29 @@ module xch_seq
         SEQ_WRITES: begin
           if (timed_out) begin
             state <= SEQ_ABORT;
-          end else if (writes_done && read_idle) begin
-            if (error_current || (|err_new[17:0])) begin
+          end else if (error_current || (|err_new[17:0])) begin
+            // A failed phase waits for its reads and its writes in flight, not for its streams.
+            if (read_idle && writes_quiet) begin
               failed <= {1'b1, phase_cur};
               run    <= 1'b0;
-              state  <= SEQ_IDLE;
+              state  <= SEQ_FAIL;
+            end
+          end else if (writes_done && read_idle) begin
+            // A run that stops here leaves the ready phase to the walk, so that it moves after its valid bit falls.
+            phase_cur     <= phase_next;
+            wait_count    <= '0;
+            error_current <= error_next;
+            error_next    <= 1'b0;
+            if (phase_next == phase_end) begin
+              err[24] <= 1'b1;
+              run     <= 1'b0;
+              state   <= SEQ_IDLE;
+            end else if (stop_request) begin
+              run   <= 1'b0;
+              state <= SEQ_IDLE;
             end else begin
-              // A run that stops here leaves the ready phase to the walk, so that it moves after its valid bit falls.
-              phase_cur     <= phase_next;
-              wait_count    <= '0;
-              error_current <= error_next;
-              error_next    <= 1'b0;
-              if (phase_next == phase_end) begin
-                err[24] <= 1'b1;
-                run     <= 1'b0;
-                state   <= SEQ_IDLE;
-              end else if (stop_request) begin
-                run   <= 1'b0;
-                state <= SEQ_IDLE;
-              end else begin
-                ready_phase <= phase_next;
-                state       <= SEQ_WAIT_READY;
-              end
+              ready_phase <= phase_next;
+              state       <= SEQ_WAIT_READY;
             end
           end
         end
@@ -304,11 +316,11 @@ module xch_seq
           if (read_done) begin
             read_active <= 1'b0;
           end
-          if (read_idle && !read_active) begin
+          if (read_idle && !read_active && writes_quiet) begin
             failed     <= {1'b1, phase_cur};
             run        <= 1'b0;
             read_drain <= 1'b0;
-            state      <= SEQ_IDLE;
+            state      <= SEQ_FAIL;
           end
         end
       endcase
@@ -386,7 +398,7 @@ module xch_seq
   // REGISTER VALUES
   assign ctrl_value   = {20'd0, rate, 7'd0, run};
   assign status_value = {3'd0, ready_valid, ready_phase, rx_rate, tx_rate, aligned, port_ready, 2'd0,
-                         (state != SEQ_IDLE) | (|stream_busy) | ~read_idle, run};
+                         ((state != SEQ_IDLE) & (state != SEQ_FAIL)) | (|stream_busy) | ~read_idle, run};
   assign phase_value  = {16'd0, phase_end, phase_cur};
   assign err_value    = {7'd0, err};
   assign failed_value = {23'd0, failed};

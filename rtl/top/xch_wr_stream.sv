@@ -9,10 +9,12 @@ module xch_wr_stream
 
   // Sequencer
   input  logic                    run,
+  input  logic                    discard,        // pop and drop the port's input, between a failure and RUN
   input  logic [7:0]              phase_cur,
   input  logic [7:0]              ready_phase,
   output logic [7:0]              phase,          // the phase this stream has not yet completed
   output logic                    busy,
+  output logic                    pending,        // pops, fetches or a write on their way
 
   // This port's fields of the four descriptors
   input  logic [NDESC-1:0]        desc_named,     // RX_MASK bit
@@ -166,7 +168,7 @@ module xch_wr_stream
   assign data_request  = (state == STREAM_DATA) & token & head_valid & mask_ok;
   assign data_bank     = head_entry[2:0];
   assign data_addr     = head_entry[8:3];
-  assign plain_request = ((state == STREAM_START) | (state == STREAM_END)) & token;
+  assign plain_request = ((state == STREAM_START) | (state == STREAM_END) | discard) & token;
 
   // Only the valid bit waits for the grant.
   always_comb begin
@@ -519,6 +521,7 @@ module xch_wr_stream
     end
   end
 
-  assign busy = (state != STREAM_WAIT) | in_flight | write_valid | entry_outstanding | mask_outstanding;
+  assign pending = in_flight | write_valid | entry_outstanding | mask_outstanding;
+  assign busy    = (state != STREAM_WAIT) | pending;
 
 endmodule
