@@ -74,7 +74,8 @@ module xch_wr_stream
     STREAM_DATA,
     STREAM_END,
     STREAM_END_WAIT,
-    STREAM_DRAIN
+    STREAM_DRAIN,
+    STREAM_TAIL
   } stream_state_t;
 
   typedef struct packed {
@@ -168,14 +169,15 @@ module xch_wr_stream
   assign data_request  = (state == STREAM_DATA) & token & head_valid & mask_ok;
   assign data_bank     = head_entry[2:0];
   assign data_addr     = head_entry[8:3];
-  assign plain_request = ((state == STREAM_START) | (state == STREAM_END) | discard) & token;
+  assign plain_request = ((state == STREAM_START) | (state == STREAM_END) | (state == STREAM_TAIL) | discard)
+                       & token;
 
   // Only the valid bit waits for the grant.
   always_comb begin
     pop_now.valid  = grant;
     pop_now.bank   = head_entry[2:0];
     pop_now.addr   = head_entry[8:3];
-    pop_now.masked = head_entry[9];
+    pop_now.masked = head_entry[9] & (state == STREAM_DATA);
     case (state)
       STREAM_START: pop_now.kind = POP_START;
       STREAM_END:   pop_now.kind = POP_END;
@@ -278,11 +280,24 @@ module xch_wr_stream
               error_count    <= end_count;
               error_sequence <= end_phase;
               error_broken   <= end_broken;
+              state          <= STREAM_DRAIN;
+            end else if (is_data) begin
+              error_count <= 1'b1;
+              state       <= STREAM_TAIL;
             end else begin
               error_count <= 1'b1;
+              state       <= STREAM_DRAIN;
             end
             frame_open <= 1'b0;
-            state      <= STREAM_DRAIN;
+          end
+        end
+
+        STREAM_TAIL: begin
+          // The rest of a frame that is too long is popped and dropped up to its end entry, so that it does not
+          // stay in the RX FIFO ahead of the next frame.
+          if (here.valid && is_end) begin
+            drain_count <= '0;
+            state       <= STREAM_DRAIN;
           end
         end
 
@@ -313,9 +328,10 @@ module xch_wr_stream
         state       <= STREAM_DRAIN;
       end
 
-      // A reset of the port breaks the frame that the phase expects.
+      // A reset of the port breaks the frame that the phase expects. The tail of a frame that has already failed
+      // reports nothing more.
       if (!LOCAL && state != STREAM_WAIT && state != STREAM_DRAIN && (!port_ready || lost)) begin
-        error_broken <= 1'b1;
+        error_broken <= (state != STREAM_TAIL);
         frame_open   <= 1'b0;
         drain_count  <= '0;
         state        <= STREAM_DRAIN;
