@@ -618,6 +618,7 @@ module abaya_xch (
     .read_done      (read_done),
     .read_idle      (read_idle),
     .read_first     (read_first),
+    .flit_out       (|out_valid),
     .stream_run     (stream_run),
     .stream_discard (stream_discard),
     .ready_phase    (ready_phase),

@@ -47,6 +47,7 @@ module xch_seq
   input  logic                        read_done,
   input  logic                        read_idle,
   input  logic                        read_first,
+  input  logic                        flit_out,        // a flit in the read crossbar output register
 
   // Write streams
   output logic                        stream_run,
@@ -92,6 +93,7 @@ module xch_seq
   logic [8:0]           failed;
   logic [15:0]          perf;
   logic [15:0]          perf_count;
+  logic [15:0]          perf_last;
   logic                 perf_counting;
   logic [19:0]          wait_count;
   logic                 error_current;
@@ -354,21 +356,26 @@ module xch_seq
 
   // THROUGHPUT
   // PERF counts from the first schedule access to the TX FIFO write of the last flit, which the partition makes two
-  // cycles after the crossbar output register.
+  // cycles after the crossbar output register. Empty slots after the last flit do not count.
   always_ff @(posedge clk) begin
     if (rst) begin
       perf          <= '0;
       perf_count    <= '0;
+      perf_last     <= '0;
       perf_counting <= 1'b0;
     end else begin
       if (read_first) begin
         perf_count    <= 16'd1;
+        perf_last     <= '0;
         perf_counting <= 1'b1;
       end else if (perf_counting && perf_count != 16'hFFFF) begin
         perf_count <= perf_count + 16'd1;
       end
+      if (perf_counting && flit_out) begin
+        perf_last <= (perf_count > 16'hFFFD) ? 16'hFFFF : perf_count + 16'd2;
+      end
       if (perf_counting && read_done && state == SEQ_READS) begin
-        perf          <= perf_count + 16'd1;
+        perf          <= perf_last;
         perf_counting <= 1'b0;
       end
     end
