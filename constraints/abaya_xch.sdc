@@ -165,7 +165,8 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency 941 -from [get_clocks apb_clk] -to [get_clocks core_clk]
   # APB to core paths end in synchronizers or are read under the synchronized request.
   set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-  # Core to APB: acknowledge, read data and the interrupt level, held stable while the acknowledge is out.
+  # Core to APB: acknowledge, read data and the interrupt level. The read data and error load only when an access
+  # completes and have no reset, so they stay stable while the acknowledge is out, also across a core reset.
   set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks apb_clk]
   # Core to APB paths end in synchronizers or are read under the synchronized acknowledge.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

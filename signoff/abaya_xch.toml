@@ -119,7 +119,7 @@ reason = "APB request and acknowledge levels, and the interrupt level from the s
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.result_rdata", "u_apb.result_error"]
-reason = "transfer fields and results, held stable while the request or the acknowledge is out"
+reason = "transfer fields, held stable while the request is out, and results, held stable while the acknowledge is out because they load only when an access completes and have no reset, so a core reset that clears the acknowledge after the APB side has synchronized it leaves them unchanged"
 
 # STRUCTURE
 [[allow]]

@@ -111,22 +111,27 @@ module xch_apb (
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      acknowledge  <= 1'b0;
-      performing   <= 1'b0;
-      result_rdata <= '0;
-      result_error <= 1'b0;
+      acknowledge <= 1'b0;
+      performing  <= 1'b0;
     end else begin
       if (access) begin
         performing <= 1'b1;
       end
       if (access_done) begin
-        performing   <= 1'b0;
-        acknowledge  <= 1'b1;
-        result_rdata <= access_rdata;
-        result_error <= access_error;
+        performing  <= 1'b0;
+        acknowledge <= 1'b1;
       end else if (!request_core) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The result has no reset. A core reset can clear the acknowledge after the APB side has already taken it
+  // into its synchronizer, and that side then completes the transfer with the result as the core left it.
+  always_ff @(posedge core_clk) begin
+    if (access_done) begin
+      result_rdata <= access_rdata;
+      result_error <= access_error;
     end
   end
 
