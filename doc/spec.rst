@@ -313,8 +313,9 @@ A link's write stream for phase ``w`` expects a start entry, ``WR_COUNT`` data e
 and an end entry. The start entry's phase must equal ``w``. Otherwise the stream reports
 a sequence error and discards the frame up to its end entry, then waits for another
 start entry. A data entry that comes where the end entry was expected counts as a count
-error, and the stream discards it and the rest of the frame up to its end entry. An end entry that comes early is a count error, and the write
-that was granted for it is cancelled. Any error bit in the end entry is copied into
+error, and the stream discards it and the rest of the frame up to its end entry. An end
+entry that comes early is a count error, and the write that was granted for it is
+cancelled. Any error bit in the end entry is copied into
 ``ERR``. The local stream has no start or end entries and takes exactly ``WR_COUNT[4]``
 flits for each phase that names it.
 
@@ -507,8 +508,8 @@ reports no error in that input. A local flit discarded this way returns its cred
 the array. The host replays the phase by setting ``RUN`` again once no frame of the
 failed phase is on its way. Once that write has completed, every neighbour sends all of
 its frames of the phase again, and the array sends every local flit from the failed
-phase on. A phase number in every START and END word keeps a late frame from being taken for the
-next phase.
+phase on. A phase number in every START and END word keeps a late frame from being
+taken for the next phase.
 
 Link protocol
 -------------
