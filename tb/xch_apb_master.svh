@@ -25,6 +25,7 @@
       apb_pwrite <= request.write;
       apb_paddr <= request.addr;
       apb_pwdata <= request.wdata;
+      request.setup_at = $realtime;
       @(negedge apb_clk);
       apb_penable <= 1'b1;
       waited = 0;

@@ -51,6 +51,7 @@ package xch_tb_pkg;
     bit          error;
     bit          abandoned;
     bit          done = 1'b0;
+    realtime     setup_at = 0;   // start of the setup phase
   endclass
 
   apb_request apb_queue [$];

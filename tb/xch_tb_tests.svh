@@ -1,3 +1,5 @@
+    `include "xch_tb_replay_cases.svh"
+
     // WORKLOAD
     // Phase 0 sends the flits of read slot 63 and fills 64 words of banks 0 to 3 from the links. Phase 1
     // reads those 256 words, one bank per link port in every slot, and writes the other half.
@@ -118,6 +120,10 @@
       knobs = random_knobs(8);
       plan_phase(8'd0, knobs);
       run_phases(8'd0, 8'd1, 20000.0);
+
+      // Empty read slots after the last flit
+      perf_tail_case(8'd1, 13, 3);
+      perf_tail_case(8'd2, 29, 12);
     endtask
 
     // Each port named in ports writes count masked entries into a bank of its own, the links with gap idle words
@@ -818,8 +824,7 @@
           far_tolerant[i] = 1'b0;
         loc_tolerant = 1'b0;
       end
-      queue_phase(q, 1'b1);
-      start_run(q, q + 8'd1);
+      replay_run(q, q + 8'd1);
       wait_run_end(30000.0, err, failed, phase);
       if (err != (32'h1 << ERR_DONE))
         fail($sformatf("replay of phase %0d after %s: ERR 0x%08h, FAILED 0x%08h", q, kind.name(), err, failed));
@@ -829,8 +834,9 @@
     endtask
 
     // Every link delivers 40 flits at one a cycle into different words of bank 0, four times the rate that
-    // the conflict bound allows. The rotation shares the bank among the links, so each RX FIFO overflows and
-    // each link reports a broken frame. The replay writes each link into a bank of its own.
+    // the conflict bound allows. The rotation shares the bank among the links, so the RX FIFOs overflow. Only
+    // errors up to FAILED are reported, so at least one link reports a broken frame, and the others may
+    // report their own errors too. The replay writes each link into a bank of its own.
     static task overflow_case(input logic [7:0] q);
       xch_phase_io io;
       phase_knobs knobs;
@@ -866,8 +872,8 @@
       start_run(q, q + 8'd1);
       wait_run_end(30000.0, err, failed, phase);
       allowed = (32'hF << ERR_CRC) | (32'hF << ERR_COUNT) | (32'hF << ERR_SEQ);
-      if ((err & (32'hF << ERR_BROKEN)) != (32'hF << ERR_BROKEN) || (err & ~(allowed | (32'hF << ERR_BROKEN))) != 0)
-        fail($sformatf("four links at full rate into bank 0: ERR 0x%08h, expected a broken frame on every link", err));
+      if ((err & (32'hF << ERR_BROKEN)) == 0 || (err & ~(allowed | (32'hF << ERR_BROKEN))) != 0)
+        fail($sformatf("four links at full rate into bank 0: ERR 0x%08h, expected a broken frame on a link", err));
       if (failed[8:0] != {1'b1, q} || phase[7:0] != q)
         fail($sformatf("four links at full rate into bank 0: FAILED 0x%08h, PHASE 0x%08h", failed, phase));
       note($sformatf("four links at full rate into bank 0 failed phase %0d with ERR 0x%08h", q, err));
@@ -884,7 +890,10 @@
         knobs.rx_count[p] = 40;
       plan_io[int'(q)] = io;
       plan_knobs[int'(q)] = knobs;
-      run_phases(q, q + 8'd1, 20000.0);
+      peers_ready(q);
+      sync_model();
+      replay_run(q, q + 8'd1);
+      expect_replay("four links at full rate into bank 0", q + 8'd1);
       check_last_writes(q);
     endtask
 
@@ -949,6 +958,7 @@
       stall_to_links = 1'b1;
       error_case(INJECT_READ_STALL, 8'd17, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
       stall_to_links = 1'b0;
+      replay_cases(8'd18);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -1251,6 +1261,7 @@
       reg_expect(REG_STATUS, 32'h0000_0001, 32'h0, "STATUS RUN with PHASE_CUR equal to PHASE_END");
       reg_expect(REG_ERR, 32'hFFFF_FFFF, 32'h1 << ERR_DONE, "ERR with PHASE_CUR equal to PHASE_END");
       clear_err();
+      reset_apb_sweep();
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -1577,8 +1588,7 @@
         #(200.0);
         far_tolerant[p] = 1'b0;
         far_cut[p] = 1'b0;
-        queue_phase(q, 1'b1);
-        start_run(q, q + 8'd1);
+        replay_run(q, q + 8'd1);
         wait_run_end(20000.0, err, failed, phase);
         if (err != (32'h1 << ERR_DONE))
           fail($sformatf("replay after the reset of port %0d: ERR 0x%08h, FAILED 0x%08h", p, err, failed));
