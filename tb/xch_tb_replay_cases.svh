@@ -10,6 +10,13 @@
         queue_phase(8'(q), 1'b1, 1'b0);
     endtask
 
+    // A far end sends no frame of the failed phase while the ready phase is invalid, and sends them all after
+    // the replay's RUN, so the frames that it has not started are dropped from its queue
+    static function void forget_unsent_frames();
+      for (int p = 0; p < LINKS; p++)
+        far_tx_queue[p].delete();
+    endfunction
+
     static task wait_far_idle(input string name);
       realtime start;
       bit busy;

@@ -763,6 +763,7 @@
       start_run(q, q + 8'd1);
       wait_run_end(30000.0, err, failed, phase);
       far_skew[p][1] = saved_skew;
+      forget_unsent_frames();
 
       // A phase that times out waiting for a peer issues no read, and one stalled in its reads sends at most
       // the local flits that the array had credits for
@@ -871,6 +872,7 @@
       sync_model();
       start_run(q, q + 8'd1);
       wait_run_end(30000.0, err, failed, phase);
+      forget_unsent_frames();
       allowed = (32'hF << ERR_CRC) | (32'hF << ERR_COUNT) | (32'hF << ERR_SEQ);
       if ((err & (32'hF << ERR_BROKEN)) == 0 || (err & ~(allowed | (32'hF << ERR_BROKEN))) != 0)
         fail($sformatf("four links at full rate into bank 0: ERR 0x%08h, expected a broken frame on a link", err));
@@ -1569,6 +1571,7 @@
         reg_read(REG_STATUS, err);
 
         wait_run_end(20000.0, err, failed, phase);
+        forget_unsent_frames();
         allowed = (32'h1 << (ERR_CRC + p)) | (32'h1 << (ERR_COUNT + p)) | (32'h1 << (ERR_SEQ + p));
         if (!err[ERR_BROKEN + p] || (err & ~(allowed | (32'h1 << (ERR_BROKEN + p)))) != 0)
           fail($sformatf("port %0d reset in phase %0d: ERR 0x%08h, expected a broken frame on the port", p, q, err));
