@@ -36,7 +36,8 @@
       end while (busy);
     endtask
 
-    // Reads back every word that the given ports of phase q wrote. The words are listed before the reads.
+    // Reads back every word that the given ports of phase q wrote. The words are listed before any read,
+    // because Verilator 5.046 lost a count kept across the reads of nested loops here.
     static task check_phase_writes(input logic [7:0] q, input logic [4:0] ports, input string name);
       flit_t data;
       flit_t wide;
@@ -120,6 +121,8 @@
       wait_run_end(20000.0, err, failed, phase);
       if (err != (32'h1 << ERR_DONE) || phase[7:0] != last_plus_one)
         fail($sformatf("%s: replay gave ERR 0x%08h, FAILED 0x%08h, PHASE 0x%08h", name, err, failed, phase));
+      else
+        note($sformatf("%s: replay passed", name));
       drain(3000.0);
       clear_err();
     endtask
