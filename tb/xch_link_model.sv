@@ -14,7 +14,6 @@ module xch_link_model #(
   import xch_ref_pkg::*;
   import xch_tb_pkg::*;
 
-  localparam int ALIGN_EVERY = 8;
   localparam int HISTORY = 8;
 
   function automatic void control_word(input logic [7:0] kind, input logic [23:0] payload,
@@ -35,6 +34,9 @@ module xch_link_model #(
   int           rate_flush;
   bit           last_align;                 // the word before was ALIGN
   logic [31:0]  send_crc;
+  int           lead_left;                  // idle words left before the ALIGN that follows a bad word
+  bit           loop_primed;
+  int           loop_underruns;
 
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
@@ -44,9 +46,12 @@ module xch_link_model #(
     rx_lane_data = '0;
     rx_lane_ctl = 4'hF;
     sending = null;
-    since_align = ALIGN_EVERY;
+    since_align = 8;
     rate_flush = 0;
     last_align = 1'b0;
+    lead_left = -1;
+    loop_primed = 1'b0;
+    loop_underruns = 0;
     wait_words = 0;
     gap_left = 0;
     send_index = 0;
@@ -73,7 +78,27 @@ module xch_link_model #(
     bit switch_rate;
     switch_rate = 1'b0;
 
-    if (far_lane_probe[PORT]) begin
+    // Loopback: the RX PHY delivers the words of another port's TX lanes two words late. A word
+    // missing after a rate switch comes out as IDLE.
+    if (far_loop_from[PORT] >= 0) begin
+      logic [131:0] word;
+      if (!loop_primed && loop_words[far_loop_from[PORT]].size() >= 2)
+        loop_primed = 1'b1;
+      if (loop_primed && loop_words[far_loop_from[PORT]].size() > 0) begin
+        word = loop_words[far_loop_from[PORT]].pop_front();
+        {ctl, data} = word;
+        if (ctl == 4'hF && data[31:24] == TYPE_RATE && same_payload(data)) begin
+          far_rate_target[PORT] = data[0];
+          switch_rate = 1'b1;
+        end
+      end else begin
+        if (loop_primed)
+          loop_underruns++;
+        loop_primed = 1'b0;
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+      end
+
+    end else if (far_lane_probe[PORT]) begin
       control_word(TYPE_IDLE, 24'h0, data, ctl);
       data[32*PORT+24 +: 8] = TYPE_READY;
 
@@ -128,6 +153,18 @@ module xch_link_model #(
         far_tx_busy[PORT] = 1'b0;
       end
 
+    // A word of unknown type, idle words, then the ALIGN ahead of the waiting START
+    end else if (lead_left >= 0) begin
+      if (lead_left > 0) begin
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+        since_align++;
+      end else begin
+        control_word(TYPE_ALIGN, marker_payload(), data, ctl);
+        marker_sent();
+        since_align = 0;
+      end
+      lead_left--;
+
     // A RATE word is followed by IDLE words at the old rate until every skewed lane has carried it
     end else if (far_rate_target[PORT] != far_tx_rate[PORT]) begin
       if (far_rate_word[PORT] && rate_flush == 0)
@@ -141,13 +178,18 @@ module xch_link_model #(
       end
       since_align++;
 
+    end else if (far_abort[PORT]) begin
+      control_word(TYPE_ABORT, 24'h0, data, ctl);
+      far_abort[PORT] = 1'b0;
+      since_align++;
+
     end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]
                  || far_state() != far_state_sent[PORT]) begin
       control_word(TYPE_READY, marker_payload(), data, ctl);
       marker_sent();
       since_align++;
 
-    end else if (since_align >= ALIGN_EVERY - 1) begin
+    end else if (since_align >= far_align_every[PORT] - 1) begin
       control_word(TYPE_ALIGN, marker_payload(), data, ctl);
       marker_sent();
       since_align = 0;
@@ -160,6 +202,11 @@ module xch_link_model #(
       if (wait_words < head.start_delay) begin
         wait_words++;
         control_word(TYPE_IDLE, 24'h0, data, ctl);
+        since_align++;
+      end else if (head.bad_lead >= 0) begin
+        control_word(8'h99, 24'h0, data, ctl);
+        lead_left = head.bad_lead;
+        head.bad_lead = -1;
         since_align++;
       end else if (!last_align) begin
         // Every START follows an ALIGN word directly, as the framer sends it
@@ -218,6 +265,9 @@ module xch_link_model #(
 
   // RECEIVE FROM THE DUT
   bit          in_frame;
+  bit          align_before;               // the word taken before was ALIGN, at a known rate
+  bit          align_twice;                // reported once a run
+  bit          rate_switching;             // a RATE word was taken and no ALIGN yet at the new rate
   logic [7:0]  frame_phase;
   flit_t       frame_data [$];
   logic [31:0] frame_crc;
@@ -227,6 +277,9 @@ module xch_link_model #(
 
   initial begin
     in_frame = 1'b0;
+    align_before = 1'b0;
+    align_twice = 1'b0;
+    rate_switching = 1'b0;
     epoch = 0;
     idle_since_align = 0;
   end
@@ -255,8 +308,27 @@ module xch_link_model #(
     kind = data[31:24];
     payload = data[23:0];
 
+    for (int r = 0; r < LINKS; r++)
+      if (far_loop_from[r] == PORT) begin
+        loop_words[PORT].push_back({ctl, data});
+        break;
+      end
+
+    // The PHY takes one word a cycle of the transmit rate, so a word held on the lanes goes out twice
+    if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
+      if (align_before && checks_on && !far_tolerant[PORT] && !align_twice) begin
+        align_twice = 1'b1;
+        fail($sformatf("port %0d: two ALIGN words back to back on the TX lanes at R%0d%0s", PORT, far_rx_rate[PORT] + 1,
+                       rate_switching ? " after a RATE word" : ""));
+      end
+      align_before = far_aligned[PORT] || rate_switching;
+    end else begin
+      align_before = 1'b0;
+    end
+
     if (epoch != reset_epoch[PORT]) begin
       epoch = reset_epoch[PORT];
+      rate_switching = 1'b0;
       if (in_frame)
         frame_aborted(PORT, frame_phase, frame_data.size());
       in_frame = 1'b0;
@@ -280,6 +352,7 @@ module xch_link_model #(
     if (!far_aligned[PORT]) begin
       if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
         far_aligned[PORT] = 1'b1;
+        rate_switching = 1'b0;
         idle_since_align = 0;
         if (verbose)
           note($sformatf("port %0d: far end aligned at R%0d", PORT, far_rx_rate[PORT] + 1));
@@ -396,6 +469,7 @@ module xch_link_model #(
         // The DUT's ready phase is taken again from its first ALIGN or READY at the new rate
         far_rx_rate[PORT] = payload[0];
         far_aligned[PORT] = 1'b0;
+        rate_switching = 1'b1;
         dut_ready_valid[PORT] = 1'b0;
         if (verbose)
           note($sformatf("port %0d: RATE word to R%0d", PORT, payload[0] + 1));

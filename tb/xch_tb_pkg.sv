@@ -17,6 +17,7 @@ package xch_tb_pkg;
     int         control_index = -1;   // data word replaced by a control word of control_type
     logic [7:0] control_type = 8'h00;
     bit         control_mixed = 1'b0; // lane 2 of that word carries another payload
+    int         bad_lead = -1;        // idle words between a word of unknown type and the ALIGN ahead of START
   endclass
 
   localparam real R1_PERIOD = 0.941;
@@ -90,6 +91,10 @@ package xch_tb_pkg;
   bit         far_rx_rate_force [LINKS] = '{default: 0};
   bit         far_rx_rate_forced [LINKS] = '{default: 0};
   bit         far_lane_probe [LINKS] = '{default: 0};     // READY on lane p alone, IDLE on the other lanes
+  bit         far_abort [LINKS] = '{default: 0};          // one ABORT word once the rate switch is done, as after a reset
+  int         far_align_every [LINKS] = '{default: 8};
+  int         far_loop_from [LINKS] = '{-1, -1, -1, -1};  // RX lanes carry that port's TX lanes
+  logic [131:0] loop_words [LINKS][$];                    // TX words of each port, as its PHY takes them
 
   // PHY CLOCKS HELD LOW
   bit         link_clock_stopped [LINKS][4] = '{default: '{default: 0}};   // tx r1, tx r2, rx r1, rx r2

@@ -1,3 +1,5 @@
+    `include "xch_tb_link_cases.svh"
+
     // WORKLOAD
     // Phase 0 sends the flits of read slot 63 and fills 64 words of banks 0 to 3 from the links. Phase 1
     // reads those 256 words, one bank per link port in every slot, and writes the other half.
@@ -297,6 +299,7 @@
       check_last_writes(q + 8'd3);
 
       single_masked_links(q + 8'd4);
+      conflict_bound_cases(q + 8'd8);
 
       check_bank_words(8, 0);
       check_bank_words(8, 1);
@@ -638,6 +641,8 @@
       wait_rates(4'h0, 4'h0, 4'hF, 5000.0);
       plan_phase(8'd11, random_knobs(8));
       run_phases(8'd11, 8'd12, 20000.0);
+      unannounced_rate_cases(8'd12);
+      loopback_cases(8'd15);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
@@ -949,6 +954,7 @@
       stall_to_links = 1'b1;
       error_case(INJECT_READ_STALL, 8'd17, 0, 32'h1 << ERR_TIMEOUT, 32'h0, ERR_ALL);
       stall_to_links = 1'b0;
+      bad_lead_cases(8'd18);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask

@@ -1,0 +1,304 @@
+    // CASE RUNS
+    // A case runs with TIMEOUT set, so a phase that loses a frame fails by the timeout and the run goes
+    // on to the next case
+    static task start_case(input logic [7:0] first, input logic [7:0] last_plus_one, input int timeout_cycles);
+      for (int p = 0; p < LINKS; p++) begin
+        far_ready[p] = last_plus_one - 8'd1;
+        far_ready_valid[p] = 1'b1;
+      end
+      sync_model();
+      reg_write(REG_TIMEOUT, timeout_cycles);
+      start_run(first, last_plus_one);
+    endtask
+
+    static task end_case(input logic [7:0] first, input logic [7:0] last_plus_one, input int timeout_cycles,
+                         input string what);
+      logic [31:0] err;
+      logic [31:0] failed;
+      logic [31:0] phase;
+      int errors_before;
+      errors_before = error_count;
+      wait_run_end(timeout_cycles * core_period + 5000.0, err, failed, phase);
+      reg_write(REG_TIMEOUT, 32'd0);
+      if (err != (32'h1 << ERR_DONE) || phase[7:0] != last_plus_one) begin
+        fail($sformatf("%s, phases %0d to %0d: ERR 0x%08h, FAILED 0x%08h, PHASE_CUR %0d", what, first,
+                       last_plus_one - 8'd1, err, failed, phase[7:0]));
+        for (int q = int'(first); q != int'(last_plus_one); q = (q + 1) % 256)
+          model.forget_writes(8'(q));
+        #(2000.0);
+        clear_traffic();
+        clear_err();
+        return;
+      end
+      drain(3000.0);
+      clear_err();
+      for (int q = int'(first); q != int'(last_plus_one); q = (q + 1) % 256)
+        check_last_writes(8'(q));
+      if (error_count == errors_before)
+        note($sformatf("%s, phases %0d to %0d passed", what, first, last_plus_one - 8'd1));
+    endtask
+
+    // CONFLICT BOUND
+    // Phase q has no read slot and takes unmasked writes only. Each link entry i of a port writes word
+    // addr[i] of bank bank[i]; the caller fills the write entries before it plans the phase.
+    static function void plan_write_phase(logic [7:0] q, int counts [LINKS]);
+      xch_phase_io io;
+      phase_knobs knobs;
+      logic [4:0] rxm;
+      int k;
+      k = int'(q[1:0]);
+      io = new;
+      knobs = new;
+      rxm = '0;
+      for (int p = 0; p < LINKS; p++)
+        rxm[p] = counts[p] > 0;
+      model.set_desc(k, 64 * k, 1, 5'h00, rxm);
+      model.rd_sched[64 * k] = '0;
+      model.rd_dirty[64 * k] = 1'b1;
+      model.set_desc_port(k, LOCAL, 0, 0, 0);
+      for (int p = 0; p < LINKS; p++) begin
+        model.set_desc_port(k, p, 64 * k + 12 * p, counts[p], 64 * k + 12 * p);
+        knobs.rx_count[p] = counts[p];
+        for (int i = 0; i < counts[p]; i++)
+          io.rx_data[p].push_back({$urandom, $urandom, $urandom, $urandom});
+      end
+      model.predict_reads(q, io);
+      model.apply_writes(q, io);
+      plan_io[int'(q)] = io;
+      plan_knobs[int'(q)] = knobs;
+    endfunction
+
+    static function void set_link_entry(logic [7:0] q, int p, int i, int bank, int addr);
+      int k;
+      k = int'(q[1:0]);
+      model.set_write_entry(64 * k + 12 * p + i / 6, i % 6, bank, addr, 1'b0);
+    endfunction
+
+    // Reads back every word that port p wrote into bank in phase q
+    static task check_port_bank(input logic [7:0] q, input int p, input int bank, input string what);
+      flit_t data;
+      flit_t wide;
+      int k;
+      int mask_index;
+      int entry_bank;
+      int addr;
+      int word;
+      int checked;
+      k = int'(q[1:0]);
+      mask_index = 0;
+      checked = 0;
+      for (int i = 0; i < model.wr_count(k, p); i++) begin
+        model.write_entry(k, p, i, mask_index, entry_bank, addr, wide);
+        word = {25'h0, ~q[0], 6'(addr)};
+        if (entry_bank == bank) begin
+          macro_read(TARGET_BANK + bank, word, data, 4);
+          if (((data ^ model.bank_data[bank][word]) & model.bank_care[bank][word]) != '0)
+            fail($sformatf("%s: port %0d entry %0d, bank %0d word %0d reads %h, expected %h", what, p, i, bank,
+                           word, data, model.bank_data[bank][word]));
+          checked++;
+        end
+      end
+      if (checked == 0)
+        fail($sformatf("%s: no word of port %0d in bank %0d to check", what, p, bank));
+    endtask
+
+    static task conflict_bound_cases(input logic [7:0] q);
+      int counts [LINKS];
+      int errors_before;
+      string what;
+
+      // Link xp writes 52 entries into bank 2 and yn writes its entries 6 to 17 there, so bank 2 takes 24
+      // flits in 12 cycles while both links run at line rate
+      what = "R2-3 two links at R1 into bank 2";
+      errors_before = error_count;
+      counts = '{52, 0, 0, 24};
+      for (int i = 0; i < 52; i++)
+        set_link_entry(q, 0, i, 2, i);
+      for (int i = 0; i < 24; i++)
+        if (i >= 6 && i < 18)
+          set_link_entry(q, 3, i, 2, 46 + i);
+        else
+          set_link_entry(q, 3, i, 4, i);
+      plan_write_phase(q, counts);
+      queue_phase(q, 1'b1);
+      start_case(q, q + 8'd1, 8000);
+      end_case(q, q + 8'd1, 8000, what);
+      if (error_count == errors_before)
+        check_port_bank(q, 3, 2, what);
+      for (int i = 0; i < 3 && error_count == errors_before; i++) begin
+        flit_t data;
+        int word;
+        word = {25'h0, ~q[0], 6'(10 + 10 * i)};
+        macro_read(TARGET_BANK + 2, word, data, 4);
+        if (((data ^ model.bank_data[2][word]) & model.bank_care[2][word]) != '0)
+          fail($sformatf("%s: port 0, bank 2 word %0d reads %h, expected %h", what, word, data,
+                         model.bank_data[2][word]));
+      end
+
+      // Every link writes 40 entries into a bank of its own, apart from entries 16 to 18, which go to
+      // three words of bank 5 of its own: 12 flits for bank 5 within a few cycles
+      what = "R2-3 four links at R1 with three flits each into bank 5";
+      errors_before = error_count;
+      counts = '{40, 40, 40, 40};
+      for (int p = 0; p < LINKS; p++)
+        for (int i = 0; i < 40; i++)
+          if (i >= 16 && i < 19)
+            set_link_entry(q + 8'd1, p, i, 5, 3 * p + i - 16);
+          else
+            set_link_entry(q + 8'd1, p, i, p, i);
+      plan_write_phase(q + 8'd1, counts);
+      queue_phase(q + 8'd1, 1'b1);
+      start_case(q + 8'd1, q + 8'd2, 8000);
+      end_case(q + 8'd1, q + 8'd2, 8000, what);
+      for (int p = 0; p < LINKS && error_count == errors_before; p++)
+        check_port_bank(q + 8'd1, p, 5, what);
+    endtask
+
+    // BAD WORD AHEAD OF A FRAME
+    // Every link's frame of phase q follows a control word of unknown type and lead idle words, then the
+    // ALIGN and START. The phase must take every frame with no error.
+    static task bad_lead_phase(input logic [7:0] q, input int lead [LINKS], input string what);
+      phase_knobs knobs;
+      knobs = random_knobs(8);
+      for (int p = 0; p < LINKS; p++) begin
+        knobs.rx_count[p] = $urandom_range(8, 2);
+        knobs.gap[p] = 2;
+      end
+      plan_phase(q, knobs);
+      queue_phase(q, 1'b1);
+      for (int p = 0; p < LINKS; p++)
+        far_tx_queue[p][far_tx_queue[p].size() - 1].bad_lead = lead[p];
+      start_case(q, q + 8'd1, 6000);
+      end_case(q, q + 8'd1, 6000, what);
+    endtask
+
+    static task bad_lead_cases(input logic [7:0] q);
+      int saved_skew [LINKS][4];
+      saved_skew = far_skew;
+      for (int p = 0; p < LINKS; p++)
+        for (int l = 0; l < 4; l++)
+          far_skew[p][l] = 0;
+      bad_lead_phase(q, '{0, 1, 2, 3}, "M-2 word 0x99 ahead of ALIGN and START, lanes in step");
+      for (int p = 0; p < LINKS; p++)
+        for (int l = 0; l < 4; l++)
+          far_skew[p][l] = $urandom_range(3, 0);
+      far_skew[0][$urandom_range(3, 0)] = 3;
+      bad_lead_phase(q + 8'd1, '{0, 3, 2, 1}, "M-2 word 0x99 ahead of ALIGN and START, lane skew up to 3 words");
+      bad_lead_phase(q + 8'd2, '{1, 0, 3, 2}, "M-2 word 0x99 ahead of ALIGN and START, lane skew up to 3 words");
+      far_skew = saved_skew;
+    endtask
+
+    // RATE CHANGE WITH NO RATE WORD
+    // Phase q names port p, whose far end has just changed its transmit rate without a RATE word reaching
+    // the DUT. The receiver must find the new rate by its hunt within 4096 of its cycles.
+    static task unannounced_rate_phase(input logic [7:0] q, input int p, input string what);
+      phase_knobs knobs;
+      knobs = random_knobs(8);
+      knobs.rx_count[p] = $urandom_range(8, 2);
+      plan_phase(q, knobs);
+      queue_phase(q, 1'b1);
+      start_case(q, q + 8'd1, 12000);
+      end_case(q, q + 8'd1, 12000, what);
+    endtask
+
+    static task unannounced_rate_cases(input logic [7:0] q);
+      int p;
+      int saved_skew [4];
+      p = 1;
+      saved_skew = far_skew[p];
+      for (int l = 0; l < 4; l++)
+        far_skew[p][l] = 0;
+      far_tolerant[p] = 1'b1;
+      #(300.0);
+      wait_links(4'hF, 5000.0);
+      far_tolerant[p] = 1'b0;
+
+      // An ALIGN every 7 words, so a receiver at half the rate meets one whichever words it samples
+      far_align_every[p] = 7;
+      far_rate_word[p] = 1'b0;
+      far_rate_target[p] = 1'b1;
+      unannounced_rate_phase(q, p, "R2-6 far end of xn to R2, its RATE word lost");
+      far_rate_target[p] = 1'b0;
+      unannounced_rate_phase(q + 8'd1, p, "R2-6 far end of xn to R1, its RATE word lost");
+
+      // Both ends at R2, then the far die alone is reset and comes back at R1 with ABORT. Its receiver
+      // is taken to have found the DUT's R2 by its own hunt.
+      far_rate_word[p] = 1'b1;
+      rate_request[p] = 1'b1;
+      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
+      fork
+        far_follow_rate(p, 1'b1);
+      join_none
+      wait_rates(4'(1 << p), 4'(1 << p), 4'hF, 10000.0);
+      far_rate_word[p] = 1'b0;
+      far_rate_target[p] = 1'b0;
+      far_abort[p] = 1'b1;
+      far_aligned[p] = 1'b0;
+      unannounced_rate_phase(q + 8'd2, p, "R2-6 far die of xn reset alone at R2, back at R1 with ABORT");
+
+      far_rate_word[p] = 1'b1;
+      far_align_every[p] = 8;
+      rate_request[p] = 1'b0;
+      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
+      wait_rates(4'h0, 4'h0, 4'hF, 10000.0);
+      far_skew[p] = saved_skew;
+    endtask
+
+    // RATE SWITCH IN LOOPBACK
+    // The TX lanes of xp and yp reach the RX lanes of xn and yn through the far ends' lane skew, and
+    // phases first and first+1 send every xp and yp flit back into the die while the links switch to the
+    // new rate between frames.
+    static task loopback_switch(input logic [7:0] first, input bit rate, input string what);
+      phase_knobs knobs;
+      xch_phase_io io;
+      int starts;
+      for (int i = 0; i < 2; i++) begin
+        knobs = random_knobs(10);
+        knobs.slots = 10;
+        knobs.tx_count[0] = $urandom_range(10, 4);
+        knobs.tx_count[2] = $urandom_range(10, 4);
+        knobs.tx_count[1] = 0;
+        knobs.tx_count[3] = 0;
+        knobs.rx_count[1] = knobs.tx_count[0];
+        knobs.rx_count[3] = knobs.tx_count[2];
+        knobs.zero_pct = 0;
+        plan_phase(first + 8'(i), knobs);
+
+        // The looped ports write what xp and yp read, applied again over the planned flits
+        io = plan_io[int'(first) + i];
+        io.rx_data[1] = io.tx_data[0];
+        io.rx_data[3] = io.tx_data[2];
+        model.apply_writes(first + 8'(i), io);
+        queue_phase(first + 8'(i), 1'b1);
+        far_tx_queue[1].delete();
+        far_tx_queue[3].delete();
+      end
+      starts = starts_seen[0];
+      start_case(first, first + 8'd2, 8000);
+      while (starts_seen[0] == starts)
+        #(core_period);
+      rate_request = {4{rate}};
+      reg_write(REG_CTRL, {20'h0, rate_request, 8'h01});
+      fork
+        far_follow_rate(0, rate);
+        far_follow_rate(2, rate);
+      join_none
+      end_case(first, first + 8'd2, 8000, what);
+      wait_rates({4{rate}}, {4{rate}}, 4'hF, 5000.0);
+    endtask
+
+    static task loopback_cases(input logic [7:0] first);
+      for (int p = 0; p < LINKS; p++)
+        loop_words[p].delete();
+      far_loop_from[1] = 0;
+      far_loop_from[3] = 2;
+      wait_links(4'hF, 5000.0);
+      loopback_switch(first, 1'b1, "xp to xn and yp to yn in loopback, switch to R2 under traffic");
+      loopback_switch(first + 8'd2, 1'b0, "xp to xn and yp to yn in loopback, switch to R1 under traffic");
+      far_loop_from[1] = -1;
+      far_loop_from[3] = -1;
+      far_rate_target[1] = far_tx_rate[1];
+      far_rate_target[3] = far_tx_rate[3];
+      wait_links(4'hF, 5000.0);
+    endtask
+
