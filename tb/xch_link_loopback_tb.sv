@@ -163,6 +163,7 @@ module xch_link_loopback_tb;
 
   // CORE-SIDE DRIVER
   int          tx_credits = 0;
+  localparam int RX_FIFO_DEPTH = 32;
   int          tokens     = 0;
   int          flits_sent = 0;
   int          entries_checked = 0;
@@ -307,18 +308,18 @@ module xch_link_loopback_tb;
     end
   endtask
 
-  // Holds the pops while a frame of 14 flits fills all 16 entries of the RX FIFO, keeps it full while the
-  // lanes carry only idle words, and then checks every entry as it is popped
+  // Holds the pops while a frame fills every entry of the RX FIFO with its start entry, flits and end
+  // entry, keeps it full while the lanes carry only idle words, and then checks every entry as it is popped
   task automatic fill_rx_fifo(input string what);
     int limit = 2000;
     pop_enable = 1'b0;
-    queue_frame(cfg_ready_phase, 14);
-    while (tokens < 16 && limit > 0) begin
+    queue_frame(cfg_ready_phase, RX_FIFO_DEPTH - 2);
+    while (tokens < RX_FIFO_DEPTH && limit > 0) begin
       @(posedge core_clk);
       limit--;
     end
-    if (tokens != 16) begin
-      fail($sformatf("%s: RX FIFO holds %0d tokens with pops held, expected 16", what, tokens));
+    if (tokens != RX_FIFO_DEPTH) begin
+      fail($sformatf("%s: RX FIFO holds %0d tokens with pops held, expected %0d", what, tokens, RX_FIFO_DEPTH));
     end
     wait_core(40);
     pop_enable = 1'b1;
@@ -446,8 +447,9 @@ module xch_link_loopback_tb;
     run_phases(2, "after TX reset");
 
     // RX FIFO full at each write position
-    // A one-flit frame ahead of each fill moves the write pointer on by 3 entries, so 16 fills cover every entry.
-    for (int position = 0; position < 16; position++) begin
+    // A one-flit frame ahead of each fill moves the write pointer on by 3 entries, so one fill for each entry
+    // covers them all.
+    for (int position = 0; position < RX_FIFO_DEPTH; position++) begin
       wait_link(1'b0, "RX FIFO full");
       queue_frame(cfg_ready_phase, 1);
       wait_drained("RX FIFO full");

@@ -35,8 +35,6 @@ module xch_link_model #(
   bit           last_align;                 // the word before was ALIGN
   logic [31:0]  send_crc;
   int           lead_left;                  // idle words left before the ALIGN that follows a bad word
-  bit           loop_primed;
-  int           loop_underruns;
 
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
@@ -50,8 +48,6 @@ module xch_link_model #(
     rate_flush = 0;
     last_align = 1'b0;
     lead_left = -1;
-    loop_primed = 1'b0;
-    loop_underruns = 0;
     wait_words = 0;
     gap_left = 0;
     send_index = 0;
@@ -78,27 +74,7 @@ module xch_link_model #(
     bit switch_rate;
     switch_rate = 1'b0;
 
-    // Loopback: the RX PHY delivers the words of another port's TX lanes two words late. A word
-    // missing after a rate switch comes out as IDLE.
-    if (far_loop_from[PORT] >= 0) begin
-      logic [131:0] word;
-      if (!loop_primed && loop_words[far_loop_from[PORT]].size() >= 2)
-        loop_primed = 1'b1;
-      if (loop_primed && loop_words[far_loop_from[PORT]].size() > 0) begin
-        word = loop_words[far_loop_from[PORT]].pop_front();
-        {ctl, data} = word;
-        if (ctl == 4'hF && data[31:24] == TYPE_RATE && same_payload(data)) begin
-          far_rate_target[PORT] = data[0];
-          switch_rate = 1'b1;
-        end
-      end else begin
-        if (loop_primed)
-          loop_underruns++;
-        loop_primed = 1'b0;
-        control_word(TYPE_IDLE, 24'h0, data, ctl);
-      end
-
-    end else if (far_lane_probe[PORT]) begin
+    if (far_lane_probe[PORT]) begin
       control_word(TYPE_IDLE, 24'h0, data, ctl);
       data[32*PORT+24 +: 8] = TYPE_READY;
 
@@ -256,18 +232,47 @@ module xch_link_model #(
 
   // Words change on the falling edge, half a cycle from the DUT's sampling edge
   always @(negedge rx_clk_r1)
-    if (!far_tx_rate[PORT])
+    if (far_loop_from[PORT] >= 0)
+      loop_step();
+    else if (!far_tx_rate[PORT])
       send_step();
 
   always @(negedge rx_clk_r2)
-    if (far_tx_rate[PORT])
+    if (far_tx_rate[PORT] && far_loop_from[PORT] < 0)
       send_step();
+
+  // LOOPBACK
+  // Each lane carries the TX lane of another port, delayed by a fixed time of 2 to 5 R1 words, so
+  // its words keep the spacing of the rate they were sent at. The lanes are updated every R1 cycle.
+  function automatic void loop_step();
+    int source;
+    int pick;
+    realtime lane_time;
+    source = far_loop_from[PORT];
+    for (int l = 0; l < 4; l++) begin
+      lane_time = $realtime - (2 + far_skew[PORT][l]) * link_period[PORT][2];
+      pick = -1;
+      for (int i = 0; i < loop_times[source].size(); i++)
+        if (loop_times[source][i] <= lane_time)
+          pick = i;
+      if (pick >= 0) begin
+        rx_lane_data[32*l +: 32] <= loop_words[source][pick][32*l +: 32];
+        rx_lane_ctl[l] <= loop_words[source][pick][128 + l];
+      end
+    end
+    while (loop_times[source].size() > 1 && loop_times[source][1] <= $realtime - 6 * link_period[PORT][2]) begin
+      void'(loop_times[source].pop_front());
+      void'(loop_words[source].pop_front());
+    end
+  endfunction
 
   // RECEIVE FROM THE DUT
   bit          in_frame;
   bit          align_before;               // the word taken before was ALIGN, at a known rate
   bit          align_twice;                // reported once a run
   bit          rate_switching;             // a RATE word was taken and no ALIGN yet at the new rate
+  realtime     phy_taken_at;               // the transmitting PHY's last word and its length
+  real         phy_word_ns;
   logic [7:0]  frame_phase;
   flit_t       frame_data [$];
   logic [31:0] frame_crc;
@@ -280,6 +285,8 @@ module xch_link_model #(
     align_before = 1'b0;
     align_twice = 1'b0;
     rate_switching = 1'b0;
+    phy_taken_at = 0;
+    phy_word_ns = 0;
     epoch = 0;
     idle_since_align = 0;
   end
@@ -303,27 +310,40 @@ module xch_link_model #(
     logic [7:0] kind;
     logic [23:0] payload;
     logic [31:0] crc_got;
+    bit phy_take;
     data = tx_lane_data;
     ctl = tx_lane_ctl;
     kind = data[31:24];
     payload = data[23:0];
 
-    for (int r = 0; r < LINKS; r++)
-      if (far_loop_from[r] == PORT) begin
-        loop_words[PORT].push_back({ctl, data});
-        break;
-      end
+    // The transmitting PHY takes one word a cycle of its word clock and sends it for that cycle, so
+    // after a switch from R2 it takes its first R1 word one R2 cycle after the last R2 word. A word
+    // held on the lanes goes out again.
+    phy_take = $realtime - phy_taken_at >= phy_word_ns - 0.001;
+    if (phy_take) begin
+      phy_taken_at = $realtime;
+      phy_word_ns = link_period[PORT][far_rx_rate[PORT] ? 1 : 0];
+      for (int r = 0; r < LINKS; r++)
+        if (far_loop_from[r] == PORT) begin
+          loop_words[PORT].push_back({ctl, data});
+          loop_times[PORT].push_back($realtime);
+          break;
+        end
+    end
 
-    // The PHY takes one word a cycle of the transmit rate, so a word held on the lanes goes out twice
-    if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
-      if (align_before && checks_on && !far_tolerant[PORT] && !align_twice) begin
-        align_twice = 1'b1;
-        fail($sformatf("port %0d: two ALIGN words back to back on the TX lanes at R%0d%0s", PORT, far_rx_rate[PORT] + 1,
-                       rate_switching ? " after a RATE word" : ""));
+    if (phy_take) begin
+      if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
+        if (align_before && checks_on && !far_tolerant[PORT])
+          align_repeats[PORT]++;
+        if (align_before && checks_on && !far_tolerant[PORT] && !align_twice) begin
+          align_twice = 1'b1;
+          fail($sformatf("port %0d: two ALIGN words back to back on the TX lanes at R%0d%0s", PORT,
+                         far_rx_rate[PORT] + 1, rate_switching ? " after a RATE word" : ""));
+        end
+        align_before = far_aligned[PORT] || rate_switching;
+      end else begin
+        align_before = 1'b0;
       end
-      align_before = far_aligned[PORT] || rate_switching;
-    end else begin
-      align_before = 1'b0;
     end
 
     if (epoch != reset_epoch[PORT]) begin
@@ -426,7 +446,8 @@ module xch_link_model #(
         if (abort_expected[PORT] && !abort_seen[PORT])
           fail($sformatf("port %0d: frame started after a reset with no ABORT word", PORT));
         abort_expected[PORT] = 1'b0;
-        if (!far_ready_valid_sent[PORT] || !phase_le(payload[7:0], far_ready_sent[PORT]))
+        if (far_loop_from[PORT] < 0 &&
+            (!far_ready_valid_sent[PORT] || !phase_le(payload[7:0], far_ready_sent[PORT])))
           fail($sformatf("port %0d: START of phase %0d while the far end's ready phase is %0d (valid %0d)",
                          PORT, payload[7:0], far_ready_sent[PORT], far_ready_valid_sent[PORT]));
         starts_seen[PORT]++;

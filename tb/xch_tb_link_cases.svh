@@ -16,13 +16,15 @@
       logic [31:0] err;
       logic [31:0] failed;
       logic [31:0] phase;
+      logic [31:0] status;
       int errors_before;
       errors_before = error_count;
       wait_run_end(timeout_cycles * core_period + 5000.0, err, failed, phase);
       reg_write(REG_TIMEOUT, 32'd0);
       if (err != (32'h1 << ERR_DONE) || phase[7:0] != last_plus_one) begin
-        fail($sformatf("%s, phases %0d to %0d: ERR 0x%08h, FAILED 0x%08h, PHASE_CUR %0d", what, first,
-                       last_plus_one - 8'd1, err, failed, phase[7:0]));
+        reg_read(REG_STATUS, status);
+        fail($sformatf("%s, phases %0d to %0d: ERR 0x%08h, FAILED 0x%08h, PHASE_CUR %0d, STATUS 0x%08h", what,
+                       first, last_plus_one - 8'd1, err, failed, phase[7:0], status));
         for (int q = int'(first); q != int'(last_plus_one); q = (q + 1) % 256)
           model.forget_writes(8'(q));
         #(2000.0);
@@ -201,6 +203,15 @@
       end_case(q, q + 8'd1, 12000, what);
     endtask
 
+    // Port p of the DUT switches its transmitter, and the far end follows with a RATE word
+    static task link_rates(input int p, input bit tx_rate, input bit rx_rate);
+      far_rate_word[p] = 1'b1;
+      far_rate_target[p] = rx_rate;
+      rate_request[p] = tx_rate;
+      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
+      wait_rates(rate_request, 4'(rx_rate << p), 4'hF, 10000.0);
+    endtask
+
     static task unannounced_rate_cases(input logic [7:0] q);
       int p;
       int saved_skew [4];
@@ -217,61 +228,55 @@
       far_align_every[p] = 7;
       far_rate_word[p] = 1'b0;
       far_rate_target[p] = 1'b1;
-      unannounced_rate_phase(q, p, "R2-6 far end of xn to R2, its RATE word lost");
+      unannounced_rate_phase(q, p, "R2-6 far end of xn from R1 to R2, its RATE word lost");
+      link_rates(p, 1'b0, 1'b0);
+      link_rates(p, 1'b1, 1'b1);
+      far_rate_word[p] = 1'b0;
       far_rate_target[p] = 1'b0;
-      unannounced_rate_phase(q + 8'd1, p, "R2-6 far end of xn to R1, its RATE word lost");
+      unannounced_rate_phase(q + 8'd1, p, "R2-6 far end of xn from R2 to R1, its RATE word lost");
+      link_rates(p, 1'b1, 1'b1);
 
-      // Both ends at R2, then the far die alone is reset and comes back at R1 with ABORT. Its receiver
-      // is taken to have found the DUT's R2 by its own hunt.
-      far_rate_word[p] = 1'b1;
-      rate_request[p] = 1'b1;
-      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
-      fork
-        far_follow_rate(p, 1'b1);
-      join_none
-      wait_rates(4'(1 << p), 4'(1 << p), 4'hF, 10000.0);
+      // The far die alone is reset and comes back at R1 with ABORT. Its receiver is taken to have found
+      // the DUT's R2 by its own hunt.
       far_rate_word[p] = 1'b0;
       far_rate_target[p] = 1'b0;
       far_abort[p] = 1'b1;
       far_aligned[p] = 1'b0;
       unannounced_rate_phase(q + 8'd2, p, "R2-6 far die of xn reset alone at R2, back at R1 with ABORT");
 
-      far_rate_word[p] = 1'b1;
       far_align_every[p] = 8;
-      rate_request[p] = 1'b0;
-      reg_write(REG_CTRL, {20'h0, rate_request, 8'h00});
-      wait_rates(4'h0, 4'h0, 4'hF, 10000.0);
+      link_rates(p, 1'b0, 1'b0);
       far_skew[p] = saved_skew;
     endtask
 
     // RATE SWITCH IN LOOPBACK
-    // The TX lanes of xp and yp reach the RX lanes of xn and yn through the far ends' lane skew, and
-    // phases first and first+1 send every xp and yp flit back into the die while the links switch to the
-    // new rate between frames.
+    // The die is its own neighbour: the TX lanes of xp reach the RX lanes of xn and those of xn reach xp,
+    // and yp and yn likewise, each through the lane skew of the receiving port. Phases first and first+1
+    // send on every link and take each frame back, while the links switch to the new rate between frames.
     static task loopback_switch(input logic [7:0] first, input bit rate, input string what);
       phase_knobs knobs;
       xch_phase_io io;
       int starts;
+      int repeats [LINKS];
+      repeats = align_repeats;
       for (int i = 0; i < 2; i++) begin
         knobs = random_knobs(10);
         knobs.slots = 10;
-        knobs.tx_count[0] = $urandom_range(10, 4);
-        knobs.tx_count[2] = $urandom_range(10, 4);
-        knobs.tx_count[1] = 0;
-        knobs.tx_count[3] = 0;
-        knobs.rx_count[1] = knobs.tx_count[0];
-        knobs.rx_count[3] = knobs.tx_count[2];
+        for (int p = 0; p < LINKS; p++)
+          knobs.tx_count[p] = $urandom_range(10, 4);
+        for (int p = 0; p < LINKS; p++)
+          knobs.rx_count[p] = knobs.tx_count[p ^ 1];
         knobs.zero_pct = 0;
         plan_phase(first + 8'(i), knobs);
 
-        // The looped ports write what xp and yp read, applied again over the planned flits
+        // Each link writes what its partner reads, applied again over the planned flits
         io = plan_io[int'(first) + i];
-        io.rx_data[1] = io.tx_data[0];
-        io.rx_data[3] = io.tx_data[2];
+        for (int p = 0; p < LINKS; p++)
+          io.rx_data[p] = io.tx_data[p ^ 1];
         model.apply_writes(first + 8'(i), io);
         queue_phase(first + 8'(i), 1'b1);
-        far_tx_queue[1].delete();
-        far_tx_queue[3].delete();
+        for (int p = 0; p < LINKS; p++)
+          far_tx_queue[p].delete();
       end
       starts = starts_seen[0];
       start_case(first, first + 8'd2, 8000);
@@ -279,26 +284,26 @@
         #(core_period);
       rate_request = {4{rate}};
       reg_write(REG_CTRL, {20'h0, rate_request, 8'h01});
-      fork
-        far_follow_rate(0, rate);
-        far_follow_rate(2, rate);
-      join_none
       end_case(first, first + 8'd2, 8000, what);
       wait_rates({4{rate}}, {4{rate}}, 4'hF, 5000.0);
+      for (int p = 0; p < LINKS; p++)
+        if (align_repeats[p] != repeats[p])
+          fail($sformatf("%s: port %0d sent %0d ALIGN words twice", what, p, align_repeats[p] - repeats[p]));
     endtask
 
     static task loopback_cases(input logic [7:0] first);
-      for (int p = 0; p < LINKS; p++)
+      for (int p = 0; p < LINKS; p++) begin
         loop_words[p].delete();
-      far_loop_from[1] = 0;
-      far_loop_from[3] = 2;
+        loop_times[p].delete();
+        far_loop_from[p] = p ^ 1;
+      end
+      #(300.0);
       wait_links(4'hF, 5000.0);
-      loopback_switch(first, 1'b1, "xp to xn and yp to yn in loopback, switch to R2 under traffic");
-      loopback_switch(first + 8'd2, 1'b0, "xp to xn and yp to yn in loopback, switch to R1 under traffic");
-      far_loop_from[1] = -1;
-      far_loop_from[3] = -1;
-      far_rate_target[1] = far_tx_rate[1];
-      far_rate_target[3] = far_tx_rate[3];
+      loopback_switch(first, 1'b1, "xp, xn, yp and yn in loopback, switch to R2 under traffic");
+      loopback_switch(first + 8'd2, 1'b0, "xp, xn, yp and yn in loopback, switch to R1 under traffic");
+      for (int p = 0; p < LINKS; p++)
+        far_loop_from[p] = -1;
+      #(300.0);
       wait_links(4'hF, 5000.0);
     endtask
 

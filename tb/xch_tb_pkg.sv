@@ -95,6 +95,8 @@ package xch_tb_pkg;
   int         far_align_every [LINKS] = '{default: 8};
   int         far_loop_from [LINKS] = '{-1, -1, -1, -1};  // RX lanes carry that port's TX lanes
   logic [131:0] loop_words [LINKS][$];                    // TX words of each port, as its PHY takes them
+  realtime    loop_times [LINKS][$];
+  int         align_repeats [LINKS] = '{default: 0};     // ALIGN words that the TX lanes sent twice
 
   // PHY CLOCKS HELD LOW
   bit         link_clock_stopped [LINKS][4] = '{default: '{default: 0}};   // tx r1, tx r2, rx r1, rx r2
