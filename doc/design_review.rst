@@ -167,7 +167,8 @@ Second round
      - The conflict bound holds for every arrival offset: ports that share a bank
        deliver at most one flit a cycle, apart from bursts of 12. An overflow is
        reported as a broken frame.
-     - ``merge``, ``errors``.
+     - ``merge`` (two R1 links into one bank, 24 flits in 12 cycles, and four links with
+       three flits each into one bank), ``errors``.
    * - R2-4
      - serious
      - A single ready word is discarded by a receiver that is realigning, and the link
@@ -189,7 +190,8 @@ Second round
        rates.
      - A receiver unaligned for 4096 cycles switches to the other rate and keeps
        trying.
-     - ``rate`` (far end left at the other rate); protocol model.
+     - ``rate`` (far end left at the other rate, a RATE word lost from R1 to R2 and from
+       R2 to R1, a far die reset alone at R2); protocol model.
 
 Protocol model findings
 -----------------------
@@ -217,7 +219,8 @@ counterexamples changed the specification as below.
      - A START that follows a word lost before any ALIGN is discarded, and without a
        timeout the die hangs.
      - An ALIGN word directly ahead of every START.
-     - Model ``garble``; bench ``errors`` (corrupted control bit).
+     - Model ``garble``; bench ``errors`` (corrupted control bit, a word of unknown type
+       ahead of the ALIGN and START).
    * - M-3
      - serious
      - A frame sent while the far receiver is still hunting for the rate is lost, since

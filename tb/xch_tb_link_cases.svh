@@ -41,8 +41,8 @@
     endtask
 
     // CONFLICT BOUND
-    // Phase q has no read slot and takes unmasked writes only. Each link entry i of a port writes word
-    // addr[i] of bank bank[i]; the caller fills the write entries before it plans the phase.
+    // Phase q has one read slot that names no word and takes counts[p] unmasked writes from link p, whose
+    // write entries the caller sets first
     static function void plan_write_phase(logic [7:0] q, int counts [LINKS]);
       xch_phase_io io;
       phase_knobs knobs;
@@ -138,7 +138,7 @@
       end
 
       // Every link writes 40 entries into a bank of its own, apart from entries 16 to 18, which go to
-      // three words of bank 5 of its own: 12 flits for bank 5 within a few cycles
+      // three words of bank 5 that no other link writes: 12 flits for bank 5 within a few cycles
       what = "R2-3 four links at R1 with three flits each into bank 5";
       errors_before = error_count;
       counts = '{40, 40, 40, 40};
