@@ -159,6 +159,12 @@ module xch_link_model #(
       far_abort[PORT] = 1'b0;
       since_align++;
 
+    // While the DUT's receiver is at R2 and this end sends at R1, markers go only on the words that
+    // the R2 clock skips
+    end else if (far_markers_hidden[PORT] && !far_tx_rate[PORT] && dut_rx_rate[PORT] && !rx_clk_r2) begin
+      control_word(TYPE_IDLE, 24'h0, data, ctl);
+      since_align++;
+
     end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]
                  || far_state() != far_state_sent[PORT]) begin
       control_word(TYPE_READY, marker_payload(), data, ctl);

@@ -244,6 +244,16 @@
       far_aligned[p] = 1'b0;
       unannounced_rate_phase(q + 8'd2, p, "R2-6 far die of xn reset alone at R2, back at R1 with ABORT");
 
+      // As the case from R2 to R1, with every marker on a word that the DUT's receiver at R2 does not
+      // sample. The framer's own ALIGN cadence of 16 words does this to one sampling phase in two.
+      link_rates(p, 1'b1, 1'b1);
+      far_align_every[p] = 8;
+      far_markers_hidden[p] = 1'b1;
+      far_rate_word[p] = 1'b0;
+      far_rate_target[p] = 1'b0;
+      unannounced_rate_phase(q + 8'd3, p, "R2-6 far end of xn from R2 to R1, its RATE word lost, no marker sampled at R2");
+      far_markers_hidden[p] = 1'b0;
+
       far_align_every[p] = 8;
       link_rates(p, 1'b0, 1'b0);
       far_skew[p] = saved_skew;

@@ -93,6 +93,7 @@ package xch_tb_pkg;
   bit         far_lane_probe [LINKS] = '{default: 0};     // READY on lane p alone, IDLE on the other lanes
   bit         far_abort [LINKS] = '{default: 0};          // one ABORT word once the rate switch is done, as after a reset
   int         far_align_every [LINKS] = '{default: 8};
+  bit         far_markers_hidden [LINKS] = '{default: 0}; // no marker on the words that a receiver at R2 samples
   int         far_loop_from [LINKS] = '{-1, -1, -1, -1};  // RX lanes carry that port's TX lanes
   logic [131:0] loop_words [LINKS][$];                    // TX words of each port, as its PHY takes them
   realtime    loop_times [LINKS][$];

@@ -642,7 +642,7 @@
       plan_phase(8'd11, random_knobs(8));
       run_phases(8'd11, 8'd12, 20000.0);
       unannounced_rate_cases(8'd12);
-      loopback_cases(8'd15);
+      loopback_cases(8'd16);
       check_bank_words(4, 0);
       check_bank_words(4, 1);
     endtask
