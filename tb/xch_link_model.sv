@@ -44,7 +44,7 @@ module xch_link_model #(
     rx_lane_data = '0;
     rx_lane_ctl = 4'hF;
     sending = null;
-    since_align = 8;
+    since_align = far_align_every[PORT];
     rate_flush = 0;
     last_align = 1'b0;
     lead_left = -1;
@@ -335,9 +335,7 @@ module xch_link_model #(
           loop_times[PORT].push_back($realtime);
           break;
         end
-    end
 
-    if (phy_take) begin
       if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
         if (align_before && checks_on && !far_tolerant[PORT])
           align_repeats[PORT]++;
