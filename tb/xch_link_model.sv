@@ -14,7 +14,6 @@ module xch_link_model #(
   import xch_ref_pkg::*;
   import xch_tb_pkg::*;
 
-  localparam int ALIGN_EVERY = 8;
   localparam int HISTORY = 8;
 
   function automatic void control_word(input logic [7:0] kind, input logic [23:0] payload,
@@ -35,6 +34,7 @@ module xch_link_model #(
   int           rate_flush;
   bit           last_align;                 // the word before was ALIGN
   logic [31:0]  send_crc;
+  int           lead_left;                  // idle words left before the ALIGN that follows a bad word
 
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
@@ -44,9 +44,10 @@ module xch_link_model #(
     rx_lane_data = '0;
     rx_lane_ctl = 4'hF;
     sending = null;
-    since_align = ALIGN_EVERY;
+    since_align = far_align_every[PORT];
     rate_flush = 0;
     last_align = 1'b0;
+    lead_left = -1;
     wait_words = 0;
     gap_left = 0;
     send_index = 0;
@@ -128,6 +129,18 @@ module xch_link_model #(
         far_tx_busy[PORT] = 1'b0;
       end
 
+    // A word of unknown type, idle words, then the ALIGN ahead of the waiting START
+    end else if (lead_left >= 0) begin
+      if (lead_left > 0) begin
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+        since_align++;
+      end else begin
+        control_word(TYPE_ALIGN, marker_payload(), data, ctl);
+        marker_sent();
+        since_align = 0;
+      end
+      lead_left--;
+
     // A RATE word is followed by IDLE words at the old rate until every skewed lane has carried it
     end else if (far_rate_target[PORT] != far_tx_rate[PORT]) begin
       if (far_rate_word[PORT] && rate_flush == 0)
@@ -141,13 +154,24 @@ module xch_link_model #(
       end
       since_align++;
 
+    end else if (far_abort[PORT]) begin
+      control_word(TYPE_ABORT, 24'h0, data, ctl);
+      far_abort[PORT] = 1'b0;
+      since_align++;
+
+    // While the DUT's receiver is at R2 and this end sends at R1, markers go only on the words that
+    // the R2 clock skips
+    end else if (far_markers_hidden[PORT] && !far_tx_rate[PORT] && dut_rx_rate[PORT] && !rx_clk_r2) begin
+      control_word(TYPE_IDLE, 24'h0, data, ctl);
+      since_align++;
+
     end else if (far_ready[PORT] != far_ready_sent[PORT] || far_ready_valid[PORT] != far_ready_valid_sent[PORT]
                  || far_state() != far_state_sent[PORT]) begin
       control_word(TYPE_READY, marker_payload(), data, ctl);
       marker_sent();
       since_align++;
 
-    end else if (since_align >= ALIGN_EVERY - 1) begin
+    end else if (since_align >= far_align_every[PORT] - 1) begin
       control_word(TYPE_ALIGN, marker_payload(), data, ctl);
       marker_sent();
       since_align = 0;
@@ -160,6 +184,11 @@ module xch_link_model #(
       if (wait_words < head.start_delay) begin
         wait_words++;
         control_word(TYPE_IDLE, 24'h0, data, ctl);
+        since_align++;
+      end else if (head.bad_lead >= 0) begin
+        control_word(8'h99, 24'h0, data, ctl);
+        lead_left = head.bad_lead;
+        head.bad_lead = -1;
         since_align++;
       end else if (!last_align) begin
         // Every START follows an ALIGN word directly, as the framer sends it
@@ -209,15 +238,47 @@ module xch_link_model #(
 
   // Words change on the falling edge, half a cycle from the DUT's sampling edge
   always @(negedge rx_clk_r1)
-    if (!far_tx_rate[PORT])
+    if (far_loop_from[PORT] >= 0)
+      loop_step();
+    else if (!far_tx_rate[PORT])
       send_step();
 
   always @(negedge rx_clk_r2)
-    if (far_tx_rate[PORT])
+    if (far_tx_rate[PORT] && far_loop_from[PORT] < 0)
       send_step();
+
+  // LOOPBACK
+  // Each lane carries the TX lane of another port, delayed by a fixed time of 2 to 5 R1 words, so
+  // its words keep the spacing of the rate they were sent at. The lanes are updated every R1 cycle.
+  function automatic void loop_step();
+    int source;
+    int pick;
+    realtime lane_time;
+    source = far_loop_from[PORT];
+    for (int l = 0; l < 4; l++) begin
+      lane_time = $realtime - (2 + far_skew[PORT][l]) * link_period[PORT][2];
+      pick = -1;
+      for (int i = 0; i < loop_times[source].size(); i++)
+        if (loop_times[source][i] <= lane_time)
+          pick = i;
+      if (pick >= 0) begin
+        rx_lane_data[32*l +: 32] <= loop_words[source][pick][32*l +: 32];
+        rx_lane_ctl[l] <= loop_words[source][pick][128 + l];
+      end
+    end
+    while (loop_times[source].size() > 1 && loop_times[source][1] <= $realtime - 6 * link_period[PORT][2]) begin
+      void'(loop_times[source].pop_front());
+      void'(loop_words[source].pop_front());
+    end
+  endfunction
 
   // RECEIVE FROM THE DUT
   bit          in_frame;
+  bit          align_before;               // the word taken before was ALIGN, at a known rate
+  bit          align_twice;                // reported once a run
+  bit          rate_switching;             // a RATE word was taken and no ALIGN yet at the new rate
+  realtime     phy_taken_at;               // the transmitting PHY's last word and its length
+  real         phy_word_ns;
   logic [7:0]  frame_phase;
   flit_t       frame_data [$];
   logic [31:0] frame_crc;
@@ -227,6 +288,11 @@ module xch_link_model #(
 
   initial begin
     in_frame = 1'b0;
+    align_before = 1'b0;
+    align_twice = 1'b0;
+    rate_switching = 1'b0;
+    phy_taken_at = 0;
+    phy_word_ns = 0;
     epoch = 0;
     idle_since_align = 0;
   end
@@ -250,13 +316,43 @@ module xch_link_model #(
     logic [7:0] kind;
     logic [23:0] payload;
     logic [31:0] crc_got;
+    bit phy_take;
     data = tx_lane_data;
     ctl = tx_lane_ctl;
     kind = data[31:24];
     payload = data[23:0];
 
+    // The transmitting PHY takes one word a cycle of its word clock and sends it for that cycle, so
+    // after a switch from R2 it takes its first R1 word one R2 cycle after the last R2 word. A word
+    // held on the lanes goes out again.
+    phy_take = $realtime - phy_taken_at >= phy_word_ns - 0.001;
+    if (phy_take) begin
+      phy_taken_at = $realtime;
+      phy_word_ns = link_period[PORT][far_rx_rate[PORT] ? 1 : 0];
+      for (int r = 0; r < LINKS; r++)
+        if (far_loop_from[r] == PORT) begin
+          loop_words[PORT].push_back({ctl, data});
+          loop_times[PORT].push_back($realtime);
+          break;
+        end
+
+      if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
+        if (align_before && checks_on && !far_tolerant[PORT])
+          align_repeats[PORT]++;
+        if (align_before && checks_on && !far_tolerant[PORT] && !align_twice) begin
+          align_twice = 1'b1;
+          fail($sformatf("port %0d: two ALIGN words back to back on the TX lanes at R%0d%0s", PORT,
+                         far_rx_rate[PORT] + 1, rate_switching ? " after a RATE word" : ""));
+        end
+        align_before = far_aligned[PORT] || rate_switching;
+      end else begin
+        align_before = 1'b0;
+      end
+    end
+
     if (epoch != reset_epoch[PORT]) begin
       epoch = reset_epoch[PORT];
+      rate_switching = 1'b0;
       if (in_frame)
         frame_aborted(PORT, frame_phase, frame_data.size());
       in_frame = 1'b0;
@@ -280,6 +376,7 @@ module xch_link_model #(
     if (!far_aligned[PORT]) begin
       if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
         far_aligned[PORT] = 1'b1;
+        rate_switching = 1'b0;
         idle_since_align = 0;
         if (verbose)
           note($sformatf("port %0d: far end aligned at R%0d", PORT, far_rx_rate[PORT] + 1));
@@ -353,7 +450,8 @@ module xch_link_model #(
         if (abort_expected[PORT] && !abort_seen[PORT])
           fail($sformatf("port %0d: frame started after a reset with no ABORT word", PORT));
         abort_expected[PORT] = 1'b0;
-        if (!far_ready_valid_sent[PORT] || !phase_le(payload[7:0], far_ready_sent[PORT]))
+        if (far_loop_from[PORT] < 0 &&
+            (!far_ready_valid_sent[PORT] || !phase_le(payload[7:0], far_ready_sent[PORT])))
           fail($sformatf("port %0d: START of phase %0d while the far end's ready phase is %0d (valid %0d)",
                          PORT, payload[7:0], far_ready_sent[PORT], far_ready_valid_sent[PORT]));
         starts_seen[PORT]++;
@@ -396,6 +494,7 @@ module xch_link_model #(
         // The DUT's ready phase is taken again from its first ALIGN or READY at the new rate
         far_rx_rate[PORT] = payload[0];
         far_aligned[PORT] = 1'b0;
+        rate_switching = 1'b1;
         dut_ready_valid[PORT] = 1'b0;
         if (verbose)
           note($sformatf("port %0d: RATE word to R%0d", PORT, payload[0] + 1));
