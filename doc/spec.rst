@@ -622,7 +622,11 @@ entry, pushes each data word, and closes the frame on END with an end entry.
 Alignment is lost on any mix of control bits or types across the lanes, on ALIGN, READY,
 START or RATE words whose lane payloads differ, and on an unknown type code. It is also
 lost on an ALIGN or READY whose transmit rate bit differs from the receiver's own rate,
-because the peer then sends at the other rate, and the hunt below starts. When a bad
+because the peer then sends at the other rate, and the hunt below starts. Outside a
+frame the framer sends a marker at least every 16 words, so an aligned receiver that
+passes 64 words outside a frame without an ALIGN or READY also loses alignment. A
+receiver at R2 that samples an R1 stream takes every other word and can skip all of its
+markers. When a bad
 word is decoded in the cycle in which an ALIGN completes at the lane registers,
 alignment and the lane skews are taken again from that ALIGN, so the START that follows
 it is kept, and the bad word still counts as a loss of alignment. Inside a frame,

@@ -52,6 +52,9 @@ module xch_rx_align
 
   logic [2:0]   wake_timer;
   logic [11:0]  hunt_count;
+  logic         in_frame;
+  logic [5:0]   marker_gap;             // aligned words outside a frame since the last marker
+  logic         marker_missing;
 
   // LANE REGISTERS AND DESKEW TAPS
   always_ff @(posedge rx_clk) begin
@@ -177,6 +180,31 @@ module xch_rx_align
     end
   end
 
+  // MARKER WATCHDOG
+  // A receiver at R2 samples every other word of an R1 stream and can skip every ALIGN and READY,
+  // seeing only well-formed IDLE words. Outside a frame a marker comes at least every 16 words, so
+  // 64 words without one are taken as a loss of alignment.
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      in_frame   <= 1'b0;
+      marker_gap <= '0;
+    end else begin
+      if (!aligned || word_bad || word_kind == KIND_END || word_kind == KIND_ABORT) begin
+        in_frame <= 1'b0;
+      end else if (word_kind == KIND_START) begin
+        in_frame <= 1'b1;
+      end
+
+      if (!aligned || in_frame || word_marker) begin
+        marker_gap <= '0;
+      end else if (word_valid) begin
+        marker_gap <= marker_gap + 1'b1;
+      end
+    end
+  end
+
+  assign marker_missing = marker_gap == 6'd63;
+
   // ALIGNMENT, RATE AND HUNT
   // A receiver left unaligned for 4096 cycles flips its rate mux, so the two ends of a link
   // meet again after one of them lost a RATE word or was reset.
@@ -193,7 +221,7 @@ module xch_rx_align
         aligned <= 1'b0;
       end else if (align_take) begin
         aligned <= 1'b1;
-      end else if (word_bad) begin
+      end else if (word_bad || marker_missing) begin
         aligned <= 1'b0;
       end
 
