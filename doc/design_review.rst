@@ -165,8 +165,10 @@ Second round
      - Two full-rate ports combining into one bank, 10 cycles apart, gain half an RX
        FIFO entry a cycle and overflow it.
      - The conflict bound holds for every arrival offset: ports that share a bank
-       deliver at most one flit a cycle, apart from bursts of 12. An overflow is
-       reported as a broken frame.
+       deliver at most one flit a cycle, apart from bursts of 12, and no link's stream
+       falls more than 12 flits behind its arrivals. The RX FIFO has 32 entries, for
+       the 13 in flight at R1 and the 12 of the bound. An overflow is reported as a
+       broken frame.
      - ``merge`` (two R1 links into one bank, 24 flits in 12 cycles, and four links with
        three flits each into one bank), ``errors``.
    * - R2-4
@@ -189,9 +191,12 @@ Second round
      - A reset of one die in R2, or a lost RATE word, leaves the two ends at different
        rates.
      - A receiver unaligned for 4096 cycles switches to the other rate and keeps
-       trying.
+       trying. A marker at the other rate, or 64 words outside a frame without a
+       marker, loses alignment, so the hunt also starts when the receiver still sees
+       well-formed words at the wrong rate.
      - ``rate`` (far end left at the other rate, a RATE word lost from R1 to R2 and from
-       R2 to R1, a far die reset alone at R2); protocol model.
+       R2 to R1, the same with every marker on a word that an R2 receiver skips, a far
+       die reset alone at R2); protocol model.
 
 Protocol model findings
 -----------------------
@@ -218,7 +223,8 @@ counterexamples changed the specification as below.
      - serious
      - A START that follows a word lost before any ALIGN is discarded, and without a
        timeout the die hangs.
-     - An ALIGN word directly ahead of every START.
+     - An ALIGN word directly ahead of every START. An ALIGN that completes in the
+       cycle in which a bad word is decoded is taken again.
      - Model ``garble``; bench ``errors`` (corrupted control bit, a word of unknown type
        ahead of the ALIGN and START).
    * - M-3
