@@ -18,17 +18,22 @@ Two dies are joined by one link in each direction. Each die has:
   credit return;
 - a framer that sends ALIGN, READY, START, data, END, RATE and ABORT words, with the
   rate switch;
-- a receiver with alignment, the peer's ready phase, frame state, flit count, CRC and
-  phase checks, the rate hunt, the RX FIFO and its tokens;
-- the write stream of the link port, with its start, data and end entries and the
-  sequence and count errors;
+- a receiver with alignment, the rate bit of ALIGN and READY words, the peer's ready
+  phase, frame state, flit count, CRC and phase checks, the rate hunt, the RX FIFO and
+  its tokens;
+- the write stream of the link port, with its start, data and end entries, the
+  sequence and count errors, and the discard from ``FAILED`` until ``RUN``;
 - both halves of the frame banks, one word a flit, each holding a stamp of the phase
   whose result it carries.
 
 A link holds up to two words in flight. IDLE words are left out, and a periodic ALIGN
 word is sent only where it would change the far receiver's state. Lane skew and the CRC
 arithmetic are abstracted: a corrupted payload clears a flag that the receiver's CRC
-check sees, and a corrupted control word stands for any word that loses alignment.
+check sees, and a corrupted control word stands for any word that loses alignment. A
+word sent at the other rate can look well formed to the receiver, which is sampling it
+twice or every other one. The model lets an ALIGN or READY of the other rate through to
+the receiver's rate-bit check and takes any other word of the other rate as a loss of
+alignment.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -70,7 +75,9 @@ on its way between the dies. The constant ``TIMEOUTS`` also allows expiries whil
 are on their way, which covers every value of ``TIMEOUT``, but every configuration
 below sets it to zero to stay within five minutes. The rate hunt switches a receiver only
 while the far transmitter uses the other rate, because at the right rate an ALIGN word
-arrives far sooner than the 4096-cycle hunt interval.
+arrives far sooner than the 4096-cycle hunt interval. The periodic ALIGN word is sent
+when the far receiver is at the other rate, since it then makes that receiver lose
+alignment and hunt.
 
 Properties
 ----------
@@ -119,7 +126,8 @@ Each configuration allows one kind of fault, so that each run stays within five 
      - one host replay after a failed phase
      - on
    * - ``recover``
-     - one CTRL.RATE change on either die, one lost READY or RATE word
+     - one CTRL.RATE change on either die, one garbled READY word, or one RATE word
+       garbled or replaced by IDLE
      - off
 
 The ``recover`` run is the one that shows recovery without an error: with the timeout
@@ -128,7 +136,7 @@ off, any lost frame becomes a deadlock.
 Results
 -------
 
-Every configuration passes. The times are for two threads on a shared build host.
+Every configuration passes. The times are for four threads on a shared build host.
 
 .. list-table::
    :header-rows: 1
@@ -139,30 +147,30 @@ Every configuration passes. The times are for two threads on a shared build host
      - Time
      - Result
    * - ``garble``
-     - 4,086,472
-     - 19,572,704
-     - 77 s
+     - 4,346,086
+     - 21,630,996
+     - 37 s
      - pass
    * - ``reset``
-     - 5,476,947
-     - 24,108,625
-     - 92 s
+     - 7,286,272
+     - 35,494,538
+     - 57 s
      - pass
    * - ``replay``
-     - 4,485,898
-     - 20,982,150
-     - 75 s
+     - 4,089,882
+     - 20,169,690
+     - 30 s
      - pass
    * - ``recover``
-     - 7,962,528
-     - 41,786,204
-     - 157 s
+     - 8,377,586
+     - 44,112,300
+     - 60 s
      - pass
 
 Each run stays within five minutes. ``make model`` runs the four in turn, with their
-builds, and takes about nine minutes.
+builds, before the pipeline model.
 
-Every check has been seen to fail. ``make -C model faults`` builds six broken variants
+Every check has been seen to fail. ``make -C model faults`` builds seven broken variants
 and requires each to report its error:
 
 .. list-table::
@@ -189,6 +197,9 @@ and requires each to report its error:
    * - ``break_half``
      - the write stream of phase ``w`` writes half ``w[0]``
      - ownership: half written while it is read
+   * - ``break_rate_bit``
+     - an aligned receiver takes an ALIGN or READY of the other rate (``recover``)
+     - deadlock
 
 Counterexamples and changes to the specification
 ------------------------------------------------
@@ -255,6 +266,13 @@ first flit would defeat that check. With both changes the ``recover`` run comple
 every phase after a discarded or a lost RATE word, with the timeout off. Bench: ``rate``, with the far end switching later
 and with the RATE word suppressed, and ``reset_port`` in R2.
 
+A RATE word replaced by IDLE leaves the far receiver aligned at the old rate, and the
+words at the new rate can look well formed to it. Only the rate bit of the next ALIGN or
+READY shows the change, so a receiver takes an ALIGN or READY whose rate bit differs
+from its own rate as a loss of alignment and starts the hunt. The ``break_rate_bit``
+variant keeps alignment on such a word. Its receiver then reports the old rate, the far
+die never passes step 1, and the ``recover`` run ends in a deadlock.
+
 Decisions taken where the specification is silent
 -------------------------------------------------
 
@@ -271,8 +289,11 @@ Decisions taken where the specification is silent
   timeout.
 - A timeout during the reads lets them finish and then fails the phase, because a frame
   that is open can only be closed by its last flit.
-- When a phase fails, its write streams are abandoned. ``RUN`` set again restarts every
-  write stream at ``PHASE_CUR``, discarding input up to the next start entry.
+- The barrier of a failed phase waits for its reads, not for the write stream. From
+  ``FAILED`` until ``RUN`` is set again the stream pops and drops everything in its RX
+  FIFO, start entries included, with no report. The host sets ``RUN`` again once no
+  frame of the failed phase is on its way and the RX FIFO is empty, and the stream then
+  restarts at ``PHASE_CUR``, dropping input up to the next start entry.
 - ``TIMEOUT`` must not be zero in operation. A die whose neighbour has stopped waits at
   step 1 or at its barrier with nothing reported, and only the timeout ends that wait.
 - Loss of alignment outside a frame is not an error. It is repaired by the ALIGN words.
@@ -288,6 +309,11 @@ What the model leaves out
 - Several faults in one run, a port reset combined with a rate change (so a port reset
   in R2 is not covered), a reset of the core domain of one die, and a timeout that
   expires while words are still on their way.
+- The receiver's and the framer's word pipelines. The model decodes one word at a time,
+  so an ALIGN directly after a bad word is always taken, as the receiver rule for an
+  ALIGN found in the cycle that a bad word is decoded requires. The word launched on the
+  old clock after a RATE word is not modelled, and the first ALIGN after it is at the new
+  rate.
 - Cycles that never finish. The deadlock check finds states in which nothing can move;
   rumur's liveness check is available in the model (``CHECK_CYCLES``) but is too slow
   at these sizes to run by default.
@@ -322,6 +348,8 @@ What is modelled
   where grants of one cycle merge by OR under their masks.
 - Two banks of two words a half, each word two mask lanes wide. A lane holds a value,
   with one bit for each of two nets, and the phase that wrote it.
+- The discard from ``FAILED`` until ``RUN``, in which every port is popped one entry a
+  cycle and its entries are dropped with no report.
 
 In every cycle the model may choose an entry into each link's RX FIFO, with its token,
 and a flit from the processor array. Between cycles it may pass step 1, expire the
@@ -329,15 +357,19 @@ timeout, have the host write any descriptor, write ``RUN`` as 0, or set ``RUN`` 
 and have a neighbour send a faulty frame. A faulty frame has a start entry of another
 phase, a flit missing, a flit too many, or an END with an error bit. A neighbour sends
 the frame of phase ``q`` only while the die's ready phase is ``q``. Setting ``RUN``
-after ``FAILED`` is a replay, and the neighbours and the array send the phase again.
+after ``FAILED`` is a replay. The host does it only once no frame of the failed phase is
+on its way and the discard has emptied the ports, and the neighbours and the array then
+send the phase again from its start.
 
 The tables make requests collide at this size. In phase 0, xp and xn write the two lanes
 of bank 0 word 0 and the local port writes a duplicate of xp's net into the same lane,
 so one grant can merge all three. Their second entries meet in bank 1 on different
 words. In phase 1, xp and xn merge into bank 0 word 1, and the local port is not named,
-so it completes the phase at once. Each read slot names two words of one bank and takes
-two cycles, and phase 1 reads the words that phase 0 wrote. A flit carries a value
-outside its mask too, so a merge that leaks unmasked bits changes the result.
+so it completes the phase at once. In the ``local`` configuration the local port is
+named in phase 1 instead of phase 0 and joins that merge with a duplicate of xp's net.
+Each read slot names two words of one bank and takes two cycles, and phase 1 reads the
+words that phase 0 wrote. A flit carries a value outside its mask too, so a merge that
+leaks unmasked bits changes the result.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -389,7 +421,8 @@ Properties
        writes in flight. A masked write always finds its mask.
    * - Order
      - A stream's writes land in grant order, and a stream writes only flits of its own
-       phase. A bank takes one word a cycle.
+       phase. A bank takes one word a cycle. No local flit of a phase is left in the
+       queue once the phase passes its barrier.
    * - Deadlock
      - Every state can move on until the run has completed or stopped. The clock rule
        can always fire, so rumur's stuttering check is used: a state that every enabled
@@ -400,7 +433,7 @@ Properties
 Configurations and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each configuration allows one kind of disturbance. The times are for two threads on a
+Each configuration allows one kind of disturbance. The times are for four threads on a
 shared build host.
 
 .. list-table::
@@ -417,33 +450,38 @@ shared build host.
        off
      - 1,760,992
      - 11,973,802
-     - 78 s
+     - 29 s
      - pass
    * - ``frame``
      - one faulty frame of any kind on xp, no replay, timeout on
-     - 3,453,598
-     - 22,479,942
-     - 159 s
+     - 3,454,678
+     - 22,483,589
+     - 64 s
      - pass
    * - ``replay``
      - a CRC error in xp's frame of phase 1, then the replay, timeout on
-     - 2,348,290
-     - 15,396,860
-     - 103 s
+     - 2,048,018
+     - 13,023,216
+     - 36 s
      - pass
    * - ``timeout``
      - one timeout while words are still on their way, no replay
-     - 1,602,528
-     - 10,868,381
-     - 65 s
+     - 1,607,220
+     - 10,884,282
+     - 34 s
+     - pass
+   * - ``local``
+     - as ``replay``, with the local port named in phase 1 instead of phase 0
+     - 2,908,282
+     - 18,734,775
+     - 58 s
      - pass
 
-The four runs take about eight minutes with their builds, so ``make model`` takes about
-17 minutes in all. Two wider runs were cut because they ran past five minutes with more
-than 6.8 million states: a replay after a faulty frame of any kind in either phase, and
-a replay after an early timeout.
+``make model`` runs both models in about nine minutes with their builds. Two wider runs
+were cut because they ran past five minutes with more than 6.8 million states: a replay
+after a faulty frame of any kind in either phase, and a replay after an early timeout.
 
-``make -C model faults`` also builds five broken variants of this model and requires
+``make -C model faults`` also builds six broken variants of this model and requires
 each to report its error:
 
 .. list-table::
@@ -467,6 +505,9 @@ each to report its error:
    * - ``break_unnamed``
      - a port not named in ``RX_MASK`` waits for flits like a named one
      - deadlock
+   * - ``keep_local``
+     - the local queue is not emptied from ``FAILED`` until ``RUN`` (``local``)
+     - order: local flit of a completed phase left in the queue
 
 Counterexamples and changes to the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,6 +550,11 @@ Decisions taken where the specification is silent
   frame still on its way is discarded whatever it finds. Such a pop can take the next
   start entry, so a frame that directly follows a short frame is lost. The phase has
   already failed, and a replay resends it.
+- After a frame error the stream pops one entry at a time and drops data and end entries
+  until a start entry, so the rest of a frame that is too long is dropped as well. The
+  design pops such a tail at the token rate up to its end entry and then completes the
+  phase. The difference matters only for room in the RX FIFO, which the model leaves
+  out.
 - A stream that waits for a start entry pops one entry at a time, because any entry may
   be the start entry.
 - After a sequence error a later start entry of the stream's own phase is taken, and the
@@ -517,14 +563,21 @@ Decisions taken where the specification is silent
 - The barrier of a phase with an error waits for the reads and for every granted write to
   land, but not for the streams, which may never complete. Then ``FAILED`` is set,
   ``RUN`` clears and the streams return to ``PHASE_CUR``. A pop still on its way is
-  discarded when it arrives.
+  discarded when it arrives. Until ``RUN`` is set again every port is emptied with no
+  report.
 - A timeout in step 1 fails the phase without reads. A timeout during the reads lets them
   finish first.
-- The local port has no start entries to resynchronize on. From ``FAILED`` until ``RUN``
-  is set again, the local receive queue is emptied and every flit that arrives is
-  dropped, each returned as a credit. The array sends the failed phase's flits again
-  once the write of ``RUN`` has completed. The model assumes this and does
-  not check the alternative, because its local port is named in one phase only.
+- The local port has no start entries to resynchronize on, so the discard matters most
+  there. In the ``local`` run phase 1 can fail, for example by the timeout while the
+  array holds its flit, and a flit that the array sends between ``FAILED`` and ``RUN``
+  is dropped. Without the discard (``keep_local``) that flit waits in the queue, the
+  replay takes it as phase 1's flit, and the flit that the array sends again is left
+  over for the next phase that names the local port. With two phases the model cannot
+  show that wrong write, so it checks that no flit of a phase is left in the queue when
+  the phase passes its barrier.
+- The host replays once no frame of the failed phase is on its way. The model takes
+  this as every neighbour between frames and every port emptied by the discard, so
+  nothing of the failed attempt is left for the replay.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,5 +591,7 @@ What the model leaves out
 - Port resets and the core reset.
 - Phase numbers that wrap. Only phases 0 and 1 run, so the descriptor index never wraps.
 - Several faults in one run, an early timeout together with a faulty frame, a replay
-  of phase 0 after a faulty frame, and a replay after an early timeout.
+  of phase 0 after a faulty frame, and a replay after an early timeout. A replay of
+  phase 0 with phase 1's local flits already queued, the case of flits sent early, ran
+  past five minutes with more than 10 million states and was cut.
 - Cycles that never finish, as in the link model.

@@ -20,11 +20,12 @@ seq_run = FAULTS=0 TIMEOUT_ON=false CLEAN=true
 seq_frame = FAULT_LINKS=1 STOPS=0 RESTARTS=0
 seq_replay = FAULT_LINKS=1 FAULT_KIND=4 FAULT_FROM=1 STOPS=0
 seq_timeout = FAULTS=0 EARLY_TIMEOUTS=1 STOPS=0 RESTARTS=0
+seq_local = FAULT_LINKS=1 FAULT_KIND=4 FAULT_FROM=1 STOPS=0 LOCAL_PHASE1=true
 
-SEQ_CHECKS = run frame replay timeout
+SEQ_CHECKS = run frame replay timeout local
 
 # Broken variants, each with the message that its run must report.
-FAULTS = spec_ready spec_align spec_peer_rx break_phase break_credit break_half
+FAULTS = spec_ready spec_align spec_peer_rx break_phase break_credit break_half break_rate_bit
 spec_ready = $(replay) READY_AT_BARRIER=false
 spec_ready.expect = source half does not hold the previous phase
 spec_align = $(recover) ALIGN_BEFORE_START=false
@@ -37,8 +38,10 @@ break_credit = $(reset) BREAK_CREDIT=true
 break_credit.expect = credit: top credits never exceed free TX FIFO entries
 break_half = $(garble) BREAK_HALF=true
 break_half.expect = ownership: half written while it is read
+break_rate_bit = $(recover) RATE_BIT_CHECK=false
+break_rate_bit.expect = deadlock
 
-SEQ_FAULTS = spec_stop short_finish break_merge break_half break_unnamed
+SEQ_FAULTS = spec_stop short_finish break_merge break_half break_unnamed keep_local
 seq_spec_stop = $(seq_run) STOP_AT_BARRIER=false
 seq_spec_stop.expect = ownership: descriptor in use overwritten
 seq_short_finish = $(seq_run) FINISH_CYCLES=2
@@ -49,6 +52,8 @@ seq_break_half = $(seq_run) BREAK_HALF=true
 seq_break_half.expect = ownership: write into the half that the current phase reads
 seq_break_unnamed = $(seq_run) BREAK_UNNAMED=true
 seq_break_unnamed.expect = deadlock
+seq_keep_local = $(seq_local) LOCAL_DISCARD=false
+seq_keep_local.expect = order: local flit of a completed phase left in the queue
 
 .PHONY: all faults
 .SECONDARY:
@@ -67,19 +72,24 @@ done
 mv $@.tmp $@
 endef
 
-$(BUILD)/link_%.m: link_protocol.m Makefile
+# Static patterns, because a pattern rule for link_% would also match link_garble.pass
+# and take it for a model of its own.
+LINK_MODELS = $(sort $(CHECKS:%=$(BUILD)/link_%) $(FAULTS:%=$(BUILD)/link_%))
+SEQ_MODELS = $(sort $(SEQ_CHECKS:%=$(BUILD)/seq_%) $(SEQ_FAULTS:%=$(BUILD)/seq_%))
+
+$(LINK_MODELS:%=%.m): $(BUILD)/link_%.m: link_protocol.m Makefile
 	$(call variant,link_protocol.m,$($*))
 
-$(BUILD)/seq_%.m: seq_pipeline.m Makefile
+$(SEQ_MODELS:%=%.m): $(BUILD)/seq_%.m: seq_pipeline.m Makefile
 	$(call variant,seq_pipeline.m,$(seq_$*))
 
-$(BUILD)/link_%: $(BUILD)/link_%.m
+$(LINK_MODELS): $(BUILD)/link_%: $(BUILD)/link_%.m
 	$(RUMUR) --deadlock-detection=stuck --threads $(THREADS) --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 # The pipeline model fires its clock rule in every state, so a deadlock shows as a state
 # that only that rule, leaving everything as it was, can leave.
-$(BUILD)/seq_%: $(BUILD)/seq_%.m
+$(SEQ_MODELS): $(BUILD)/seq_%: $(BUILD)/seq_%.m
 	$(RUMUR) --deadlock-detection=stuttering --threads $(THREADS) --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 

@@ -19,8 +19,9 @@ const
   READY_AT_BARRIER: true; -- ready phase q+1 only after phase q passes its barrier
   ALIGN_BEFORE_START: true;
   PEER_RX_CHECK: true;    -- step 1 waits for the peer's receiver at this rate
+  RATE_BIT_CHECK: true;   -- an ALIGN or READY of the other rate loses alignment
   FRAMER_WAITS: false;    -- framer checks the peer's ready phase again at START
-  LOSE_RATE: false;       -- in RECOVER_ONLY, a RATE word may be lost as well
+  LOSE_RATE: false;       -- in RECOVER_ONLY, a RATE word may be garbled or lost as well
   CHECK_CYCLES: false;    -- liveness, slow
 
   -- fault switches for model-faults
@@ -37,7 +38,7 @@ type
   Kind: enum { ALIGN, READY, START, DATA, FINISH, RATE, ABORT, GARBLED };
   EntryKind: enum { E_START, E_DATA, E_END };
   SeqState: enum { S_IDLE, S_WAIT_READY, S_READING, S_BARRIER, S_DONE, S_FAILED };
-  StreamState: enum { W_WAIT, W_START, W_DATA, W_SKIP, W_DROP };
+  StreamState: enum { W_WAIT, W_START, W_DATA, W_SKIP, W_DROP, W_DISCARD };
 
   Word: record
     kind: Kind;
@@ -276,6 +277,7 @@ var r: Die;
 begin
   r := 1 - d;
   return !die[r].aligned
+       | (RATE_BIT_CHECK & die[r].rx_rate != die[d].tx_rate)
        | die[r].peer_valid != die[d].run
        | (die[d].run & die[r].peer_phase != die[d].ready)
        | (PEER_RX_CHECK & (die[r].peer_rx_aligned != die[d].aligned
@@ -316,18 +318,27 @@ begin
   break_frame(d);
 end;
 
--- The failed phase's barrier completes, and a stream still on it is abandoned.
+-- The failed phase's barrier completes. Until RUN is set again the write stream empties
+-- the RX FIFO and drops what arrives, with no report.
 procedure fail(d: Die);
 begin
   die[d].seq := S_FAILED;
   die[d].run := false;
   die[d].failed := true;
   die[d].expired := false;
-  if die[d].stream_phase = die[d].cur then
-    die[d].stream_phase := die[d].cur + 1;
-    die[d].stream := W_WAIT;
-    undefine die[d].stream_flits;
-  end;
+  die[d].stream := W_DISCARD;
+  die[d].stream_phase := die[d].cur;
+  undefine die[d].stream_flits;
+end;
+
+-- No frame for die d is on its way, and the discard has emptied its RX FIFO.
+function frames_gone(d: Die): boolean;
+var e: Die;
+begin
+  e := 1 - d;
+  return !die[e].framing & die[e].tx_count = 0 & !die[e].send_lead
+       & !link_has(e, START) & !link_has(e, DATA) & !link_has(e, FINISH)
+       & !die[d].rx_framing & die[d].rx_count = 0;
 end;
 
 -- Reads of the current phase are done.
@@ -456,8 +467,10 @@ ruleset d: Die do
     end;
   end;
 
+  -- A failed phase waits for its reads only, because the writes land at the pop.
   rule "step 5 barrier"
-    die[d].seq = S_BARRIER & die[d].stream_phase > die[d].cur
+    die[d].seq = S_BARRIER
+    & (die[d].stream_phase > die[d].cur | die[d].phase_error[die[d].cur])
   ==>
   var q: Phase;
   begin
@@ -504,9 +517,10 @@ ruleset d: Die do
     end;
   end;
 
-  -- Replay restarts the die at PHASE_CUR, and every write stream restarts with it.
+  -- Replay restarts the die at PHASE_CUR, and every write stream restarts with it. The
+  -- host waits until no frame of the failed phase is on its way.
   rule "host replay"
-    die[d].seq = S_FAILED & replays < REPLAYS
+    die[d].seq = S_FAILED & replays < REPLAYS & frames_gone(d)
   ==>
   begin
     replays := replays + 1;
@@ -646,9 +660,21 @@ ruleset d: Die do
     if die[d].port_reset then
       -- dropped and counted
 
-    elsif w.kind = GARBLED | w.rate != die[d].rx_rate then
+    elsif w.kind = GARBLED then
       if die[d].aligned then
         lose_alignment(d);
+      end;
+
+    -- A word of the other rate can look well formed, sampled twice or every other one.
+    -- Only the rate bit of an ALIGN or READY tells it apart, and an unaligned receiver
+    -- takes no ALIGN of the other rate.
+    elsif w.rate != die[d].rx_rate then
+      if die[d].aligned then
+        if (w.kind = ALIGN | w.kind = READY) & !RATE_BIT_CHECK then
+          take_marker(d, w);
+        else
+          lose_alignment(d);
+        end;
       end;
 
     elsif !die[d].aligned then
@@ -750,7 +776,7 @@ ruleset d: Die do
     end;
 
     switch die[d].stream
-    case W_DROP:
+    case W_DROP, W_DISCARD:
 
     case W_START, W_SKIP:
       if e.kind = E_START & (e.phase = w | BREAK_PHASE_CHECK) then
@@ -814,6 +840,22 @@ ruleset d: Die do
       undefine link[d].word[i].count;
     end;
 
+    -- An IDLE in place of a RATE word leaves the far receiver aligned at the old rate.
+    rule "lose a RATE word"
+      garbles < GARBLES & RECOVER_ONLY & LOSE_RATE & i < link[d].count
+      & link[d].word[i].kind = RATE
+    ==>
+    begin
+      garbles := garbles + 1;
+      for j: 0..LINK_DEPTH-2 do
+        if j >= i then
+          link[d].word[j] := link[d].word[j+1];
+        end;
+      end;
+      undefine link[d].word[LINK_DEPTH-1];
+      link[d].count := link[d].count - 1;
+    end;
+
     rule "corrupt a data payload"
       garbles < GARBLES & !RECOVER_ONLY & i < link[d].count
       & link[d].word[i].kind = DATA
@@ -863,7 +905,7 @@ ruleset d: Die do
     undefine die[d].rx_fifo;
     die[d].rx_count := 0;
     die[d].tokens := 0;
-    if die[d].stream != W_WAIT then
+    if die[d].stream != W_WAIT & die[d].stream != W_DISCARD then
       die[d].stream := W_DROP;
     end;
   end;

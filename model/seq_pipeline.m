@@ -8,7 +8,8 @@ const
   FAULTS: 1;              -- faulty frames from the neighbours
   FAULT_KIND: 0;          -- 0 any, else only F_PHASE, F_SHORT, F_LONG or F_CRC
   FAULT_LINKS: 2;         -- faulty frames on links 0 to FAULT_LINKS-1
-  FAULT_FROM: 0;          -- faulty frames of this phase and later ones
+  FAULT_FROM: 0;          -- faulty frames of phases FAULT_FROM to FAULT_UNTIL
+  FAULT_UNTIL: 1;
   STOPS: 1;               -- RUN written as 0 while it is set
   RESTARTS: 1;            -- RUN set again after a stop or a failure
   EARLY_TIMEOUTS: 0;      -- expiries while something is still on its way
@@ -16,10 +17,12 @@ const
   DESC_WRITES: true;      -- APB writes to the four descriptors
   CLEAN: false;           -- no phase may fail
   READS_DONE: 5;          -- cycles from step 1 until the last flits leave the read crossbar
+  LOCAL_PHASE1: false;    -- the local port is named in phase 1 instead of phase 0
 
   -- rule variants, the value given is the proposed rule
   STOP_AT_BARRIER: true;  -- RUN written as 0 reads set until the barrier
   FINISH_CYCLES: 3;       -- a stream completes this many cycles after its last arrival
+  LOCAL_DISCARD: true;    -- the local queue is emptied from FAILED until RUN, as the links are
 
   -- fault switches for model-faults
   BREAK_MERGE: false;     -- merge ORs the data without its mask
@@ -84,7 +87,6 @@ type
     phase: Phase;         -- phase of the frame being sent, or of the next one
     pos: 0..4;            -- 0 no frame open, then start, flits and end
     fault: Fault;
-    again: boolean;       -- the phase is replayed after this frame
   end;
 
   Lanes: array [Lane] of record
@@ -135,8 +137,8 @@ var
 function named(k: Phase; p: Port): boolean;
 begin
   switch k
-  case 0: return true;
-  case 1: return p != 2;
+  case 0: return p != 2 | !LOCAL_PHASE1;
+  case 1: return p != 2 | LOCAL_PHASE1;
   else return false;
   end;
 end;
@@ -152,7 +154,8 @@ end;
 
 -- Write entries. Phase 0: xp and xn merge their first entries into bank 0 word 0 and the
 -- local port joins with a duplicate of xp's net; their second entries meet on bank 1 with
--- different words. Phase 1: xp and xn merge into bank 0 word 1.
+-- different words. Phase 1: xp and xn merge into bank 0 word 1, and the local port, if
+-- named, joins as in phase 0.
 function entry_bank(k: Phase; p: Port; i: Index): Bank;
 begin
   return (k = 0 & i = 1) ? 1 : 0;
@@ -331,6 +334,25 @@ begin
   end;
 end;
 
+-- From FAILED until RUN every port is popped, one entry a cycle, and its entries are
+-- dropped with no report. A local entry dropped returns its credit.
+procedure discard();
+begin
+  for p: Port do
+    if tokens(p) > 0 & (p != 2 | LOCAL_DISCARD) then
+      pop_head(p);
+    end;
+  end;
+end;
+
+-- The host replays a failed phase once no frame of it is on its way, which gives the
+-- discard time to empty the ports.
+function settled(): boolean;
+begin
+  return forall l: Link do source[l].pos = 0 & fifo_count[l] = 0 end
+       & (queue_count = 0 | !LOCAL_DISCARD);
+end;
+
 -- DESCRIPTOR USE
 -- Descriptor k is in use while the sequencer runs its phase or a stream or a write in
 -- flight was taken from it.
@@ -388,11 +410,20 @@ begin
   fifo_count[l] := fifo_count[l] + 1;
   if e.kind = E_END then
     source[l].pos := 0;
-    source[l].phase := source[l].again ? cur : source[l].phase + 1;
-    source[l].again := false;
+    source[l].phase := source[l].phase + 1;
     source[l].fault := F_NONE;
   else
     source[l].pos := source[l].pos + 1;
+  end;
+end;
+
+-- The array sends its flits from the first phase at or after q that names the local port.
+procedure array_from(q: Phase);
+begin
+  array_phase := q;
+  array_index := 0;
+  while array_phase < PHASE_END & !named(array_phase % 4, 2) do
+    array_phase := array_phase + 1;
   end;
 end;
 
@@ -758,6 +789,11 @@ begin
       if stream[p].phase = q | stream[p].state = W_OFF then return; end;
     end;
     check_results(q);
+    for i: 0..LOCAL_DEPTH-1 do
+      if i < queue_count then
+        assert queue[i].phase != q "order: local flit of a completed phase left in the queue";
+      end;
+    end;
     cur := q + 1;
     if cur = PHASE_END then
       done := true;
@@ -817,14 +853,12 @@ begin
     source[l].phase := 0;
     source[l].pos := 0;
     source[l].fault := F_NONE;
-    source[l].again := false;
     pointer[l] := 0;
   end;
   queue_count := 0;
   entry_turn := 0;
   mask_turn := 0;
-  array_phase := 0;
-  array_index := 0;
+  array_from(0);
   faults := 0;
   stops := 0;
   restarts := 0;
@@ -877,6 +911,8 @@ ruleset in0: boolean; in1: boolean; in_local: boolean do
     -- grants and pops of this cycle
     if run | seq != Q_IDLE then
       arbitrate();
+    elsif failed then
+      discard();
     end;
     fetch();
 
@@ -960,6 +996,7 @@ end;
 
 rule "host sets RUN"
   !run & seq = Q_IDLE & restarts < RESTARTS & cur < PHASE_END & !finished
+  & (!failed | settled())
 ==>
 begin
   restarts := restarts + 1;
@@ -969,21 +1006,12 @@ begin
     stream[p].state := W_WAIT;
     stream[p].phase := cur;
   end;
+  -- after a failure the neighbours and the array send the phase again
   if failed then
-    -- the neighbours replay the phase with this die
     for l: Link do
-      if source[l].pos = 0 then
-        source[l].phase := cur;
-      else
-        source[l].again := true;
-      end;
+      source[l].phase := cur;
     end;
-    -- The local port has no start entries to resynchronize on, so the queue is emptied
-    -- and the array sends the phase again.
-    undefine queue;
-    queue_count := 0;
-    array_phase := cur;
-    array_index := 0;
+    array_from(cur);
   end;
   failed := false;
 end;
@@ -1013,7 +1041,7 @@ ruleset l: Link; n: 1..4 do
   rule "faulty frame"
     faults < FAULTS & l < FAULT_LINKS & (FAULT_KIND = 0 | FAULT_KIND = n)
     & source[l].pos = 0 & source[l].fault = F_NONE & source_ready(l) & !finished
-    & source[l].phase >= FAULT_FROM
+    & source[l].phase >= FAULT_FROM & source[l].phase <= FAULT_UNTIL
   ==>
   begin
     faults := faults + 1;

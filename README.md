@@ -55,7 +55,7 @@ Targets and results
 | Bench at both levels | 12 runs pass | 12 of 12; partition also its loopback bench; at seeds 1 to 40, 480 of 480 pass, with `+async` at seeds 1 to 12 120 of 120, and at the specified 10 ns APB period 144 of 144 | `make ci`, commit 162144c; seeds in runs/top_route_13.rst | met |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.40% / 98.64% | sign-off of rel-3251d67 (and rel-bbe47a8); `make ci`, commit 162144c | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | sign-off of rel-3251d67 (and rel-bbe47a8); `make ci`, commit 162144c | met |
-| Protocol models | no error or deadlock | 8 configurations pass, 11 broken variants caught | `make model` | met |
+| Protocol models | no error or deadlock | 9 configurations pass, 13 broken variants caught | `make model`, `make model-faults` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 24,258 after synthesis | `place-link`, rel-3251d67 | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,427 after synthesis | `place-top`, rel-3251d67 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.3% placed, 64.9% on the final database, 99.8 x 84.2 um | `place-link`, `scripts/check_floorplan.py` (rel-3251d67; rel-bbe47a8: 64.2%) | met at placement, missed on the final database (signoff/pending) |
