@@ -5,8 +5,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# One chain for each scan_in bit of the level: 24 at the top, 28 in the partition
-set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*\]}]]
+# The level's chains take the scan_in bits from 0 up that reach no cell yet: 28 in the partition, and 24
+# at the top, whose higher bits feed the partitions' chains.
+set chain_count 0
+while {1} {
+  set term [$block findBTerm "scan_in\[$chain_count\]"]
+  if {$term eq "NULL" || ([$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 0)} {
+    break
+  }
+  incr chain_count
+}
 set chain_limit 400
 
 # CLOCK TREES
