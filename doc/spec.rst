@@ -629,7 +629,9 @@ receiver at R2 that samples an R1 stream takes every other word and can skip all
 markers. When a bad
 word is decoded in the cycle in which an ALIGN completes at the lane registers,
 alignment and the lane skews are taken again from that ALIGN, so the START that follows
-it is kept, and the bad word still counts as a loss of alignment. Inside a frame,
+it is kept, and the bad word still counts as a loss of alignment. In that cycle and the
+next, an ALIGN is taken only at the current lane skews, because a lane can still show an
+ALIGN from before the bad word within its window of three words. Inside a frame,
 START, RATE, ABORT or a loss of alignment breaks the frame: it is closed with an
 end entry that has bit 3 set and carries the START's phase and the number of flits
 received, and input up to the next START is discarded (a breaking START is consumed).

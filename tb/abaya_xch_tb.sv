@@ -11,8 +11,6 @@ module abaya_xch_tb;
   logic link_clk [4][4];                           // [port][tx r1, tx r2, rx r1, rx r2]
   real  link_offset [4][4];
   real  shared_offset [2];                         // transmit, receive
-  real  link_high [4][4];
-  real  link_low [4][4];
   real  core_high;
   real  core_low;
   bit   clocks_set = 1'b0;
@@ -205,11 +203,14 @@ module abaya_xch_tb;
         link_clk[p][c] = 1'b0;
         wait (clocks_set);
         #(CLOCK_START + link_offset[p][c]);
+        // The period is read every cycle, so that a case can retime a receive clock
         forever begin
+          real high;
+          high = $rtoi(link_period[p][c] * 500.0 + 0.5) / 1000.0;
           link_clk[p][c] = !link_clock_stopped[p][c];
-          #(link_high[p][c]);
+          #(high);
           link_clk[p][c] = 1'b0;
-          #(link_low[p][c]);
+          #($rtoi(link_period[p][c] * 1000.0 + 0.5) / 1000.0 - high);
         end
       end
     end
@@ -272,11 +273,6 @@ module abaya_xch_tb;
     // Each clock keeps its period to the picosecond, so its high and low times may differ by one
     core_high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
     core_low = $rtoi(core_period * 1000.0 + 0.5) / 1000.0 - core_high;
-    for (int p = 0; p < LINKS; p++)
-      for (int c = 0; c < 4; c++) begin
-        link_high[p][c] = $rtoi(link_period[p][c] * 500.0 + 0.5) / 1000.0;
-        link_low[p][c] = $rtoi(link_period[p][c] * 1000.0 + 0.5) / 1000.0 - link_high[p][c];
-      end
     model = new;
     xch_env::far_defaults(!lockstep);
     clocks_set = 1'b1;

@@ -301,11 +301,18 @@
           fail($sformatf("%s: port %0d sent %0d ALIGN words twice", what, p, align_repeats[p] - repeats[p]));
     endtask
 
+    // A PHY's receive clock is recovered from the line, so each looped receive clock takes the period
+    // of the transmit clock that feeds it. With +async they would otherwise differ by up to 0.6% and
+    // the receiving PHY would drop or repeat words.
     static task loopback_cases(input logic [7:0] first);
+      real saved_period [LINKS][4];
+      saved_period = link_period;
       for (int p = 0; p < LINKS; p++) begin
         loop_words[p].delete();
         loop_times[p].delete();
         far_loop_from[p] = p ^ 1;
+        link_period[p][2] = saved_period[p ^ 1][0];
+        link_period[p][3] = saved_period[p ^ 1][1];
       end
       #(300.0);
       wait_links(4'hF, 5000.0);
@@ -313,6 +320,7 @@
       loopback_switch(first + 8'd2, 1'b0, "xp, xn, yp and yn in loopback, switch to R1 under traffic");
       for (int p = 0; p < LINKS; p++)
         far_loop_from[p] = -1;
+      link_period = saved_period;
       #(300.0);
       wait_links(4'hF, 5000.0);
     endtask

@@ -35,6 +35,7 @@ module xch_rx_align
   logic [3:0]   lane_wake;
   logic [3:0]   lane_idle;
   logic         align_found;
+  logic         align_same;
   logic         align_take;
 
   logic         word_valid;
@@ -89,8 +90,18 @@ module xch_rx_align
   end
 
   // An ALIGN found in the cycle that a bad word is decoded is taken as well. Alignment would
-  // otherwise fall after that ALIGN had passed, and the START behind it would be discarded.
-  assign align_take = align_found && (!aligned || word_bad);
+  // otherwise fall after that ALIGN had passed, and the START behind it would be discarded. In that
+  // cycle and the next, a lane can still hold an ALIGN from before the bad word within its window,
+  // and pairing it with the new one gives wrong skews. There only an ALIGN at the current skews is
+  // taken, which the unchanged lane skews give for the ALIGN that follows the bad word.
+  always_comb begin
+    align_same = |lane_align;
+    for (int l = 0; l < 4; l++) begin
+      align_same = align_same && age_now[l] == {1'b0, skew[l]};
+    end
+  end
+
+  assign align_take = (align_found && !aligned && !lost) || (align_same && (word_bad || (!aligned && lost)));
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
