@@ -154,6 +154,29 @@
       end_case(q + 8'd1, q + 8'd2, 8000, what);
       for (int p = 0; p < LINKS && error_count == errors_before; p++)
         check_port_bank(q + 8'd1, p, 5, what);
+
+      // Link xn writes its entries 0 to 29 into bank 2 and xp every third of its 60 entries, so the rotation
+      // past each winner keeps xp level and xn at most 10 behind. A pointer that stays on xn after xn wins
+      // leaves xp about 28 behind, which overflows its RX FIFO.
+      what = "bank 2 rotation between xp and xn";
+      errors_before = error_count;
+      counts = '{60, 40, 0, 0};
+      for (int i = 0; i < 60; i++)
+        if (i % 3 == 0)
+          set_link_entry(q + 8'd2, 0, i, 2, i / 3);
+        else
+          set_link_entry(q + 8'd2, 0, i, 0, i);
+      for (int i = 0; i < 40; i++)
+        if (i < 30)
+          set_link_entry(q + 8'd2, 1, i, 2, 30 + i);
+        else
+          set_link_entry(q + 8'd2, 1, i, 1, i);
+      plan_write_phase(q + 8'd2, counts);
+      queue_phase(q + 8'd2, 1'b1);
+      start_case(q + 8'd2, q + 8'd3, 8000);
+      end_case(q + 8'd2, q + 8'd3, 8000, what);
+      for (int p = 0; p < 2 && error_count == errors_before; p++)
+        check_port_bank(q + 8'd2, p, 2, what);
     endtask
 
     // BAD WORD AHEAD OF A FRAME
