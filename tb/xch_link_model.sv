@@ -239,18 +239,30 @@ module xch_link_model #(
   // Words change on the falling edge, half a cycle from the DUT's sampling edge
   always @(negedge rx_clk_r1)
     if (far_loop_from[PORT] >= 0)
-      loop_step();
+      loop_step(1'b0);
     else if (!far_tx_rate[PORT])
       send_step();
 
   always @(negedge rx_clk_r2)
-    if (far_tx_rate[PORT] && far_loop_from[PORT] < 0)
+    if (far_loop_from[PORT] >= 0)
+      loop_step(1'b1);
+    else if (far_tx_rate[PORT])
       send_step();
 
   // LOOPBACK
   // Each lane carries the TX lane of another port, delayed by a fixed time of 2 to 5 R1 words, so
-  // its words keep the spacing of the rate they were sent at. The lanes are updated every R1 cycle.
-  function automatic void loop_step();
+  // its words keep the spacing of the rate they were sent at. A word is driven on the falling edge
+  // of the recovered clock of its own rate, because with +async the two clocks drift apart and the
+  // other one would repeat or skip words. It is held over that clock's next rising edge, so that the
+  // RATE word is sampled before a word at the new rate replaces it. A word that comes earlier is
+  // dropped, as by a PHY that relocks.
+  realtime loop_hold [4];                   // the lane's word is held until then
+
+  initial
+    for (int l = 0; l < 4; l++)
+      loop_hold[l] = 0;
+
+  function automatic void loop_step(input bit rate);
     int source;
     int pick;
     realtime lane_time;
@@ -261,9 +273,11 @@ module xch_link_model #(
       for (int i = 0; i < loop_times[source].size(); i++)
         if (loop_times[source][i] <= lane_time)
           pick = i;
-      if (pick >= 0) begin
+      if (pick >= 0 && loop_words[source][pick][132] == rate && $realtime >= loop_hold[l]) begin
         rx_lane_data[32*l +: 32] <= loop_words[source][pick][32*l +: 32];
         rx_lane_ctl[l] <= loop_words[source][pick][128 + l];
+        // 10 ps past the rising edge, as the clock's low time is rounded to the picosecond
+        loop_hold[l] = $realtime + link_period[PORT][2 + rate] / 2.0 + 0.01;
       end
     end
     while (loop_times[source].size() > 1 && loop_times[source][1] <= $realtime - 6 * link_period[PORT][2]) begin
@@ -331,7 +345,7 @@ module xch_link_model #(
       phy_word_ns = link_period[PORT][far_rx_rate[PORT] ? 1 : 0];
       for (int r = 0; r < LINKS; r++)
         if (far_loop_from[r] == PORT) begin
-          loop_words[PORT].push_back({ctl, data});
+          loop_words[PORT].push_back({far_rx_rate[PORT], ctl, data});
           loop_times[PORT].push_back($realtime);
           break;
         end

@@ -96,7 +96,7 @@ package xch_tb_pkg;
   int         far_align_every [LINKS] = '{default: 8};
   bit         far_markers_hidden [LINKS] = '{default: 0}; // no marker on the words that a receiver at R2 samples
   int         far_loop_from [LINKS] = '{-1, -1, -1, -1};  // RX lanes carry that port's TX lanes
-  logic [131:0] loop_words [LINKS][$];                    // TX words of each port, as its PHY takes them
+  logic [132:0] loop_words [LINKS][$];                    // TX words of each port and their rate, as its PHY takes them
   realtime    loop_times [LINKS][$];
   int         align_repeats [LINKS] = '{default: 0};     // ALIGN words that the TX lanes sent twice
 
