@@ -61,7 +61,8 @@ Top ports
      - 1
      - 
      - as above
-     - PHY recovered clocks for R1 and R2
+     - PHY recovered clocks for R1 and R2; the PHY launches each RX lane word on the
+       recovered clock of the rate at which the word was sent
    * - ``<p>_rx_rst_n``
      - in
      - 1
