@@ -377,6 +377,10 @@ module xch_link_model #(
         data[95:88] == TYPE_ABORT && data[127:120] == TYPE_ABORT) begin
       abort_seen[PORT] = 1'b1;
       dut_rx_aligned[PORT] = 1'b0;
+
+      // The framer forgets its markers in reset. A marker launched just before the reset reached the
+      // lane registers is still taken after the reset pin fell, so the announced values end here.
+      announced_known[PORT] = 1'b0;
       idle_since_align = 0;
       if (in_frame && checks_on)
         frame_aborted(PORT, frame_phase, frame_data.size());
