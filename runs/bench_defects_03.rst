@@ -131,3 +131,25 @@ On the mended RTL all twelve runs of the top and the twenty items of the partiti
 runs rose from 17.7 s to 29.0 s on a loaded machine (``rtl_simulation_s``), within the 40 s that
 sign-off allows. The 32-entry RX FIFO raised the partition's scan flops to 10,338, so each
 partition now has 28 scan chains (commit 2374c18).
+
+Seeds and bench artefacts
+-------------------------
+
+A sweep of the twelve runs at seeds 1 to 12, each as configured, with ``+async`` and at the 10 ns
+APB period, found three more failures after the fixes above:
+
+- ``errors``, the skewed M-2 case, at 11 of seeds 1 to 20: with lane skew a lane could still show an
+  ALIGN from before the bad word within its window, and pairing it with the new ALIGN gave wrong
+  skews. This was an RTL miss of the same defect; commit 8e5168e takes an ALIGN at the current
+  skews only, in the cycle of the bad word and the next. Seeds 1 to 20, and 21 to 40 with
+  ``+async``, pass since.
+- ``rate +async``, the loopback case, at 7 of 12 seeds: the far-end model drove looped lanes on the
+  receiving port's R1 clock at both rates, so at R2 a lane repeated or skipped a word every 354 ns
+  (``xp_rx_clk_r2`` rising edge wrapping past the word boundary at 55130.602 ns at seed 1). A PHY
+  launches each word on the recovered clock of its rate; commit 78870a6 makes the model do so.
+- ``apb +async`` at seed 10: ``port 2: READY word repeats the announced ready phase 0 (valid 0) and
+  receiver state 01``. An ALIGN launched 8 ps before a core reset pin fell reached the model after
+  it had forgotten the announced markers, so the DUT's correct READY after the reset looked like a
+  repeat. Commit 605d607 forgets the markers at the DUT's ABORT word.
+
+At commit 605d607 the sweep passes 432 of 432 runs.

@@ -37,13 +37,21 @@ r2 and by 3.2 ps in shift, the core_clk skew, the idle ratio (E2, a design miss)
 partition's final utilization, the top's channel widths and the rate-switch netlist check (E3, a
 steady duty distortion of 0.9 ps). Every miss is listed in `signoff/pending`.
 
-The RTL is that of commit bbe47a8, which carries two fixes in the partition's receiver, found by repeating the
-bench at other seeds: the RX side now drops words until the port reports ready, and ALIGN and READY
-carry the sender's receiver state, so that no frame is sent to a receiver that is still taking up a
-new rate. RTL is frozen at commit 1391f7b: from then on an RTL change needs a reason from a report,
-a review or a failing test. Two have been made since: commit 0897d65 corrected an assertion that
-did not allow for a port reset, and bbe47a8 made the fixes above, for the failing `reset_port` and
-`rate` runs listed in runs/bench_mutants_02.rst.
+The RTL was frozen at commit 1391f7b, and from then on an RTL change needs a reason from a report,
+a review or a failing test. The changes since then each answer a failing bench case:
+
+- commit 0897d65 corrected an assertion that did not allow for a port reset, and bbe47a8 fixed two
+  receiver misses found at other seeds (runs/bench_mutants_02.rst);
+- commits d1fa380 to 8e5168e fix ten defects shown at the ports and one found while writing their
+  cases (runs/bench_defects_03.rst): a failed phase no longer waits for its write streams, every
+  stream drops its port's input from FAILED until `RUN` is set again, a long frame's tail is
+  dropped after its count error, the RX FIFO has 32 entries for the conflict bound, the receiver
+  loses alignment on a marker of the other rate or after 64 words without one and takes an ALIGN
+  again after a bad word, the framer sends no ALIGN on the old clock after a RATE word, PERF ends
+  at the last flit, and the APB result survives a core reset.
+
+With the 32-entry RX FIFO each partition has 10,345 scan flops, so it has 28 scan chains and the
+top's scan ports are 136 bits wide (24 of its own, 28 for each partition).
 
 Targets and results
 -------------------
@@ -89,14 +97,12 @@ listed in `signoff/pending` (mutant_survivors); a full RX FIFO is checked only i
 bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
-the `workload` and `apb` runs use the specified period. All twelve pass at 10 ns at their own seeds, but
-together take about 40 s of Verilator time, the most that sign-off allows. Other seeds are run
-outside sign-off and CI, by hand: at commit bbe47a8 all 480 runs at seeds 1 to 40, all 120 with
-random link clock periods and all 144 at the specified APB period pass (runs/top_route_13.rst); at
-the commit before, 8 of 600 had failed on the two receiver misses that bbe47a8 fixed. The case
-`+reset_local_held` of `reset_port` fails: the RTL holds a failed phase at its barrier until the
-local write stream completes, which the specification does not (signoff/pending,
-failed_barrier_streams).
+the `workload` and `apb` runs use the specified period. The twelve runs took 28.6 s of Verilator
+time together at commit 78870a6, against the 40 s that sign-off allows. Other seeds are run outside
+sign-off and CI, by hand: at commit 605d607 all twelve runs at seeds 1 to 12 pass as configured,
+with random link clock periods (`+async`) and at the specified APB period, 432 of 432. The sweep
+before the last two bench fixes found two bench artefacts under `+async`, both in the far-end model
+(runs/bench_defects_03.rst).
 
 Known weaknesses of the layout: on rel-3251d67 flat timing misses hold at FF, in r1 and r2 by 2.0 ps
 at a partition input register that the top's registers feed, since the partitions' core_clk taps are
