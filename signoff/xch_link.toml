@@ -106,7 +106,7 @@ reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo.read_ptr[5]", "u_tx_fifo.write_ptr[5]", "u_rx_fifo.write_ptr[5]"]
+from = ["u_tx_fifo.read_ptr[5]", "u_tx_fifo.write_ptr[5]", "u_rx_fifo.read_ptr[5]"]
 reason = "top bits of the FIFOs' Gray pointers, which equal the binary ones, so synthesis keeps the binary register for both"
 
 [[crossing]]
