@@ -1,4 +1,22 @@
 name,figure,value
+xch_link,bench_idle_end_ns,4256
+xch_link,bench_idle_start_ns,256
+xch_link,bench_phase_cycles,70
+xch_link,bench_workload_end_ns,32731
+xch_link,bench_workload_start_ns,32081
+xch_link,cell_area_um2,6595.98
+xch_link,core_area_um2,10033.4
+xch_link,die_area_um2,10231.7
+xch_link,excepted_endpoints,1732
+xch_link,exceptions,30
+xch_link,hold_slack_ns,0.003681
+xch_link,max_delays_ns,0.941
+xch_link,period_ns,0.941
+xch_link,power_mw,4.77353
+xch_link,setup_slack_ns,0.049937
+xch_link,synth_cells,29419
+xch_link,timed_endpoints,63586
+xch_link,wire_length_um,240307
 abaya_xch,bench_idle_end_ns,4256
 abaya_xch,bench_idle_start_ns,256
 abaya_xch,bench_phase_cycles,70
@@ -17,21 +35,3 @@ abaya_xch,setup_slack_ns,0.011876
 abaya_xch,synth_cells,34427
 abaya_xch,timed_endpoints,65389
 abaya_xch,wire_length_um,663011
-xch_link,bench_idle_end_ns,4256
-xch_link,bench_idle_start_ns,256
-xch_link,bench_phase_cycles,70
-xch_link,bench_workload_end_ns,32731
-xch_link,bench_workload_start_ns,32081
-xch_link,cell_area_um2,5305.31
-xch_link,core_area_um2,8226.85
-xch_link,die_area_um2,8406.48
-xch_link,excepted_endpoints,1692
-xch_link,exceptions,32
-xch_link,hold_slack_ns,0.006008
-xch_link,max_delays_ns,0.941
-xch_link,period_ns,0.941
-xch_link,power_mw,4.61595
-xch_link,setup_slack_ns,0.028028
-xch_link,synth_cells,24258
-xch_link,timed_endpoints,51016
-xch_link,wire_length_um,188919
