@@ -851,11 +851,12 @@ sizes are corrected rather than the function.
 
    * - Level
      - Estimate
-     - First synthesis
+     - Synthesis
      - Largest parts
    * - ``xch_link``
      - 20,000 cells
-     - 24,193 cells (8,308 flops, 8,248 of them scanned)
+     - 29,419 cells (10,477 flops, 10,345 of them scanned) with the 32-entry RX FIFO;
+       24,193 with 16 entries
      - TX FIFO (32 x 137 bits), RX FIFO (32 x 129 bits), two CRC-32 trees
    * - ``abaya_xch``, own cells
      - 18,000 cells
@@ -903,8 +904,8 @@ Budgets
 Floorplan
 ---------
 
-The outline of each level is derived from its netlist, and the first placements gave
-the figures below.
+The outline of each level is derived from its netlist, and the placements of the current
+netlists (with the 32-entry RX FIFO) gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -914,10 +915,10 @@ the figures below.
      - Derived
    * - partition outline
      - 93 x 77 um at 58%
-     - 99.792 x 84.240 um (1.18:1), 58.1% at placement
+     - 110.160 x 92.880 um (1.19:1), 58.5% at placement
    * - die
      - about 200 x 265 um
-     - 217.728 x 287.280 um, 62,549 um2
+     - 238.464 x 304.560 um, 72,626 um2
    * - gap between the partitions of an edge
      - at most 12 um
      - 8 um
