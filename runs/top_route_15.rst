@@ -71,3 +71,13 @@ parasitics. Global route ended with no overflow, and its repair left setup at +7
 before the balance's second pass). Hold read -104.8 ps there; the 528 RX lane inputs are kept out of
 repair (``PHY inputs: 528 ports to partition pins kept out of repair``), and the endpoint of that figure
 was not listed in this run.
+
+Detailed route went from 29,908 violations after the first pass to 0 after the twelfth. The first ECO's
+clock leaf step (flow/eco_clock_leaves.tcl) still found three leaves over 60 ps on the routed tree::
+
+    eco: clock leaf clknet_leaf_10_clk_gated (clkbuf_leaf_10_clk_gated, 4 loads over 42.8 x 3.0 um, 152.9 ps): split 2 + 2
+    eco: clock leaf clknet_2_3_0__31135_ (clkbuf_2_3_0__31135_, 13 loads over 28.8 x 91.5 um, 85.3 ps): split 1 + 12
+    eco: clock leaf clock_balance_net_1043 (clock_balance_1043, 1 loads over 0.0 x 0.0 um, 90.1 ps): buffer moved to their centre
+
+The first spans 42.8 um and the second 91.5 um, which the tree stage's move to the centre does not
+shorten, and the third is a balance buffer. The ECOs were running when this record was written.

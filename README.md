@@ -19,7 +19,8 @@ clone on an empty build folder, run rel-c30d593 (runs/top_route_15.rst). At this
   +49.9 ps, hold +3.7 ps, IR drop 0.37% (runs/signoff_rel-c30d593.txt). Its final utilization misses
   the floorplan target (66.1% against 58% within 3 points), as before.
 - The top of rel-c30d593 has been placed, its tree built and balanced and its global route done
-  with no overflow (setup +7.2 ps there), and it is in detailed route. No top sign-off, flat timing,
+  with no overflow (setup +7.2 ps there), and detailed routing ended with 0 violations after 12
+  passes; its ECOs were running at this commit. No top sign-off, flat timing,
   clock-tree check, scan shift or idle-power figure exists yet for the current RTL.
 - The figures of the top in the table that name rel-3251d67 come from the previous RTL (commit
   3251d67), whose top was SIGNOFF FAIL on two clock leaves (clocks, electrical) with slack open on a
@@ -68,7 +69,7 @@ Targets and results
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the placed top of rel-c30d593 (as on rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | previous RTL, rel-3251d67: insertion 571.5 ps; skew 132.7 ps at SS and 121.1 ps at FF (80.2 and 80.3 ps on the same rebuild before the ECOs); the top's own registers span 132.7 ps, set by the 20 registers behind the clock leaf that the first ECO moved; each partition 35.6 ps; SRAM clock pins 83.7 ps ahead of the registers | `make clock-tree` (rel-3251d67; rel-bbe47a8: 518.1 ps, 123.9 ps at SS) | not yet measured on the current RTL; on the previous: insertion met; skew missed (signoff/pending, clock_tree_skew) |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | previous RTL, rel-3251d67: worst domain 305.2 ps (RX in r2), 38.7 ps at SS | `make clock-tree` (rel-3251d67) | not yet measured on the current RTL; on the previous: met |
-| Routing | no overflow, no violation | rel-c30d593: partition 0 overflow at global route and 0 violations after detailed route and each ECO; top 0 overflow at global route, detailed route running. rel-3251d67 (previous RTL): top 10 overflows, 0 violations | runs/top_route_15.rst, runs/top_route_14.rst; partition's sign-off routing check passes | partition met; top open |
+| Routing | no overflow, no violation | rel-c30d593: partition 0 overflow at global route and 0 violations after detailed route and each ECO; top 0 overflow at global route and 0 violations after detailed route (12 passes), ECOs running. rel-3251d67 (previous RTL): top 10 overflows, 0 violations | runs/top_route_15.rst, runs/top_route_14.rst; partition's sign-off routing check passes | partition met; top open |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +49.9 ps, hold +3.7 ps (rel-c30d593-link); top of the current RTL: not yet run. Previous RTL: top SIGNOFF FAIL on rel-3251d67 (clocks, electrical; slack open on the RX lane input hold, a tool row) | runs/signoff_rel-c30d593.txt, runs/signoff_rel-3251d67.txt | partition met; top open |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and no mux passes a short pulse at a switch, but the steady R1 pulses are 470.1 ps high at SS and 469.1 ps low at FF | `make fourstate`, `make fourstate-case` (commit dfb315d), `make rate-switch-final` (rel-c30d593) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | previous RTL, rel-3251d67: 71.17% at TT | `make idle-ratio` on the routed databases of rel-3251d67 (rel-bbe47a8: 71.25%) | not yet measured on the current RTL; on the previous: missed: the partitions' clock trees and always-running link registers |
