@@ -81,3 +81,12 @@ clock leaf step (flow/eco_clock_leaves.tcl) still found three leaves over 60 ps 
 
 The first spans 42.8 um and the second 91.5 um, which the tree stage's move to the centre does not
 shorten, and the third is a balance buffer. The ECOs were running when this record was written.
+
+The tool row was tried again on the routed top before its ECOs (``signoff run signoff/abaya_xch.toml
+--only slack -D stage=5_2_route``, signoff 1.6d)::
+
+    fail hold/r1/SS: -0.10583 ns (at least 0), xn_rx_lane_ctl[0] to u_link_xn/rx_lane_ctl[0]; 543 of 20890 endpoints miss
+    fail hold/r2/SS: -0.10999 ns (at least 0), yp_rx_lane_ctl[0] to u_link_yp/rx_lane_ctl[0]; 543 of 20890 endpoints miss
+    fail setup/r1/SS: -0.043326 ns (at least 0), u_regs.macro_target[2]$_DFF_P_/QN to u_regs.macro_data[117]$_DFF_P_/D; 3 of 21039 endpoints miss
+
+The RX lane inputs read as before. The setup and shift hold misses of that stage are the ECOs' work.
