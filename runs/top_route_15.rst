@@ -90,3 +90,9 @@ The tool row was tried again on the routed top before its ECOs (``signoff run si
     fail setup/r1/SS: -0.043326 ns (at least 0), u_regs.macro_target[2]$_DFF_P_/QN to u_regs.macro_data[117]$_DFF_P_/D; 3 of 21039 endpoints miss
 
 The RX lane inputs read as before. The setup and shift hold misses of that stage are the ECOs' work.
+
+The first ECO (5_3_eco) took setup from -43.3 to +9.6 ps at SS in r1 and inserted 89 hold buffers,
+and routed with 0 violations in one attempt. The shift ECO (5_4_eco) inserted 876 hold buffers
+against shift hold of -227.0 ps and needed a second route session, as on rel-3251d67. The functional
+ECOs after it were running when this record was last written; the top's sign-off and the own checks
+after layout had not run.
