@@ -1,5 +1,14 @@
 source scripts/flat_design.tcl
 
+# THE MODE'S OWN RATE ENABLE
+# flat_design.tcl leaves the enable of the mode's own rate input free, for the clock gating check at
+# its NAND. That enable's register launches on the falling edge, and its data arrival passes the NAND
+# into the link clock tree, where a register clock pin's arrival_max_rise took it for the clock's
+# (925.6 ps at SS in r1 on rel-c30d593: half a period plus the tree). Insertion and skew are the
+# clock's own, so they are read with that enable held on, as it is while the link runs at the mode's
+# rate.
+set_case_analysis 1 [get_pins [list u_link_*/u_tx_mux?u_nand_$mode/B u_link_*/u_rx_mux?u_nand_$mode/B]]
+
 set report $::env(CLOCK_REPORT)
 set failures {}
 set core_insertion_limit 595.0
