@@ -222,7 +222,13 @@ $(eval $(call openroad_stage,$(TOP),5_5_eco.odb,eco,$(TOP)/5_4_eco.odb $(TOP)/5_
 # (TOP_ECO_ROUND_SLEW_MARGIN), so that it changes few nets.
 $(eval $(call openroad_stage,$(TOP),5_5_eco.spef,extract,$(TOP)/5_5_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_5_eco))
 $(eval $(call openroad_stage,$(TOP),5_6_eco.odb,eco,$(TOP)/5_5_eco.odb $(TOP)/5_5_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD=flow/eco_design.tcl ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_ROUND_SLEW_MARGIN) ECO_SLEW_LIMIT=$(TOP_SLEW_LIMIT) ECO_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
-$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_6_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_6_eco))
+# The scan output ECO: shift at both corners on the extracted wires of the last ECO's round, with the
+# scan outputs held TOP_ECO_SCAN_OUTPUT_HOLD inside their hold budget for the flat reference, and the
+# APB and local outputs as in the shift ECO. Its hold repair takes the smallest delay cell alone and
+# leaves the nets of r1 paths under ECO_GUARD_SLACK alone, as the shift ECO does.
+$(eval $(call openroad_stage,$(TOP),5_6_eco.spef,extract,$(TOP)/5_6_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_6_eco))
+$(eval $(call openroad_stage,$(TOP),5_7_eco.odb,eco,$(TOP)/5_6_eco.odb $(TOP)/5_6_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_scan_outputs.tcl flow/eco_output_hold.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_6_eco ECO_STAGE=5_7_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1 ECO_BEFORE_HOLD="flow/eco_scan_outputs.tcl flow/eco_output_hold.tcl" ECO_OUTPUT_HOLD="scan_clock scan_outputs $(TOP_ECO_SCAN_OUTPUT_HOLD) apb_clock apb_outputs $(TOP_ECO_SHIFT_OUTPUT_HOLD) core_clock local_outputs $(TOP_ECO_SHIFT_LOCAL_HOLD)" ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_7_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_7_eco))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 

@@ -81,6 +81,12 @@ TOP_ECO_SHIFT_OUTPUT_HOLD := 60
 # their hold budget too. Their r1 setup slack was at least 114 ps at SS by flat timing, and the shift
 # ECO leaves the nets of r1 paths under ECO_GUARD_SLACK alone.
 TOP_ECO_SHIFT_LOCAL_HOLD := 60
+# The scan outputs count from the same mean arrival. On rel-c30d593 flat timing read scan_out[1] at
+# -5.2 ps at FF in shift where sign-off at the top read +53.6 ps (58.8 ps apart; rel-3251d67: -3.2 ps
+# flat). The scan output ECO, after the last functional ECO, holds them this much (ps) inside their
+# hold budget (flow/eco_scan_outputs.tcl); their setup budget in shift is 2 ns, and in r1 and r2 a
+# 941 ps bound from the register.
+TOP_ECO_SCAN_OUTPUT_HOLD := 70
 # The last ECO's setup repair holds the local port's outputs this much (ps) inside their budget, for the
 # flat reference, whose mean clock arrival takes the partitions' registers too (flow/eco_design.tcl).
 TOP_ECO_OUTPUT_MARGIN := 15
