@@ -49,7 +49,10 @@ mode's own NAND stays free, so the timer infers a clock gating check there at ev
 The enable is launched on the falling edge of the input clock and must reach the NAND after
 that clock's falling edge and before its next rising edge, or the mux passes a short pulse
 at a switch. The check times this relation for all four input NANDs over the two modes, and
-the rate-switch netlist simulation runs with SS and FF delays. In ``shift``,
+the rate-switch netlist simulation runs with SS and FF delays. Left free, that enable's data
+arrival from the falling edge also passes the NAND into the link tree, so the clock tree check
+(``scripts/clock_tree_report.tcl``) holds it at 1, as it is while the link runs at the mode's
+rate, and reads the clock's own insertion and skew. In ``shift``,
 ``test_mode`` and ``scan_en`` are held at 1, so every scan flop runs on ``scan_clk``. At the
 partition the ``core_clk`` pin then carries ``scan_clk`` from the top's test mux, so the
 clock is created on both pins. The PHY clocks are still defined in ``shift``, because they

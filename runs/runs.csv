@@ -93,3 +93,5 @@ top-ecotest-13,abaya_xch,5_7_eco,r1,,,,,0,,,,top_route_13.rst
 rel-3251d67-link,xch_link,6_final,r1,28.0,,6.0,0,0,5305,,24258,top_route_14.rst
 rel-3251d67-top,abaya_xch,6_final,r1,11.9,,-83.0,10,0,6968,,,top_route_14.rst
 rel-c30d593-link,xch_link,6_final,r1,49.9,,3.7,0,0,6596,66.1,29419,top_route_15.rst
+rel-c30d593-top,abaya_xch,6_final,r1,9.6,,-110.0,0,0,7112,,34454,top_route_15.rst
+rel-a741998-top,abaya_xch,6_final,r1,9.5,,-110.0,0,0,7114,,34454,top_route_15.rst

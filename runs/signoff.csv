@@ -1,4 +1,22 @@
 name,figure,value
+abaya_xch,bench_idle_end_ns,4256
+abaya_xch,bench_idle_start_ns,256
+abaya_xch,bench_phase_cycles,70
+abaya_xch,bench_workload_end_ns,32731
+abaya_xch,bench_workload_start_ns,32081
+abaya_xch,cell_area_um2,7113.71
+abaya_xch,core_area_um2,72106.8
+abaya_xch,die_area_um2,72626.6
+abaya_xch,excepted_endpoints,4912
+abaya_xch,exceptions,18
+abaya_xch,hold_slack_ns,-0.109989
+abaya_xch,max_delays_ns,0.941
+abaya_xch,period_ns,0.941
+abaya_xch,power_mw,49.5543
+abaya_xch,setup_slack_ns,0.009545
+abaya_xch,synth_cells,34454
+abaya_xch,timed_endpoints,65614
+abaya_xch,wire_length_um,677350
 xch_link,bench_idle_end_ns,4256
 xch_link,bench_idle_start_ns,256
 xch_link,bench_phase_cycles,70
@@ -17,21 +35,3 @@ xch_link,setup_slack_ns,0.049937
 xch_link,synth_cells,29419
 xch_link,timed_endpoints,63586
 xch_link,wire_length_um,240307
-abaya_xch,bench_idle_end_ns,4256
-abaya_xch,bench_idle_start_ns,256
-abaya_xch,bench_phase_cycles,70
-abaya_xch,bench_workload_end_ns,32731
-abaya_xch,bench_workload_start_ns,32081
-abaya_xch,cell_area_um2,6968.35
-abaya_xch,core_area_um2,62066.5
-abaya_xch,die_area_um2,62548.9
-abaya_xch,excepted_endpoints,4768
-abaya_xch,exceptions,18
-abaya_xch,hold_slack_ns,-0.082979
-abaya_xch,max_delays_ns,0.941
-abaya_xch,period_ns,0.941
-abaya_xch,power_mw,48.4179
-abaya_xch,setup_slack_ns,0.011876
-abaya_xch,synth_cells,34427
-abaya_xch,timed_endpoints,65389
-abaya_xch,wire_length_um,663011

@@ -9,29 +9,32 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, run rel-3251d67 (previous RTL)](runs/abaya_xch_route.png)
+![routed top level, run rel-a741998-top](runs/abaya_xch_route.png)
 
 **Status: not signed off.** The RTL changed at both levels for ten defects shown at the ports and
-one found while writing their cases (below), and both levels are being laid out again from a fresh
-clone on an empty build folder, run rel-c30d593 (runs/top_route_15.rst). At this commit:
+one found while writing their cases (below), and both levels were laid out again from a fresh clone
+on an empty build folder, run rel-c30d593, with a scan output ECO on the routed top added at commit
+a741998 (runs/top_route_15.rst). On that layout:
 
-- The partition of rel-c30d593 signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF, setup
-  +49.9 ps, hold +3.7 ps, IR drop 0.37% (runs/signoff_rel-c30d593.txt). Its final utilization misses
-  the floorplan target (66.1% against 58% within 3 points), as before.
-- The top of rel-c30d593 has been placed, its tree built and balanced and its global route done
-  with no overflow (setup +7.2 ps there), and detailed routing ended with 0 violations after 12
-  passes; its ECOs were running at this commit. No top sign-off, flat timing,
-  clock-tree check, scan shift or idle-power figure exists yet for the current RTL.
-- The figures of the top in the table that name rel-3251d67 come from the previous RTL (commit
-  3251d67), whose top was SIGNOFF FAIL on two clock leaves (clocks, electrical) with slack open on a
-  tool row. They describe the flow, not the current design.
+- The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF, setup +49.9 ps, hold
+  +3.7 ps, IR drop 0.37% (rel-c30d593-link, runs/signoff_rel-c30d593.txt). Its final utilization
+  misses the floorplan target (66.1% against 58% within 3 points), as before.
+- The top passes every sign-off check but slack, which stays open on a tool row: the sign-off reads
+  the RX lane inputs, which feed only partition registers, against the port clock and misses hold
+  there by up to 110.0 ps (signoff/pending, top_rx_input_hold); flat timing across both levels,
+  which takes the partitions' registers, passes in every mode and corner and stands in (run
+  rel-a741998-top: SIGNOFF OPEN, 27 checks passed, slack open).
+- The project's own checks after layout pass on it, apart from the listed misses: clock tree,
+  flat timing, scan shift at both levels, four-state, SLVT share; the partition's final utilization,
+  the top's channels, the idle power ratio (E2) and the rate-switch pulse widths (E3) stay missed.
 
-The rate muxes' enable-to-NAND relation, which keeps a switch free of glitches, is now timed by a
+The rate muxes' enable-to-NAND relation, which keeps a switch free of glitches, is timed by a
 clock gating check at the mode's input NAND in r1 and r2, at every sign-off corner, and the
-rate-switch netlist check runs with SS and FF delays. The tree stage now moves leaf buffers that
+rate-switch netlist check runs with SS and FF delays. The tree stage moves leaf buffers that
 the tree builder left more than 20 um from their registers to the registers' centre, before the
 balance; on rel-3251d67 the first ECO had moved one such leaf on the routed tree and broken the
-skew and two slew limits. Every miss is listed in `signoff/pending`.
+skew and two slew limits, and on rel-c30d593 the clock skew and both slew checks are met. Every
+miss is listed in `signoff/pending`.
 
 The RTL was frozen at commit 1391f7b, and from then on an RTL change needs a reason from a report,
 a review or a failing test. The changes since then each answer a failing bench case:
@@ -58,30 +61,30 @@ Targets and results
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
 | Bench at both levels | 12 runs pass | 12 of 12, partition 20 of 20 items with its loopback bench; at seeds 1 to 12 each run as configured, with `+async` and at the specified 10 ns APB period, 432 of 432 | `signoff run --only lock,design,bench,mutants,coverage` at commit c9a84e3; seed sweep at 605d607 (runs/bench_defects_03.rst) | met |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.03% / 98.20% | `signoff run --only ...,coverage`, commit c9a84e3 | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; partition 30 of 30, 19 of 20; survivors listed in `signoff/pending` | `signoff run --only ...,mutants`, commit c9a84e3 (top 91 caught by a case added in 81562b9) | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (30 of 30 at commit c9a84e3 and in the first sign-off run of rel-c30d593); survivors listed in `signoff/pending` | sign-offs of rel-a741998-top and rel-c30d593-link; `signoff run --only ...,mutants` at commit c9a84e3 (top 91 caught by a case added in 81562b9) | met |
 | Protocol models | no error or deadlock | 9 configurations pass, 13 broken variants caught | `make model`, `make model-faults` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 29,419 after synthesis (24,258 before the 32-entry RX FIFO) | sign-off of rel-c30d593-link | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis | `place-top`, rel-c30d593 | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis in the flow, 34,454 by the sign-off's count | `place-top`, rel-c30d593; sign-off of rel-a741998-top | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.5% placed, 66.1% on the final database, 110.16 x 92.88 um | `scripts/check_floorplan.py` on rel-c30d593 (rel-3251d67: 64.9%) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.3 ps, TNS 0, hold +11.6 ps | flow/report_place.tcl on the placed top of rel-c30d593 | met |
-| SLVT share | at most 28% of cells | partition 15.9% on its final database; top 3.8% placed (final not yet measured; 11.0% on rel-3251d67) | `scripts/check_floorplan.py` (rel-c30d593) | met for the partition; top open |
-| Scan chains | at most 400 flops a chain, chains inside their level | partition 28 of at most 370, top 24 of at most 370, and the partitions' bits joined to the top's ports; the chains of the routed current design not yet flushed (all 120 of rel-3251d67 were) | `scripts/check_floorplan.py` (rel-c30d593, placed top and final partition) | structure met; scan shift open |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the placed top of rel-c30d593 (as on rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | previous RTL, rel-3251d67: insertion 571.5 ps; skew 132.7 ps at SS and 121.1 ps at FF (80.2 and 80.3 ps on the same rebuild before the ECOs); the top's own registers span 132.7 ps, set by the 20 registers behind the clock leaf that the first ECO moved; each partition 35.6 ps; SRAM clock pins 83.7 ps ahead of the registers | `make clock-tree` (rel-3251d67; rel-bbe47a8: 518.1 ps, 123.9 ps at SS) | not yet measured on the current RTL; on the previous: insertion met; skew missed (signoff/pending, clock_tree_skew) |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | previous RTL, rel-3251d67: worst domain 305.2 ps (RX in r2), 38.7 ps at SS | `make clock-tree` (rel-3251d67) | not yet measured on the current RTL; on the previous: met |
-| Routing | no overflow, no violation | rel-c30d593: partition 0 overflow at global route and 0 violations after detailed route and each ECO; top 0 overflow at global route and 0 violations after detailed route (12 passes), ECOs running. rel-3251d67 (previous RTL): top 10 overflows, 0 violations | runs/top_route_15.rst, runs/top_route_14.rst; partition's sign-off routing check passes | partition met; top open |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +49.9 ps, hold +3.7 ps (rel-c30d593-link); top of the current RTL: not yet run. Previous RTL: top SIGNOFF FAIL on rel-3251d67 (clocks, electrical; slack open on the RX lane input hold, a tool row) | runs/signoff_rel-c30d593.txt, runs/signoff_rel-3251d67.txt | partition met; top open |
+| SLVT share | at most 28% of cells | partition 15.9%, top 11.8% (5,359 of 45,304 cells) on their final databases | `scripts/check_floorplan.py` (rel-c30d593-link, rel-a741998-top) | met |
+| Scan chains | at most 400 flops a chain, chains inside their level | partition 28 of at most 370, top 24 of at most 370, and the partitions' bits joined to the top's ports; the scan shift simulation flushes the partition's 28 chains (10,345 flops) and the top's 136 chains with the partitions (50,242 flops) on the routed netlists | `scripts/check_floorplan.py`, `make scan-shift` (rel-c30d593, the top's on rel-a741998-top) | met |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the placed and the final top of rel-c30d593 (as on rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 553.6 ps at SS; skew over both levels 84.0 ps at SS and 87.4 ps at FF, set by the top's own registers; each partition 38.3 ps at SS; SRAM clock pins 85.1 ps ahead of the registers at SS | `make clock-tree` on rel-a741998-top (rel-3251d67: skew 132.7 ps at SS) | met |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 313.8 ps (RX in r2) and 32.2 ps at SS | `make clock-tree` on rel-a741998-top | met |
+| Routing | no overflow, no violation | partition and top: 0 overflow at global route and 0 violations after detailed route and after each ECO (top: 12 passes; the shift ECO in a second session) | runs/top_route_15.rst; both sign-offs' routing checks pass | met |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +49.9 ps, hold +3.7 ps (rel-c30d593-link); top: every check passes but slack, open on the tool row (setup +9.5 ps at SS; hold misses only at the RX lane inputs, by up to 110.0 ps) (rel-a741998-top) | runs/signoff_rel-c30d593.txt | partition met; top open on a tool row |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and no mux passes a short pulse at a switch, but the steady R1 pulses are 470.1 ps high at SS and 469.1 ps low at FF | `make fourstate`, `make fourstate-case` (commit dfb315d), `make rate-switch-final` (rel-c30d593) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | previous RTL, rel-3251d67: 71.17% at TT | `make idle-ratio` on the routed databases of rel-3251d67 (rel-bbe47a8: 71.25%) | not yet measured on the current RTL; on the previous: missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | previous RTL, rel-3251d67: setup +11.9 ps at SS; hold +11.3 ps at SS in r1 and r2 and +31.3 ps in shift; at FF hold misses by 2.0 ps in r1 and r2 (`u_link_xn/tx_in_data[101]`) and by 3.2 ps in shift (`scan_out[1]`); the data inputs of 41,909 scan flops and 187 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` (rel-3251d67; rel-bbe47a8: hold +6.6 ps at SS, +7.5 ps at FF, shift +8.1 ps at FF) | not yet measured on the current RTL; on the previous: missed at FF (signoff/pending, flat_timing_hold) |
-| IR drop | 2.5% top, 0.5% partition | partition 0.37% in its sign-off run (static, fed over its M6 pins, rel-c30d593); top not yet run on the current RTL (2.19% on VDD, 1.71% on VSS on rel-3251d67, from the bump feed points) | `signoff run` | partition met; top open |
+| Idle power ratio (E2) | at most 15% | 70.19% at TT: 23.23 of 33.10 mW of standard-cell power stay when idle, 18.65 mW of them in the partitions and 14.76 mW in clock trees | `make idle-ratio` on the routed databases of rel-a741998-top (rel-3251d67: 71.17%) | missed: the partitions' clock trees and always-running link registers |
+| Flat timing across both levels | no negative slack, nothing unconstrained | setup +7.8 ps at SS; hold +10.1 ps at SS and +6.3 ps at FF in r1 and r2, +26.3 ps at SS and +9.1 ps at FF in shift; the data inputs of 50,242 scan flops and 195 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` on rel-a741998-top (before the scan output ECO, shift at FF missed by 5.2 ps at `scan_out[1]`) | met |
+| IR drop | 2.5% top, 0.5% partition | partition 0.37% (static, fed over its M6 pins, rel-c30d593); top 2.25% on VDD and 1.58% on VSS from the bump feed points (rel-a741998-top) | `signoff run` | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
 `runs/`. `runs/signoff.csv` holds the figures that the sign-off runs recorded with `--record`:
-the partition's from rel-c30d593-link and the top's from rel-3251d67-top, of the previous RTL.
-`runs/signoff_rel-c30d593.txt` and `runs/signoff_rel-3251d67.txt` hold their verdict lines (the
-files for rel-bbe47a8, bench-13, rel-bbce908 and top-route-12 those of earlier layouts). The own
+the partition's from rel-c30d593-link and the top's from rel-a741998-top.
+`runs/signoff_rel-c30d593.txt` holds the verdict lines of both levels of that rebuild (the files for
+rel-3251d67, rel-bbe47a8, bench-13, rel-bbce908 and top-route-12 those of earlier layouts). The own
 checks ran with the Makefile's targets in the rebuild's build folder.
 
 The four bench cases that found the last RTL defects (commit 1391f7b) run inside the twelve
@@ -100,21 +103,20 @@ with random link clock periods (`+async`) and at the specified APB period, 432 o
 before the last two bench fixes found two bench artefacts under `+async`, both in the far-end model
 (runs/bench_defects_03.rst).
 
-Known weaknesses of the layout, as seen on the previous RTL's rebuild rel-3251d67 and not yet
-measured on the current one: flat timing missed hold at FF, in r1 and r2 by 2.0 ps at a partition
-input register that the top's registers feed, since the partitions' core_clk taps are aligned to
-the top's registers at SS and arrive later than them at FF, and in shift by 3.2 ps at
-`scan_out[1]` (signoff/pending, flat_timing_hold). Two clock leaves broke sign-off's slew limits
-after the ECOs, and the core_clk skew over both levels missed (signoff/pending, abaya_xch:clocks,
-abaya_xch:electrical, clock_tree_skew); the tree stage's leaf move is the fix under test in
-rel-c30d593. The SRAM clock pins led the registers by 83.7 ps at SS, where the plan has about
-50 ps. The shift ECO holds the APB and local outputs 60 ps inside their hold budget for the flat
-reference (`TOP_ECO_SHIFT_OUTPUT_HOLD`, `TOP_ECO_SHIFT_LOCAL_HOLD`). The top's hold at the RX lane
-inputs is judged by flat timing only (the tool row), and the comment in flow/macro_clock.tcl that
-keeps those nets out of repair gives an older estimate of what delaying them would cost (about
-290 ps at SS); the measured cost is in runs/top_route_12.rst. The partition's hold in its own
-sign-off is +3.7 ps on rel-c30d593, less than the 4 to 6 ps by which flat timing has read a
-block's hold worse than the block alone.
+Known weaknesses of the layout (rel-a741998-top and rel-c30d593-link): the top's hold at the RX
+lane inputs is judged by flat timing only (the tool row), and the comment in flow/macro_clock.tcl
+that keeps those nets out of repair gives an older estimate of what delaying them would cost (about
+290 ps at SS); the measured cost is in runs/top_route_12.rst. The shift ECO and the scan output ECO
+hold the APB, local and scan outputs 60 to 70 ps inside their hold budget for the flat reference
+(`TOP_ECO_SHIFT_OUTPUT_HOLD`, `TOP_ECO_SHIFT_LOCAL_HOLD`, `TOP_ECO_SCAN_OUTPUT_HOLD`), since the top's
+sessions take scan_clk's mean arrival over the top's registers alone. The SRAM clock pins lead the
+registers by 85.1 ps at SS, where the plan has about 50 ps. Three root clock gates' clock inputs on
+the always-on leaf `clknet_leaf_7_clk_on`, whose loads span 170 um, read up to 88.7 ps of slew at TT
+in an OpenROAD session on the ECO databases 5_4_eco and 5_5_eco; sign-off's clocks check passes,
+since the register clock pins that its timing session lists (60 ps at TT) leave the clock gates out,
+and its 250 ps slew limit holds there. The partition's hold in its own sign-off is +3.7 ps, less than
+the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing of
+rel-a741998-top reads the partitions' RX groups at +10.0 ps at FF.
 
 Layout of the repository
 ------------------------
@@ -166,6 +168,6 @@ Other targets:
 | `make fourstate`, `make rate-switch`, `make rate-switch-final` | the project's own simulation checks (the last on the routed partition with its SS and its FF SDF) |
 | `make flat-timing`, `make flat-timing-case` | timing across both levels, flat, in r1, r2 and shift at SS and FF, and its three bad cases |
 | `make clock-tree`, `make idle-ratio`, `make slvt` | the clock tree's insertion and skew over both levels, the idle power ratio (E2) and the SLVT share |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 3 hours 35 minutes and the partition's views came in the first 51 (`make -j2 THREADS=8`; the top's clock tree waits for the routed partition's views); the sign-offs took 17 and 27 minutes beside other runs (rel-3251d67; rel-bbe47a8: 2 hours 53 minutes without the balance on global route). On rel-c30d593 the larger partition took 96 minutes to its views, and its sign-off 28 minutes beside the top's route. The recipe stops at the first failing step; the release run ran each step in turn |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 3 hours 35 minutes and the partition's views came in the first 51 (`make -j2 THREADS=8`; the top's clock tree waits for the routed partition's views); the sign-offs took 17 and 27 minutes beside other runs (rel-3251d67; rel-bbe47a8: 2 hours 53 minutes without the balance on global route). On rel-c30d593 the larger partition took 96 minutes to its views, and its sign-off 28 minutes beside the top's route; the top's detailed route took 77 minutes and its five ECOs about 3 hours together, over two sessions, and each of its two sign-offs about an hour with the own checks beside it. The recipe stops at the first failing step; the release run ran each step in turn |
 
 `build/` is made by the flow; a fresh checkout builds every result from committed files.
