@@ -61,7 +61,7 @@ Targets and results
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
 | Bench at both levels | 12 runs pass | 12 of 12, partition 20 of 20 items with its loopback bench; at seeds 1 to 12 each run as configured, with `+async` and at the specified 10 ns APB period, 432 of 432 | `signoff run --only lock,design,bench,mutants,coverage` at commit c9a84e3; seed sweep at 605d607 (runs/bench_defects_03.rst) | met |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 99.03% / 98.20% | `signoff run --only ...,coverage`, commit c9a84e3 | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (30 of 30 at commit c9a84e3 and in the first sign-off run of rel-c30d593); survivors listed in `signoff/pending` | sign-offs of rel-a741998-top and rel-c30d593-link; `signoff run --only ...,mutants` at commit c9a84e3 (top 91 caught by a case added in 81562b9) | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (30 of 30 at commit c9a84e3 and in the first sign-off run of rel-c30d593; 29 of 30 again in a mutants run of its own at commit 06b7368); survivors listed in `signoff/pending` | sign-offs of rel-a741998-top and rel-c30d593-link; `signoff run --only ...,mutants` at commit c9a84e3 (top 91 caught by a case added in 81562b9) | met |
 | Protocol models | no error or deadlock | 9 configurations pass, 13 broken variants caught | `make model`, `make model-faults` | met |
 | Partition size | planned 20,000 cells, ceiling 40,000 | 29,419 after synthesis (24,258 before the 32-entry RX FIFO) | sign-off of rel-c30d593-link | over the plan, under the ceiling |
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis in the flow, 34,454 by the sign-off's count | `place-top`, rel-c30d593; sign-off of rel-a741998-top | over the plan, under the ceiling; see `doc/spec.rst`, Size |
