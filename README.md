@@ -92,7 +92,8 @@ sign-off runs: on the RTL before that commit, `merge`, `wake`, `errors` and `res
 (runs/bench_mutants_02.rst).
 
 Known weaknesses of the bench: the survivors of the mutant draws, and why no port shows them, are
-listed in `signoff/pending` (mutant_survivors); a full RX FIFO is checked only in the partition's loopback
+listed in `signoff/pending` (mutant_survivors), among them the partition's RX check clock gate held
+open, which only a check inside the design sees and sign-off does not allow in a bench; a full RX FIFO is checked only in the partition's loopback
 bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
@@ -154,7 +155,9 @@ lock,design,bench,mutants,coverage`, the partition flow through placement with t
 sign-off checks at both levels, and the floorplan and scan check with its bad case. It took
 13.4 minutes on a fresh clone of commit b36b140 with an empty HOME, beside the own checks of a
 rebuild (11.0 minutes on commit 00ffed3 alone). With the current bench the top's mutant check
-alone took 14 to 16 minutes with 4 jobs beside layout runs (commit c9a84e3), so CI now takes longer.
+alone took 14 to 16 minutes with 4 jobs beside layout runs (commit c9a84e3). `make ci` on a fresh clone
+of commit 06b7368 with an empty build folder and HOME took 16.5 minutes on this machine, beside a
+mutants run.
 Other targets:
 
 | Target | Does |
