@@ -586,8 +586,8 @@ Framer
 
 When no frame is open the framer sends IDLE words, with an ALIGN word at least once in
 every 16 words, and a READY word as soon as the ready phase or its own receiver's state
-(aligned, receive rate) changes. Two ALIGN words are
-never sent back to back, because the receiver matches the latest ALIGN of each lane.
+(aligned, receive rate) changes. Two ALIGN words are at least four words apart, one more
+than the largest lane skew, because the receiver matches the latest ALIGN of each lane.
 Every START follows an ALIGN word directly, so a receiver that lost a word just before
 the frame is aligned again in time for it. A frame is START, its data words in FIFO order, and END after the flit that carries
 ``core_tx_last``. Inside a frame the framer sends IDLE only while it waits for a flit,
@@ -595,8 +595,9 @@ and never ALIGN. After its reset the framer sends one ABORT word, which closes a
 that the reset cut off.
 
 Outside a frame the framer chooses, in this order: ABORT after reset, ALIGN when due or
-when a START waits and the word before was not ALIGN, START directly after that ALIGN,
-RATE when a change is pending, READY when the ready phase changed, and IDLE otherwise. A
+when a START waits and the last ALIGN is four or more words back, START directly after that
+ALIGN, RATE when a change is pending and the word before was not ALIGN, READY when the ready
+phase changed, and IDLE otherwise. A
 START waits when a flit is held and the peer allows its phase. A frame is opened only
 when the peer's ready phase is valid and is the frame's phase or later, and the peer
 reports its receiver aligned at this transmitter's rate. A frame sent to a receiver that

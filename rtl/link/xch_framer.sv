@@ -44,8 +44,9 @@ module xch_framer
   logic [31:0]  crc;
   logic [31:0]  crc_next;
 
-  logic [3:0]   since_align;
+  logic [3:0]   since_align;               // words after the last ALIGN on the lanes, held at 15
   logic         last_align;                // the word on the lanes is ALIGN
+  logic         align_spaced;              // the last ALIGN is four or more words back
   logic         abort_due;
   logic [10:0]  marker_state;
   logic [10:0]  marker_sent;
@@ -64,8 +65,10 @@ module xch_framer
   // WORD CHOICE
   // A START goes out only directly after an ALIGN, so a receiver that lost a word just before
   // the frame is aligned again in time for it. A waiting START therefore calls for an ALIGN
-  // first, unless the word on the lanes is one. The peer must also report its receiver aligned
-  // at this transmitter's rate, since a receiver still hunting for the rate would lose the frame.
+  // first, once the last ALIGN is four or more words back. Two ALIGN words are at least four
+  // words apart, one more than the largest lane skew, since the receiver matches the latest
+  // ALIGN of each lane. The peer must also report its receiver aligned at this transmitter's
+  // rate, since a receiver still hunting for the rate would lose the frame.
   assign marker_state = {rx_rate, rx_aligned, ready_valid, ready_phase};
   assign peer_lead    = peer_phase - flit_phase;
   assign peer_allows  = peer_valid && peer_lead < 8'd128 && peer_rx_aligned && peer_rx_rate == tx_rate;
@@ -74,10 +77,11 @@ module xch_framer
   assign send_end   = in_frame && end_due;
   assign send_data  = in_frame && !end_due && flit_valid;
   assign send_abort = !in_frame && abort_due;
-  assign send_align = !in_frame && !abort_due && !last_align && (since_align == 4'd15 || start_wanted);
+  assign align_spaced = since_align >= 4'd3;
+  assign send_align = !in_frame && !abort_due && align_spaced && (since_align == 4'd15 || start_wanted);
   assign send_start = start_wanted && last_align;
-  assign send_rate  = !in_frame && !abort_due && !send_align && tx_open && rate_request != tx_rate
-                      && !flit_valid && !fifo_not_empty;
+  assign send_rate  = !in_frame && !abort_due && !send_align && !last_align && tx_open
+                      && rate_request != tx_rate && !flit_valid && !fifo_not_empty;
   assign send_ready = !in_frame && !abort_due && !send_align && !send_start && !send_rate
                       && marker_state != marker_sent;
 
@@ -154,8 +158,9 @@ module xch_framer
       last_align <= send_align;
 
       // The word after a RATE word is launched on the old clock and stays in the lane registers
-      // while the rate mux switches, so the PHY sends it more than once. An ALIGN there would go
-      // out back to back, so the ALIGN is made due one word later, on the new clock.
+      // while the rate mux switches, so the PHY sends it more than once. The ALIGN is made due
+      // one word later, as the first word on the new clock. A RATE word never follows an ALIGN
+      // directly, so that ALIGN is at least four words after the one before.
       if (send_align) begin
         since_align <= '0;
       end else if (send_rate) begin
