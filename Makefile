@@ -100,7 +100,7 @@ $(LINK)/1_synth.v: $(LINK)/stamps/1_synth.v.md5
 	  $(YOSYS) -c flow/synth.tcl > $(LINK)/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(LINK)/logs/synth.log; exit 1; }
 
-$(eval $(call openroad_stage,$(LINK),2_1_floorplan.odb,floorplan_link,$(LINK)/1_synth.v,$(LINK_ENV)))
+$(eval $(call openroad_stage,$(LINK),2_1_floorplan.odb,floorplan_link,$(LINK)/1_synth.v,$(LINK_ENV) LINK_OUTLINE="$(LINK_OUTLINE)"))
 $(eval $(call openroad_stage,$(LINK),2_2_scan.odb,scan_swap,$(LINK)/2_1_floorplan.odb,$(LINK_ENV)))
 $(eval $(call openroad_stage,$(LINK),2_floorplan.odb,pdn_link,$(LINK)/2_2_scan.odb,$(LINK_ENV)))
 $(eval $(call openroad_stage,$(LINK),3_1_global.odb,place_global,$(LINK)/2_floorplan.odb $(LINK_SDC),$(LINK_ENV) PLACE_DENSITY=$(LINK_PLACE_DENSITY)))

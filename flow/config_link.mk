@@ -5,6 +5,10 @@ LINK_PERIOD_PS := 941
 # CONSTRAINTS
 LINK_SDC ?= constraints/xch_link.sdc
 
+# FLOORPLAN
+# The outline that the top's floorplan holds. Without it the outline follows the netlist's cell area.
+LINK_OUTLINE := 110.160 92.880
+
 # PLACEMENT
 LINK_PLACE_DENSITY := 0.60
 

@@ -36,6 +36,19 @@ set die_width [expr {0.432 * ceil(($core_width + 2 * $margin_x) / 0.432)}]
 set die_height [expr {2.16 * ceil(($core_height + 2 * $margin_y) / 2.16)}]
 puts [format "Outline: cells %.1f um2 with scan, die %.3f x %.3f um" $cell_area $die_width $die_height]
 
+# A fixed outline keeps the top's floorplan valid across a small netlist change. It must stay on the
+# same steps and within the utilization target.
+if {[info exists ::env(LINK_OUTLINE)] && $::env(LINK_OUTLINE) ne ""} {
+  lassign $::env(LINK_OUTLINE) die_width die_height
+  foreach {size step} [list $die_width 0.432 $die_height 2.16] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "LINK_OUTLINE $::env(LINK_OUTLINE) is off the $step um step"
+    }
+  }
+  set utilization [expr {$cell_area / (($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y))}]
+  puts [format "Outline: fixed at %.3f x %.3f um, cells at %.1f%% of the core" $die_width $die_height [expr {100 * $utilization}]]
+}
+
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
