@@ -226,7 +226,9 @@ counterexamples changed the specification as below.
      - An ALIGN word directly ahead of every START. An ALIGN that completes in the
        cycle in which a bad word is decoded is taken again.
      - Model ``garble``; bench ``errors`` (corrupted control bit, a word of unknown type
-       ahead of the ALIGN and START).
+       ahead of the ALIGN and START); bench ``rate`` (in loopback with three words of lane
+       skew, a word of unknown type ahead of a START that waits next to a periodic ALIGN).
+       Every run fails when two ALIGN words leave a TX port fewer than four words apart.
    * - M-3
      - serious
      - A frame sent while the far receiver is still hunting for the rate is lost, since

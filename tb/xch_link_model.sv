@@ -141,16 +141,21 @@ module xch_link_model #(
       end
       lead_left--;
 
-    // A RATE word is followed by IDLE words at the old rate until every skewed lane has carried it
+    // A RATE word is followed by IDLE words at the old rate until every skewed lane has carried it.
+    // It never follows an ALIGN directly, as the framer sends it.
     end else if (far_rate_target[PORT] != far_tx_rate[PORT]) begin
-      if (far_rate_word[PORT] && rate_flush == 0)
-        control_word(TYPE_RATE, {23'h0, far_rate_target[PORT]}, data, ctl);
-      else
+      if (far_rate_word[PORT] && rate_flush == 0 && last_align) begin
         control_word(TYPE_IDLE, 24'h0, data, ctl);
-      rate_flush++;
-      if (!far_rate_word[PORT] || rate_flush > 4) begin
-        switch_rate = 1'b1;
-        rate_flush = 0;
+      end else begin
+        if (far_rate_word[PORT] && rate_flush == 0)
+          control_word(TYPE_RATE, {23'h0, far_rate_target[PORT]}, data, ctl);
+        else
+          control_word(TYPE_IDLE, 24'h0, data, ctl);
+        rate_flush++;
+        if (!far_rate_word[PORT] || rate_flush > 4) begin
+          switch_rate = 1'b1;
+          rate_flush = 0;
+        end
       end
       since_align++;
 
@@ -185,13 +190,17 @@ module xch_link_model #(
         wait_words++;
         control_word(TYPE_IDLE, 24'h0, data, ctl);
         since_align++;
-      end else if (head.bad_lead >= 0) begin
+      end else if (head.bad_lead >= 0 && since_align + head.bad_lead >= 2) begin
         control_word(8'h99, 24'h0, data, ctl);
         lead_left = head.bad_lead;
         head.bad_lead = -1;
         since_align++;
+      // Every START follows an ALIGN word directly, and two ALIGN words are at least four words apart,
+      // as the framer sends them
+      end else if (head.bad_lead >= 0 || (!last_align && since_align < 3)) begin
+        control_word(TYPE_IDLE, 24'h0, data, ctl);
+        since_align++;
       end else if (!last_align) begin
-        // Every START follows an ALIGN word directly, as the framer sends it
         control_word(TYPE_ALIGN, marker_payload(), data, ctl);
         marker_sent();
         since_align = 0;
@@ -250,12 +259,12 @@ module xch_link_model #(
       send_step();
 
   // LOOPBACK
-  // Each lane carries the TX lane of another port, delayed by a fixed time of 2 to 5 R1 words, so
-  // its words keep the spacing of the rate they were sent at. A word is driven on the falling edge
-  // of the recovered clock of its own rate, because with +async the two clocks drift apart and the
-  // other one would repeat or skip words. It is held over that clock's next rising edge, so that the
-  // RATE word is sampled before a word at the new rate replaces it. A word that comes earlier is
-  // dropped, as by a PHY that relocks.
+  // Each lane carries the TX lane of another port, delayed by a fixed time of loop_delay and the
+  // lane's skew in R1 words, so its words keep the spacing of the rate they were sent at. A word is
+  // driven on the falling edge of the recovered clock of its own rate, because with +async the two
+  // clocks drift apart and the other one would repeat or skip words. It is held over that clock's
+  // next rising edge, so that the RATE word is sampled before a word at the new rate replaces it. A
+  // word that comes earlier is dropped, as by a PHY that relocks.
   realtime loop_hold [4];                   // the lane's word is held until then
 
   initial
@@ -268,7 +277,7 @@ module xch_link_model #(
     realtime lane_time;
     source = far_loop_from[PORT];
     for (int l = 0; l < 4; l++) begin
-      lane_time = $realtime - (2 + far_skew[PORT][l]) * link_period[PORT][2];
+      lane_time = $realtime - (loop_delay[PORT] + far_skew[PORT][l]) * link_period[PORT][2];
       pick = -1;
       for (int i = 0; i < loop_times[source].size(); i++)
         if (loop_times[source][i] <= lane_time)
@@ -280,7 +289,7 @@ module xch_link_model #(
         loop_hold[l] = $realtime + link_period[PORT][2 + rate] / 2.0 + 0.01;
       end
     end
-    while (loop_times[source].size() > 1 && loop_times[source][1] <= $realtime - 6 * link_period[PORT][2]) begin
+    while (loop_times[source].size() > 1 && loop_times[source][1] <= $realtime - (loop_delay[PORT] + 4) * link_period[PORT][2]) begin
       void'(loop_times[source].pop_front());
       void'(loop_words[source].pop_front());
     end
@@ -288,8 +297,13 @@ module xch_link_model #(
 
   // RECEIVE FROM THE DUT
   bit          in_frame;
-  bit          align_before;               // the word taken before was ALIGN, at a known rate
-  bit          align_twice;                // reported once a run
+  bit          align_counted;              // words are counted from an ALIGN taken at its own rate
+  int          align_words;                // words taken since that ALIGN
+  int          align_spacing;              // words from the ALIGN before to the latest one, 0 if not counted
+  bit          align_close_told;           // reported once a run
+  bit          after_rate;                 // the word taken before was RATE
+  bit          rate_held;                  // the word after a RATE word, still on the lanes
+  logic [131:0] held_word;
   bit          rate_switching;             // a RATE word was taken and no ALIGN yet at the new rate
   realtime     phy_taken_at;               // the transmitting PHY's last word and its length
   real         phy_word_ns;
@@ -302,8 +316,13 @@ module xch_link_model #(
 
   initial begin
     in_frame = 1'b0;
-    align_before = 1'b0;
-    align_twice = 1'b0;
+    align_counted = 1'b0;
+    align_words = 0;
+    align_spacing = 0;
+    align_close_told = 1'b0;
+    after_rate = 1'b0;
+    rate_held = 1'b0;
+    held_word = '0;
     rate_switching = 1'b0;
     phy_taken_at = 0;
     phy_word_ns = 0;
@@ -322,6 +341,69 @@ module xch_link_model #(
 
   function automatic bit same_payload(logic [127:0] data);
     return data[31:0] == data[63:32] && data[31:0] == data[95:64] && data[31:0] == data[127:96];
+  endfunction
+
+  // ALIGN SPACING
+  // Two ALIGN words leave the transmitter at least four words apart, counted as the PHY takes them.
+  // The word after a RATE word stays on the lanes while the rate mux switches, and the PHY sends it
+  // again, so its repeats count as one word unless it is an ALIGN. An ALIGN is counted only when
+  // its rate bit is the PHY's rate, because a PHY at the other rate skips or repeats words.
+  function automatic void align_spacing_step(logic [127:0] data, logic [3:0] ctl);
+    bit align;
+    bit at_rate;
+    align = ctl == 4'hF && data[31:24] == TYPE_ALIGN && same_payload(data);
+    if (rate_held && {ctl, data} == held_word && !align)
+      return;
+    rate_held = after_rate;
+    held_word = {ctl, data};
+    after_rate = ctl == 4'hF && data[31:24] == TYPE_RATE && same_payload(data);
+    align_words++;
+    if (!align)
+      return;
+
+    at_rate = data[9] == far_rx_rate[PORT];
+    align_spacing = align_counted && at_rate ? align_words : 0;
+    if (align_counted && at_rate && align_words < 4) begin
+      align_close[PORT]++;
+      if (!align_close_told)
+        fail($sformatf("port %0d: ALIGN words %0d words apart on the TX lanes at R%0d%0s", PORT, align_words,
+                       far_rx_rate[PORT] + 1, rate_switching ? " across a RATE word" : ""));
+      align_close_told = 1'b1;
+    end
+    align_counted = checks_on && at_rate;
+    align_words = 0;
+  endfunction
+
+  // A channel error turns the IDLE word loop_bad_ahead words ahead of a frame's ALIGN into a word of
+  // unknown type on every lane. This is decided once the START is taken, so the word is changed only if
+  // no receiving lane has taken it yet, and only if no frame ends after it.
+  function automatic bit looped_control(logic [132:0] word, logic [7:0] kind);
+    return word[131:128] == 4'hF && word[31:24] == kind && word[63:56] == kind && word[95:88] == kind
+           && word[127:120] == kind;
+  endfunction
+
+  function automatic void loop_corrupt();
+    int last;
+    int target;
+    last = loop_words[PORT].size() - 1;
+    target = last - 1 - loop_bad_ahead;
+    if (target < 0 || !looped_control(loop_words[PORT][last], TYPE_START)
+        || !looped_control(loop_words[PORT][last - 1], TYPE_ALIGN))
+      return;
+    if (!looped_control(loop_words[PORT][target], TYPE_IDLE))
+      return;
+    for (int r = 0; r < LINKS; r++)
+      if (far_loop_from[r] == PORT && loop_times[PORT][target] <= $realtime - loop_delay[r] * link_period[r][2] + 0.1)
+        return;
+    for (int i = target + 1; i < last - 1; i++)
+      if (!looped_control(loop_words[PORT][i], TYPE_IDLE) && !looped_control(loop_words[PORT][i], TYPE_READY)
+          && !looped_control(loop_words[PORT][i], TYPE_ALIGN))
+        return;
+    for (int l = 0; l < 4; l++)
+      loop_words[PORT][target][32*l+24 +: 8] = 8'h99;
+    loop_bad_words[PORT]++;
+    if (align_spacing >= 2 && align_spacing <= 4)
+      loop_bad_near[PORT]++;
   endfunction
 
   function automatic void receive_step();
@@ -347,21 +429,16 @@ module xch_link_model #(
         if (far_loop_from[r] == PORT) begin
           loop_words[PORT].push_back({far_rx_rate[PORT], ctl, data});
           loop_times[PORT].push_back($realtime);
+          // A noisy channel
+          if (loop_noise[PORT])
+            for (int l = 0; l < 4; l++)
+              loop_words[PORT][$][32*l+24 +: 8] = 8'h99;
+          if (loop_bad_ahead >= 0)
+            loop_corrupt();
           break;
         end
 
-      if (ctl == 4'hF && kind == TYPE_ALIGN && same_payload(data)) begin
-        if (align_before && checks_on && !far_tolerant[PORT])
-          align_repeats[PORT]++;
-        if (align_before && checks_on && !far_tolerant[PORT] && !align_twice) begin
-          align_twice = 1'b1;
-          fail($sformatf("port %0d: two ALIGN words back to back on the TX lanes at R%0d%0s", PORT,
-                         far_rx_rate[PORT] + 1, rate_switching ? " after a RATE word" : ""));
-        end
-        align_before = far_aligned[PORT] || rate_switching;
-      end else begin
-        align_before = 1'b0;
-      end
+      align_spacing_step(data, ctl);
     end
 
     if (epoch != reset_epoch[PORT]) begin

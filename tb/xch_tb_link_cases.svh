@@ -282,35 +282,40 @@
       far_skew[p] = saved_skew;
     endtask
 
-    // RATE SWITCH IN LOOPBACK
+    // LOOPBACK
     // The die is its own neighbour: the TX lanes of xp reach the RX lanes of xn and those of xn reach xp,
-    // and yp and yn likewise, each through the lane skew of the receiving port. Phases first and first+1
-    // send on every link and take each frame back, while the links switch to the new rate between frames.
-    static task loopback_switch(input logic [7:0] first, input bit rate, input string what);
+    // and yp and yn likewise, each through the lane skew of the receiving port. Phase q sends on every
+    // link and takes each frame back.
+    static function void plan_loop_phase(logic [7:0] q);
       phase_knobs knobs;
       xch_phase_io io;
-      int starts;
-      int repeats [LINKS];
-      repeats = align_repeats;
-      for (int i = 0; i < 2; i++) begin
-        knobs = random_knobs(10);
-        knobs.slots = 10;
-        for (int p = 0; p < LINKS; p++)
-          knobs.tx_count[p] = $urandom_range(10, 4);
-        for (int p = 0; p < LINKS; p++)
-          knobs.rx_count[p] = knobs.tx_count[p ^ 1];
-        knobs.zero_pct = 0;
-        plan_phase(first + 8'(i), knobs);
+      knobs = random_knobs(10);
+      knobs.slots = 10;
+      for (int p = 0; p < LINKS; p++)
+        knobs.tx_count[p] = $urandom_range(10, 4);
+      for (int p = 0; p < LINKS; p++)
+        knobs.rx_count[p] = knobs.tx_count[p ^ 1];
+      knobs.zero_pct = 0;
+      plan_phase(q, knobs);
 
-        // Each link writes what its partner reads, applied again over the planned flits
-        io = plan_io[int'(first) + i];
-        for (int p = 0; p < LINKS; p++)
-          io.rx_data[p] = io.tx_data[p ^ 1];
-        model.apply_writes(first + 8'(i), io);
-        queue_phase(first + 8'(i), 1'b1);
-        for (int p = 0; p < LINKS; p++)
-          far_tx_queue[p].delete();
-      end
+      // Each link writes what its partner reads, applied again over the planned flits
+      io = plan_io[int'(q)];
+      for (int p = 0; p < LINKS; p++)
+        io.rx_data[p] = io.tx_data[p ^ 1];
+      model.apply_writes(q, io);
+      queue_phase(q, 1'b1);
+      for (int p = 0; p < LINKS; p++)
+        far_tx_queue[p].delete();
+    endfunction
+
+    // RATE SWITCH IN LOOPBACK
+    // Phases first and first+1 run while the links switch to the new rate between frames
+    static task loopback_switch(input logic [7:0] first, input bit rate, input string what);
+      int starts;
+      int close [LINKS];
+      close = align_close;
+      for (int i = 0; i < 2; i++)
+        plan_loop_phase(first + 8'(i));
       starts = starts_seen[0];
       start_case(first, first + 8'd2, 8000);
       while (starts_seen[0] == starts)
@@ -320,8 +325,52 @@
       end_case(first, first + 8'd2, 8000, what);
       wait_rates({4{rate}}, {4{rate}}, 4'hF, 5000.0);
       for (int p = 0; p < LINKS; p++)
-        if (align_repeats[p] != repeats[p])
-          fail($sformatf("%s: port %0d sent %0d ALIGN words twice", what, p, align_repeats[p] - repeats[p]));
+        if (align_close[p] != close[p])
+          fail($sformatf("%s: port %0d sent %0d ALIGN words fewer than four words after the one before", what, p,
+                         align_close[p] - close[p]));
+    endtask
+
+    // BAD WORD AHEAD OF A LOOPED FRAME
+    // The die's own framer feeds its receiver, whose lanes are up to three words apart, and the
+    // channel corrupts the IDLE word seven words ahead of each frame's ALIGN. The receiver then takes
+    // its alignment again from the ALIGN ahead of the frame's one. The TX lanes of xp are noisy while
+    // the phase starts, so the phase waits in step 1 until the receiver of xn is aligned again. Each
+    // START then comes to wait a fixed time after the ALIGN of xp that xn took, which the loop delay
+    // of xn sets: 21 and 22 R1 words put it one and two words after a periodic ALIGN. With +async the
+    // ports' ALIGN words drift apart, so up to four more phases run, with delays of 21 to 23 words,
+    // until four such frames have been sent.
+    static task loopback_bad_word(input logic [7:0] first, input string what);
+      int saved_skew [LINKS][4];
+      int near_frames;
+      saved_skew = far_skew;
+      far_skew = '{'{0, 1, 3, 3}, '{1, 3, 3, 0}, '{3, 3, 0, 1}, '{3, 0, 1, 3}};
+      loop_delay = '{default: 10};
+      #(300.0);
+      wait_links(4'hF, 5000.0);
+      loop_bad_ahead = 7;
+      loop_bad_near = '{default: 0};
+      loop_bad_words = '{default: 0};
+      near_frames = 0;
+      for (int i = 0; i < 6 && (i < 2 || near_frames < 4); i++) begin
+        plan_loop_phase(first + 8'(i));
+        sync_model();
+        reg_write(REG_TIMEOUT, 8000);
+        loop_noise[0] = 1'b1;
+        loop_delay[1] = 21 + i % 3;
+        #(100.0);
+        start_run(first + 8'(i), first + 8'(i + 1));
+        #(150.0);
+        loop_noise[0] = 1'b0;
+        end_case(first + 8'(i), first + 8'(i + 1), 8000, what);
+        near_frames = loop_bad_near.sum();
+      end
+      note($sformatf("%s: %0d frames with a corrupted word ahead, %0d of them with the START waiting next to a periodic ALIGN",
+                     what, loop_bad_words.sum(), near_frames));
+      if (near_frames < 4)
+        fail($sformatf("%s: %0d of 4 frames with the START waiting next to a periodic ALIGN", what, near_frames));
+      loop_bad_ahead = -1;
+      loop_delay = '{default: 2};
+      far_skew = saved_skew;
     endtask
 
     // A PHY's receive clock is recovered from the line, so each looped receive clock takes the period
@@ -341,6 +390,7 @@
       wait_links(4'hF, 5000.0);
       loopback_switch(first, 1'b1, "xp, xn, yp and yn in loopback, switch to R2 under traffic");
       loopback_switch(first + 8'd2, 1'b0, "xp, xn, yp and yn in loopback, switch to R1 under traffic");
+      loopback_bad_word(first + 8'd4, "word 0x99 seven words ahead of a looped frame's ALIGN, lane skew of 3 words");
       for (int p = 0; p < LINKS; p++)
         far_loop_from[p] = -1;
       link_period = saved_period;

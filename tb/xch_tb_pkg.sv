@@ -98,7 +98,12 @@ package xch_tb_pkg;
   int         far_loop_from [LINKS] = '{-1, -1, -1, -1};  // RX lanes carry that port's TX lanes
   logic [132:0] loop_words [LINKS][$];                    // TX words of each port and their rate, as its PHY takes them
   realtime    loop_times [LINKS][$];
-  int         align_repeats [LINKS] = '{default: 0};     // ALIGN words that the TX lanes sent twice
+  int         loop_delay [LINKS] = '{default: 2};         // R1 words from the TX lanes to the looped RX lanes of the port, before their skew
+  bit         loop_noise [LINKS] = '{default: 0};        // every looped word of the port's TX lanes is corrupted
+  int         loop_bad_ahead = -1;                        // the looped IDLE word this far ahead of a frame's ALIGN is corrupted
+  int         loop_bad_words [LINKS] = '{default: 0};    // looped words corrupted, by TX port
+  int         loop_bad_near [LINKS] = '{default: 0};     // of those, ahead of a frame ALIGN 2 to 4 words after the ALIGN before
+  int         align_close [LINKS] = '{default: 0};       // TX ALIGN words fewer than four words after the one before
 
   // PHY CLOCKS HELD LOW
   bit         link_clock_stopped [LINKS][4] = '{default: '{default: 0}};   // tx r1, tx r2, rx r1, rx r2
