@@ -927,9 +927,12 @@ netlists (with the 32-entry RX FIFO) gave the figures below.
      - about 8 um
      - 6 um
 
-The partition's core area is sized from its netlist with every plain flop counted as its
+The partition's core area was sized from its netlist with every plain flop counted as its
 scan flop, at 58% and 1.2:1. Widths are kept to steps of 0.432 um and heights to steps of
-2.16 um, so that every copy lands its pins on the top's tracks. The die follows from the
+2.16 um, so that every copy lands its pins on the top's tracks. The outline is now held at
+110.160 x 92.880 um (``LINK_OUTLINE``), since the top is built around it. A netlist change
+that keeps the placement within the utilization target keeps the outline, and the floorplan
+prints the utilization that the fixed outline gives. The die follows from the
 partition: a 5 um inset from the die edge, 8 um between the two partitions of an edge,
 11 um from each partition to its bank row, and an 18 um write band between the bank rows. Only
 M6 crosses a bank from east to west, and with 6 um strips beside the partitions global routing
