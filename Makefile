@@ -228,7 +228,17 @@ $(eval $(call openroad_stage,$(TOP),5_6_eco.odb,eco,$(TOP)/5_5_eco.odb $(TOP)/5_
 # leaves the nets of r1 paths under ECO_GUARD_SLACK alone, as the shift ECO does.
 $(eval $(call openroad_stage,$(TOP),5_6_eco.spef,extract,$(TOP)/5_6_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_6_eco))
 $(eval $(call openroad_stage,$(TOP),5_7_eco.odb,eco,$(TOP)/5_6_eco.odb $(TOP)/5_6_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_scan_outputs.tcl flow/eco_output_hold.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_6_eco ECO_STAGE=5_7_eco FLOW_MODE=shift ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=1 ECO_BEFORE_HOLD="flow/eco_scan_outputs.tcl flow/eco_output_hold.tcl" ECO_OUTPUT_HOLD="scan_clock scan_outputs $(TOP_ECO_SCAN_OUTPUT_HOLD) apb_clock apb_outputs $(TOP_ECO_SHIFT_OUTPUT_HOLD) core_clock local_outputs $(TOP_ECO_SHIFT_LOCAL_HOLD)" ECO_GUARD_READ=$(TOP)/reports/eco_guard_nets.txt DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
-$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/5_7_eco.odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=5_7_eco))
+# The partition views ECO, outside the default build: with TOP_LINK_VIEWS_ECO set, the final database
+# comes from the last ECO's repairs once more (5_8_eco), on the extracted wires of the scan output
+# ECO, timed against the partition views of this build. It serves a routed top that was laid out
+# against an earlier partition with the same outline and pins, whose database is then kept with
+# make -o $(TOP)/5_7_eco.odb. The new partition's scan_en pin read 22 fF where the old one read 0.7,
+# and the top's scan_en buffers that drive it went over the slew limit. A top laid out from its tree
+# against the current views does not need this round.
+$(eval $(call openroad_stage,$(TOP),5_7_eco.spef,extract,$(TOP)/5_7_eco.odb,$(TOP_ROUTE_ENV) EXTRACT_SOURCE=5_7_eco))
+$(eval $(call openroad_stage,$(TOP),5_8_eco.odb,eco,$(TOP)/5_7_eco.odb $(TOP)/5_7_eco.spef $(TOP_SDC) $(TOP_VIEW_LIBS) flow/eco_design.tcl flow/eco_route.tcl,$(TOP_ROUTE_ENV) ECO_SOURCE=5_7_eco ECO_STAGE=5_8_eco FLOW_MODE=r1 ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=3 ECO_HOLD_CELLS="1 2 3 4" ECO_BEFORE_HOLD=flow/eco_design.tcl ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_LIMIT=$(TOP_SLEW_LIMIT) ECO_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) ECO_GLOBAL_ROUTE_FULL=1 GRT_ADJUST="$(TOP_GRT_ADJUST)"))
+TOP_FINAL_SOURCE := $(if $(TOP_LINK_VIEWS_ECO),5_8_eco,5_7_eco)
+$(eval $(call openroad_stage,$(TOP),6_final.odb,final,$(TOP)/$(TOP_FINAL_SOURCE).odb,$(TOP_ROUTE_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE)))
 $(TOP)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 
