@@ -22,8 +22,6 @@
       logic [31:0] perf;
       realtime start_ns;
       realtime end_ns;
-      realtime first_data;
-      realtime last_data;
       real span_cycles;
       real port_span;
       int phases;
@@ -57,22 +55,22 @@
       end_ns = $realtime;
       $display("FIGURE workload_end_ns %0d", longint'(end_ns));
 
-      // PERF against the lanes: the data of the last phase spans its phase_cycles less the 6-cycle read latency
+      // PERF against the lanes: every port carries a flit of each slot, so the last phase's data on each port
+      // spans its phase_cycles less the 6-cycle read latency. The longest port is taken, not the span over all
+      // ports, because a START may wait until its ALIGN can go out four words after the port's last one, and
+      // PERF does not count that wait.
       reg_read(REG_PERF, perf);
-      first_data = first_data_time[0];
-      last_data = last_data_time[0];
-      for (int p = 1; p < LINKS; p++) begin
-        if (first_data_time[p] < first_data)
-          first_data = first_data_time[p];
-        if (last_data_time[p] > last_data)
-          last_data = last_data_time[p];
-      end
-      span_cycles = (last_data - first_data) / core_period;
-      note($sformatf("PERF %0d cycles; last phase's data on the lanes spans %0.1f core cycles", perf[15:0], span_cycles));
+      span_cycles = 0;
+      for (int p = 0; p < LINKS; p++)
+        if ((last_data_time[p] - first_data_time[p]) / core_period > span_cycles)
+          span_cycles = (last_data_time[p] - first_data_time[p]) / core_period;
+      note($sformatf("PERF %0d cycles; last phase's data on the lanes spans %0.1f core cycles on the longest port",
+                     perf[15:0], span_cycles));
       if (perf[15:0] < 16'd70)
         fail($sformatf("PERF reads %0d, below the 64 slots and 6 cycles of latency of a 256-flit phase", perf[15:0]));
       if (real'(perf[15:0]) - 7.0 < span_cycles - 4.0 || real'(perf[15:0]) - 7.0 > span_cycles + 4.0)
-        fail($sformatf("PERF %0d disagrees with the lanes, whose data spans %0.1f cycles", perf[15:0], span_cycles));
+        fail($sformatf("PERF %0d disagrees with the lanes, where a port's data spans %0.1f cycles", perf[15:0],
+                       span_cycles));
       for (int p = 0; p < LINKS; p++) begin
         port_span = (last_data_time[p] - first_data_time[p]) / link_period[p][0];
         if (port_span > 67.0)
@@ -163,7 +161,8 @@
     // Phases first to first+3 each take 48 masked flits at line rate from one link alone, which a single masked
     // stream keeps up with. Each phase runs alone, so its barrier drops the ready valid bit. With the clocks in
     // lockstep every link has the same path from the END word on its lanes to that barrier, so the valid bit must
-    // fall equally long after each link's END word.
+    // fall equally long after each link's END word. With +async each link clock has its own phase and period, so
+    // the clocks are not in lockstep even with +lockstep.
     static task single_masked_links(input logic [7:0] first);
       realtime latency [LINKS];
       realtime fall;
@@ -197,7 +196,7 @@
       spread_cycles = (latency[longest] - latency[shortest]) / core_period;
       note($sformatf("END word to ready valid low: %0.1f %0.1f %0.1f %0.1f ns on ports 0 to 3", latency[0], latency[1],
                      latency[2], latency[3]));
-      if (lockstep && spread_cycles > 1.0)
+      if (lockstep && !async_links && spread_cycles > 1.0)
         fail($sformatf("the barrier followed the END word of port %0d %0.1f core cycles sooner than that of port %0d",
                        shortest, spread_cycles, longest));
     endtask
