@@ -199,7 +199,54 @@ window() {
     "+trace_from_ns=$from" "+trace_to_ns=$to" "+trace_file=$out/$name.vcd" $fault > "$out/${name}_trace.log" 2>&1 \
     || fail "the traced $name run stopped or timed out, see $out/${name}_trace.log"
   grep -q "^IDLE RATIO TRACE" "$out/${name}_trace.log" || fail "the traced $name run ended before its window did"
+  rename_codes "$out/$name.vcd" || fail "the codes of $out/$name.vcd could not be renamed"
   echo "$name $from $to" > "$out/${name}_window.txt"
+}
+
+# The power session reads a token that begins with '#' as a time, so a vector or real whose code
+# begins with '#' stops it ("Error: stoll"). Such codes get a leading '~' until they are unused.
+rename_codes() {
+  python3 - "$1" <<'PYRENAME'
+import os
+import sys
+
+path = sys.argv[1]
+codes = set()
+with open(path, "rb") as trace:
+    for line in trace:
+        if line.startswith(b"$enddefinitions"):
+            break
+        words = line.split()
+        if words[:1] == [b"$var"]:
+            codes.add(words[3])
+rename = {}
+for code in sorted(codes):
+    if code.startswith(b"#"):
+        new = b"~" + code
+        while new in codes or new in rename.values():
+            new = b"~" + new
+        rename[code] = new
+if rename:
+    with open(path, "rb") as trace, open(path + ".tmp", "wb") as renamed:
+        header = True
+        for line in trace:
+            if header:
+                words = line.split()
+                if words[:1] == [b"$var"] and words[3] in rename:
+                    line = line.replace(b" " + words[3] + b" ", b" " + rename[words[3]] + b" ", 1)
+                header = not line.startswith(b"$enddefinitions")
+            elif line[:1] in (b"b", b"r", b"R"):
+                value, _, code = line.rstrip(b"\n").partition(b" ")
+                if code in rename:
+                    line = value + b" " + rename[code] + b"\n"
+            elif line[:1] in (b"0", b"1", b"x", b"z", b"X", b"Z"):
+                code = line.rstrip(b"\n")[1:]
+                if code in rename:
+                    line = line[:1] + rename[code] + b"\n"
+            renamed.write(line)
+    os.replace(path + ".tmp", path)
+print("renamed %d codes" % len(rename))
+PYRENAME
 }
 
 window idle "$idle_args" idle "$case_args" &
