@@ -95,3 +95,5 @@ rel-3251d67-top,abaya_xch,6_final,r1,11.9,,-83.0,10,0,6968,,,top_route_14.rst
 rel-c30d593-link,xch_link,6_final,r1,49.9,,3.7,0,0,6596,66.1,29419,top_route_15.rst
 rel-c30d593-top,abaya_xch,6_final,r1,9.6,,-110.0,0,0,7112,,34454,top_route_15.rst
 rel-a741998-top,abaya_xch,6_final,r1,9.5,,-110.0,0,0,7114,,34454,top_route_15.rst
+rel-138e668-link,xch_link,6_final,r1,74.2,,4.6,0,0,6574,65.9,29465,top_route_16.rst
+rel-138e668-top,abaya_xch,6_final,r1,9.5,,-110.9,0,0,7114,,34454,top_route_16.rst

@@ -203,8 +203,9 @@ window() {
   echo "$name $from $to" > "$out/${name}_window.txt"
 }
 
-# The power session reads a token that begins with '#' as a time, so a vector or real whose code
-# begins with '#' stops it ("Error: stoll"). Such codes get a leading '~' until they are unused.
+# The power session reads the token after a real's value as a time when it begins with '#', so a
+# real whose code begins with '#' stops it ("Error: stoll"). Every code that begins with '#' gets a
+# leading '~' until it is unused.
 rename_codes() {
   python3 - "$1" <<'PYRENAME'
 import os

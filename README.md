@@ -9,31 +9,42 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, run rel-a741998-top](runs/abaya_xch_route.png)
+![routed top level, run rel-138e668-top](runs/abaya_xch_route.png)
 
-**Status: not signed off.** The RTL changed at both levels for ten defects shown at the ports and
-one found while writing their cases (below), and both levels were laid out again from a fresh clone
-on an empty build folder, run rel-c30d593, with a scan output ECO on the routed top added at commit
-a741998 (runs/top_route_15.rst). On that layout:
+**Status: not signed off.** The framer now keeps ALIGN words at least four words apart (commit
+8370092), so that a receiver whose lanes are skewed by up to three words takes the right skews
+again after a corrupted word and keeps the frame that follows. The partition was laid out again
+from synthesis on an empty build folder, with its outline held at that of the top's floorplan, and
+the top's routed database of rel-a741998-top was kept, with one ECO round against the new
+partition's views (commit bb01df9). Run rel-138e668 (runs/top_route_16.rst) is that layout:
 
-- The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF, setup +49.9 ps, hold
-  +3.7 ps, IR drop 0.37% (rel-c30d593-link, runs/signoff_rel-c30d593.txt). Its final utilization
-  misses the floorplan target (66.1% against 58% within 3 points), as before.
+- The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF, setup +74.2 ps, hold
+  +4.6 ps, IR drop 0.36% (rel-138e668-link, runs/signoff_rel-138e668.txt). Its final utilization
+  misses the floorplan target (65.9% against 58% within 3 points), as before.
 - The top passes every sign-off check but slack, which stays open on a tool row: the sign-off reads
   the RX lane inputs, which feed only partition registers, against the port clock and misses hold
-  there by up to 110.0 ps (signoff/pending, top_rx_input_hold); flat timing across both levels,
+  there by up to 110.9 ps (signoff/pending, top_rx_input_hold); flat timing across both levels,
   which takes the partitions' registers, passes in every mode and corner and stands in (run
-  rel-a741998-top: SIGNOFF OPEN, 27 checks passed, slack open).
-- The project's own checks after layout pass on it, apart from the listed misses: clock tree,
-  flat timing, scan shift at both levels, four-state, SLVT share; the partition's final utilization,
-  the top's channels, the idle power ratio (E2) and the rate-switch pulse widths (E3) stay missed.
+  rel-138e668-top: SIGNOFF OPEN, 27 checks passed, slack open). Before the views ECO it also failed
+  electrical, on 27 pins over the slew limit behind two scan_en buffers that drive the new partition.
+- The project's own checks after layout pass on it, apart from the listed misses: clock tree, flat timing, scan shift at both levels,
+  four-state, SLVT share; the
+  partition's final utilization, the top's channels, the idle power ratio (E2) and the rate-switch
+  pulse widths (E3) stay missed.
+
+The top's database was laid out at commit a741998 against the views of the partition before the
+framer change (rel-c30d593) and routed again in the views ECO, which runs only with
+`TOP_LINK_VIEWS_ECO` set (`make -o build/abaya_xch/5_7_eco.odb TOP_LINK_VIEWS_ECO=1 route-top` on that
+database). The default build lays the top out from its tree against the current views and does not
+run that round; such a build was started on these sources and had not finished when these figures were
+taken.
 
 The rate muxes' enable-to-NAND relation, which keeps a switch free of glitches, is timed by a
 clock gating check at the mode's input NAND in r1 and r2, at every sign-off corner, and the
 rate-switch netlist check runs with SS and FF delays. The tree stage moves leaf buffers that
 the tree builder left more than 20 um from their registers to the registers' centre, before the
 balance; on rel-3251d67 the first ECO had moved one such leaf on the routed tree and broken the
-skew and two slew limits, and on rel-c30d593 the clock skew and both slew checks are met. Every
+skew and two slew limits, and on rel-c30d593 and rel-138e668 the clock skew and both slew checks are met. Every
 miss is listed in `signoff/pending`.
 
 The RTL was frozen at commit 1391f7b, and from then on an RTL change needs a reason from a report,
@@ -47,7 +58,10 @@ a review or a failing test. The changes since then each answer a failing bench c
   dropped after its count error, the RX FIFO has 32 entries for the conflict bound, the receiver
   loses alignment on a marker of the other rate or after 64 words without one and takes an ALIGN
   again after a bad word, the framer sends no ALIGN on the old clock after a RATE word, PERF ends
-  at the last flit, and the APB result survives a core reset.
+  at the last flit, and the APB result survives a core reset;
+- commit 8370092 keeps ALIGN words at least four words apart, which the `rate` run's loopback case
+  with three words of lane skew and a corrupted word ahead of the frame, and the bench's spacing
+  check on every TX port, fail without (runs/top_route_16.rst).
 
 With the 32-entry RX FIFO each partition has 10,345 scan flops, so it has 28 scan chains and the
 top's scan ports are 136 bits wide (24 of its own, 28 for each partition).
@@ -57,35 +71,36 @@ Targets and results
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit c30d593 (sign-off of rel-c30d593-link) | met |
+| Throughput, 256-flit R1 phase (`phase_cycles`) | at most 73 core cycles | 70 | bench `workload`, RTL, commit 138e668 (sign-offs of rel-138e668) | met |
 | Read latency, schedule to TX FIFO | at most 7 cycles | 6 by construction, asserted | RTL assertion, all bench runs | met |
-| Bench at both levels | 12 runs pass | 12 of 12, partition 20 of 20 items with its loopback bench; at seeds 1 to 12 each run as configured, with `+async` and at the specified 10 ns APB period, 432 of 432 | `signoff run --only lock,design,bench,mutants,coverage` at commit c9a84e3; seed sweep at 605d607 (runs/bench_defects_03.rst) | met |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.03% / 98.20% | `signoff run --only ...,coverage`, commit c9a84e3 | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (30 of 30 at commit c9a84e3 and in the first sign-off run of rel-c30d593; 29 of 30 again in a mutants run of its own at commit 06b7368); survivors listed in `signoff/pending` | sign-offs of rel-a741998-top and rel-c30d593-link; `signoff run --only ...,mutants` at commit c9a84e3 (top 91 caught by a case added in 81562b9) | met |
+| Bench at both levels | 12 runs pass | 12 of 12, top 33 of 33 items, partition 20 of 20 items with its loopback bench, 22.7 s of simulation; at seeds 1 to 12 each run as configured, with `+async` and at the specified 10 ns APB period, 432 of 432 | sign-offs of rel-138e668 at commit 138e668; seed sweep at 138e668 (runs/top_route_16.rst) | met |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 99.03% / 98.20% | sign-offs of rel-138e668 | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (30 of 30 in its first sign-off of rel-138e668, on the bench of commit 40e0f9d); survivors listed in `signoff/pending` | sign-offs of rel-138e668 (top 91 caught by a case added in 81562b9) | met |
 | Protocol models | no error or deadlock | 9 configurations pass, 13 broken variants caught | `make model`, `make model-faults` | met |
-| Partition size | planned 20,000 cells, ceiling 40,000 | 29,419 after synthesis (24,258 before the 32-entry RX FIFO) | sign-off of rel-c30d593-link | over the plan, under the ceiling |
-| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis in the flow, 34,454 by the sign-off's count | `place-top`, rel-c30d593; sign-off of rel-a741998-top | over the plan, under the ceiling; see `doc/spec.rst`, Size |
-| Partition utilization and outline | 58%, about 1:1.2 | 58.5% placed, 66.1% on the final database, 110.16 x 92.88 um | `scripts/check_floorplan.py` on rel-c30d593 (rel-3251d67: 64.9%) | met at placement, missed on the final database (signoff/pending) |
+| Partition size | planned 20,000 cells, ceiling 40,000 | 29,465 after synthesis (24,258 before the 32-entry RX FIFO) | sign-off of rel-138e668-link | over the plan, under the ceiling |
+| Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis in the flow, 34,454 by the sign-off's count | `place-top`, rel-c30d593; sign-off of rel-138e668-top | over the plan, under the ceiling; see `doc/spec.rst`, Size |
+| Partition utilization and outline | 58%, about 1:1.2 | 58.5% placed, 65.9% on the final database, 110.16 x 92.88 um, held since rel-c30d593 | `scripts/check_floorplan.py` on rel-138e668 (rel-c30d593: 66.1%) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.3 ps, TNS 0, hold +11.6 ps | flow/report_place.tcl on the placed top of rel-c30d593 | met |
 | SLVT share | at most 28% of cells | partition 15.9%, top 11.8% (5,359 of 45,304 cells) on their final databases | `scripts/check_floorplan.py` (rel-c30d593-link, rel-a741998-top) | met |
-| Scan chains | at most 400 flops a chain, chains inside their level | partition 28 of at most 370, top 24 of at most 370, and the partitions' bits joined to the top's ports; the scan shift simulation flushes the partition's 28 chains (10,345 flops) and the top's 136 chains with the partitions (50,242 flops) on the routed netlists | `scripts/check_floorplan.py`, `make scan-shift` (rel-c30d593, the top's on rel-a741998-top) | met |
+| Scan chains | at most 400 flops a chain, chains inside their level | partition 28 of at most 370, top 24 of at most 370, and the partitions' bits joined to the top's ports; the scan shift simulation flushes the partition's 28 chains (10,345 flops) and the top's 136 chains with the partitions (50,242 flops) on the routed netlists | `scripts/check_floorplan.py`, `make scan-shift` (rel-138e668) | met |
 | Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the placed and the final top of rel-c30d593 (as on rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 553.6 ps at SS; skew over both levels 84.0 ps at SS and 87.4 ps at FF, set by the top's own registers; each partition 38.3 ps at SS; SRAM clock pins 85.1 ps ahead of the registers at SS | `make clock-tree` on rel-a741998-top (rel-3251d67: skew 132.7 ps at SS) | met |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 313.8 ps (RX in r2) and 32.2 ps at SS | `make clock-tree` on rel-a741998-top | met |
-| Routing | no overflow, no violation | partition and top: 0 overflow at global route and 0 violations after detailed route and after each ECO (top: 12 passes; the shift ECO in a second session) | runs/top_route_15.rst; both sign-offs' routing checks pass | met |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +49.9 ps, hold +3.7 ps (rel-c30d593-link); top: every check passes but slack, open on the tool row (setup +9.5 ps at SS; hold misses only at the RX lane inputs, by up to 110.0 ps) (rel-a741998-top) | runs/signoff_rel-c30d593.txt | partition met; top open on a tool row |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and no mux passes a short pulse at a switch, but the steady R1 pulses are 470.1 ps high at SS and 469.1 ps low at FF | `make fourstate`, `make fourstate-case` (commit dfb315d), `make rate-switch-final` (rel-c30d593) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 553.6 ps at SS; skew over both levels 84.0 ps at SS and 87.4 ps at FF, set by the top's own registers; each partition 29.4 ps at SS; SRAM clock pins 84.8 ps ahead of the registers at SS | `make clock-tree` on rel-138e668-top (rel-3251d67: skew 132.7 ps at SS) | met |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 315.4 ps (RX in r2) and 35.0 ps at SS | `make clock-tree` on rel-138e668-top | met |
+| Routing | no overflow, no violation | partition and top: 0 overflow at global route and 0 violations after detailed route and after each ECO, the top's views ECO included | runs/top_route_15.rst, runs/top_route_16.rst; both sign-offs' routing checks pass | met |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +74.2 ps, hold +4.6 ps (rel-138e668-link); top: every check passes but slack, open on the tool row (setup +9.5 ps at SS; hold misses only at the RX lane inputs, by up to 110.9 ps) (rel-138e668-top) | runs/signoff_rel-138e668.txt | partition met; top open on a tool row |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and the only error is the count of steady R1 pulses under the limit, 468.9 ps high at SS and 469.5 ps low at FF | `make fourstate`, `make fourstate-case`, `make rate-switch-final` (rel-138e668) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
 | Idle power ratio (E2) | at most 15% | 70.19% at TT: 23.23 of 33.10 mW of standard-cell power stay when idle, 18.65 mW of them in the partitions and 14.76 mW in clock trees | `make idle-ratio` on the routed databases of rel-a741998-top (rel-3251d67: 71.17%) | missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | setup +7.8 ps at SS; hold +10.1 ps at SS and +6.3 ps at FF in r1 and r2, +26.3 ps at SS and +9.1 ps at FF in shift; the data inputs of 50,242 scan flops and 195 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` on rel-a741998-top (before the scan output ECO, shift at FF missed by 5.2 ps at `scan_out[1]`) | met |
-| IR drop | 2.5% top, 0.5% partition | partition 0.37% (static, fed over its M6 pins, rel-c30d593); top 2.25% on VDD and 1.58% on VSS from the bump feed points (rel-a741998-top) | `signoff run` | met |
+| Flat timing across both levels | no negative slack, nothing unconstrained | setup +8.4 ps at SS; hold +9.6 ps at SS and +9.7 ps at FF in r1 and r2, +22.7 ps at SS and +9.7 ps at FF in shift; the data inputs of 50,242 scan flops and 195 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` on rel-138e668-top | met |
+| IR drop | 2.5% top, 0.5% partition | partition 0.36% (static, fed over its M6 pins); top 2.25% on VDD and 1.58% on VSS from the bump feed points | `signoff run` on rel-138e668 | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
 `runs/`. `runs/signoff.csv` holds the figures that the sign-off runs recorded with `--record`:
-the partition's from rel-c30d593-link and the top's from rel-a741998-top.
-`runs/signoff_rel-c30d593.txt` holds the verdict lines of both levels of that rebuild (the files for
-rel-3251d67, rel-bbe47a8, bench-13, rel-bbce908 and top-route-12 those of earlier layouts). The own
-checks ran with the Makefile's targets in the rebuild's build folder.
+the partition's from rel-138e668-link and the top's from rel-138e668-top.
+`runs/signoff_rel-138e668.txt` holds the verdict lines of both levels of that run (the files for
+rel-c30d593, rel-3251d67, rel-bbe47a8, bench-13, rel-bbce908 and top-route-12 those of earlier
+layouts). The own checks ran with the Makefile's targets in the run's build folder, with the top's
+database kept (`make -o build/abaya_xch/5_7_eco.odb TOP_LINK_VIEWS_ECO=1 ...`).
 
 The four bench cases that found the last RTL defects (commit 1391f7b) run inside the twelve
 sign-off runs: on the RTL before that commit, `merge`, `wake`, `errors` and `reset_port` fail
@@ -99,25 +114,33 @@ bench, which does not count at a release. Ten of the top's twelve bench runs dri
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
 the `workload` and `apb` runs use the specified period. The twelve runs took 28.6 s of Verilator
 time together at commit 78870a6, against the 40 s that sign-off allows. Other seeds are run outside
-sign-off and CI, by hand: at commit 605d607 all twelve runs at seeds 1 to 12 pass as configured,
-with random link clock periods (`+async`) and at the specified APB period, 432 of 432. The sweep
-before the last two bench fixes found two bench artefacts under `+async`, both in the far-end model
-(runs/bench_defects_03.rst).
+sign-off and CI, by hand: at commit 138e668 all twelve runs at seeds 1 to 12 pass as configured,
+with random link clock periods (`+async`) and at the specified APB period, 432 of 432
+(runs/top_route_16.rst). Before that commit the sweep failed five `+async` runs on two bench checks
+that assumed link clocks in step; one of them, the barrier spread of `merge +lockstep`, fails at
+seeds 3 and 12 with `+async` on the bench and RTL of commit 30acb11 too, so the 432 of 432 recorded
+at commit 605d607 (runs/bench_defects_03.rst) is not reproduced by this sweep, and how that sweep
+was run is not recorded.
 
-Known weaknesses of the layout (rel-a741998-top and rel-c30d593-link): the top's hold at the RX
+Known weaknesses of the layout (rel-138e668): the top's hold at the RX
 lane inputs is judged by flat timing only (the tool row), and the comment in flow/macro_clock.tcl
 that keeps those nets out of repair gives an older estimate of what delaying them would cost (about
 290 ps at SS); the measured cost is in runs/top_route_12.rst. The shift ECO and the scan output ECO
 hold the APB, local and scan outputs 60 to 70 ps inside their hold budget for the flat reference
 (`TOP_ECO_SHIFT_OUTPUT_HOLD`, `TOP_ECO_SHIFT_LOCAL_HOLD`, `TOP_ECO_SCAN_OUTPUT_HOLD`), since the top's
 sessions take scan_clk's mean arrival over the top's registers alone. The SRAM clock pins lead the
-registers by 85.1 ps at SS, where the plan has about 50 ps. Three root clock gates' clock inputs on
+registers by 84.8 ps at SS, where the plan has about 50 ps. Three root clock gates' clock inputs on
 the always-on leaf `clknet_leaf_7_clk_on`, whose loads span 170 um, read up to 88.7 ps of slew at TT
 in an OpenROAD session on the ECO databases 5_4_eco and 5_5_eco; sign-off's clocks check passes,
 since the register clock pins that its timing session lists (60 ps at TT) leave the clock gates out,
-and its 250 ps slew limit holds there. The partition's hold in its own sign-off is +3.7 ps, less than
-the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing of
-rel-a741998-top reads the partitions' RX groups at +10.0 ps at FF.
+and its 250 ps slew limit holds there; the views ECO did not touch that leaf. The partition's hold in
+its own sign-off is +4.6 ps, within the 4 to 6 ps by which flat timing has read a block's hold worse
+than the block alone; flat timing of rel-138e668-top reads the partitions' RX groups at +10.0 ps at
+FF. The top's clock tree and its routing before the views ECO were made against the views of the
+partition before the framer change. The new partition's `scan_en` pin reads 22.1 fF where the old one
+read 0.7 fF, because its input now fans out to four buffers across the block, and the views ECO
+sized the two top buffers that drive it; no other partition pin moved the top's timing by more than
+its slack (runs/top_route_16.rst).
 
 Layout of the repository
 ------------------------
@@ -171,6 +194,6 @@ Other targets:
 | `make fourstate`, `make rate-switch`, `make rate-switch-final` | the project's own simulation checks (the last on the routed partition with its SS and its FF SDF) |
 | `make flat-timing`, `make flat-timing-case` | timing across both levels, flat, in r1, r2 and shift at SS and FF, and its three bad cases |
 | `make clock-tree`, `make idle-ratio`, `make slvt` | the clock tree's insertion and skew over both levels, the idle power ratio (E2) and the SLVT share |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 3 hours 35 minutes and the partition's views came in the first 51 (`make -j2 THREADS=8`; the top's clock tree waits for the routed partition's views); the sign-offs took 17 and 27 minutes beside other runs (rel-3251d67; rel-bbe47a8: 2 hours 53 minutes without the balance on global route). On rel-c30d593 the larger partition took 96 minutes to its views, and its sign-off 28 minutes beside the top's route; the top's detailed route took 77 minutes and its five ECOs about 3 hours together, over two sessions, and each of its two sign-offs about an hour with the own checks beside it. The recipe stops at the first failing step; the release run ran each step in turn |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both levels and the own checks after layout; from a clean checkout both levels reached GDS in 3 hours 35 minutes and the partition's views came in the first 51 (`make -j2 THREADS=8`; the top's clock tree waits for the routed partition's views); the sign-offs took 17 and 27 minutes beside other runs (rel-3251d67; rel-bbe47a8: 2 hours 53 minutes without the balance on global route). On rel-c30d593 the larger partition took 96 minutes to its views, and its sign-off 28 minutes beside the top's route; the top's detailed route took 77 minutes and its five ECOs about 3 hours together, over two sessions, and each of its two sign-offs about an hour with the own checks beside it. On rel-138e668 the partition took 100 minutes to its views and each of its two sign-offs 23 and 27 minutes, the top's views ECO 35 minutes and its sign-off 63 minutes. The recipe stops at the first failing step; the release run ran each step in turn |
 
 `build/` is made by the flow; a fresh checkout builds every result from committed files.
