@@ -178,7 +178,7 @@ top's after the views ECO.
      - 58.5%, 65.9%
    * - idle ratio at TT
      - 70.19%
-     - not read yet (its second run was going)
+     - 70.16%
 
 ``make fourstate`` passes and ``make fourstate-case`` fails as expected. In the rate-switch runs every
 flit arrives (9 frames each at seeds 1 to 4) and the only error is the count of steady pulses under
@@ -196,7 +196,16 @@ code ``#&``, and the VCD reader took the token ``#&`` of ``r0.9409999999999999 #
 shortened trace found the line. The trace of rel-c30d593 has such codes on vectors and scalars only,
 never on a real, and read without error, so the reader stops only at a code that follows a real
 value. Commit 4893812 renames
-codes that begin with ``#`` after the traced run (6,415 in that trace), and the check ran again.
+codes that begin with ``#`` after the traced run (6,415 in that trace). The check then ran to its
+verdict::
+
+    idle             256      4256     23.278     18.701     14.790      1.270      1.933      100.0
+    workload       32081     32731     33.180     25.416     17.078      1.208     13.108      100.0
+    IDLE RATIO FAIL 70.16% of full load, at most 15%
+
+``make slvt`` stopped after the partition, whose floorplan check fails on its final utilization as
+listed, so the top's share was read from ``scripts/check_floorplan.py`` on its final database: 5,359
+of 45,304 cells SLVT (11.8%). The same run fails the top's channels, 15 of 64.4 um, as listed.
 
 A top laid out from its tree against the new views was started in a separate build folder
 (``make THREADS=8 route-top`` at commit 40e0f9d, which needs no views ECO). It had not finished when

@@ -81,15 +81,15 @@ Targets and results
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis in the flow, 34,454 by the sign-off's count | `place-top`, rel-c30d593; sign-off of rel-138e668-top | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.5% placed, 65.9% on the final database, 110.16 x 92.88 um, held since rel-c30d593 | `scripts/check_floorplan.py` on rel-138e668 (rel-c30d593: 66.1%) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.3 ps, TNS 0, hold +11.6 ps | flow/report_place.tcl on the placed top of rel-c30d593 | met |
-| SLVT share | at most 28% of cells | partition 15.9%, top 11.8% (5,359 of 45,304 cells) on their final databases | `scripts/check_floorplan.py` (rel-c30d593-link, rel-a741998-top) | met |
+| SLVT share | at most 28% of cells | partition 16.0% (5,492 of 34,327 cells), top 11.8% (5,359 of 45,304 cells) on their final databases | `scripts/check_floorplan.py` on rel-138e668 | met |
 | Scan chains | at most 400 flops a chain, chains inside their level | partition 28 of at most 370, top 24 of at most 370, and the partitions' bits joined to the top's ports; the scan shift simulation flushes the partition's 28 chains (10,345 flops) and the top's 136 chains with the partitions (50,242 flops) on the routed netlists | `scripts/check_floorplan.py`, `make scan-shift` (rel-138e668) | met |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the placed and the final top of rel-c30d593 (as on rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the final top of rel-138e668 (as on rel-c30d593, rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
 | Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 553.6 ps at SS; skew over both levels 84.0 ps at SS and 87.4 ps at FF, set by the top's own registers; each partition 29.4 ps at SS; SRAM clock pins 84.8 ps ahead of the registers at SS | `make clock-tree` on rel-138e668-top (rel-3251d67: skew 132.7 ps at SS) | met |
 | Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 315.4 ps (RX in r2) and 35.0 ps at SS | `make clock-tree` on rel-138e668-top | met |
 | Routing | no overflow, no violation | partition and top: 0 overflow at global route and 0 violations after detailed route and after each ECO, the top's views ECO included | runs/top_route_15.rst, runs/top_route_16.rst; both sign-offs' routing checks pass | met |
 | Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +74.2 ps, hold +4.6 ps (rel-138e668-link); top: every check passes but slack, open on the tool row (setup +9.5 ps at SS; hold misses only at the RX lane inputs, by up to 110.9 ps) (rel-138e668-top) | runs/signoff_rel-138e668.txt | partition met; top open on a tool row |
 | Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and the only error is the count of steady R1 pulses under the limit, 468.9 ps high at SS and 469.5 ps low at FF | `make fourstate`, `make fourstate-case`, `make rate-switch-final` (rel-138e668) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 70.19% at TT: 23.23 of 33.10 mW of standard-cell power stay when idle, 18.65 mW of them in the partitions and 14.76 mW in clock trees | `make idle-ratio` on the routed databases of rel-a741998-top (rel-3251d67: 71.17%) | missed: the partitions' clock trees and always-running link registers |
+| Idle power ratio (E2) | at most 15% | 70.16% at TT: 23.28 of 33.18 mW of standard-cell power stay when idle, 18.70 mW of them in the partitions and 14.79 mW in clock trees | `make idle-ratio` on the routed databases of rel-138e668 (rel-a741998-top: 70.19%) | missed: the partitions' clock trees and always-running link registers |
 | Flat timing across both levels | no negative slack, nothing unconstrained | setup +8.4 ps at SS; hold +9.6 ps at SS and +9.7 ps at FF in r1 and r2, +22.7 ps at SS and +9.7 ps at FF in shift; the data inputs of 50,242 scan flops and 195 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` on rel-138e668-top | met |
 | IR drop | 2.5% top, 0.5% partition | partition 0.36% (static, fed over its M6 pins); top 2.25% on VDD and 1.58% on VSS from the bump feed points | `signoff run` on rel-138e668 | met |
 
