@@ -205,7 +205,8 @@ verdict::
 
 ``make slvt`` stopped after the partition, whose floorplan check fails on its final utilization as
 listed, so the top's share was read from ``scripts/check_floorplan.py`` on its final database: 5,359
-of 45,304 cells SLVT (11.8%). The same run fails the top's channels, 15 of 64.4 um, as listed.
+of 45,304 cells SLVT (11.8%). The same run fails the top's channels, 15 of 64.4 um, as listed. ``make idle-ratio-case``, with
+the renamed codes, fails as expected (``IDLE RATIO FAIL 635.22% of full load``).
 
 A top laid out from its tree against the new views was started in a separate build folder
 (``make THREADS=8 route-top`` at commit 40e0f9d, which needs no views ECO). It had not finished when

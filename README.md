@@ -180,7 +180,7 @@ sign-off checks at both levels, and the floorplan and scan check with its bad ca
 rebuild (11.0 minutes on commit 00ffed3 alone). With the current bench the top's mutant check
 alone took 14 to 16 minutes with 4 jobs beside layout runs (commit c9a84e3). `make ci` on a fresh clone
 of commit 06b7368 with an empty build folder and HOME took 16.5 minutes on this machine, beside a
-mutants run.
+mutants run, and on one of commit 85e03a1 20.5 minutes, beside a top route and the own checks.
 Other targets:
 
 | Target | Does |
