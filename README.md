@@ -27,17 +27,18 @@ partition's views (commit bb01df9). Run rel-138e668 (runs/top_route_16.rst) is t
   which takes the partitions' registers, passes in every mode and corner and stands in (run
   rel-138e668-top: SIGNOFF OPEN, 27 checks passed, slack open). Before the views ECO it also failed
   electrical, on 27 pins over the slew limit behind two scan_en buffers that drive the new partition.
-- The project's own checks after layout pass on it, apart from the listed misses: clock tree, flat timing, scan shift at both levels,
-  four-state, SLVT share; the
-  partition's final utilization, the top's channels, the idle power ratio (E2) and the rate-switch
-  pulse widths (E3) stay missed.
+- The project's own checks after layout pass on it, apart from the listed misses: clock tree,
+  flat timing, scan shift at both levels, four-state, SLVT share; the partition's final
+  utilization, the top's channels, the idle power ratio (E2) and the rate-switch pulse widths (E3)
+  stay missed.
 
 The top's database was laid out at commit a741998 against the views of the partition before the
 framer change (rel-c30d593) and routed again in the views ECO, which runs only with
 `TOP_LINK_VIEWS_ECO` set (`make -o build/abaya_xch/5_7_eco.odb TOP_LINK_VIEWS_ECO=1 route-top` on that
 database). The default build lays the top out from its tree against the current views and does not
-run that round; such a build was started on these sources and had not finished when these figures were
-taken.
+run that round; such a build was started on these sources and had not finished when these figures
+were taken. The figures above come from commit 138e668 for both sign-offs and from the commits named
+in runs/top_route_16.rst for the own checks.
 
 The rate muxes' enable-to-NAND relation, which keeps a switch free of glitches, is timed by a
 clock gating check at the mode's input NAND in r1 and r2, at every sign-off corner, and the
