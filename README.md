@@ -113,8 +113,15 @@ open, which only a check inside the design sees and sign-off does not allow in a
 bench, which does not count at a release. Ten of the top's twelve bench runs drive APB at 2.5 ns
 (`+apb_ns=2.5` in designs/abaya_xch.json), four times the specified 10 ns, which shortens them;
 the APB crossing is then exercised at a clock ratio that the specification does not use, and only
-the `workload` and `apb` runs use the specified period. The twelve runs took 28.6 s of Verilator
-time together at commit 78870a6, against the 40 s that sign-off allows. Other seeds are run outside
+the `workload` and `apb` runs use the specified period. The twelve runs took 22.7 s of simulation
+in the top's sign-off of rel-138e668 (28.6 s at commit 78870a6 on a loaded machine), against the
+40 s that sign-off allows. The ALIGN spacing defect shows only where this die's own framer feeds a
+receiver, since the far-end model now keeps its ALIGN words four words apart too, so only the `rate`
+run's loopback case reproduces it. That case sets the loop delay to 21 and 22 words to put each START
+one or two words after a periodic ALIGN, which matches the current step-1 and crossing latency; if
+that latency changes, the case fails on its count of such frames rather than passing. The spacing
+check on the TX lanes counts an ALIGN only when its rate bit is the rate that the far end decodes
+at. Other seeds are run outside
 sign-off and CI, by hand: at commit 138e668 all twelve runs at seeds 1 to 12 pass as configured,
 with random link clock periods (`+async`) and at the specified APB period, 432 of 432
 (runs/top_route_16.rst). Before that commit the sweep failed five `+async` runs on two bench checks
