@@ -33,6 +33,19 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 # are legalized and their nets routed again with the ECO's other changes. The limit is the
 # constraints' set_max_transition (ECO_SLEW_LIMIT, read from them by the Makefile); the pins are
 # read one by one, so that the constraints' limit itself is never changed here.
+# A driver with an input on a clock net (a register, a lockup latch, a clock gate) keeps its cell,
+# and its net is buffered: another master puts the clock pin elsewhere, so that the clock net is
+# routed again here, after the tree's balance and the first ECO's clock leaf step, and no later step
+# of the flow reads clock slew on the extracted wires again.
+proc clocked_inst {inst} {
+  foreach term [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc worst_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -96,6 +109,12 @@ dict for {name driver} [slew_nets $slew_target] {
   set slew_before [worst_load_slew $net]
   if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
     puts "eco: net $name: driver [get_full_name $inst] is kept out of repair"
+    continue
+  }
+  if {[clocked_inst $inst]} {
+    puts [format "eco: net %s: driver %s (%s) is clocked and keeps its cell, %.1f ps" $name [get_full_name $inst] \
+      $master $slew_before]
+    lappend to_buffer $name
     continue
   }
   if {![regexp {^([A-Za-z0-9]+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
