@@ -166,13 +166,7 @@ proc balance_clocks {clock_names excluded rounds} {
 # branch buffer up to 100 um away (g_stream[4].u_stream.write_addr[6] had 155 ps of clock slew at TT
 # and arrived 53 ps after its branch, once routed). A register farther than limit um from the other
 # registers of its net moves to a branch of the same tree and depth within limit um of it, else gets a
-# copy of its branch buffer beside it, fed from the same parent net so that it keeps its depth; a
-# later far register of the same tree may join that copy.
-# A branch is where its buffer will stand after place_leaves_at_loads: a leaf's buffer goes to the
-# centre of its registers, so a leaf is judged by that centre, and any other branch by its buffer.
-# Judged by the buffer alone, g_stream[4].u_stream.write_mask[10] and [11] joined a leaf whose buffer
-# stood 1 to 2 um from them and 38 um from its twelve other registers; the buffer then moved to those
-# twelve and left the two at the end of a 40 um wire (rel-a2b1e7c at global route).
+# copy of its branch buffer beside it, fed from the same parent net so that it keeps its depth.
 proc tree_origin {net} {
   set depth 0
   while {1} {
@@ -187,58 +181,6 @@ proc tree_origin {net} {
     set net [[$inst findITerm A] getNet]
     incr depth
   }
-}
-
-# Whether place_leaves_at_loads takes the net as a leaf: a buffer, not fixed, that drives only register
-# clock pins and the tree builder's dummy loads
-proc movable_leaf {net} {
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]] || [$driver isFixed]} {
-    return 0
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return 0
-    }
-    if {[[$term getMTerm] getName] eq "CLK" && ![string match clkload* [$inst getName]]} {
-      continue
-    }
-    foreach inst_term [$inst getITerms] {
-      if {[$inst_term isOutputSignal] && [$inst_term getNet] ne "NULL"} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-# Where a branch will stand: the centre of a leaf's registers but the one given, else its buffer
-proc branch_position {net excluded} {
-  set driver [[$net getFirstOutput] getInst]
-  if {[movable_leaf $net]} {
-    set sx 0
-    set sy 0
-    set count 0
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {[$term isOutputSignal] || $term eq $excluded || [[$term getMTerm] getName] ne "CLK"
-          || [string match clkload* [$inst getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      incr sx $x
-      incr sy $y
-      incr count
-    }
-    if {$count > 0} {
-      return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-    }
-  }
-  return [$driver getLocation]
 }
 
 proc gather_far_sinks {limit} {
@@ -296,36 +238,28 @@ proc gather_far_sinks {limit} {
   }
 
   set count 0
-  # The copies made so far, by the input net that feeds them
-  set copies [dict create]
   foreach entry $far {
     lassign $entry term net nets spread
     lassign [[$term getInst] getLocation] x y
-    set driver [[$net getFirstOutput] getInst]
-    set parent [[$driver findITerm A] getNet]
-    set candidates $nets
-    if {[dict exists $copies [$parent getName]]} {
-      lappend candidates {*}[dict get $copies [$parent getName]]
-    }
     set best ""
     set best_distance $limit_dbu
-    foreach candidate $candidates {
-      lassign [branch_position $candidate [expr {$candidate eq $net ? $term : ""}]] candidate_x candidate_y
+    foreach candidate $nets {
+      lassign [[[$candidate getFirstOutput] getInst] getLocation] candidate_x candidate_y
       set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
       if {$distance <= $best_distance} {
         set best $candidate
         set best_distance $distance
       }
     }
+    set driver [[$net getFirstOutput] getInst]
     if {$best eq ""} {
       set best [odb::dbNet_create $block clock_far_net_$count]
       $best setSigType CLOCK
       set buffer [odb::dbInst_create $block [$driver getMaster] clock_far_$count]
-      [$buffer findITerm A] connect $parent
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
       [$buffer findITerm Y] connect $best
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      dict lappend copies [$parent getName] $best
       set best_distance 0
       incr count
     }
@@ -409,17 +343,8 @@ proc place_leaves_at_loads {limit slew_limit} {
       $inst setPlacementStatus PLACED
     }
     lappend moved $driver
-    # The register farthest from the buffer's new place, as a half perimeter
-    set farthest 0
-    foreach inst $registers {
-      set box [$inst getBBox]
-      set far [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
-      if {$far > $farthest} {
-        set farthest $far
-      }
-    }
-    puts [format "tree: leaf %s (%d registers) moved %.1f um to their centre, farthest register %.1f um" \
-      [$driver getName] [llength $registers] [expr {$distance / double($micron)}] [expr {$farthest / double($micron)}]]
+    puts [format "tree: leaf %s (%d registers) moved %.1f um to their centre" [$driver getName] \
+      [llength $registers] [expr {$distance / double($micron)}]]
   }
   puts "tree: [llength $moved] leaf buffers moved to their registers"
   if {[llength $moved] == 0} {
