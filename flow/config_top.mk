@@ -59,8 +59,8 @@ TOP_ECO_SHIFT_ALIGN := apb_root_clk root_clk
 TOP_ECO_CLOCK_SLEW := 60
 TOP_ECO_CLOCK_SPAN := 30
 # The last ECO sizes the drivers of nets within this much (ps) of the constraints' slew limit, or
-# buffers them where the wire sets the slew, for the wires that legalization and the route then
-# change (flow/eco_design.tcl). The limit is read from the constraints' set_max_transition.
+# buffers them where the wire sets the slew or the driver has a clock input, for the wires that
+# legalization and the route then change (flow/eco_design.tcl). The limit is read from the constraints' set_max_transition.
 TOP_ECO_SLEW_MARGIN := 15
 # The slew round after the last ECO takes only the pins over the limit (Makefile, 5_6_eco).
 TOP_ECO_ROUND_SLEW_MARGIN := 0

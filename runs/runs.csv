@@ -97,3 +97,5 @@ rel-c30d593-top,abaya_xch,6_final,r1,9.6,,-110.0,0,0,7112,,34454,top_route_15.rs
 rel-a741998-top,abaya_xch,6_final,r1,9.5,,-110.0,0,0,7114,,34454,top_route_15.rst
 rel-138e668-link,xch_link,6_final,r1,74.2,,4.6,0,0,6574,65.9,29465,top_route_16.rst
 rel-138e668-top,abaya_xch,6_final,r1,9.5,,-110.9,0,0,7114,,34454,top_route_16.rst
+rel-b33fd75-link,xch_link,6_final,r1,74.2,,4.6,0,0,6574,65.9,29465,top_route_17.rst
+rel-b33fd75-top,abaya_xch,6_final,r1,7.8,,-110.95,0,0,7094,,34454,top_route_17.rst

@@ -9,44 +9,43 @@ banks, merging duplicated nets by masked writes. It is built in ASAP7 for 1.0625
 (0.941 ns at SS 0.63 V 100 C) as a top level, `abaya_xch`, with one hardened link
 partition, `xch_link`, used four times, and 15 SRAM macros.
 
-![routed top level, run rel-138e668-top](runs/abaya_xch_route.png)
+![routed top level, run rel-b33fd75-top](runs/abaya_xch_route.png)
 
-**Status: not signed off.** The framer now keeps ALIGN words at least four words apart (commit
-8370092), so that a receiver whose lanes are skewed by up to three words takes the right skews
-again after a corrupted word and keeps the frame that follows. The partition was laid out again
-from synthesis on an empty build folder, with its outline held at that of the top's floorplan, and
-the top's routed database of rel-a741998-top was kept, with one ECO round against the new
-partition's views (commit bb01df9). Run rel-138e668 (runs/top_route_16.rst) is that layout:
+**Status: not signed off.** Run rel-b33fd75 (runs/top_route_17.rst) is the default build of commit
+b33fd75 from an empty build folder: the partition, and the top laid out from its clock tree against
+the partition's current views.
 
 - The partition signs off: SIGNOFF PASS in r1, r2 and shift at SS and FF, setup +74.2 ps, hold
-  +4.6 ps, IR drop 0.36% (rel-138e668-link, runs/signoff_rel-138e668.txt). Its final utilization
+  +4.6 ps, IR drop 0.36% (rel-b33fd75-link, runs/signoff_rel-b33fd75.txt). Its final utilization
   misses the floorplan target (65.9% against 58% within 3 points), as before.
 - The top passes every sign-off check but slack, which stays open on a tool row: the sign-off reads
   the RX lane inputs, which feed only partition registers, against the port clock and misses hold
-  there by up to 110.9 ps (signoff/pending, top_rx_input_hold); flat timing across both levels,
-  which takes the partitions' registers, passes in every mode and corner and stands in (run
-  rel-138e668-top: SIGNOFF OPEN, 27 checks passed, slack open). Before the views ECO it also failed
-  electrical, on 27 pins over the slew limit behind two scan_en buffers that drive the new partition.
-- The project's own checks after layout pass on it, apart from the listed misses: clock tree,
-  flat timing, scan shift at both levels, four-state, SLVT share; the partition's final
-  utilization, the top's channels, the idle power ratio (E2) and the rate-switch pulse widths (E3)
-  stay missed.
+  there by up to 110.95 ps (signoff/pending, top_rx_input_hold); setup is +7.8 ps at SS (run
+  rel-b33fd75-top: SIGNOFF OPEN, 27 checks passed, slack open). Its register clock pins read at most
+  53.99 ps of slew at TT against 60 ps.
+- The project's own checks after layout on it: scan shift at both levels, four-state and the SLVT
+  share pass; the core clock's skew over both levels (106.2 ps at SS against 100, top_clock_skew)
+  and flat timing's setup at SS (-18.8 ps at a local input, top_flat_setup) are missed, as are the
+  partition's final utilization, the top's channels, the idle power ratio (E2) and the rate-switch
+  pulse widths (E3). Flat timing passes hold in every mode and corner, so it still stands in for the
+  tool row's RX lane hold.
 
-The top's database was laid out at commit a741998 against the views of the partition before the
-framer change (rel-c30d593) and routed again in the views ECO, which runs only with
-`TOP_LINK_VIEWS_ECO` set (`make -o build/abaya_xch/5_7_eco.odb TOP_LINK_VIEWS_ECO=1 route-top` on that
-database). The default build lays the top out from its tree against the current views and does not
-run that round; such a build was started on these sources and had not finished when these figures
-were taken. The figures above come from commit 138e668 for both sign-offs and from the commits named
-in runs/top_route_16.rst for the own checks.
+The slew ECO (`flow/eco_design.tcl`) no longer resizes a register or any other cell with a clock
+input: it buffers that cell's output net instead, since a new master moves the clock pin and the
+clock net would be routed again after the last step that reads clock slew. The build before that
+change (commit a2b1e7c) failed the top's clock slew at TT, 190.43 ps on 10 of 8870 register clock
+pins, after its 5_5_eco had resized 25 scan flops. The figures above come from commit b33fd75; the
+partition and the top up to 5_4_eco were built at a2b1e7c, whose inputs to those stages are the same.
+
+Run rel-138e668 (runs/top_route_16.rst), the top's database of rel-a741998 with one ECO round
+against the current partition views (`TOP_LINK_VIEWS_ECO`, which the default build does not run),
+gave the same sign-off verdicts and met the clock skew (84.0 ps) and flat setup (+8.4 ps).
 
 The rate muxes' enable-to-NAND relation, which keeps a switch free of glitches, is timed by a
 clock gating check at the mode's input NAND in r1 and r2, at every sign-off corner, and the
 rate-switch netlist check runs with SS and FF delays. The tree stage moves leaf buffers that
 the tree builder left more than 20 um from their registers to the registers' centre, before the
-balance; on rel-3251d67 the first ECO had moved one such leaf on the routed tree and broken the
-skew and two slew limits, and on rel-c30d593 and rel-138e668 the clock skew and both slew checks are met. Every
-miss is listed in `signoff/pending`.
+balance. Every miss is listed in `signoff/pending`.
 
 The RTL was frozen at commit 1391f7b, and from then on an RTL change needs a reason from a report,
 a review or a failing test. The changes since then each answer a failing bench case:
@@ -82,26 +81,26 @@ Targets and results
 | Top size, own cells | planned 18,000 cells, ceiling 36,000 | 34,473 after synthesis in the flow, 34,454 by the sign-off's count | `place-top`, rel-c30d593; sign-off of rel-138e668-top | over the plan, under the ceiling; see `doc/spec.rst`, Size |
 | Partition utilization and outline | 58%, about 1:1.2 | 58.5% placed, 65.9% on the final database, 110.16 x 92.88 um, held since rel-c30d593 | `scripts/check_floorplan.py` on rel-138e668 (rel-c30d593: 66.1%) | met at placement, missed on the final database (signoff/pending) |
 | Top setup at placement, SS | within 5% of 0.941 ns | r1 +42.3 ps, TNS 0, hold +11.6 ps | flow/report_place.tcl on the placed top of rel-c30d593 | met |
-| SLVT share | at most 28% of cells | partition 16.0% (5,492 of 34,327 cells), top 11.8% (5,359 of 45,304 cells) on their final databases | `scripts/check_floorplan.py` on rel-138e668 | met |
+| SLVT share | at most 28% of cells | partition 16.0% (5,492 of 34,327 cells), top 11.6% (5,254 of 45,167 cells) on their final databases | `scripts/check_floorplan.py` on rel-b33fd75 | met |
 | Scan chains | at most 400 flops a chain, chains inside their level | partition 28 of at most 370, top 24 of at most 370, and the partitions' bits joined to the top's ports; the scan shift simulation flushes the partition's 28 chains (10,345 flops) and the top's 136 chains with the partitions (50,242 flops) on the routed netlists | `scripts/check_floorplan.py`, `make scan-shift` (rel-138e668) | met |
-| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the final top of rel-138e668 (as on rel-c30d593, rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
-| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 553.6 ps at SS; skew over both levels 84.0 ps at SS and 87.4 ps at FF, set by the top's own registers; each partition 29.4 ps at SS; SRAM clock pins 84.8 ps ahead of the registers at SS | `make clock-tree` on rel-138e668-top (rel-3251d67: skew 132.7 ps at SS) | met |
-| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 315.4 ps (RX in r2) and 35.0 ps at SS | `make clock-tree` on rel-138e668-top | met |
+| Top channels | at most 12 um | 8 um between partitions and 11 um from partitions to the near bank row, but 64.4 um from each partition to the macros of the far row, in 15 places | `scripts/check_floorplan.py` on the final top of rel-b33fd75 (as on rel-138e668, rel-c30d593, rel-3251d67 and the runs before) | missed (signoff/pending, top_channels) |
+| Core clock insertion and skew | 595 ps, 100 ps over top and partitions | insertion 571.3 ps at SS; skew over both levels 106.2 ps at SS and 95.0 ps at FF, the top's own registers spreading 93.8 ps; each partition 29.4 ps at SS; SRAM clock pins 98.8 ps ahead of the registers at SS | `make clock-tree` on rel-b33fd75-top (rel-138e668-top: 84.0 ps at SS) | missed at SS (signoff/pending, top_clock_skew) |
+| Link clock insertion and skew | 350 ps, 80 ps a domain | worst domain 315.4 ps (RX in r2) and 35.0 ps at SS | `make clock-tree` on rel-b33fd75-top | met |
 | Routing | no overflow, no violation | partition and top: 0 overflow at global route and 0 violations after detailed route and after each ECO, the top's views ECO included | runs/top_route_15.rst, runs/top_route_16.rst; both sign-offs' routing checks pass | met |
-| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +74.2 ps, hold +4.6 ps (rel-138e668-link); top: every check passes but slack, open on the tool row (setup +9.5 ps at SS; hold misses only at the RX lane inputs, by up to 110.9 ps) (rel-138e668-top) | runs/signoff_rel-138e668.txt | partition met; top open on a tool row |
-| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and the only error is the count of steady R1 pulses under the limit, 468.9 ps high at SS and 469.5 ps low at FF | `make fourstate`, `make fourstate-case`, `make rate-switch-final` (rel-138e668) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
-| Idle power ratio (E2) | at most 15% | 70.16% at TT: 23.28 of 33.18 mW of standard-cell power stay when idle, 18.70 mW of them in the partitions and 14.79 mW in clock trees | `make idle-ratio` on the routed databases of rel-138e668 (rel-a741998-top: 70.19%) | missed: the partitions' clock trees and always-running link registers |
-| Flat timing across both levels | no negative slack, nothing unconstrained | setup +8.4 ps at SS; hold +9.6 ps at SS and +9.7 ps at FF in r1 and r2, +22.7 ps at SS and +9.7 ps at FF in shift; the data inputs of 50,242 scan flops and 195 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` on rel-138e668-top | met |
-| IR drop | 2.5% top, 0.5% partition | partition 0.36% (static, fed over its M6 pins); top 2.25% on VDD and 1.58% on VSS from the bump feed points | `signoff run` on rel-138e668 | met |
+| Sign-off in r1, r2 and shift at SS and FF (E1) | SIGNOFF PASS | partition: SIGNOFF PASS, setup +74.2 ps, hold +4.6 ps (rel-b33fd75-link); top: every check passes but slack, open on the tool row (setup +7.8 ps at SS; hold misses only at the RX lane inputs, by up to 110.95 ps) (rel-b33fd75-top) | runs/signoff_rel-b33fd75.txt | partition met; top open on a tool row |
+| Four-state check, rate-switch check (E3) | no X on control outputs; no pulse under 470.6 ps, no lost flit | four-state passes, and its missing-reset case fails as expected; on the routed partition with SDF at SS and at FF no flit is lost and the only error is the count of steady R1 pulses under the limit, 468.9 ps high at SS and 469.5 ps low at FF | `make fourstate`, `make fourstate-case`, `make rate-switch-final` (rel-b33fd75, as on rel-138e668) | missed on the routed netlist by the steady duty distortion; the measurement needs restating |
+| Idle power ratio (E2) | at most 15% | 70.13% at TT: 23.25 of 33.15 mW of standard-cell power stay when idle, 18.71 mW of them in the partitions and 14.76 mW in clock trees | `make idle-ratio` on the routed databases of rel-b33fd75 (rel-138e668: 70.16%) | missed: the partitions' clock trees and always-running link registers |
+| Flat timing across both levels | no negative slack, nothing unconstrained | setup -18.8 ps at SS in r1 and r2 (TNS -50.5 ps, at the local input loc_rx_data[125]), +180.8 ps at FF; hold +10.2 ps at SS and +7.9 ps at FF in r1 and r2, +28.3 ps at SS and +8.4 ps at FF in shift; the data inputs of 50,242 scan flops and 195 synchronizer first stages are left out in shift once their conditions are proved; nothing unconstrained | `make flat-timing` on rel-b33fd75-top (rel-138e668-top: setup +8.4 ps) | setup missed at SS (signoff/pending, top_flat_setup) |
+| IR drop | 2.5% top, 0.5% partition | partition 0.36% (static, fed over its M6 pins); top 2.37% on VDD and 1.53% on VSS from the bump feed points | `signoff run` on rel-b33fd75 | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending`. Each row names the
 run or command that gave its figure; the runs are listed in `runs/runs.csv` with their records in
 `runs/`. `runs/signoff.csv` holds the figures that the sign-off runs recorded with `--record`:
-the partition's from rel-138e668-link and the top's from rel-138e668-top.
-`runs/signoff_rel-138e668.txt` holds the verdict lines of both levels of that run (the files for
-rel-c30d593, rel-3251d67, rel-bbe47a8, bench-13, rel-bbce908 and top-route-12 those of earlier
-layouts). The own checks ran with the Makefile's targets in the run's build folder, with the top's
-database kept (`make -o build/abaya_xch/5_7_eco.odb TOP_LINK_VIEWS_ECO=1 ...`).
+the partition's from rel-b33fd75-link and the top's from rel-b33fd75-top.
+`runs/signoff_rel-b33fd75.txt` holds the verdict lines of both levels of that run (the files for
+rel-138e668, rel-c30d593, rel-3251d67, rel-bbe47a8, bench-13, rel-bbce908 and top-route-12 those of
+earlier layouts). The own checks ran with the Makefile's targets in the run's build folder. Rows
+that name rel-138e668 or earlier runs were not measured again on rel-b33fd75.
 
 The four bench cases that found the last RTL defects (commit 1391f7b) run inside the twelve
 sign-off runs: on the RTL before that commit, `merge`, `wake`, `errors` and `reset_port` fail
@@ -130,7 +129,7 @@ seeds 3 and 12 with `+async` on the bench and RTL of commit 30acb11 too, so the 
 at commit 605d607 (runs/bench_defects_03.rst) is not reproduced by this sweep, and how that sweep
 was run is not recorded.
 
-Known weaknesses of the layout (rel-138e668): the top's hold at the RX
+Known weaknesses of the layout of rel-138e668, not all read again on rel-b33fd75: the top's hold at the RX
 lane inputs is judged by flat timing only (the tool row), and the comment in flow/macro_clock.tcl
 that keeps those nets out of repair gives an older estimate of what delaying them would cost (about
 290 ps at SS); the measured cost is in runs/top_route_12.rst. The shift ECO and the scan output ECO
