@@ -171,4 +171,6 @@ The ``make signoff`` recipe was not run as one command: the partition and top si
 checks were run one by one as listed above, in a clone with no lock folder beside it, so the
 sign-offs compared no lock. Since the top's sign-off exits cleanly with SIGNOFF OPEN, the recipe on
 this build would go on past both sign-offs and the scan shift simulation and stop at
-``rate-switch-final``, a listed miss (rate_switch_netlist). CI was not run for these commits.
+``rate-switch-final``, a listed miss (rate_switch_netlist). ``make ci`` on a fresh clone of commit
+c71b5e4, with an empty build folder, passed in 15.4 minutes on this machine with no other run
+beside it; ``.ci/run`` itself was not run.
